@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked only from the requirements and the plan. Each row is a fault they showed
+with a concrete case, the fix now in the specification, and the test or run
+that covers it. Test names are bench runs (``top:NAME`` for the top testbench,
+``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
+item marked *open* does not exist or has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Weight 3 on all channels and full-scale clutter at the carrier give a
+       mixer DC term of 12,264, which the CICs' gain of 2^32 takes past a 46-bit
+       CIC2, so I wraps
+     - serious
+     - CIC2 is 50 bits (26 + 24); only the CICs wrap
+     - ``model/test_model.py`` full-scale case; ``top:fullscale``
+   * - R2
+     - With 16 fine taps a delay of 32c + 20 rounds by up to 5 bits
+     - minor
+     - ``FINE_TAPS`` = 32, every delay 0 to 2,047 reachable
+     - ``group:delays`` (fine 0 to 31 at coarse 0 and 63, both banks);
+       ``top:delays``
+   * - R3
+     - A toggle-flop divider puts 0.36 to 0.44 ns of clock-to-Q between CLK and
+       CLK_D2, past the 0.5 ns skew limit once padded
+     - serious
+     - Dividers are integrated clock gates with CLK registers as enables, and
+       CLK passes an identical gate
+     - item 7 report at both corners (open)
+   * - R4
+     - Clocks split at the clock generator leave about 2 ns of non-common
+       latency, and 5% OCV on it adds 0.22 ns of skew
+     - serious
+     - One CLK trunk to a tap over each group with that group's CLK and CLK_D2
+       gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
+       0.2 ns after CLK at the registers
+     - item 7 report with OCV; flat timing (open)
+   * - R5
+     - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
+     - minor
+     - Groups 2 and 3 mirrored (MY)
+     - floorplan check in CI (orientation, pin sides); ``beam_sum`` wire length
+       in the top's run record (open)
+   * - R6
+     - SRAM hold was quoted at 8 ps of clock slew; at a tree's slew
+       ``A_ADDR`` needs 1.00 ns (slow) and 0.42 ns (fast)
+     - minor
+     - Hold-buffer estimate of two or three delay cells per SRAM input
+     - hold-buffer area script against 8% (open)
+   * - R7
+     - ``mod_bit`` budget counted from the pad would move hold by the whole
+       insertion delay
+     - no change
+     - The chip's tree balances the modulators' clock to this block's
+       insertion delay; the budget counts from the mean arrival
+     - ``mod_bit`` hold at the fast corner in sign-off and flat timing (open)
+   * - R8
+     - ``rst_n`` during a bridge access hangs the bus and later performs a
+       pre-reset write; ``hresetn`` alone completes a new request with a stale
+       acknowledge
+     - serious
+     - CLK reset state synchronized to HCLK, waiting access ended with ERROR,
+       each bridge end waits for the other idle since its own reset
+     - ``top:rst_alone``, ``top:hrst_alone``
+   * - R9
+     - Reset registers on a scan chain reset the group while shifting
+     - serious
+     - Every reset pin follows its reset port through a bypass after the last
+       reset register in ``test_mode``
+     - scan shift simulation with zeros in the patterns (open)
+   * - R10
+     - Coarse 63 set right after reset reads unwritten SRAM words (X) into the
+       CIC integrators for about 61 word periods
+     - serious
+     - Each bank counts word periods since reset; reads older than that load
+       the idle word
+     - ``group:reset_coarse63``, ``top:coarse63``, ``top:rst_alone``;
+       four-state simulation (open)
+   * - R11
+     - An asynchronously cleared divider cuts a CLK_D2 pulse; the CLK_D2 phase
+       at group release depends on the pipeline length
+     - serious
+     - Clock-gate dividers with enables cleared synchronously from the stage
+       that releases the groups; phase stated in the specification
+     - ``top:rst_phase``; the group bench runs at the stated phase
+   * - R12
+     - Half-band overshoot and a clutter sign flip at an apply wrap in 24 bits
+     - serious
+     - One guard bit in the half-band accumulators and the clutter state,
+       saturation to 24 bits
+     - ``model/test_model.py`` step and sign-flip cases; ``top:steps``

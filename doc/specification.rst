@@ -1,0 +1,467 @@
+Pilchuck-CWBF specification
+===========================
+
+Pilchuck-CWBF is the continuous-wave Doppler receive beamformer of the cardiac
+ultrasound ASIC. It takes one sigma-delta bit per channel per CLK cycle from 64
+receive channels, delays and weights each stream, sums the 64 streams, mixes the
+sum to baseband with a numerically controlled oscillator (NCO), decimates by
+1,024 and removes tissue clutter. It delivers one complex 24-bit sample every
+1,024 CLK cycles on a valid/ready stream. The block is built in IHP SG13G2 at
+180 MHz as four identical channel-group partitions (``cwbf_group``, instances
+``u_group0`` to ``u_group3``) under a top (``cwbf_top``).
+
+Ports and registers are listed in the interface description. This document
+gives the function cycle by cycle, the clocks and resets, and the floorplan and
+budgets derived from them. The bit-exact reference model in ``model/`` follows
+this document, and where the two disagree this document wins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - clock
+     - rate
+     - width
+   * - modulator bits
+     - group
+     - CLK
+     - 180 MHz
+     - 1 bit x 16
+   * - packers, one per channel
+     - group
+     - CLK
+     - one word per 32 cycles
+     - 32
+   * - delay banks, two per group
+     - group
+     - CLK_D2
+     - 8 writes and 8 reads per 16 cycles
+     - 512 x 32
+   * - serializers and fine delay
+     - group
+     - CLK
+     - 180 MHz
+     - 1 bit x 16
+   * - weighted popcount ``beam_sum``
+     - group
+     - CLK
+     - 180 MHz
+     - 6 (0 to 48)
+   * - four-group sum
+     - top
+     - CLK
+     - 180 MHz
+     - 8 (0 to 192)
+   * - NCO and mixer
+     - top
+     - CLK
+     - 180 MHz
+     - 9 x 10 signed, 18 out
+   * - CIC1 integrators (order 4)
+     - top
+     - CLK
+     - 180 MHz
+     - 26
+   * - CIC1 combs (R = 4)
+     - top
+     - CLK_D4
+     - 45 MHz
+     - 26
+   * - CIC2 (order 4, R = 64)
+     - top
+     - CLK_D4
+     - 45 MHz in, 703 kHz out
+     - 50
+   * - half-band 1 and 2 (each R = 2)
+     - top
+     - CLK_D4
+     - 352 kHz, 176 kHz out
+     - 24
+   * - clutter high-pass
+     - top
+     - CLK_D4
+     - 176 kHz
+     - 24
+   * - output stream I/Q
+     - top
+     - OUT_CLK
+     - 1 per 1,024 CLK
+     - 2 x 24
+
+Time reference
+--------------
+
+All timing below counts CLK rising edges from the release of the CLK-side
+reset. Edge 0 is the CLK edge after which the reset stage ``rst_stage3`` in
+``cwbf_clkgen`` reads 1 and the groups' ``rst_n`` ports rise. Edge 1 is the
+first edge at which any CLK, CLK_D2 or CLK_D4 register leaves its reset value.
+A value "at n" is the content of a register after edge n. Registers hold their
+reset value at n = 0, which is 0 wherever the interface description gives no
+other. When the ``rst_n`` port rises between two CLK edges,
+edge 0 is the third CLK rising edge after it (two synchronizer stages and
+``rst_stage3``), so the first ``mod_bit`` value used is the one sampled at the
+fourth edge.
+
+- CLK_D2 rises at every even edge n >= 2.
+- CLK_D4 rises at every edge n = 4k, k >= 1. D4 edge k is CLK edge 4k.
+- A frame is 1,024 CLK cycles. Frame k starts at edge 1024k.
+
+At a group's ``rst_n`` port this means that the first CLK_D2 edge is the second
+CLK edge after ``rst_n`` rises. The group testbench drives its clocks in that
+phase.
+
+Group function
+--------------
+
+Channel c of a group (0 to 15) is served by bank b = c / 8 as local channel
+j = c mod 8. The group keeps a phase count ``ph`` equal to n mod 32. Settings
+``coarse_c`` (6 bits), ``fine_c`` (5 bits) and ``weight_c`` (2 bits) are the
+active copies of the channel registers. Where an equation uses a setting "in
+cycle n-1", it means the value held between edges n-1 and n.
+
+Packer. Each channel shifts its modulator bit into a 32-bit register at every
+edge, newest bit at bit 0:
+
+``P_c(n) = {P_c(n-1)[30:0], mod_bit[c] sampled at edge n}``
+
+Bank write. At every edge n with n mod 32 = 4j + 1 the bank's write holding
+register takes ``P_c(n-1)``, the 32 bits sampled at edges n-32 to n-1, with
+address ``{j, m mod 64}``, where m = (n - 4j - 1) / 32 is the word period. The
+SRAM writes it at the next edge, n+1, which is a CLK_D2 edge. Bit 31 of a word is
+its oldest bit.
+
+Bank read. At every edge n with n mod 32 = 4j + 3 the bank's address register
+takes the read address ``{j, (m - coarse_j) mod 64}`` for the same period m =
+(n - 4j - 3) / 32, with ``coarse_j`` in cycle n-1. The SRAM reads at edge n+1.
+The read register (CLK_D2) takes ``A_DOUT`` at every CLK_D2 edge and holds the
+word from edge n+3 to edge n+7.
+
+Slot schedule. Each bank alternates a write slot and a read slot, so the single
+port is busy at every CLK_D2 edge. For one 32-cycle word period and local
+channel j:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge n mod 32
+     - CLK_D2 edge
+     - action
+   * - 4j + 1
+     - no
+     - holding register and write address for channel j loaded
+   * - 4j + 2
+     - yes
+     - SRAM write, channel j
+   * - 4j + 3
+     - no
+     - read address for channel j loaded
+   * - 4j + 4
+     - yes
+     - SRAM read, channel j
+   * - 4j + 6
+     - yes
+     - read register takes channel j's word
+   * - 4j + 7
+     - no
+     - serializer j loads from the read register
+
+Every CLK register that feeds the SRAM or the CLK_D2 read register changes only
+at odd edges, and the serializers load from the read register only at odd edges.
+Channel 7's read at n mod 32 = 0 and its load at n mod 32 = 3 fall in the next
+period, with the address of period m.
+
+Valid history. Each bank counts the word periods completed since reset,
+saturating at 64, so the count in period m is min(m, 64). A read in period m
+is valid when m >= coarse_j, that is, when the word it addresses was written
+after the reset. Validity is decided at the read-address edge with the coarse
+value that forms the address, and travels with the read to the serializer load.
+The word of period 0 is valid data, and holds the packer's reset zeros for the
+bits before edge 1. For an invalid read the
+serializer loads the idle word ``32'hAAAA_AAAA`` (alternating ones and zeros,
+zero mean) in place of the read register. The SRAMs are never cleared, so this
+rule is what keeps unwritten or stale words out of the sum after a reset.
+
+Serializer. At its load edge the serializer takes the word (or the idle word).
+At every other edge it shifts left by one, so its bit 31 presents one bit per
+cycle, oldest first. With settings held constant:
+
+``ser_c(n) = mod_bit[c] sampled at edge n - 38 - 32 * coarse_c``
+
+Fine delay. A 32-stage shift register ``D_c`` follows the serializer,
+``D_c(n)[0] = ser_c(n-1)`` and ``D_c(n)[i] = D_c(n-1)[i-1]``. The tap register
+takes ``T_c(n) = D_c(n-1)[fine_c]``, with ``fine_c`` in cycle n-1. All 32 values
+of fine are reachable, so every delay from 0 to 2,047 bits can be set
+(``FINE_TAPS`` = 32).
+
+Weighted popcount. Two half sums and the group output register:
+
+``H0(n) = sum over c = 0..7 of weight_c * T_c(n-1)`` and ``H1(n)`` for c = 8..15,
+with the weights in cycle n-1
+
+``beam_sum(n) = H0(n-1) + H1(n-1)``
+
+With settings held constant, ``beam_sum(n)`` is the weighted sum of the bits
+sampled at edges ``n - 42 - 32 * coarse_c - fine_c``. The fixed latency from
+``mod_bit`` to ``beam_sum`` is 42 CLK cycles, and the programmed delay adds
+``32 * coarse + fine`` cycles.
+
+Configuration bus. The top drives ``cfg_valid`` (one per group), ``cfg_write``,
+``cfg_addr`` (channel within the group), ``cfg_wdata`` and ``cfg_apply`` straight
+from registers, because the group's clock gates decode them. At an
+edge with ``cfg_valid`` and ``cfg_write`` high the addressed shadow register
+takes ``cfg_wdata``. At an edge with ``cfg_valid`` high and ``cfg_write`` low,
+``cfg_rdata`` takes the addressed shadow register; otherwise ``cfg_rdata``
+holds. At an edge with ``cfg_apply`` high every active register takes its shadow
+register's value from before that edge. A shadow written at the same edge keeps
+the new value, and the active copy gets it at the next apply.
+
+Top function
+------------
+
+Sum. ``s(n) = beam_sum_0(n-1) + beam_sum_1(n-1) + beam_sum_2(n-1) + beam_sum_3(n-1)``,
+8 bits unsigned. This path (a four-input 6-bit add and up to 1.5 mm of wire) is
+single cycle by design.
+
+NCO. A 32-bit phase accumulator, ``theta(n) = theta(n-1) + F``, with the
+frequency word F in cycle n-1 and ``theta(0) = 0``. The table index is
+``i = theta[31:22]``. The LO values are
+
+``cos_t(i) = round(511 * cos(2 * pi * (i + 0.5) / 1024))``
+
+``msin_t(i) = -round(511 * sin(2 * pi * (i + 0.5) / 1024))``
+
+with rounding half away from zero. The half-step offset lets one 256-entry
+quarter-wave table of 9-bit magnitudes serve both outputs. The LO frequency is
+``F * 180 MHz / 2^32``.
+
+Mixer. Three register stages pair each sum with the phase of the same cycle:
+
+``mi(n) = s(n-3) * cos_t(i(n-3))``, ``mq(n) = s(n-3) * msin_t(i(n-3))``
+
+as 18-bit signed products (the sum is taken as 9-bit signed, always
+non-negative).
+
+CIC1 integrators (CLK, 26 bits, wrap-around). Each is a single-cycle add:
+
+``I1(n) = I1(n-1) + mi(n-1)``, ``I2(n) = I2(n-1) + I1(n-1)``,
+``I3(n) = I3(n-1) + I2(n-1)``, ``I4(n) = I4(n-1) + I3(n-1)``, and alike for Q.
+
+CIC1 combs (CLK_D4). At D4 edge k the first comb register takes
+``c0(k) = I4(4k - 1)``. The CIC1 output at D4 edge k is
+
+``y1(k) = c0(k-1) - 4 c0(k-2) + 6 c0(k-3) - 4 c0(k-4) + c0(k-5)`` (mod 2^26)
+
+with ``c0(k) = 0`` for k <= 0.
+
+CIC2 integrators (CLK_D4, 50 bits, wrap-around). ``J1(k) = J1(k-1) + y1(k-1)``
+with ``y1`` sign-extended, and ``J2`` to ``J4`` as for CIC1.
+
+CIC2 decimation and combs. At D4 edge 64r (CLK edge 256r), r >= 1, the comb
+input takes ``d2(r) = J4(64r - 1)``. The CIC2 output is
+
+``y2(r) = d2(r) - 4 d2(r-1) + 6 d2(r-2) - 4 d2(r-3) + d2(r-4)`` (mod 2^50)
+
+with ``d2(r) = 0`` for r <= 0. The half-band input is ``h(r) = y2(r) >>> 26``
+(arithmetic shift, 24 bits). The gain of the two CICs is 2^32, so a full-scale
+mixer output of 98,112 reaches 2^48.6 and fits 50 bits (R1), and ``h`` reaches
+6,279,168, below 2^23.
+
+Half-bands. Both use the 11 taps ``[3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512``.
+Half-band 1 gives, for p >= 1,
+
+``u(p) = clamp24((sum over t = 0..10 of c_t * h(2p - t)) >>> 9)``
+
+with ``h(r) = 0`` for r <= 0, and half-band 2 gives ``v(q)`` from ``u`` alike.
+The taps' absolute sum is 612/512, so the scaled accumulator is at most
+1.2 times full scale and one guard bit (25 bits) holds it exactly. A step from
+minus to plus full scale at a half-band input overshoots by 4.3% and saturates
+at ``2^23 - 1`` in place of wrapping (R12). Note that at the present gains
+``h`` stays within 6,279,168, so the half-band outputs stay within 7,505,786
+and their clamps cannot act from the ``mod_bit`` inputs. They are kept so that
+a change of gain cannot turn an overshoot into a wrap.
+
+Clutter filter. A first-order recursive high-pass with coefficient a (Q0.16)
+and state y (25 bits). With ``v(0) = 0`` and ``y(0) = 0``, for q >= 1:
+
+``y(q) = clamp25((v(q) - v(q-1)) + ((a * y(q-1)) >>> 16))``
+
+``w(q) = v(q)`` when bypassed, else ``clamp24(y(q))``
+
+The state is updated in bypass too. ``clamp25`` and ``clamp24`` saturate to
+-2^24 .. 2^24-1 and -2^23 .. 2^23-1. A sign flip of full-scale clutter is a step
+of twice full scale, which the 25-bit state holds and the output saturates (R12).
+From the ``mod_bit`` inputs ``v`` stays within 7,768,641, so the state stays
+below 2^24 and only the output clamp can act.
+
+Sample timing. Sample q (I and Q) is ``w(q)``. Its CIC2 input is taken at CLK
+edge 1024q, and its value reaches the output FIFO before edge 1024q + 512. The
+clutter coefficient and bypass of sample q are the active values at edge 1024q,
+that is, after an apply at that edge.
+
+Output. Samples 1 to 8 are settling samples (the CIC2 and half-band memories
+hold reset zeros). They are computed and counted in ``SAMPLE_COUNT`` but not
+offered, so ``out_valid`` stays low until sample 9. From sample 9 on every
+sample is pushed into a four-entry FIFO. A sample that finds the FIFO full is
+dropped: ``DROP_COUNT`` counts it and ``STATUS.OVERFLOW`` is set. A push and a
+pop in the same OUT_CLK cycle on a full FIFO both take place, and nothing is
+dropped. The datapath never stalls.
+
+Settings and apply
+------------------
+
+Channel settings, the NCO frequency and the clutter settings are written to
+shadow registers and take effect together at an apply. Writing 1 to
+``APPLY.REQUEST`` sets ``apply_pending``. At the next frame start, edge 1024k,
+``cfg_apply`` is high in the cycle before the edge, every active copy (64
+channels in the groups, F and the clutter settings at the top) takes its
+shadow, ``apply_pending`` clears and ``APPLY_FRAME`` takes k. A request made
+while one is pending merges with it. Steering therefore changes only at frame
+starts, which keeps the output samples of one frame on one set of delays and lets
+the reference model take an apply as a frame number.
+
+Throughput
+----------
+
+One sample is computed per 1,024 CLK cycles, and the stream carries one sample
+per 1,024 CLK cycles while ``out_ready`` keeps up. The top testbench's workload
+run prints ``FIGURE clk_per_sample`` from the measured spacing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period, func
+     - period, shift
+   * - CLK
+     - port ``clk``, through a clock gate held enabled
+     - 5.555 ns
+     - 40 ns
+   * - CLK_D2
+     - clock gate at each group's tap, passing one CLK pulse in two
+     - 11.11 ns
+     - equal to CLK
+   * - CLK_D4
+     - clock gate at the top's centre tap, passing one CLK pulse in four
+     - 22.22 ns
+     - equal to CLK
+   * - OUT_CLK
+     - CLK_D4 forwarded on port ``out_clk``
+     - 22.22 ns
+     - not timed
+   * - HCLK
+     - port ``hclk``
+     - 20.0 ns
+     - 40 ns
+
+The dividers are ``cwbf_clock_gate`` instances (latch-based integrated clock
+gates), so CLK_D2 and CLK_D4 are high for 2.78 ns, rise on CLK's rising edges
+and carry no divider clock-to-Q against CLK (R3). CLK passes an identical gate
+with its enable tied high, so every clock sees the same cells at every corner.
+The enables come from CLK registers in ``cwbf_clkgen``: ``d2_enable`` is high in
+odd cycles and ``d4_enable`` in cycles with n mod 4 = 3. Each group tap has its
+own copy of ``d2_enable``. Both enables are cleared synchronously while the
+reset stage reads 0, and the gates latch them while CLK is low, so the divided
+clocks stop and start on whole pulses (R11). The gates' test enable is
+``test_mode``, which lets every CLK pulse through in shift mode. ``out_clk``
+carries CLK_D4 unchanged, high for 2.78 ns with its rising edge at CLK_D4's.
+
+Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
+``scan_en`` as their test enable, so they are open in shift.
+
+Resets
+------
+
+``rst_n`` resets the CLK, CLK_D2 and CLK_D4 domains, and ``hresetn`` the HCLK
+domain. Both are asserted asynchronously and released synchronously.
+
+``rst_n`` goes through a two-register synchronizer on CLK (``rst_stage1``,
+``rst_stage2``) and one more stage, ``rst_stage3``, which is built once for each
+group (driving its ``rst_n`` port), once for the top's CLK and CLK_D4 logic and
+once for the divider enables. All copies release at the same edge (edge 0). In
+``test_mode`` every reset pin follows its reset port through a bypass after
+``rst_stage3`` (or after the HCLK side's last reset register), so shifting never
+resets anything (R9).
+
+Reset of one domain alone:
+
+- ``rst_n`` alone clears every CLK, CLK_D2 and CLK_D4 register: settings (shadow
+  and active) return to their reset values, ``apply_pending``, the counters and
+  the FIFO clear, and ``out_valid`` falls. The SRAMs keep their contents, and the
+  valid-history rule keeps them out of the sum. The HCLK side sees the CLK side
+  in reset through a two-register synchronizer. An access waiting on the bridge
+  then ends with an ERROR response, and every new access gets ERROR until the
+  synchronizer shows the CLK side out of reset and the bridge is idle.
+- ``hresetn`` alone clears the AHB-Lite slave and the HCLK end of the bridge.
+  The CLK side keeps running and keeps its settings. An access caught by the
+  reset is completed on the CLK side or not at all, never after ``hresetn`` has
+  been released for longer than its minimum length, and no response is given
+  for it. The HCLK end accepts a new request only once it has seen the CLK end's
+  acknowledge low since its own reset, so an access in the first cycle after
+  ``hresetn`` is held with wait states until then and completes normally.
+
+Minimum reset lengths:
+
+- ``rst_n`` low for at least 16 CLK cycles (88.9 ns). The HCLK side must see the
+  CLK side in reset before it is released, so that a waiting access is ended and
+  its request dropped. The reset state passes two HCLK registers, which takes at
+  most three HCLK edges (60 ns). 16 CLK cycles leave one HCLK period of margin.
+- ``hresetn`` low for at least 4 HCLK cycles (80 ns). This covers the HCLK
+  reset synchronizer (two HCLK edges) and lets the CLK end see the request fall
+  (three CLK edges) before the HCLK end can raise a new one.
+
+Leaving ``test_mode`` requires a ``rst_n`` of at least the minimum length, with
+CLK held low while ``test_mode`` changes.
+
+Clock-domain crossings
+----------------------
+
+- HCLK to CLK: one request/acknowledge bridge (``cwbf_cdc_bridge``) carries every
+  register access. The request and acknowledge are levels with a four-phase
+  handshake, each through a two-register ``cwbf_sync``. Address, write data and
+  read data are held stable while their qualifier is high.
+- CLK reset state to HCLK: one ``cwbf_sync``.
+- CLK to CLK_D2 and back (groups), CLK to CLK_D4 and back (top): synchronous, on
+  the rising edges that the clocks share. Launch-to-capture skew on these paths
+  is limited to 0.5 ns.
+- ``mod_bit`` inputs are synchronous to CLK, ``out_ready`` to OUT_CLK.
+
+Scan
+----
+
+Every flip-flop is on a chain, and chains stay inside one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+   * - group
+     - 0 to 2
+     - CLK
+   * - group
+     - 3
+     - CLK_D2
+   * - top
+     - ``scan_in[4g+c]`` to ``scan_out[4g+c]``
+     - group g, chain c
+   * - top
+     - 16
+     - CLK
+   * - top
+     - 17 and 18
+     - CLK_D4
+   * - top
+     - 19
+     - HCLK
+
+No chain ends on a synchronizer's first stage. In the RTL the scan outputs are
+tied low; chains are stitched after placement.

@@ -1,0 +1,17 @@
+// Integrated clock gate, the kit's latch-based gate with a test enable.
+module cwbf_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+  (* keep *)
+  sg13g2_slgcp_1 u_gate (
+      .CLK (clk),
+      .GATE(enable),
+      .SCE (test_enable),
+      .GCLK(gated_clk)
+  );
+
+endmodule
