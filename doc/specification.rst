@@ -180,7 +180,8 @@ is valid when m >= coarse_j, that is, when the word it addresses was written
 after the reset. Validity is decided at the read-address edge with the coarse
 value that forms the address, and travels with the read to the serializer load.
 The word of period 0 is valid data, and holds the packer's reset zeros for the
-bits before edge 1. For an invalid read the
+bits before edge 1. Channel 7's load at edge 3 follows no read, and loads the
+idle word. For an invalid read the
 serializer loads the idle word ``32'hAAAA_AAAA`` (alternating ones and zeros,
 zero mean) in place of the read register. The SRAMs are never cleared, so this
 rule is what keeps unwritten or stale words out of the sum after a reset.
@@ -409,7 +410,9 @@ Reset of one domain alone:
 
 Minimum reset lengths:
 
-- ``rst_n`` low for at least 16 CLK cycles (88.9 ns). The HCLK side must see the
+- ``rst_n`` low for at least 16 CLK cycles (88.9 ns), so a group's ``rst_n``
+  port is low for at least 19 CLK edges. ``beam_sum`` and ``cfg_rdata`` read 0
+  while it is low, and the configuration bus is ignored. The HCLK side must see the
   CLK side in reset before it is released, so that a waiting access is ended and
   its request dropped. The reset state passes two HCLK registers, which takes at
   most three HCLK edges (60 ns). 16 CLK cycles leave one HCLK period of margin.
