@@ -47,7 +47,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {
@@ -59,9 +59,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fullscale",
+      "+test=steps",
+      "+test=delays",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=rst_alone",
+      "+test=hrst_alone",
+      "+test=resets_both",
+      "+test=rst_phase",
+      "+test=coarse63",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

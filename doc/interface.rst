@@ -41,7 +41,7 @@ Top ports (``cwbf_top``)
      - in
      - 1
      -
-     - reset of the HCLK domain, active low, asynchronous assert
+     - reset of the HCLK domain, active low, asynchronous assert, released synchronously to HCLK by the system
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      -
@@ -282,6 +282,6 @@ Collisions and ordering
    * - AHB access starting 6 or more HCLK cycles after ``rst_n`` rises
      - OKAY
    * - access waiting on the bridge when ``rst_n`` falls
-     - ends with ERROR; a write may have taken effect before the reset, and the reset then clears it
+     - ends with ERROR, within 6 HCLK edges of the fall. When the CLK side had already performed it and its acknowledge was crossing, it ends OKAY instead (a read then returns the value from before the reset). A write never survives the reset
    * - access waiting on the bridge when ``hresetn`` falls
      - no response; a write takes effect on the CLK side or not at all, before ``hresetn`` has been low for its minimum length

@@ -381,15 +381,20 @@ Resets
 ------
 
 ``rst_n`` resets the CLK, CLK_D2 and CLK_D4 domains, and ``hresetn`` the HCLK
-domain. Both are asserted asynchronously and released synchronously.
+domain. Both are asserted asynchronously. ``rst_n`` is released asynchronously
+and synchronized here. ``hresetn`` is the AHB-Lite bus reset, which the
+system's reset controller releases synchronously to HCLK, so the HCLK registers
+take it directly. A synchronizer of our own on ``hresetn`` would leave the slave
+in reset for two HCLK cycles after the master has left it, and an access in
+that window would be answered without being performed.
 
 ``rst_n`` goes through a two-register synchronizer on CLK (``rst_stage1``,
 ``rst_stage2``) and one more stage, ``rst_stage3``, which is built once for each
 group (driving its ``rst_n`` port), once for the top's CLK and CLK_D4 logic and
 once for the divider enables. All copies release at the same edge (edge 0). In
 ``test_mode`` every reset pin follows its reset port through a bypass after
-``rst_stage3`` (or after the HCLK side's last reset register), so shifting never
-resets anything (R9).
+``rst_stage3``, so shifting never resets anything (R9). The HCLK registers take
+``hresetn`` itself in every mode.
 
 Reset of one domain alone:
 
@@ -416,9 +421,10 @@ Minimum reset lengths:
   CLK side in reset before it is released, so that a waiting access is ended and
   its request dropped. The reset state passes two HCLK registers, which takes at
   most three HCLK edges (60 ns). 16 CLK cycles leave one HCLK period of margin.
-- ``hresetn`` low for at least 4 HCLK cycles (80 ns). This covers the HCLK
-  reset synchronizer (two HCLK edges) and lets the CLK end see the request fall
-  (three CLK edges) before the HCLK end can raise a new one.
+- ``hresetn`` low for at least 4 HCLK cycles (80 ns). The CLK end must see the
+  request fall (three CLK edges, 17 ns) and drop its acknowledge, and the HCLK
+  end must see that (three HCLK edges) before it can raise a new request. A
+  shorter ``hresetn`` is safe but delays the first access by wait states.
 
 Leaving ``test_mode`` requires a ``rst_n`` of at least the minimum length, with
 CLK held low while ``test_mode`` changes.

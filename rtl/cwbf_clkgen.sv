@@ -1,0 +1,255 @@
+// Clock taps, clock dividers and reset synchronizers.
+module cwbf_clkgen (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       hclk,
+    input  logic       hresetn,
+    input  logic       test_mode,
+    output logic [3:0] group_clk,
+    output logic [3:0] group_clk_d2,
+    output logic [3:0] group_rst_n,
+    output logic       core_clk,
+    output logic       core_clk_d4,
+    output logic       core_rst_n,
+    output logic       test_rst_n,        // acts in test mode only
+    output logic       clk_side_ready     // HCLK, the CLK side is out of reset
+);
+
+  logic rst_stage2;
+  (* keep *) logic rst_stage3_group0;
+  (* keep *) logic rst_stage3_group1;
+  (* keep *) logic rst_stage3_group2;
+  (* keep *) logic rst_stage3_group3;
+  (* keep *) logic rst_stage3_core;
+  (* keep *) logic rst_stage3_divider;
+  (* keep *) logic d2_enable0;
+  (* keep *) logic d2_enable1;
+  (* keep *) logic d2_enable2;
+  (* keep *) logic d2_enable3;
+  logic [1:0] d4_phase;   // n mod 4
+  logic       d4_enable;
+
+  // CENTRE TAP
+  cwbf_clock_gate u_core_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (core_clk)
+  );
+
+  cwbf_clock_gate u_d4_gate (
+      .clk        (clk),
+      .enable     (d4_enable),
+      .test_enable(test_mode),
+      .gated_clk  (core_clk_d4)
+  );
+
+  // GROUP TAPS
+  cwbf_clock_gate u_group0_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk[0])
+  );
+
+  cwbf_clock_gate u_group0_d2_gate (
+      .clk        (clk),
+      .enable     (d2_enable0),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk_d2[0])
+  );
+
+  cwbf_clock_gate u_group1_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk[1])
+  );
+
+  cwbf_clock_gate u_group1_d2_gate (
+      .clk        (clk),
+      .enable     (d2_enable1),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk_d2[1])
+  );
+
+  cwbf_clock_gate u_group2_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk[2])
+  );
+
+  cwbf_clock_gate u_group2_d2_gate (
+      .clk        (clk),
+      .enable     (d2_enable2),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk_d2[2])
+  );
+
+  cwbf_clock_gate u_group3_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk[3])
+  );
+
+  cwbf_clock_gate u_group3_d2_gate (
+      .clk        (clk),
+      .enable     (d2_enable3),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk_d2[3])
+  );
+
+  // CLK RESET
+  // rst_stage1 and rst_stage2 are the two stages of this synchronizer.
+  cwbf_sync u_rst_sync (
+      .clk     (core_clk),
+      .rst_n   (rst_n),
+      .data_in (1'b1),
+      .data_out(rst_stage2)
+  );
+
+  // One rst_stage3 per destination, all released at edge 0. Each copy has its
+  // own kept process, so that synthesis does not merge them.
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_group0 <= 1'b0;
+    end else begin
+      rst_stage3_group0 <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_group1 <= 1'b0;
+    end else begin
+      rst_stage3_group1 <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_group2 <= 1'b0;
+    end else begin
+      rst_stage3_group2 <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_group3 <= 1'b0;
+    end else begin
+      rst_stage3_group3 <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_core <= 1'b0;
+    end else begin
+      rst_stage3_core <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_divider <= 1'b0;
+    end else begin
+      rst_stage3_divider <= rst_stage2;
+    end
+  end
+
+  // Test mode bypass after the last reset register
+  assign group_rst_n[0] = test_mode ? rst_n : rst_stage3_group0;
+  assign group_rst_n[1] = test_mode ? rst_n : rst_stage3_group1;
+  assign group_rst_n[2] = test_mode ? rst_n : rst_stage3_group2;
+  assign group_rst_n[3] = test_mode ? rst_n : rst_stage3_group3;
+  assign core_rst_n     = test_mode ? rst_n : rst_stage3_core;
+
+  // Registers that must not be cleared by a functional reset still follow
+  // rst_n in test mode, like every other reset pin.
+  assign test_rst_n = test_mode ? rst_n : 1'b1;
+
+  // DIVIDER ENABLES
+  // The enables are cleared on CLK edges while rst_stage3 reads 0, never
+  // asynchronously, so a reset cannot shorten a divided clock pulse. Each tap
+  // has its own kept copy of d2_enable, high in odd cycles.
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d2_enable0 <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d2_enable0 <= 1'b0;
+    end else begin
+      d2_enable0 <= ~d2_enable0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d2_enable1 <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d2_enable1 <= 1'b0;
+    end else begin
+      d2_enable1 <= ~d2_enable1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d2_enable2 <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d2_enable2 <= 1'b0;
+    end else begin
+      d2_enable2 <= ~d2_enable2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d2_enable3 <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d2_enable3 <= 1'b0;
+    end else begin
+      d2_enable3 <= ~d2_enable3;
+    end
+  end
+
+  // d4_enable is high in cycles with n mod 4 = 3
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d4_phase  <= 2'd0;
+      d4_enable <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d4_phase  <= 2'd0;
+      d4_enable <= 1'b0;
+    end else begin
+      d4_phase  <= d4_phase + 2'd1;
+      d4_enable <= (d4_phase == 2'd2);
+    end
+  end
+
+  // CLK RESET STATE TO HCLK
+  // hresetn is released synchronously to HCLK by the system and is used as it
+  // is. The synchronizer resets to "out of reset", so that an access just after
+  // hresetn waits on the bridge and is not refused.
+  cwbf_sync #(
+      .RESET_VALUE(1'b1)
+  ) u_ready_sync (
+      .clk     (hclk),
+      .rst_n   (hresetn),
+      .data_in (rst_stage3_core),
+      .data_out(clk_side_ready)
+  );
+
+endmodule
