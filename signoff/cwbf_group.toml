@@ -58,6 +58,13 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after synthesis, and the RTL ties the scan outputs low until then"
+
 [files]
 synth = "build/cwbf_group/synth/1_2_yosys.v"
 odb = "build/cwbf_group/final/6_final.odb"

@@ -1,0 +1,121 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file normalize $flow_dir/../..]
+source $flow_dir/settings.tcl
+
+if {[info exists ::env(GROUP_BUILD)]} {
+  set build $::env(GROUP_BUILD)
+} else {
+  set build $root/build/cwbf_group
+}
+file mkdir $build/reports
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set func_sdc $root/constraints/cwbf_group/func.sdc
+
+# The platform keeps the kit's clock gates out of synthesis and repair. The
+# RTL's own sg13g2_slgcp_1 instances have no other size, so repair leaves them.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc read_views {} {
+  global platform sram sram_views
+  define_corners slow fast
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram_views/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $sram_views/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+proc read_stage {name} {
+  global build
+  read_views
+  read_db $build/$name.odb
+}
+
+proc read_timing {} {
+  global func_sdc platform dont_use
+  read_sdc $func_sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc routing_layers {} {
+  global signal_layers layer_adjustment
+  set_routing_layers -signal [join $signal_layers -]
+  dict for {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc bank_macros {} {
+  global sram
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "SRAM [$inst getName] belongs to no bank"
+    }
+    dict set banks $index $inst
+  }
+  return $banks
+}
+
+proc write_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# REPORTS
+proc report_clock_slack {corner} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set worst ""
+    set total 0.0
+    set ends [find_timing_paths -path_delay max -corner $corner -path_group $clock \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts [format "timing %s %s: WNS %.3f ns, TNS %.3f ns, %d endpoints" $clock $corner $worst $total [llength $ends]]
+  }
+}
+
+proc report_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set counts [dict create all 0 buffers 0 inverters 0 ties 0 flops 0 gates 0 macros 0]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    dict incr counts all
+    set cell_area [expr {$cell_area + $area}]
+    switch -glob $name {
+      sg13g2_buf_* - sg13g2_dlygate* { dict incr counts buffers }
+      sg13g2_inv_* { dict incr counts inverters }
+      sg13g2_tie* { dict incr counts ties }
+      sg13g2_*df* { dict incr counts flops }
+      sg13g2_slgcp_1 { dict incr counts gates }
+    }
+  }
+  set logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties]}]
+  puts [format "cells: %d in all, %d logic (buffers and ties aside), %d buffers, %d inverters, %d ties, %d flops, %d clock gates, %d macros" \
+    [dict get $counts all] $logic [dict get $counts buffers] [dict get $counts inverters] \
+    [dict get $counts ties] [dict get $counts flops] [dict get $counts gates] [dict get $counts macros]]
+  puts [format "area: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# NETLIST
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$sram.lef
+read_views
+read_verilog $build/synth/1_2_yosys.v
+link_design cwbf_group
+read_timing
+
+# TIE CELLS AND ABC BUFFERS
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+remove_buffers
+
+# CORE SIZE
+# Every flop is counted at the size of its scan twin, which it becomes before
+# the grid is built, so the core starts at its planned utilization with scan in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^sg13g2_df} [$master getName] sg13g2_sdf twin]} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
+lassign $site_pitch site_width row_height
+set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+lassign $core_margin margin_x margin_y
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$margin_x + $core_width}]
+set core_ury [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+puts [format "core %.2f x %.2f um, cells %.0f um2 with scan, macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# TRACKS
+lassign $track_pitch track_x track_y
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# DELAY BANKS
+# Both banks stay upright so that their Metal4 supply pins cross the Metal5
+# straps. Bank 0 is flipped so that both pin edges face the central band.
+set bank_height [expr {[[$db findMaster $sram] getHeight] / double($dbu)}]
+dict for {index inst} [bank_macros] {
+  set orientation [dict get $bank_orientation $index]
+  if {$orientation eq "MX"} {
+    set y $core_lly
+  } else {
+    set y [expr {$core_ury - $bank_height}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+lassign $bank_halo halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# PINS
+# The modulator bits enter on the south edge, in the east column that bank 0
+# leaves free. Everything else leaves on the north edge above the same column.
+set east_column [expr {[[[dict get [bank_macros] 0] getBBox] xMax] / double($dbu) + $halo_x}]
+set south {}
+set north {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[string match $south_pins $name]} {
+    lappend south $name
+  } else {
+    lappend north $name
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:$east_column-$core_urx
+set_io_pin_constraint -pin_names $north -region top:$east_column-$core_urx
+place_pins -hor_layers {Metal3 Metal5} -ver_layers $pin_layers -min_distance $pin_spacing \
+  -corner_avoidance $halo_x
+
+write_stage 2_floorplan

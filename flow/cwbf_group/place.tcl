@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 4_pdn
+read_timing
+routing_layers
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -routability_driven -timing_driven
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Setup is repaired at every corner that is loaded, and binds at the slow one.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_cells
+report_clock_slack slow
+report_clock_slack fast
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {fanout cap slew} -digits 3 \
+  > $build/reports/5_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
+
+write_stage 5_place
+
+# PICTURE
+save_image -width 400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/5_place.png

@@ -1,0 +1,29 @@
+# FLOORPLAN
+set core_utilization 56.0             ;# percent of the core, macros and scan flops included
+set core_aspect 1.3                   ;# core height over width
+set core_margin {4.80 3.78}           ;# die edge to core, x and y
+set site_pitch {0.48 3.78}
+set bank_halo {12.0 20.0}             ;# x, then y (the pin channel toward the central band)
+set bank_orientation {0 MX 1 R0}      ;# bank 0 south-west, bank 1 north-west
+
+# PINS
+set pin_layers {Metal2 Metal4}        ;# north and south edges take the vertical layers
+set south_pins {mod_bit*}             ;# along the east column, all others on the north edge
+set pin_spacing 3.0                   ;# at least this far apart, in um
+
+# TRACKS AND ROUTING
+set track_pitch {0.48 0.42}           ;# Metal1 to Metal5, on the cells' grid
+set signal_layers {Metal2 Metal5}     ;# lowest and highest routing layer for signals
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+set rail_width 0.44
+set top_strap {TopMetal1 2.2 75.6 13.6}      ;# the supply pins: layer, width, pitch, offset
+set bank_strap {Metal5 1.6 20.0 4.0}         ;# over the SRAMs' Metal4 supply pins
+
+# SCAN
+set scan_chains {0 clk 1 clk 2 clk 3 clk_d2}   ;# chain and the clock port of its flops
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.05
