@@ -8,7 +8,7 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model cases bench bench-group bench-top mutants mutants-group mutants-top \
+.PHONY: all ci ci-function ci-flow model cases bench bench-group bench-top mutants mutants-group mutants-top \
         early early-group early-top check-floorplan clean help
 
 all: ci
@@ -39,6 +39,23 @@ mutants-group:
 
 mutants-top:
 	$(SIGNOFF) signoff/cwbf_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-top
+
+# CONTINUOUS INTEGRATION
+# Function at both levels runs beside the group's flow; the top is synthesized
+# once the group's views exist.
+ci:
+	$(PYTHON) model/test_model.py
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/ci-group
+	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-top
+
+ci-flow:
+	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
+	$(SIGNOFF) signoff/cwbf_group.toml --early $(BUILD)/cwbf_group/5_place.odb -j 4 --out $(BUILD)/signoff/early-group
+	$(MAKE) --no-print-directory top-synth TOP_THREADS=6
+	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
 
 # PHYSICAL FLOW
 -include flow/Makefile.group

@@ -474,3 +474,129 @@ Every flip-flop is on a chain, and chains stay inside one clock domain.
 
 No chain ends on a synchronizer's first stage. In the RTL the scan outputs are
 tied low; chains are stitched after placement.
+
+Size
+----
+
+The first synthesis of the group at ``FINE_TAPS`` = 32 gave 5,771 cells
+(5,361 logic cells, 2,162 flip-flops, 17 clock gates and the two SRAMs) and
+140,100 um2 of standard cells before scan. ``FINE_TAPS`` = 32 is both the only
+value with the full fine range (R2) and the one nearest the estimate of
+14,000 cells, since every smaller value removes delay-line flip-flops. The
+group is therefore planned at about 7,000 placed cells (6,865 after
+placement with scan, port buffers and repair) in place of 14,000. The
+difference is in the estimate, which counted the flip-flops at 63.5 um2 each
+and about four logic cells per flip-flop, where the group's shift registers
+need almost none.
+
+The top's logic without the groups came to about 19,000 cells in a generic
+mapping, against its estimate of 17,000. The CIC2 (907 flip-flops), the
+clutter filter's 17 x 25 multiplier and the two half-bands hold two thirds of
+it.
+
+Floorplan
+---------
+
+Group. The core is sized from the synthesized cell area with scan flip-flops
+counted (170,011 um2) and the two SRAMs (159,440 um2) at the starting
+utilization of 56%:
+
+- core area (170,011 + 159,440) / 0.56 = 588,300 um2, rounded to the site grid
+  at 1.3:1 as 672.96 x 876.96 um (55.8%), die 682.56 x 884.52 um;
+- bank 0 at the south-west corner flipped (MX) and bank 1 at the north-west
+  corner (R0), both 416.64 x 191.34 um and unrotated, so their Metal4 supply
+  pins cross the horizontal Metal5 straps and their pin edges face the central
+  band;
+- a 20 um halo on the banks' pin edges and 12 um on the sides;
+- the east column beside the banks, 244 um wide, holds the ``mod_bit`` pins
+  on the south edge and every other pin on the north edge, so the packers sit
+  near the south pins and the popcount and ``beam_sum`` register near the
+  north-east corner.
+
+Power grid of the group. Metal1 rails, TopMetal1 straps 2.2 um wide at a
+75.6 um pitch (the group's supply pins), and Metal5 straps 1.6 um wide at a
+20 um pitch over the SRAMs only, crossing their Metal4 pins. Metal5 straps in
+the core would block the stacked vias from the rails to TopMetal1 for every
+rail of the other net beneath them, so the core has none. Signals route on
+Metal2 to Metal5, and the group draws nothing on TopMetal2.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - setup uncertainty
+     - 0.167 / 0.333 / 0.667 / 0.6 ns
+     - 3% of CLK, CLK_D2, CLK_D4 (and OUT_CLK), HCLK
+   * - hold uncertainty
+     - 0.05 ns
+     - every clock
+   * - modulator input
+     - 2.5 ns of 5.555
+     - from the mean CLK arrival at the input registers, because the chip's
+       tree balances the modulators' clock to this block's insertion delay
+   * - AHB-Lite
+     - 11 ns in and out, of 20
+     - outputs registered
+   * - stream
+     - 10 ns out, 10 ns in on ``out_ready``, of 22.22
+     - against the ``out_clk`` pin
+   * - skew within a domain
+     - 0.6 ns
+     - flat, over the top and all four groups
+   * - CLK to a divided clock
+     - 0.5 ns
+     - launch to capture with OCV, both corners
+   * - CLK_D2 offset at the group's registers
+     - 0 to 0.2 ns after CLK
+     - 0.5 - 0.05 x (1.5 + 1.5) = 0.35 ns is left after OCV on 1.5 ns of
+       non-common latency per clock; a late CLK_D2 keeps the read side safe
+       for hold and the write side takes hold buffers
+   * - insertion delay
+     - 6.0 / 6.5 / 2.7 ns
+     - CLK / divided clocks / HCLK
+   * - hold buffers
+     - under 8% of standard-cell area
+     - two or three delay cells on each of about 45 SRAM inputs per bank
+       (R6), about 2%
+   * - static IR drop
+     - 1.5% per level
+     - the levels' drops add up to 3% per rail
+
+Group port budgets. The group is timed against the top's paths. All count
+from the mean CLK arrival at the group's registers, with every minimum at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget
+     - derivation
+   * - ``mod_bit``
+     - input 2.8 ns
+     - the top's 2.5 ns plus 0.3 ns for its input buffer and the wire from the
+       die edge
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_apply``, ``cfg_addr``, ``cfg_wdata``
+     - input 2.5 ns
+     - 0.3 ns clock-to-Q in the top and up to 1.2 mm of repeated wire (1.1 ns)
+   * - ``cfg_rdata``
+     - output 2.5 ns
+     - the same wire, a four-way group select and setup in the top
+   * - ``beam_sum``
+     - output 3.8 ns
+     - the top needs 1.1 ns for 1.5 mm of wire in three repeated segments,
+       1.65 ns for the four-input 6-bit add, 0.2 ns setup and 0.17 ns
+       uncertainty (3.1 ns), plus 0.7 ns for skew and detours
+   * - ``rst_n``
+     - input 2.0 ns
+     - release register, scan bypass and up to 1 mm of wire
+   * - test and scan ports
+     - 20% of the chain's clock period
+     -
+
+The wire figures rest on lumped loads, not extracted parasitics, and are
+estimates until the top is routed.

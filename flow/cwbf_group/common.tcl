@@ -34,9 +34,34 @@ proc read_stage {name} {
 
 proc read_timing {} {
   global func_sdc platform dont_use
-  read_sdc $func_sdc
+  read_checked_sdc $func_sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  check_constraints
+}
+
+# CONSTRAINT HEALTH
+# A stage stops on a constraint that matches nothing, an unconstrained
+# endpoint, a port without a delay, an unclocked register or a loop, so that
+# CI catches them at the first stage that reads the constraints.
+proc read_checked_sdc {sdc} {
+  sta::redirect_string_begin
+  read_sdc $sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {STA-[0-9]+\][^\n]*not found} $messages]} {
+    error "$sdc names an object that does not exist"
+  }
+}
+
+proc check_constraints {} {
+  set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
+  foreach problem $problems {
+    puts "ERROR: [lindex $problem 0] [lrange $problem 1 5]"
+  }
+  if {[llength $problems] > 0} {
+    error "constraint check failed"
+  }
 }
 
 proc routing_layers {} {
@@ -118,4 +143,46 @@ proc report_cells {} {
     [dict get $counts ties] [dict get $counts flops] [dict get $counts gates] [dict get $counts macros]]
   puts [format "area: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+# MACROS AND SUPPLIES
+# A macro outside the core, off the manufacturing grid or on another macro,
+# or a supply pin left without a net, stops the stage.
+proc check_macros_and_supplies {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set problems {}
+  set macros {}
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "[$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend problems "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+
+  foreach problem $problems {
+    puts "ERROR: $problem"
+  }
+  if {[llength $problems] > 0} {
+    error "macro or supply check failed"
+  }
 }

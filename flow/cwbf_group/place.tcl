@@ -24,6 +24,7 @@ optimize_mirroring
 check_placement
 
 global_connect
+check_macros_and_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
