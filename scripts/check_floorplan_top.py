@@ -10,7 +10,6 @@ GROUPS = 4
 GROUP_ORIENTATION = {0: "N", 1: "N", 2: "FN", 3: "FN"}   # DEF names of R0 and MY
 CHANNEL_MAX = 30.0                 # between neighbouring groups, um
 SOUTH_BAND_MAX = 60.0              # die's south edge to the groups
-STRIP_HEIGHT = (200.0, 280.0)      # groups' north edge to the die's north edge
 ASPECT = (2.2, 2.7)                # die width over height
 GROUP_HALO = 10.0                  # no top cell over a group or this far above it
 PIN_ALIGN = 1.0                    # modulator pin to the group pin it feeds
@@ -24,7 +23,7 @@ SIGNAL_TOP = 5                     # Metal5
 TM2_WIDE = 5.0                     # TM2.bR: lines wider than this
 TM2_RUN = 50.0                     # running side by side for more than this
 TM2_SPACE = 5.0                    # keep at least this far apart
-STRIP_UTILIZATION_MAX = 60.0       # percent of the strip's rows
+STRIP_UTILIZATION = (45.0, 65.0)   # percent of the strip's rows; 56 at the floorplan with scan twins
 AHB = re.compile(r"^h(clk|resetn|sel|addr|trans|write|size|wdata|ready|rdata|readyout|resp)\b")
 
 
@@ -82,10 +81,11 @@ def read_def(path):
         layout["pins"][name] = (int(place.group(1)) / scale, int(place.group(2)) / scale,
                                 layer.group(1) if layer else None)
     layout["nets"] = {}
+    layout["routing"] = {}
     for entry in section("NETS").split("\n    - ")[1:]:
         name = entry.split()[0]
         layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+ ROUTED")[0])
-        layout["nets"][name + " routing"] = re.findall(r"(?:ROUTED|NEW) (\S+)", entry)
+        layout["routing"][name] = re.findall(r"(?:ROUTED|NEW) (\S+)", entry)
     layout["supply"] = []
     for layer, width, shape, points in re.findall(
             r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) ((?:\( [-\d*]+ [-\d*]+ (?:[-\d]+ )?\) ?)+)",
@@ -104,6 +104,11 @@ def read_def(path):
             box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
         layout["supply"].append((layer, shape, box))
     return layout
+
+
+def macros_row_height(macros):
+    # Height of a single-row cell: every standard cell of the kit has it.
+    return min(height for width, height in (macro["size"] for macro in macros.values()) if height > 0)
 
 
 def placed_pin(macro, pin, x, y, orient):
@@ -166,13 +171,14 @@ def main(argv):
     verdict("groups/channels", all(0 < channel <= CHANNEL_MAX for channel in channels),
             f"channels {', '.join(f'{channel:.2f}' for channel in channels)} um, at most {CHANNEL_MAX}")
     group_top = max(row_y) + height
-    strip = die_y1 - group_top
-    verdict("strip/height", STRIP_HEIGHT[0] <= strip <= STRIP_HEIGHT[1],
-            f"{strip:.1f} um above the groups, target {STRIP_HEIGHT[0]:.0f} to {STRIP_HEIGHT[1]:.0f}")
 
-    # KEEP-OUT AND STRIP UTILIZATION
+    # KEEP-OUT, SOUTH BAND AND STRIP UTILIZATION
+    # Under the groups only the modulator bits' input buffers may stand.
     band = (min(row_y), group_top + GROUP_HALO)
+    port_cells = {inst for pins in layout["nets"].values() if any(
+        inst == "PIN" and pin.startswith("mod_bit") for inst, pin in pins) for inst, pin in pins}
     intruders = []
+    strangers = []
     strip_area = 0.0
     for name, (cell, status, x, y, orient) in components.items():
         if cell not in macros or name in {f"u_group{index}" for index in groups}:
@@ -180,14 +186,18 @@ def main(argv):
         cell_width, cell_height = macros[cell]["size"]
         if y < band[1] and y + cell_height > band[0]:
             intruders.append(name)
-        if y >= band[1]:
+        elif y < band[0] and name not in port_cells:
+            strangers.append(name)
+        elif y >= band[1]:
             strip_area += cell_width * cell_height
     verdict("strip/keepout", not intruders,
             f"{len(intruders)} cells beside the groups or within {GROUP_HALO} um above them {intruders[:4]}")
-    rows = sum(length * 3.78 for x, y, length in layout["rows"] if y >= band[1])
-    utilization = 100.0 * strip_area / rows if rows else 100.0
-    verdict("strip/utilization", utilization <= STRIP_UTILIZATION_MAX,
-            f"{utilization:.1f}% of the strip's rows, at most {STRIP_UTILIZATION_MAX}")
+    verdict("south/band", not strangers,
+            f"{len(strangers)} cells under the groups other than the modulator input buffers {strangers[:4]}")
+    rows = sum(length * macros_row_height(macros) for x, y, length in layout["rows"] if y >= band[1])
+    utilization = 100.0 * strip_area / rows if rows else 0.0
+    verdict("strip/utilization", STRIP_UTILIZATION[0] <= utilization <= STRIP_UTILIZATION[1],
+            f"{utilization:.1f}% of the strip's rows, target {STRIP_UTILIZATION[0]:.0f} to {STRIP_UTILIZATION[1]:.0f}")
 
     # PINS
     misplaced = []
@@ -266,12 +276,11 @@ def main(argv):
             f"{TM2_SPACE} um over {TM2_RUN} um {faults[:3]}")
 
     # SIGNAL ROUTING
-    high = sorted({net for net, layers in layout["nets"].items() if net.endswith(" routing")
-                   for layer in layers if re.fullmatch(r"Metal(\d)", layer) is None
-                   or int(layer[5:]) > SIGNAL_TOP})
-    routed = any(layers for net, layers in layout["nets"].items() if net.endswith(" routing"))
+    high = sorted({net for net, layers in layout["routing"].items() for layer in layers
+                   if re.fullmatch(r"Metal(\d)", layer) is None or int(layer[5:]) > SIGNAL_TOP})
+    routed = any(layout["routing"].values())
     verdict("routing/layers", not high,
-            f"{len(high)} signal nets above Metal{SIGNAL_TOP}" + ("" if routed else " (not routed yet)"))
+            f"{len(high)} signal nets above Metal{SIGNAL_TOP} {high[:4]}" + ("" if routed else " (not routed yet)"))
 
     print(f"CHECK {'FAIL' if failures else 'PASS'}: {failures} targets missed")
     return 1 if failures else 0

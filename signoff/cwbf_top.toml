@@ -4,6 +4,14 @@ design = "design.json"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The hardened group: abstract and timing views written from its own database,
+# one session per corner.
+[[macro]]
+name = "cwbf_group"
+lef = "build/cwbf_top/views/cwbf_group.lef"
+gds = "build/cwbf_group/final/6_final.gds"
+lib = { slow = "build/cwbf_top/views/cwbf_group_slow.lib", typical = "build/cwbf_top/views/cwbf_group_typical.lib", fast = "build/cwbf_top/views/cwbf_group_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cwbf_top/func.sdc"]
@@ -12,7 +20,52 @@ sdc = ["constraints/cwbf_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/cwbf_top/shift.sdc"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after placement, and the RTL ties the top's own scan outputs low until then"
+
+# POWER
+# The chip feeds this block on its ring: four points a net on each of the north
+# and south TopMetal2 sides and three on each of the west and east TopMetal1
+# sides, as the grid stage lists them.
+[power]
+sources.VDD = [
+  ["TopMetal1", 2874.34, 315.63],
+  ["TopMetal1", 2874.34, 625.59],
+  ["TopMetal1", 2874.34, 935.54],
+  ["TopMetal1", 5.66, 315.63],
+  ["TopMetal1", 5.66, 625.59],
+  ["TopMetal1", 5.66, 935.54],
+  ["TopMetal2", 1080.79, 1243.00],
+  ["TopMetal2", 1080.79, 8.18],
+  ["TopMetal2", 1799.21, 1243.00],
+  ["TopMetal2", 1799.21, 8.18],
+  ["TopMetal2", 2517.63, 1243.00],
+  ["TopMetal2", 2517.63, 8.18],
+  ["TopMetal2", 362.37, 1243.00],
+  ["TopMetal2", 362.37, 8.18],
+]
+sources.VSS = [
+  ["TopMetal1", 15.66, 320.63],
+  ["TopMetal1", 15.66, 625.59],
+  ["TopMetal1", 15.66, 930.54],
+  ["TopMetal1", 2864.34, 320.63],
+  ["TopMetal1", 2864.34, 625.59],
+  ["TopMetal1", 2864.34, 930.54],
+  ["TopMetal2", 1083.29, 1233.00],
+  ["TopMetal2", 1083.29, 18.18],
+  ["TopMetal2", 1796.71, 1233.00],
+  ["TopMetal2", 1796.71, 18.18],
+  ["TopMetal2", 2510.13, 1233.00],
+  ["TopMetal2", 2510.13, 18.18],
+  ["TopMetal2", 369.87, 1233.00],
+  ["TopMetal2", 369.87, 18.18],
+]
+
 [files]
-synth = "build/cwbf_top/synth/1_synth.v"
+synth = "build/cwbf_top/synth/1_2_yosys.v"
 odb = "build/cwbf_top/final/6_final.odb"
 gds = "build/cwbf_top/final/6_final.gds"

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5%
+OCV and the specification's uncertainty; placement rows use ideal clocks and
+estimated wires, so hold, overflow and DRC are not yet measured there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - CLK WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - group
+     - placement
+     - +0.246
+     - 0
+     - not run
+     - not run
+     - not run
+     - 180,272 um2 cells, 57.6% of the core
+     - `group placement <001-group-place.rst>`_
+   * - 2a
+     - top
+     - placement
+     - -1.7
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - `top placement <002-top-place.rst>`_
+   * - 2
+     - top
+     - placement (global route as a check)
+     - +0.201 (-0.59 at global route)
+     - 0 (-4.62 at global route)
+     - not run
+     - 0
+     - not run
+     - 432,136 um2 cells, 51.5% of the strip
+     - `top placement <002-top-place.rst>`_
