@@ -78,7 +78,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cwbf_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "cwbf_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -513,6 +513,23 @@ utilization of 56%:
   near the south pins and the popcount and ``beam_sum`` register near the
   north-east corner.
 
+Top. The four groups stand in a row along the south edge, 29.76 um apart (the
+nearest spacing under 30 um that keeps every group pin on the 0.48 um track
+grid), groups 0 and 1 at R0 and groups 2 and 3 mirrored (MY), so that every
+group's east column with its north pins faces the centre (R5). The top strip
+runs along the north edge above them. It is sized from the top's cell area
+with scan flip-flops counted at 56%, which gives 78 rows (294.8 um) in place of
+the plan's 230 um, because the top holds about 33,000 placed cells against its
+estimate of 17,000. The die is 2,880.00 x 1,251.18 um (2.30:1). The sum
+register is fixed at the centre of the strip, so the longest ``beam_sum`` wire
+is about 1.0 mm. The AHB-Lite pins start 800 um west of the centre and the
+stream pins 800 um east of it, ``mod_bit[16g+k]`` stands on the south edge under
+the group pin it feeds, and ``clk``, ``rst_n`` and the test pins are at the
+north centre. The top routes signals on Metal2 to Metal5 and its supplies on a
+TopMetal1 and TopMetal2 grid and ring, which reaches the groups' TopMetal1 pins
+from TopMetal2. No TopMetal2 line is wider than 5 um, so the kit's TM2.bR
+spacing rule does not bind.
+
 Power grid of the group. Metal1 rails, TopMetal1 straps 2.2 um wide at a
 75.6 um pitch (the group's supply pins), and Metal5 straps 1.6 um wide at a
 20 um pitch over the SRAMs only, crossing their Metal4 pins. Metal5 straps in
