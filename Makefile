@@ -60,6 +60,8 @@ ci-flow:
 # PHYSICAL FLOW
 -include flow/Makefile.group
 -include flow/Makefile.top
+-include flow/Makefile.dft
+-include flow/Makefile.checks
 
 clean:
 	rm -rf $(BUILD)/*

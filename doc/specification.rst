@@ -473,7 +473,8 @@ Every flip-flop is on a chain, and chains stay inside one clock domain.
      - HCLK
 
 No chain ends on a synchronizer's first stage. In the RTL the scan outputs are
-tied low; chains are stitched after placement.
+tied low. The flow stitches the chains in a scan stage after the floorplan,
+ordered by a trial placement.
 
 Size
 ----
