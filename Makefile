@@ -8,7 +8,7 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-flow model cases bench bench-group bench-top mutants mutants-group mutants-top \
+.PHONY: all ci ci-function ci-flow signoff model cases bench bench-group bench-top mutants mutants-group mutants-top \
         early early-group early-top check-floorplan clean help
 
 all: ci
@@ -56,6 +56,20 @@ ci-flow:
 	$(SIGNOFF) signoff/cwbf_group.toml --early $(BUILD)/cwbf_group/5_place.odb -j 4 --out $(BUILD)/signoff/early-group
 	$(MAKE) --no-print-directory top-synth TOP_THREADS=6
 	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each (the
+# group first, since the top reads its views and its run), then the project's
+# own checks. Every step runs, and the target fails at the end if one failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory group-final group-views || status=1; \
+	$(SIGNOFF) signoff/cwbf_group.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_group || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	$(SIGNOFF) signoff/cwbf_top.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck || status=1; \
+	exit $$status
 
 # PHYSICAL FLOW
 -include flow/Makefile.group
