@@ -36,7 +36,8 @@ item marked *open* does not exist or has not passed yet.
      - serious
      - Dividers are integrated clock gates with CLK registers as enables, and
        CLK passes an identical gate
-     - item 7 report at both corners (open)
+     - item 7 report, ``make check-item7``, at both corners (not yet run on a
+       routed top)
    * - R4
      - Clocks split at the clock generator leave about 2 ns of non-common
        latency, and 5% OCV on it adds 0.22 ns of skew
@@ -44,19 +45,21 @@ item marked *open* does not exist or has not passed yet.
      - One CLK trunk to a tap over each group with that group's CLK and CLK_D2
        gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
        0.2 ns after CLK at the registers
-     - item 7 report with OCV; flat timing (open)
+     - item 7 report with OCV, ``make check-item7``; flat timing,
+       ``make check-flat-timing`` (not yet run on a routed top)
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
      - Groups 2 and 3 mirrored (MY)
-     - floorplan check in CI (orientation, pin sides); ``beam_sum`` wire length
-       in the top's run record (open)
+     - top floorplan check (orientation, pin sides); ``beam_sum`` wire of
+       1,021 um in the top placement record
    * - R6
      - SRAM hold was quoted at 8 ps of clock slew; at a tree's slew
        ``A_ADDR`` needs 1.00 ns (slow) and 0.42 ns (fast)
      - minor
      - Hold-buffer estimate of two or three delay cells per SRAM input
-     - hold-buffer area script against 8% (open)
+     - hold-buffer area script, ``make check-areas`` (1.25% on the routed
+       group)
    * - R7
      - ``mod_bit`` budget counted from the pad would move hold by the whole
        insertion delay
@@ -77,7 +80,8 @@ item marked *open* does not exist or has not passed yet.
      - serious
      - Every reset pin follows its reset port through a bypass after the last
        reset register in ``test_mode``
-     - scan shift simulation with zeros in the patterns (open)
+     - scan shift simulation with zeros in the patterns, ``make scan-sim-group``
+       and ``make scan-sim-top``
    * - R10
      - Coarse 63 set right after reset reads unwritten SRAM words (X) into the
        CIC integrators for about 61 word periods
@@ -85,7 +89,7 @@ item marked *open* does not exist or has not passed yet.
      - Each bank counts word periods since reset; reads older than that load
        the idle word
      - ``group:reset_coarse63``, ``top:coarse63``, ``top:rst_alone``;
-       four-state simulation (open)
+       four-state simulation, ``make xcheck``
    * - R11
      - An asynchronously cleared divider cuts a CLK_D2 pulse; the CLK_D2 phase
        at group release depends on the pipeline length
