@@ -48,8 +48,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/ci-group
-	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-top
+	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
+	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6

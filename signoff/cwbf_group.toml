@@ -1,6 +1,10 @@
 include = "signoff/cwbf_group.limits.toml"
 design = "designs/cwbf_group.json"
 
+# CLK_D2 is CLK passed through a clock gate at the group's tap, one pulse in
+# two, so its edges are CLK's.
+related_clocks = [["CLK", "CLK_D2"]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -65,7 +69,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after synthesis, and the RTL ties the scan outputs low until then"
 
+# PORTS THAT THE GROUP DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the group's clock gates open on scan_en and its reset bypass sits in the top, so test_mode only keeps the group's port list equal to the top's wiring"
+
 [files]
 synth = "build/cwbf_group/synth/1_2_yosys.v"
-odb = "build/cwbf_group/final/6_final.odb"
-gds = "build/cwbf_group/final/6_final.gds"
+odb = "build/cwbf_group/6_final.odb"
+gds = "build/cwbf_group/6_final.gds"

@@ -91,11 +91,12 @@ proc write_stage {name} {
 }
 
 # REPORTS
-proc report_clock_slack {corner} {
+proc report_clock_slack {corner {delay max}} {
+  set check [dict get {max "" min " hold"} $delay]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set worst ""
     set total 0.0
-    set ends [find_timing_paths -path_delay max -corner $corner -path_group $clock \
+    set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach end $ends {
       set slack [sta::time_sta_ui [$end slack]]
@@ -106,7 +107,7 @@ proc report_clock_slack {corner} {
         set total [expr {$total + $slack}]
       }
     }
-    puts [format "timing %s %s: WNS %.3f ns, TNS %.3f ns, %d endpoints" $clock $corner $worst $total [llength $ends]]
+    puts [format "timing %s%s %s: WNS %.3f ns, TNS %.3f ns, %d endpoints" $clock $check $corner $worst $total [llength $ends]]
   }
 }
 
@@ -120,6 +121,7 @@ proc report_cells {} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set name [$master getName]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
@@ -185,4 +187,73 @@ proc check_macros_and_supplies {} {
   if {[llength $problems] > 0} {
     error "macro or supply check failed"
   }
+}
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# The latencies that also place the port budgets: each register's active edge,
+# midway between early and late, with clock gates and the SRAMs left out.
+# Returns {clock {corner {mean least most}}} in ns.
+proc clock_arrivals {} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [sta::time_sta_ui $time]
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set arrivals $clock $corner [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return $arrivals
+}
+
+proc clock_offset {arrivals corner} {
+  expr {[lindex [dict get $arrivals CLK_D2 $corner] 0] - [lindex [dict get $arrivals CLK $corner] 0]}
+}
+
+proc report_clock_arrivals {} {
+  set arrivals [clock_arrivals]
+  dict for {clock corners} $arrivals {
+    dict for {corner figures} $corners {
+      lassign $figures mean least most
+      puts [format "latency %s %s: mean %.3f ns, %.3f to %.3f ns, spread %.3f ns" \
+        $clock $corner $mean $least $most [expr {$most - $least}]]
+    }
+  }
+  foreach corner {slow fast} {
+    puts [format "offset CLK_D2 after CLK %s: %.3f ns" $corner [clock_offset $arrivals $corner]]
+  }
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    set latency [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $latency {
+      dict for {corner time} $corners {
+        puts [format "latency %s %s at %s: %.3f ns" $clock $corner [get_full_name $pin] [sta::time_sta_ui $time]]
+      }
+    }
+  }
+}
+
+# HOLD BUFFERS
+# repair_timing names the cells that it adds for hold hold<N>.
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hold_area 0.0
+  set hold_count 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+    $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 }

@@ -27,3 +27,26 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk_d2}   ;# chain and the clock port of it
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.05
+
+# CLOCK TREES
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# eight sinks at most and the root is buffered at a fixed distance.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}   ;# with buf_16 listed, every leaf took it (4% more cell area)
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster {8 50}                ;# sinks and diameter in um of a leaf cluster
+set cts_buffer_distance 100
+set clk_d2_offset {0.0 0.2}           ;# CLK_D2 after CLK at the registers: least, most (ns)
+set clk_d2_estimate_bias 0.05         ;# offset from placement estimates less the extracted one
+set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set clk_d2_pad_limit 6
+set clk_d2_root_driver sg13g2_buf_8
+# Extraction of the routed group brings CLK's launch nearer to CLK_D2's
+# capture at the fast corner than the estimates do, and a margin of 0.05 ns
+# left nothing at the SRAM address inputs.
+set hold_margin 0.10
+
+# ROUTING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_diode sg13g2_antennanp
+set antenna_rounds 3                  ;# repair and detailed route again, at most
