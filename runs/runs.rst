@@ -48,3 +48,13 @@ estimated wires, so hold, overflow and DRC are not yet measured there.
      - not run
      - 432,136 um2 cells, 51.5% of the strip
      - `top placement <002-top-place.rst>`_
+   * - 3
+     - group
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.136
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 201,413 um2 cells, 61.1% of the core
+     - `group sign-off <003-group-signoff.rst>`_
