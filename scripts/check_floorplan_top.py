@@ -24,6 +24,7 @@ TM2_WIDE = 5.0                     # TM2.bR: lines wider than this
 TM2_RUN = 50.0                     # running side by side for more than this
 TM2_SPACE = 5.0                    # keep at least this far apart
 STRIP_UTILIZATION = (45.0, 65.0)   # percent of the strip's rows; 56 at the floorplan with scan twins
+OWN_CHAINS = [16, 17, 18, 19]       # the top's own scan chains
 AHB = re.compile(r"^h(clk|resetn|sel|addr|trans|write|size|wdata|ready|rdata|readyout|resp)\b")
 
 
@@ -223,11 +224,21 @@ def main(argv):
             f"{len(misplaced)} of {len(layout['pins'])} pins off their edge, side or layer {misplaced[:4]}")
 
     # CLOCK GATES
-    # Divider gates are the kit's gates clocked straight from the clk port.
+    # Divider gates are the kit's gates clocked from the clk port, straight or
+    # through the trunk's buffers once the tree is built.
     gates = {name for name, value in components.items() if value[0] == "sg13g2_slgcp_1"}
     clock_net = next((net for net, pins in layout["nets"].items()
                       if ("PIN", "clk") in pins), None)
-    dividers = {inst for inst, pin in layout["nets"].get(clock_net, []) if inst in gates and pin == "CLK"}
+    output_net = {(inst, pin): net for net, pins in layout["nets"].items() for inst, pin in pins}
+    dividers = set()
+    trunk = [clock_net] if clock_net else []
+    while trunk:
+        net = trunk.pop()
+        for inst, pin in layout["nets"].get(net, []):
+            if inst in gates and pin == "CLK":
+                dividers.add(inst)
+            elif inst in components and pin == "A" and (inst, "X") in output_net:
+                trunk.append(output_net[(inst, "X")])
     taps = {}
     for net, pins in layout["nets"].items():
         driver = [inst for inst, pin in pins if inst in dividers and pin == "GCLK"]
@@ -249,6 +260,52 @@ def main(argv):
     tapped = sum(1 for sinks in taps.values() if sinks)
     verdict("clock/taps", tapped == 2 * GROUPS and not far,
             f"{tapped} group gates and {len(dividers) - tapped} centre gates, {len(far)} away from their tap {far[:3]}")
+
+    # SCAN CHAINS
+    # The top's own chains run from scan_in to scan_out through the flops'
+    # scan inputs and never end on a synchronizer's first stage.
+    scan_loads = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            if pin == "SCD":
+                scan_loads.setdefault(net, []).append(inst)
+    broken = []
+    lengths = []
+    for chain in OWN_CHAINS:
+        net = next((name for name, pins in layout["nets"].items() if ("PIN", f"scan_in[{chain}]") in pins), None)
+        count = 0
+        last = None
+        seen = set()
+        end = ("PIN", f"scan_out[{chain}]")
+        while net:
+            # the next scan input or the port, through buffers that repair added
+            reached = [net]
+            found = None
+            for wire in reached:
+                if end in layout["nets"].get(wire, []):
+                    found = end
+                    break
+                loads = [inst for inst in scan_loads.get(wire, []) if inst not in seen]
+                if loads:
+                    found = loads[0]
+                    break
+                reached += [output_net[(inst, "X")] for inst, pin in layout["nets"].get(wire, [])
+                            if pin == "A" and (inst, "X") in output_net
+                            and components.get(inst, ("",))[0].startswith(("sg13g2_buf", "sg13g2_dlygate"))]
+            if found is None or found == end:
+                net = wire if found == end else None
+                break
+            last = found
+            seen.add(last)
+            count += 1
+            net = output_net.get((last, "Q"))
+        if not net or ("PIN", f"scan_out[{chain}]") not in layout["nets"].get(net, []) or count == 0:
+            broken.append(f"scan_in[{chain}] reaches no scan_out after {count} flops")
+        elif "sync_stage1" in last:
+            broken.append(f"chain {chain} ends on {last}")
+        lengths.append(count)
+    verdict("scan/chains", not broken,
+            f"chains {OWN_CHAINS[0]} to {OWN_CHAINS[-1]}: {', '.join(str(length) for length in lengths)} flops {broken[:3]}")
 
     # SUPPLY
     off_layer = sorted({f"{layer} {shape}" for layer, shape, box in layout["supply"]

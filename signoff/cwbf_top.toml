@@ -9,7 +9,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "cwbf_group"
 lef = "build/cwbf_top/views/cwbf_group.lef"
-gds = "build/cwbf_group/final/6_final.gds"
+gds = "build/cwbf_group/6_final.gds"
 lib = { slow = "build/cwbf_top/views/cwbf_group_slow.lib", typical = "build/cwbf_top/views/cwbf_group_typical.lib", fast = "build/cwbf_top/views/cwbf_group_fast.lib" }
 
 [[mode]]
@@ -26,6 +26,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after placement, and the RTL ties the top's own scan outputs low until then"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is decoded (the interface description, section AHB-Lite slave)"
+
+# CROSSINGS
+# The specification, section Clock-domain crossings: one request/acknowledge
+# bridge between HCLK and CLK, and the CLK side's reset state to HCLK.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request", "u_cdc_bridge.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-register cwbf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkgen.rst_stage3_core"]
+reason = "the CLK side's reset state reaches the HCLK side through cwbf_sync u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.request_write", "u_cdc_bridge.request_wdata", "u_cdc_bridge.request_address"]
+to = ["u_cdc_bridge.access_write", "u_cdc_bridge.access_wdata", "u_cdc_bridge.access_address"]
+reason = "held stable while the request is high, and captured on CLK only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.response_data"]
+to = ["u_ahb_slave.hrdata"]
+reason = "held stable while the acknowledge is high, and taken on HCLK only after the synchronized acknowledge"
 
 # POWER
 # The chip feeds this block on its ring: four points a net on each of the north
@@ -67,5 +98,5 @@ sources.VSS = [
 
 [files]
 synth = "build/cwbf_top/synth/1_2_yosys.v"
-odb = "build/cwbf_top/final/6_final.odb"
-gds = "build/cwbf_top/final/6_final.gds"
+odb = "build/cwbf_top/6_final.odb"
+gds = "build/cwbf_top/6_final.gds"

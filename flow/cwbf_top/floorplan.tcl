@@ -335,15 +335,24 @@ foreach g {1 2 3} {
 if {[llength $sum_regs] == 0} {
   error "no register is reached from every group's beam_sum"
 }
+# Each is spaced by the width of its scan twin, which replaces it before the grid.
+proc scan_width {inst} {
+  set master [$inst getMaster]
+  if {[regsub {^sg13g2_df} [$master getName] sg13g2_sdf twin]} {
+    set master [$::db findMaster $twin]
+  }
+  return [um [$master getWidth]]
+}
+
 set width 0.0
 foreach name $sum_regs {
-  set width [expr {$width + [um [[[$block findInst $name] getMaster] getWidth]] + 4 * $site_w}]
+  set width [expr {$width + [scan_width [$block findInst $name]] + 4 * $site_w}]
 }
 set x [expr {$centre_x - $width / 2}]
 foreach name $sum_regs {
   set inst [$block findInst $name]
   place_fixed $inst $x [expr {$strip_y + $row_h}]
-  set x [expr {$x + [um [[$inst getMaster] getWidth]] + 4 * $site_w}]
+  set x [expr {$x + [scan_width $inst] + 4 * $site_w}]
 }
 puts [format "sum register: %d bits at the centre, x %.1f to %.1f um" [llength $sum_regs] \
   [expr {$centre_x - $width / 2}] [expr {$centre_x + $width / 2}]]

@@ -1,0 +1,259 @@
+source [file join [file dirname [info script]] settings.tcl]
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] reports.tcl]
+
+# PLACED DATABASE, SLOW CORNER
+# One corner a session: with both loaded, a divided clock takes the slow
+# latency up to its gate at the fast corner too, and the fast corner's hold
+# is repaired in a session of its own.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views $::env(GROUP_VIEWS)
+set out_dir $::env(STAGE_DIR)
+
+set corners {slow}
+define_corners slow
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $views/cwbf_group_slow.lib
+read_db $::env(PLACE_ODB)
+source $kit/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc centre_of {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+}
+
+proc clock_pins {insts} {
+  return [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+}
+
+# DIVIDER GATES
+# The gates on the clk port's net: at each group's tap a pair that drives that
+# group's clk and clk_d2 pins, and at the centre the top's own CLK and CLK_D4 gates.
+set clk_net [[$block findBTerm clk] getNet]
+set taps [dict create]
+set centre_gates {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    error "clk drives [$inst getName], which is no divider gate"
+  }
+  set group ""
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set group [[$sink getInst] getName]
+    }
+  }
+  if {$group eq ""} {
+    lappend centre_gates $inst
+  } else {
+    dict lappend taps $group $inst
+  }
+}
+if {[dict size $taps] != 4 || [llength $centre_gates] != 2} {
+  error "expected four taps of two gates and two centre gates"
+}
+foreach inst $centre_gates {
+  if {[string match *d4_gate* [$inst getName]]} {
+    set top_d4_gate $inst
+  } else {
+    set top_clk_gate $inst
+  }
+}
+
+# TRUNK
+# A one-axis H-tree along the strip: the root at the centre, a branch buffer
+# midway between each side's two taps, and a buffer at each tap that drives
+# only that tap's pair of gates. The centre tap hangs on the root.
+set tap_x [dict create]
+dict for {group gates} $taps {
+  dict set tap_x $group [lindex [centre_of $gates] 0]
+}
+set sides [lsort -real -stride 2 -index 1 [dict get $tap_x]]
+set west [lmap {group x} [lrange $sides 0 3] {set group}]
+set east [lmap {group x} [lrange $sides 4 7] {set group}]
+lassign [centre_of $centre_gates] centre_x centre_y
+set tap_y [expr {[lindex [centre_of [lindex [dict values $taps] 0]] 1] + 4.0}]
+
+set all_gates [concat $centre_gates {*}[dict values $taps]]
+proc trunk_buffer {net gates x y name} {
+  set inst [insert_buffer -buffer_cell $::trunk_buffer -net $net -load_pins [clock_pins $gates] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  set name [get_full_name $inst]
+  return [list $name [get_name [get_nets -of_objects [get_pins $name/X]]]]
+}
+lassign [trunk_buffer clk $all_gates $centre_x [expr {$centre_y + 8.0}] clk_trunk_root] root root_net
+lassign [trunk_buffer $root_net $centre_gates $centre_x [expr {$centre_y + 4.0}] clk_trunk_centre] centre_buffer
+set branches {}
+foreach side {west east} {
+  set groups [set $side]
+  set gates [concat {*}[lmap group $groups {dict get $taps $group}]]
+  set branch_x [expr {([dict get $tap_x [lindex $groups 0]] + [dict get $tap_x [lindex $groups 1]]) / 2.0}]
+  lassign [trunk_buffer $root_net $gates $branch_x $centre_y clk_trunk_$side] branch branch_net
+  lappend branches $branch
+  foreach group $groups {
+    trunk_buffer $branch_net [dict get $taps $group] [dict get $tap_x $group] $tap_y clk_tap_$group
+    puts [format "tap %s at x %.1f um, branch %s at x %.1f um" $group [dict get $tap_x $group] $side $branch_x]
+  }
+}
+puts [format "trunk root and centre tap at (%.1f, %.1f) um" $centre_x $centre_y]
+
+# LEAF TREES
+# The tree builder starts at every clock source and would buffer the trunk
+# again, so for this step alone the clocks are defined on the centre gates'
+# outputs and on hclk. The trees then start below the gates, with the
+# functional clock gates balanced into them, and the group taps are left alone.
+# The out_clk port buffer on the CLK_D4 gate's net looks like a clock buffer,
+# and the tree builder then leaves that whole net unbuffered (CTS-0105), so
+# the buffer is taken off the net for this step and put back below.
+set out_driver [[lindex [[[$block findBTerm out_clk] getNet] getITerms] 0] getInst]
+set out_input [$out_driver findITerm A]
+$out_input disconnect
+foreach {name inst} [list TREE_CLK $top_clk_gate TREE_CLK_D4 $top_d4_gate] {
+  create_clock -name $name -period 5.555 [get_pins "[$inst getName]/GCLK"]
+}
+create_clock -name TREE_HCLK -period 20.0 [get_ports hclk]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance -repair_clock_nets
+delete_clock [all_clocks]
+$out_input connect [[$top_d4_gate findITerm GCLK] getNet]
+
+# CONSTRAINTS
+# The port budgets count from the mean arrival at the registers, so the SDC is
+# read again once the tree is complete.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PADDING
+# Delay cells go in ahead of the pins named, the longest that still leaves the
+# measured latency at most a little past its aim, one at a time. The tree
+# builder ignores clock latency on pins, so this is done after the tree.
+set pad_count 0
+proc pad {pins measure aim} {
+  set kept {}
+  while {[eval $measure] < $aim - 0.04} {
+    set inserted 0
+    foreach cell $::pad_cells {
+      set name clk_pad$::pad_count
+      set net [get_name [get_nets -of_objects [lindex [get_pins $pins] 0]]]
+      set xs {}
+      set ys {}
+      foreach pin [get_pins $pins] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        lappend xs [um $x]
+        lappend ys [um $y]
+      }
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set name [get_full_name [insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
+        -buffer_name $name -net_name $name -location $location]]
+      estimate_parasitics -placement
+      if {[eval $measure] <= $aim + 0.04} {
+        incr ::pad_count
+        lappend kept $name
+        set inserted 1
+        break
+      }
+      # remove_buffers with no match strips every buffer, the trees too
+      set trial [get_cells -quiet $name]
+      if {[llength $trial] != 1} {
+        error "padding cell $name was not inserted"
+      }
+      remove_buffers $trial
+      estimate_parasitics -placement
+    }
+    if {!$inserted} break
+  }
+  return $kept
+}
+
+# The earlier of the top's two trees is padded ahead of its gate, then both
+# together ahead of the centre tap, until the top's registers meet the groups'
+# at the slow corner.
+set core_pin [$top_clk_gate getName]/CLK
+set d4_pin [$top_d4_gate getName]/CLK
+set latencies [clock_latencies]
+dict for {clock figures} $latencies {
+  puts [format "tree %s: %.3f ns slow" $clock [lindex [dict get $figures slow] 0]]
+}
+set core_latency [lindex [dict get $latencies CLK slow] 0]
+set d4_latency [lindex [dict get $latencies CLK_D4 slow] 0]
+if {$core_latency < $d4_latency} {
+  set own_pads [pad $core_pin {mean_latency CLK slow} $d4_latency]
+} else {
+  set own_pads [pad $d4_pin {mean_latency CLK_D4 slow} $core_latency]
+}
+set group_latency [mean_latency GROUP_CLK slow]
+set centre_pads [pad [list $core_pin $d4_pin] {expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}} \
+  $group_latency]
+puts "centre padding: [llength $own_pads] cells on one gate, [llength $centre_pads] on both"
+
+# If the top's trees came out later than the groups', the groups are padded
+# instead, ahead of both branches, so that each tap's pair stays common.
+set branch_pins [lmap branch $branches {string cat $branch/A}]
+set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
+set group_pads [pad $branch_pins {mean_latency GROUP_CLK slow} $top_latency]
+puts "group padding: [llength $group_pads] cells"
+
+# CLK_D2 AT THE TAPS
+# The group's clk pin loads its gate more than clk_d2 does, and its own tree is
+# longer, so CLK_D2 would reach the group's registers ahead of CLK. Delay cells
+# after each tap's CLK_D2 gate bring it to the aim after CLK.
+for {set g 0} {$g < 4} {incr g} {
+  set offset_pads [pad u_group$g/clk_d2 [list group_offset $g slow] $clk_d2_offset]
+  puts [format "u_group%d CLK_D2 padding: %d cells, offset %.3f ns" $g [llength $offset_pads] [group_offset $g slow]]
+}
+
+# FORWARDED CLOCK
+# out_clk leaves from the CLK_D4 gate's own net, ahead of its tree, and is
+# brought to the mean of the CLK_D4 registers by hand: repair_timing can crash
+# where a clock is the data.
+set out_pin [$out_driver getName]/A
+set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow] [mean_latency CLK_D4 slow]]
+puts "out_clk padding: [llength $out_pads] cells"
+
+# LEGALIZE
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk|tap|pad)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -placement
+
+# POST-TREE CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# SAVE
+write_db $out_dir/5_1_cts_slow.odb
+
+# REPORTS
+report_stage $out_dir/5_1_cts_slow_report.txt

@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] settings.tcl]
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] reports.tcl]
+
+# CLOCK TREE DATABASE, SLOW CORNER
+# Repair here is at the slow corner. The fast corner's hold was repaired after
+# the tree with a margin, and is measured again on the final layout.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views $::env(GROUP_VIEWS)
+set out_dir $::env(STAGE_DIR)
+
+set corners {slow}
+define_corners slow
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $views/cwbf_group_slow.lib
+read_db $::env(CTS_ODB)
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PINS INSIDE THE DIE
+# The floorplan centres each pin on the die edge, so half of it lies outside.
+# Each is placed again on the same track, drawn in by half its length.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set shift [expr {max([$die yMin] - [$box yMin], 0) - max([$box yMax] - [$die yMax], 0)}]
+  if {$shift == 0} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $shift / double($dbu)}]
+  place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] -location [list $x $y] \
+    -pin_size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]] -placed_status
+}
+
+# BUFFER CHAINS
+# Setup repair after the tree strings buf_1 cells one after another on side
+# paths (over 30 on the sample counter's carry, 3.3 ns), so those with a single
+# load are taken out and setup is repaired again without buffering.
+estimate_parasitics -placement
+set chain_cells {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm X] getNet] getITerms] {$iterm isInputSignal}] 0]
+  if {[llength $loads] == 1} {
+    lappend chain_cells [$inst getName]
+  }
+}
+puts "buffer chains: [llength $chain_cells] single-load repair buffers removed"
+# remove_buffers with no match strips every buffer, the trees too
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+}
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+report_stage $out_dir/5_2_place_repair_report.txt
+
+# ANTENNA CELLS AT THE GROUPS' EDGES
+# The group's abstract has no antenna values, so a net across its edge can
+# break the rule in the GDS while check_antennas passes. A diode goes beside
+# each of the group's inputs and beside each gate that the group drives.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_count 0
+proc add_diode {net iterm} {
+  set inst [odb::dbInst_create $::block $::diode_master antenna_edge$::diode_count]
+  incr ::diode_count
+  [$inst findITerm A] connect $net
+  lassign [$iterm getAvgXY] ok x y
+  $inst setLocation [expr {$x - [$::diode_master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+foreach group [$block getInsts] {
+  if {![[$group getMaster] isBlock]} continue
+  foreach iterm [$group getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $net $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $net $load
+        }
+      }
+    }
+  }
+}
+puts "antenna cells at the groups' edges: $diode_count"
+global_connect
+detailed_placement
+check_placement
+
+# GLOBAL ROUTE
+# Metal2 carries the cells' pins and is kept the least full.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+dict for {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/5_2_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage $out_dir/5_2_grt_report.txt
+
+# No repair at global route. Setup reads about 0.6 ns worse here than on the
+# extracted layout, and repair_design stopped at this point with EST-0104
+# (inconsistent parasitics state), so timing is repaired on the placement
+# estimate above and judged on the extracted final layout.
+
+# ANTENNAS AT GLOBAL ROUTE
+repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+global_connect
+check_placement
+write_db $out_dir/5_2_grt.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
+set violations [check_antennas -report_file $out_dir/5_2_antenna.rpt]
+if {$violations > 0} {
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
+  check_antennas -report_file $out_dir/5_2_antenna.rpt
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# SAVE
+write_db $out_dir/5_2_route.odb

@@ -1,0 +1,21 @@
+# SCAN
+# Chains of the top's own flops, by the clock that reaches them: the CLK and
+# CLK_D4 gates at the centre tap, or the hclk port.
+set scan_chains {16 CLK 17 CLK_D4 18 CLK_D4 19 HCLK}
+set scan_density 0.55
+
+# CLOCK TREE
+set trunk_buffer sg13g2_buf_16                ;# root, branch and tap nodes
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8                       ;# the kit's fanout limit of 8
+set tree_cluster_diameter 60
+set tree_buffer_distance 100
+set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
+set hold_margin 0.05
+set clk_d2_offset 0.1                          ;# CLK_D2 after CLK at the groups' registers, aim in ns
+
+# ROUTING
+set signal_layers {Metal2 Metal5}
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}  ;# no decap, to keep M1.b clean
