@@ -58,3 +58,13 @@ estimated wires, so hold, overflow and DRC are not yet measured there.
      - 0
      - 201,413 um2 cells, 61.1% of the core
      - `group sign-off <003-group-signoff.rst>`_
+   * - 4
+     - top
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - -0.566
+     - -19.3
+     - +0.009 (fast)
+     - 0
+     - 0 router violations, 4 shorts, DRC not concluded
+     - 533,452 um2 cells
+     - `top sign-off <004-top-signoff.rst>`_

@@ -9,33 +9,41 @@ by 1,024 through two CICs and two half-bands, removes clutter with a
 first-order high-pass, and delivers one complex 24-bit sample per 1,024 CLK
 cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
-![Placed top: four groups along the south edge, the top strip along the north](runs/top_place.png)
+![Routed top: four groups along the south edge, the top strip along the north](runs/top_final.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing and the whole sign-off run come next.
+The design is **not signed off**. The channel group passes the sign-off
+command (SIGNOFF PASS, [group sign-off](runs/003-group-signoff.rst)). The top
+is routed to GDS and its first whole sign-off run fails, with every miss in
+`signoff/pending` ([top sign-off](runs/004-top-signoff.rst)).
+
+The RTL is frozen. After freeze an RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty unless stated. Placement figures use ideal clocks
-and estimated wires.
+Figures come from the sign-off command's whole runs unless another source is
+named, at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty for setup, and at the fast corner for hold.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 1,024 CLK per sample | 1,024 | top bench, workload run (`make bench-top`) |
-| group CLK setup, placed | WNS >= -0.28 ns | +0.246 ns | [group placement](runs/001-group-place.rst) |
-| group CLK_D2 setup, placed | | +2.015 ns | [group placement](runs/001-group-place.rst) |
-| top CLK setup, placed | WNS >= -0.28 ns | +0.115 ns | [top placement](runs/002-top-place.rst) |
-| group start utilization | 56% | 55.8% (57.6% placed) | [group placement](runs/001-group-place.rst) |
-| group cells | estimate 14,000 | 6,865 placed | [group placement](runs/001-group-place.rst) |
-| mutants, group | 26 of 30, 14 of 20 | passed | `make mutants-group` |
-| mutants, top | 26 of 30, 14 of 20 | passed | `make mutants-top` |
-| skew within a domain | 0.6 ns | not measured yet (no tree) | |
-| CLK to divided clock | 0.5 ns | not measured yet (no tree) | |
-| insertion delay | 6.0 / 6.5 / 2.7 ns | not measured yet (no tree) | |
-| hold buffers | under 8% of cell area | not measured yet | |
-| static IR drop | 1.5% per level | not measured yet | |
-| sign-off at both levels | SIGNOFF PASS | not run yet | |
+| target | limit | group | top | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS | FAIL | [group](runs/003-group-signoff.rst), [top](runs/004-top-signoff.rst) |
+| setup at 180 MHz | slack >= 0 | +0.136 ns | -0.566 ns | same |
+| hold | slack >= 0 | +0.025 ns | +0.009 ns | same |
+| throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
+| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.130 slow, +0.073 fast | 0.04 to 0.06 slow | group flow report, top flow report |
+| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | 0.70 (CLK over top and groups) | top flow report |
+| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.41 / 1.54 ns | CLK 3.41, CLK_D2 3.47, CLK_D4 3.10, HCLK 1.02 | top flow report |
+| non-common clock latency | 1.5 ns | | 1.60 to 2.53 ns | top flow report |
+| hold buffers | under 8% of cell area | 1.60% | 0.47% | flow reports |
+| static IR drop | 1.5% per level | 0.17% | 0.98% | same |
+| DRC, LVS | clean | clean | LVS clean, DRC not concluded | same |
+| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | same |
+| mutants | 26 of 30, 14 of 20 | 30, 19 | 29, 19 | same |
+| group start utilization | 56% | 55.8% (61.1% routed) | | [group placement](runs/001-group-place.rst) |
+
+The item 7 report, flat timing and flat skew scripts (`make own-checks`) have
+not yet run on the sign-off outputs of both levels together.
 
 ## Tools
 
@@ -51,7 +59,7 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It runs `make ci`: the model's self-checks, `signoff run --only
-lock,design,bench,mutants` at both levels, the group's flow from synthesis
+lock,design,bench,coverage,mutants` at both levels, the group's flow from synthesis
 through placement (which stops on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the
 floorplan and scan check on the placed group, the two faulty constraint files
@@ -75,7 +83,14 @@ the top's synthesized netlist.
 
 ## Build
 
-`make group-place` and `make top-place` build each level through placement
-in `build/` (a link to a cache folder, never committed). `make bench`,
-`make mutants` and `make ci` run the function checks. Each stage is redone
-only when the content of its inputs changes.
+`make group-final` and `make top-final` build each level to GDS in `build/`
+(a link to a cache folder, never committed), and `make group-views` writes
+the group's hand-off views. `make signoff` rebuilds both levels from a clean
+checkout, runs the sign-off command on each and then the project's own
+checks (`make own-checks`: flat timing, the item 7 report, clock skew and
+insertion delay, hold-buffer area, utilization, TopMetal2 spacing, clock-path
+slew; `make scan-sim-group scan-sim-top xcheck`: the scan shift simulation
+and the four-state check). Each stage is redone only when the content of its
+inputs changes. The sign-off command is the only sign-off; where it cannot
+judge an item, the project's own check stands in and the pending list says
+so.
