@@ -70,3 +70,15 @@ separate decks run. DRC was stopped unfinished with three parts of the kit's
 extra rules still running and 0 markers in the parts that ended.
 
 .. image:: top_final.png
+
+Own checks on both sign-off runs (``make own-checks``)::
+
+    FLAT TIMING FAIL: func slow_1p08V_125C, 3 clock checks with negative slack
+    u_group0  slow_1p08V_125C  CLK->CLK_D2      150      0.957  u_clkgen.rst_stage3_group0$_DFF_PN0_/CLK -> u_group0/g_bank[1].u_bank.read_word[31]$_DFF_PN0_/RESET_B (hold)
+    top       slow_1p08V_125C  CLK_D4->CLK       18      1.123  u_clutter.out_valid$_DFF_PN0_/CLK -> u_regs.u_sample_gate.u_gate/GATE (setup)
+    slow_1p08V_125C  CLK       9101    2.916    3.899 ( 6.0)    0.983 (0.6)
+    TM2 PASS: build/cwbf_top/6_final.gds
+
+The item 7 misses have the same cause as the skew: the groups' clocks lag the
+top's by about 0.44 ns, and the reset and clock-gate enable paths between the
+top strip and the groups carry it whole.

@@ -32,7 +32,8 @@ uncertainty for setup, and at the fast corner for hold.
 | hold | slack >= 0 | +0.025 ns | +0.009 ns | same |
 | throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
 | CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.130 slow, +0.073 fast | 0.04 to 0.06 slow | group flow report, top flow report |
-| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | 0.70 (CLK over top and groups) | top flow report |
+| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.98 slow, 0.34 fast; CLK_D2 0.14, CLK_D4 0.24, HCLK 0.04 | `make check-clocks` |
+| CLK to divided clock, launch to capture (item 7) | 0.5 ns | CLK_D2 to CLK 0.25 | CLK to CLK_D2 0.92 to 0.96 on reset paths into the groups, CLK_D4 to CLK 1.12 (slow) | `make check-item7` |
 | insertion delay | 6.0 / 6.5 / 2.7 ns | 1.41 / 1.54 ns | CLK 3.41, CLK_D2 3.47, CLK_D4 3.10, HCLK 1.02 | top flow report |
 | non-common clock latency | 1.5 ns | | 1.60 to 2.53 ns | top flow report |
 | hold buffers | under 8% of cell area | 1.60% | 0.47% | flow reports |
@@ -42,8 +43,12 @@ uncertainty for setup, and at the fast corner for hold.
 | mutants | 26 of 30, 14 of 20 | 30, 19 | 29, 19 | same |
 | group start utilization | 56% | 55.8% (61.1% routed) | | [group placement](runs/001-group-place.rst) |
 
-The item 7 report, flat timing and flat skew scripts (`make own-checks`) have
-not yet run on the sign-off outputs of both levels together.
+The project's own checks (`make own-checks`) ran on the two sign-off runs
+above: flat timing fails the functional mode at the slow corner on the same
+CLK paths as the top's run and passes the other three mode and corner pairs,
+the item 7 report and the flat skew fail as listed, and the hold-buffer area,
+utilization and TopMetal2 spacing checks pass. The SDCs set no clock-path slew
+limit, so that check reports nothing to measure.
 
 ## Tools
 
