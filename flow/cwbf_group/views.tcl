@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 
 # CONSTRAINTS OF A MODE
 # Written out resolved, with the reference pins of the port budgets named, so
-# that the block SDC reads without the sign-off helper.
+# that the block SDC reads without the sign-off command's sdc.tcl.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_spef $build/6_final_$corner.spef
