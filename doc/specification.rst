@@ -374,6 +374,15 @@ clocks stop and start on whole pulses (R11). The gates' test enable is
 ``test_mode``, which lets every CLK pulse through in shift mode. ``out_clk``
 carries CLK_D4 unchanged, high for 2.78 ns with its rising edge at CLK_D4's.
 
+Clock structure. One CLK trunk leaves the clock generator at the centre of
+the top strip and runs, hand-placed, to a tap over each group's clock pins.
+Each tap holds that group's CLK gate and CLK_D2 gate, so everything up to the
+tap is common to CLK and CLK_D2 and 5% OCV acts only on the gate and the
+group's own trees. The CLK_D4 gate and the top's own CLK gate sit at the
+centre tap. Inside a group the CLK_D2 root is padded so that CLK_D2 reaches
+the registers 0 to 0.2 ns after CLK at both corners. The top's trees are
+balanced to the clock latency that the group's timing views give.
+
 Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
 ``scan_en`` as their test enable, so they are open in shift.
 
