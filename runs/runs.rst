@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner with 5%
+One row per flow run that decided something; the mutation runs on the top
+bench are recorded in `top bench against mutation survivors
+<005-top-mutants.rst>`_. Slack is at the slow corner with 5%
 OCV and the specification's uncertainty; placement rows use ideal clocks and
 estimated wires, so hold, overflow and DRC are not yet measured there.
 
