@@ -8,7 +8,8 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-flow signoff model cases bench bench-group bench-top mutants mutants-group mutants-top \
+.PHONY: all ci ci-function ci-flow signoff model cases bench bench-group bench-top bench-bridge bench-bridge-faults \
+        mutants mutants-group mutants-top \
         early early-group early-top check-floorplan clean help
 
 all: ci
@@ -32,6 +33,47 @@ bench-group:
 bench-top:
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-top
 
+# BRIDGE UNIT BENCH
+# Icarus with the kit's own clock-gate model. The kit's cell file draws one
+# "sorry" line for each timing path that Icarus leaves out, which is harmless
+# in a zero-delay simulation.
+BRIDGE_BUILD := $(BUILD)/bench-bridge
+BRIDGE_RTL   := rtl/cwbf_sync.sv rtl/cwbf_clock_gate.sv rtl/cwbf_ahb_slave.sv rtl/cwbf_cdc_bridge.sv
+CELL_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# $(1) is the folder, $(2) the bridge source, $(3) the bench's plusargs
+bridge_bench = iverilog -g2012 -DFUNCTIONAL -s cwbf_bridge_tb -o $(1)/bridge.vvp tb/cwbf_bridge_tb.sv \
+	  $(filter-out rtl/cwbf_cdc_bridge.sv,$(BRIDGE_RTL)) $(2) \
+	  -l $(CELL_MODELS)/sg13g2_stdcell.v -l $(CELL_MODELS)/sg13g2_udp.v > $(1)/iverilog.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/iverilog.log; exit 1; }; \
+	vvp -n $(1)/bridge.vvp $(3) > $(1)/bridge.log 2>&1
+
+bench-bridge:
+	@mkdir -p $(BRIDGE_BUILD)
+	@$(call bridge_bench,$(BRIDGE_BUILD),rtl/cwbf_cdc_bridge.sv,); \
+	  grep -E '^(BENCH|hresetn sweep|rst_n sweep|[0-9]+ transfers)' $(BRIDGE_BUILD)/bridge.log; \
+	  grep -q '^BENCH PASS$$' $(BRIDGE_BUILD)/bridge.log && ! grep -q '^BENCH FAIL' $(BRIDGE_BUILD)/bridge.log
+
+# Three broken copies of the bridge must each fail the bench: the payload
+# cleared by hresetn (the design before R13), the CLK end taking a request
+# from before rst_n, and rst_n clearing the read data.
+bench-bridge-faults:
+	@mkdir -p $(BRIDGE_BUILD)/payload $(BRIDGE_BUILD)/stale $(BRIDGE_BUILD)/cleared
+	@perl -0pe "s/always_ff \@\(posedge wdata_clk\) begin\n/always_ff \@(posedge wdata_clk or negedge hresetn) if (!hresetn) begin\n    request_address <= 7'd0;\n    request_write   <= 1'b0;\n    request_wdata   <= 32'd0;\n  end else begin\n/" \
+	  rtl/cwbf_cdc_bridge.sv > $(BRIDGE_BUILD)/payload/cwbf_cdc_bridge.sv
+	@sed "s/request_seen_idle <= 1'b0;/request_seen_idle <= 1'b1;/" rtl/cwbf_cdc_bridge.sv \
+	  > $(BRIDGE_BUILD)/stale/cwbf_cdc_bridge.sv
+	@sed -e 's/negedge read_rst_n/negedge clk_rst_n/' -e 's/if (!read_rst_n)/if (!clk_rst_n)/' \
+	  rtl/cwbf_cdc_bridge.sv > $(BRIDGE_BUILD)/cleared/cwbf_cdc_bridge.sv
+	@for fault in payload:+sweep=hrst stale:+sweep=rst cleared:+sweep=rst; do \
+	  name=$${fault%%:*}; \
+	  cmp -s rtl/cwbf_cdc_bridge.sv $(BRIDGE_BUILD)/$$name/cwbf_cdc_bridge.sv \
+	    && { echo "fault $$name: the edit did not apply"; exit 1; }; \
+	  $(call bridge_bench,$(BRIDGE_BUILD)/$$name,$(BRIDGE_BUILD)/$$name/cwbf_cdc_bridge.sv,$${fault#*:}); \
+	  grep -m 1 -E '^BENCH FAIL' $(BRIDGE_BUILD)/$$name/bridge.log \
+	    || { echo "fault $$name was not caught by the bridge bench"; exit 1; }; \
+	done
+
 mutants: mutants-group mutants-top
 
 mutants-group:
@@ -46,11 +88,12 @@ mutants-top:
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
+	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
@@ -69,7 +112,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked only from the requirements and the plan. Each row is a fault they showed
 with a concrete case, the fix now in the specification, and the test or run
-that covers it. Test names are bench runs (``top:NAME`` for the top testbench,
+that covers it. R13 to R15 come from a second reading of the plan's reset
+rules, made after the RTL existed; each was run on the design as it then stood
+(R13 and R15 failed there, R14 passed). Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -103,3 +105,34 @@ item marked *open* does not exist or has not passed yet.
      - One guard bit in the half-band accumulators and the clutter state,
        saturation to 24 bits
      - ``model/test_model.py`` step and sign-flip cases; ``top:steps``
+   * - R13
+     - ``hresetn`` falls just before the CLK end captures a request's address
+       and data; the HCLK end's payload registers clear, and the CLK end
+       performs a different access (in simulation, a read of address 0 in
+       place of the write)
+     - serious
+     - The payload has no reset and is loaded only when the bridge is idle,
+       at the edge that raises the request; the address phase goes to a
+       holding register of its own
+     - bridge unit bench, ``make bench-bridge`` (``hresetn`` swept over each
+       access in 0.5 ns steps, minimum and short pulses; ``rst_n`` swept over
+       reads); ``make bench-bridge-faults``
+   * - R14
+     - A synchronizer on ``hresetn`` would leave the slave in reset for two
+       HCLK edges after the fabric, so an access in the first cycle would be
+       answered OKAY and lost
+     - no change
+     - The slave takes ``hresetn`` directly and holds the first access with
+       wait states until the bridge is idle
+     - ``top:hrst_first`` (extra bench run, under coverage and mutants)
+   * - R15
+     - ``rst_n`` falling between CLK edges n and n+1 clears the output
+       registers at once while the CLK_D4 enable, cleared synchronously, still
+       gives an ``out_clk`` pulse at n+1, so outputs change less than 10 ns
+       before that edge
+     - serious
+     - The output FIFO has its own reset stage, asserted at edge n+3 or n+4
+       through a two-register synchronizer and released at edge 0 with the
+       others
+     - ``top:stream_reset`` (extra bench run, rst_n falls at every CLK_D4
+       phase); output valid-time monitor in every top bench run

@@ -244,8 +244,12 @@ Output stream
 -------------
 
 ``out_clk`` is CLK_D4, high for 2.78 ns of 22.22 ns. ``out_valid``, ``out_i``,
-``out_q`` change only after a rising edge of ``out_clk``, and ``out_ready`` is
-sampled at the rising edge. A sample is transferred at a rising edge where
+``out_q`` change only in the 12.22 ns after a rising edge of ``out_clk``, so
+they are stable for the 10 ns before the next one, and ``out_ready`` is
+sampled at the rising edge. The one exception is reset: ``rst_n`` clears them
+three or four CLK cycles after it falls, once ``out_clk`` has stopped, and a
+sample offered at the last ``out_clk`` pulse after the fall is transferred
+whole if ``out_ready`` is high. A sample is transferred at a rising edge where
 ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and
 the sample has not been transferred, ``out_i`` and ``out_q`` hold. Samples leave
 in the order they were computed. ``out_valid`` is low after reset and for the
@@ -276,7 +280,8 @@ Collisions and ordering
    * - FIFO push in the cycle ``out_ready`` pops, FIFO empty
      - the sample enters the FIFO and is offered from the next ``out_clk`` edge
    * - AHB access starting in the first cycle after ``hresetn`` rises
-     - held with wait states until the bridge is idle, then completed OKAY
+     - held with wait states until the bridge is idle, then completed OKAY, or
+       ERROR if the CLK side is in reset then (as for ``rst_n`` below)
    * - AHB access starting in the first cycle after ``rst_n`` rises
      - ERROR while the HCLK side still sees the CLK side in reset (up to 4 HCLK cycles after ``rst_n`` rises), else OKAY; an access never takes effect in part
    * - AHB access starting 6 or more HCLK cycles after ``rst_n`` rises
@@ -284,4 +289,4 @@ Collisions and ordering
    * - access waiting on the bridge when ``rst_n`` falls
      - ends with ERROR, within 6 HCLK edges of the fall. When the CLK side had already performed it and its acknowledge was crossing, it ends OKAY instead (a read then returns the value from before the reset). A write never survives the reset
    * - access waiting on the bridge when ``hresetn`` falls
-     - no response; a write takes effect on the CLK side or not at all, before ``hresetn`` has been low for its minimum length
+     - no response; the access is performed exactly or not at all, before ``hresetn`` has been low for its minimum length

@@ -390,7 +390,8 @@ Resets
 ------
 
 ``rst_n`` resets the CLK, CLK_D2 and CLK_D4 domains, and ``hresetn`` the HCLK
-domain. Both are asserted asynchronously. ``rst_n`` is released asynchronously
+domain. Both are asserted asynchronously, except at the output FIFO, whose
+reset follows the last ``out_clk`` pulse (below). ``rst_n`` is released asynchronously
 and synchronized here. ``hresetn`` is the AHB-Lite bus reset, which the
 system's reset controller releases synchronously to HCLK, so the HCLK registers
 take it directly. A synchronizer of our own on ``hresetn`` would leave the slave
@@ -400,7 +401,9 @@ that window would be answered without being performed.
 ``rst_n`` goes through a two-register synchronizer on CLK (``rst_stage1``,
 ``rst_stage2``) and one more stage, ``rst_stage3``, which is built once for each
 group (driving its ``rst_n`` port), once for the top's CLK and CLK_D4 logic and
-once for the divider enables. All copies release at the same edge (edge 0). In
+once for the divider enables. A last copy, ``rst_stage3_stream``, resets the
+output FIFO and asserts two to three CLK edges after the others, as described
+below. All copies release at the same edge (edge 0). In
 ``test_mode`` every reset pin follows its reset port through a bypass after
 ``rst_stage3``, so shifting never resets anything (R9). The HCLK registers take
 ``hresetn`` itself in every mode.
@@ -409,16 +412,24 @@ Reset of one domain alone:
 
 - ``rst_n`` alone clears every CLK, CLK_D2 and CLK_D4 register: settings (shadow
   and active) return to their reset values, ``apply_pending``, the counters and
-  the FIFO clear, and ``out_valid`` falls. The SRAMs keep their contents, and the
+  the FIFO clear, and ``out_valid`` falls. The output FIFO, which drives
+  ``out_valid``, ``out_i`` and ``out_q``, is cleared last. If ``rst_n`` falls
+  between CLK edges n and n+1, a last ``out_clk`` pulse can still come at edge
+  n+1, because the CLK_D4 enable is cleared synchronously. The FIFO's own reset
+  stage, ``rst_stage3_stream``, therefore asserts at edge n+3 or n+4 (its
+  two-register synchronizer decides which), and the outputs never change
+  within the output valid time before an ``out_clk`` edge. It is released at
+  edge 0 with the other copies. The SRAMs keep their contents, and the
   valid-history rule keeps them out of the sum. The HCLK side sees the CLK side
   in reset through a two-register synchronizer. An access waiting on the bridge
   then ends with an ERROR response, and every new access gets ERROR until the
   synchronizer shows the CLK side out of reset and the bridge is idle.
 - ``hresetn`` alone clears the AHB-Lite slave and the HCLK end of the bridge.
   The CLK side keeps running and keeps its settings. An access caught by the
-  reset is completed on the CLK side or not at all, never after ``hresetn`` has
-  been released for longer than its minimum length, and no response is given
-  for it. The HCLK end accepts a new request only once it has seen the CLK end's
+  reset is performed on the CLK side exactly or not at all, before ``hresetn``
+  has been low for its minimum length, and no response is given for it. The
+  HCLK side's copy of the CLK reset state resets to "out of reset" and shows
+  the true state two HCLK edges later. The HCLK end accepts a new request only once it has seen the CLK end's
   acknowledge low since its own reset, so an access in the first cycle after
   ``hresetn`` is held with wait states until then and completes normally.
 
@@ -444,7 +455,11 @@ Clock-domain crossings
 - HCLK to CLK: one request/acknowledge bridge (``cwbf_cdc_bridge``) carries every
   register access. The request and acknowledge are levels with a four-phase
   handshake, each through a two-register ``cwbf_sync``. Address, write data and
-  read data are held stable while their qualifier is high.
+  read data are held stable while their qualifier is high. The request's
+  payload (address, direction and write data) is loaded at the HCLK edge that
+  raises the request, which happens only with the bridge idle, and it has no
+  reset. The read data is not cleared by ``rst_n``. Either reset can therefore
+  end an access, but neither can change what the other end samples.
 - CLK reset state to HCLK: one ``cwbf_sync``.
 - CLK to CLK_D2 and back (groups), CLK to CLK_D4 and back (top): synchronous, on
   the rising edges that the clocks share. Launch-to-capture skew on these paths
@@ -484,6 +499,12 @@ Every flip-flop is on a chain, and chains stay inside one clock domain.
 No chain ends on a synchronizer's first stage. In the RTL the scan outputs are
 tied low. The flow stitches the chains in a scan stage after the floorplan,
 ordered by a trial placement.
+
+Shift runs at the 40 ns test clock with the dividers bypassed. ``scan_en`` is
+0 in functional operation and 1 in shift, and its change between the two
+happens at the test clock, so at the top no path from it is timed against
+CLK. The flow still repairs the shift paths for hold, with ``scan_en`` left
+free while it does so.
 
 Size
 ----

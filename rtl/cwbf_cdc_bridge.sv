@@ -23,6 +23,8 @@ module cwbf_cdc_bridge (
     input  logic [31:0] access_rdata
 );
 
+  logic [ 6:0] held_address;
+  logic        held_write;
   logic [ 6:0] request_address;
   logic        request_write;
   logic [31:0] request_wdata;
@@ -41,14 +43,17 @@ module cwbf_cdc_bridge (
   // HCLK END
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      request_address <= 7'd0;
-      request_write   <= 1'b0;
+      held_address <= 7'd0;
+      held_write   <= 1'b0;
     end else if (capture_address) begin
-      request_address <= bus_address;
-      request_write   <= bus_write;
+      held_address <= bus_address;
+      held_write   <= bus_write;
     end
   end
 
+  // PAYLOAD
+  // Loaded only when the bridge is idle, and kept through both resets. A
+  // reset that catches an access then never changes what the CLK end captures.
   cwbf_clock_gate u_wdata_gate (
       .clk        (hclk),
       .enable     (request_start),
@@ -56,12 +61,10 @@ module cwbf_cdc_bridge (
       .gated_clk  (wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      request_wdata <= 32'd0;
-    end else begin
-      request_wdata <= bus_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    request_address <= held_address;
+    request_write   <= held_write;
+    request_wdata   <= bus_wdata;
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin

@@ -11,6 +11,7 @@ module cwbf_clkgen (
     output logic       core_clk,
     output logic       core_clk_d4,
     output logic       core_rst_n,
+    output logic       stream_rst_n,      // output registers on CLK_D4
     output logic       test_rst_n,        // acts in test mode only
     output logic       clk_side_ready     // HCLK, the CLK side is out of reset
 );
@@ -22,6 +23,8 @@ module cwbf_clkgen (
   (* keep *) logic rst_stage3_group3;
   (* keep *) logic rst_stage3_core;
   (* keep *) logic rst_stage3_divider;
+  (* keep *) logic rst_stage3_stream;
+  logic stream_hold;
   (* keep *) logic d2_enable0;
   (* keep *) logic d2_enable1;
   (* keep *) logic d2_enable2;
@@ -166,12 +169,32 @@ module cwbf_clkgen (
     end
   end
 
+  // OUTPUT STREAM RESET
+  // Asserted synchronously, two to three CLK edges after the divider enables
+  // have been cleared, so the last out_clk pulse still sees whole outputs. It
+  // is released at edge 0 with the other copies.
+  cwbf_sync u_stream_sync (
+      .clk     (core_clk),
+      .rst_n   (test_rst_n),
+      .data_in (rst_stage2),
+      .data_out(stream_hold)
+  );
+
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      rst_stage3_stream <= 1'b0;
+    end else begin
+      rst_stage3_stream <= rst_stage2 | stream_hold;
+    end
+  end
+
   // Test mode bypass after the last reset register
   assign group_rst_n[0] = test_mode ? rst_n : rst_stage3_group0;
   assign group_rst_n[1] = test_mode ? rst_n : rst_stage3_group1;
   assign group_rst_n[2] = test_mode ? rst_n : rst_stage3_group2;
   assign group_rst_n[3] = test_mode ? rst_n : rst_stage3_group3;
   assign core_rst_n     = test_mode ? rst_n : rst_stage3_core;
+  assign stream_rst_n   = test_mode ? rst_n : rst_stage3_stream;
 
   // Registers that must not be cleared by a functional reset still follow
   // rst_n in test mode, like every other reset pin.

@@ -32,6 +32,7 @@ module cwbf_top (
   logic       core_clk;
   logic       core_clk_d4;
   logic       core_rst_n;
+  logic       stream_rst_n;
   logic       test_rst_n;
   logic       clk_side_ready;
 
@@ -98,6 +99,7 @@ module cwbf_top (
       .core_clk      (core_clk),
       .core_clk_d4   (core_clk_d4),
       .core_rst_n    (core_rst_n),
+      .stream_rst_n  (stream_rst_n),
       .test_rst_n    (test_rst_n),
       .clk_side_ready(clk_side_ready)
   );
@@ -339,7 +341,7 @@ module cwbf_top (
 
   cwbf_out_stream u_out_stream (
       .clk       (core_clk_d4),
-      .rst_n     (core_rst_n),
+      .rst_n     (stream_rst_n),
       .scan_en   (scan_en),
       .in_valid  (clutter_valid),
       .in_i      (clutter_i),
