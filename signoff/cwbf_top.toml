@@ -20,6 +20,14 @@ sdc = ["constraints/cwbf_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/cwbf_top/shift.sdc"]
 
+# EXTRA BENCH RUNS
+# The bench holds at most twelve runs. These two (design review R14 and R15)
+# run under coverage and mutants.
+[[extra_bench]]
+top = "cwbf_top_tb"
+files = ["tb/cwbf_top_tb.sv"]
+plusargs = ["+test=hrst_first", "+test=stream_reset"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -64,35 +72,35 @@ reason = "held stable while the acknowledge is high, and taken on HCLK only afte
 # sides, as the grid stage lists them.
 [power]
 sources.VDD = [
-  ["TopMetal1", 2874.34, 315.63],
-  ["TopMetal1", 2874.34, 625.59],
-  ["TopMetal1", 2874.34, 935.54],
-  ["TopMetal1", 5.66, 315.63],
-  ["TopMetal1", 5.66, 625.59],
-  ["TopMetal1", 5.66, 935.54],
-  ["TopMetal2", 1080.79, 1243.00],
+  ["TopMetal1", 2874.34, 316.58],
+  ["TopMetal1", 2874.34, 627.48],
+  ["TopMetal1", 2874.34, 938.38],
+  ["TopMetal1", 5.66, 316.58],
+  ["TopMetal1", 5.66, 627.48],
+  ["TopMetal1", 5.66, 938.38],
+  ["TopMetal2", 1080.79, 1246.78],
   ["TopMetal2", 1080.79, 8.18],
-  ["TopMetal2", 1799.21, 1243.00],
+  ["TopMetal2", 1799.21, 1246.78],
   ["TopMetal2", 1799.21, 8.18],
-  ["TopMetal2", 2517.63, 1243.00],
+  ["TopMetal2", 2517.63, 1246.78],
   ["TopMetal2", 2517.63, 8.18],
-  ["TopMetal2", 362.37, 1243.00],
+  ["TopMetal2", 362.37, 1246.78],
   ["TopMetal2", 362.37, 8.18],
 ]
 sources.VSS = [
-  ["TopMetal1", 15.66, 320.63],
-  ["TopMetal1", 15.66, 625.59],
-  ["TopMetal1", 15.66, 930.54],
-  ["TopMetal1", 2864.34, 320.63],
-  ["TopMetal1", 2864.34, 625.59],
-  ["TopMetal1", 2864.34, 930.54],
-  ["TopMetal2", 1083.29, 1233.00],
+  ["TopMetal1", 15.66, 321.58],
+  ["TopMetal1", 15.66, 627.48],
+  ["TopMetal1", 15.66, 933.38],
+  ["TopMetal1", 2864.34, 321.58],
+  ["TopMetal1", 2864.34, 627.48],
+  ["TopMetal1", 2864.34, 933.38],
+  ["TopMetal2", 1083.29, 1236.78],
   ["TopMetal2", 1083.29, 18.18],
-  ["TopMetal2", 1796.71, 1233.00],
+  ["TopMetal2", 1796.71, 1236.78],
   ["TopMetal2", 1796.71, 18.18],
-  ["TopMetal2", 2510.13, 1233.00],
+  ["TopMetal2", 2510.13, 1236.78],
   ["TopMetal2", 2510.13, 18.18],
-  ["TopMetal2", 369.87, 1233.00],
+  ["TopMetal2", 369.87, 1236.78],
   ["TopMetal2", 369.87, 18.18],
 ]
 

@@ -31,6 +31,9 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Functional: the dividers and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 in functional operation and 1 in shift. Its switch between the
+# two comes at the test clock, so no path from it is timed at CLK.
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -64,8 +67,8 @@ set_input_delay -clock OUT_CLK -min 0.0 [get_ports out_ready]
 
 # Resets, test ports and scan ports at 20% of their clock's period. Chain
 # 4g+c runs through group g's chain c (3 on CLK_D2). Chain 16 is on CLK, 17
-# and 18 on CLK_D4, 19 on HCLK. scan_en stays free, so the flow repairs the
-# shift paths too.
+# and 18 on CLK_D4, 19 on HCLK. The flow frees scan_en while it repairs
+# hold, so the shift paths are repaired too.
 set clk_inputs {rst_n test_mode scan_en}
 set clk_outputs {}
 set clk_d2_inputs {}

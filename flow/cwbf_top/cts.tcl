@@ -1,24 +1,9 @@
-source [file join [file dirname [info script]] settings.tcl]
-source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] session.tcl]
 
 # PLACED DATABASE, SLOW CORNER
-# One corner a session: with both loaded, a divided clock takes the slow
-# latency up to its gate at the fast corner too, and the fast corner's hold
-# is repaired in a session of its own.
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set views $::env(GROUP_VIEWS)
-set out_dir $::env(STAGE_DIR)
-
-set corners {slow}
-define_corners slow
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $views/cwbf_group_slow.lib
-read_db $::env(PLACE_ODB)
-source $kit/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# One corner a session, and the fast corner's hold is repaired in a session of
+# its own.
+open_corner slow $::env(PLACE_ODB)
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -204,11 +189,26 @@ set centre_pads [pad [list $core_pin $d4_pin] {expr {([mean_latency CLK slow] + 
 puts "centre padding: [llength $own_pads] cells on one gate, [llength $centre_pads] on both"
 
 # If the top's trees came out later than the groups', the groups are padded
-# instead, ahead of both branches, so that each tap's pair stays common.
-set branch_pins [lmap branch $branches {string cat $branch/A}]
+# instead, at each branch buffer's input, so that each tap's pair stays common.
+# A pad ahead of both branches would drive the whole trunk: one buf_2 there
+# reached 0.75 ns of slew and left the groups 0.44 ns late once extracted.
+proc side_latency {groups corner} {
+  set times {}
+  foreach {clock pin} {CLK clk} {
+    lassign [view_latency $corner $pin] least most
+    foreach group $groups {
+      set arrival [pin_arrival $group/$pin $clock $corner]
+      lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
-set group_pads [pad $branch_pins {mean_latency GROUP_CLK slow} $top_latency]
-puts "group padding: [llength $group_pads] cells"
+foreach side {west east} branch $branches {
+  set side_pads [pad $branch/A [list side_latency [set $side] slow] $top_latency]
+  puts "group padding, $side branch: [llength $side_pads] cells"
+}
 
 # CLK_D2 AT THE TAPS
 # The group's clk pin loads its gate more than clk_d2 does, and its own tree is
@@ -246,7 +246,7 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

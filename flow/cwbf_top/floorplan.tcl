@@ -35,7 +35,7 @@ set gap 29.76                                 ;# channel between groups, at most
 set edge 20.16                                ;# die edge to core in x, holds the ring
 set edge_y 22.68                              ;# the same in y, on the row grid
 set side 10.08                                ;# core edge to the outer groups
-set south_rows 4                              ;# input buffers under the groups
+set south_rows 4                              ;# under the groups, three for input buffers
 set halo 10.0                                 ;# above the groups' pin edge
 set strip_utilization 0.56                    ;# the partitions' starting figure
 
@@ -92,8 +92,9 @@ for {set g 0} {$g < 4} {incr g} {
 
 # ROWS
 # Cells go only in the south band and the north strip, so rows beside and
-# between the groups are removed.
-set band_low [expr {round($group_y * $dbu)}]
+# between the groups are removed. The band's top row goes too: its Metal1 rail
+# would lie on the groups' south edge and reach into their obstructions.
+set band_low [expr {round(($group_y - $row_h) * $dbu)}]
 set band_high [expr {round(($edge_y + $strip_row0 * $row_h) * $dbu)}]
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]

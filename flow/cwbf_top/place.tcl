@@ -83,7 +83,12 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 estimate_parasitics -placement
 
 # REPAIR
+# The functional constraints hold test_mode and scan_en at 0, and repair
+# leaves a constant net on one driver (the test-mode reset's 40 reset pins
+# were so left). Nets are repaired with both free.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 # Buffering moves are left out: they strung dozens of buffers on side paths
 # of the accumulators and left those paths worse after legalization.

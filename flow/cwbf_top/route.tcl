@@ -1,26 +1,10 @@
-source [file join [file dirname [info script]] settings.tcl]
-source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] session.tcl]
 
 # CLOCK TREE DATABASE, SLOW CORNER
 # Repair here is at the slow corner. The fast corner's hold was repaired after
 # the tree with a margin, and is measured again on the final layout.
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set views $::env(GROUP_VIEWS)
-set out_dir $::env(STAGE_DIR)
-
-set corners {slow}
-define_corners slow
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $views/cwbf_group_slow.lib
-read_db $::env(CTS_ODB)
-source $kit/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+open_corner slow $::env(CTS_ODB)
+read_constraints
 
 # PINS INSIDE THE DIE
 # The floorplan centres each pin on the die edge, so half of it lies outside.
@@ -57,7 +41,7 @@ if {[llength $chain_cells] > 0} {
 }
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement
 report_stage $out_dir/5_2_place_repair_report.txt

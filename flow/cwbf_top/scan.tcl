@@ -116,6 +116,14 @@ foreach inst [$block getInsts] {
   if {[dict exists $reset_nets [$net getName]]} continue
   set ports [reset_ports $net]
   set direct [expr {[llength [$net getBTerms]] > 0}]
+  # A register without reset has its pin on a tie cell, which never resets.
+  set tie_driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tie_driven 1
+    }
+  }
+  if {$tie_driven} continue
   dict set reset_nets [$net getName] $ports
   if {!$direct && "test_mode" ni $ports} {
     lappend unbypassed "[$net getName] ($ports)"

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] reports.tcl]
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views $::env(GROUP_VIEWS)
+set out_dir $::env(STAGE_DIR)
+set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
+
+# ONE CORNER A SESSION
+# With both corners loaded, a divided clock takes the slow latency up to its
+# gate at the fast corner too.
+proc open_corner {corner odb} {
+  set ::corners [list $corner]
+  define_corners $corner
+  read_liberty -corner $corner $::kit/lib/[dict get $::cell_libs $corner]
+  read_liberty -corner $corner $::views/cwbf_group_$corner.lib
+  read_db $odb
+  source $::kit/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+# CONSTRAINTS ONCE THE TREES ARE BUILT
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# HOLD, SHIFT PATHS INCLUDED
+# The functional constraints hold scan_en at 0, which leaves the chains' shift
+# paths untimed, so hold is repaired with scan_en free.
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
