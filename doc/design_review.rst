@@ -38,8 +38,9 @@ item marked *open* does not exist or has not passed yet.
      - serious
      - Dividers are integrated clock gates with CLK registers as enables, and
        CLK passes an identical gate
-     - item 7 report, ``make check-item7``, at both corners (not yet run on a
-       routed top)
+     - item 7 report, ``make check-item7``, at both corners on the routed
+       top (top run 6): every group row passes (0.25 to 0.40 ns); two top rows
+       fail at the slow corner (*open*)
    * - R4
      - Clocks split at the clock generator leave about 2 ns of non-common
        latency, and 5% OCV on it adds 0.22 ns of skew
@@ -48,7 +49,8 @@ item marked *open* does not exist or has not passed yet.
        gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
        0.2 ns after CLK at the registers
      - item 7 report with OCV, ``make check-item7``; flat timing,
-       ``make check-flat-timing`` (not yet run on a routed top)
+       ``make check-flat-timing`` (passes on top run 6); the top's non-common
+       latency is 2.5 ns against the budget (*open*)
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
@@ -68,7 +70,8 @@ item marked *open* does not exist or has not passed yet.
      - no change
      - The chip's tree balances the modulators' clock to this block's
        insertion delay; the budget counts from the mean arrival
-     - ``mod_bit`` hold at the fast corner in sign-off and flat timing (open)
+     - ``mod_bit`` hold at the fast corner in sign-off and flat timing (both
+       pass on top run 6)
    * - R8
      - ``rst_n`` during a bridge access hangs the bus and later performs a
        pre-reset write; ``hresetn`` alone completes a new request with a stale

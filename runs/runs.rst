@@ -70,3 +70,23 @@ estimated wires, so hold, overflow and DRC are not yet measured there.
      - 0 router violations, 4 shorts, DRC not concluded
      - 533,452 um2 cells
      - `top sign-off <004-top-signoff.rst>`_
+   * - 5
+     - top
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - -0.264
+     - -0.267
+     - passed
+     - 0
+     - 0 router violations, 0 shorts, DRC stopped
+     - 534,972 um2 cells
+     - `top closure <006-top-closure.rst>`_
+   * - 6
+     - top
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.030
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - 534,999 um2 cells, 85.9% utilization
+     - `top closure <006-top-closure.rst>`_

@@ -11,13 +11,17 @@ cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
 ![Routed top: four groups along the south edge, the top strip along the north](runs/top_final.png)
 
-The design is **not signed off**. The channel group passes the sign-off
-command (SIGNOFF PASS, [group sign-off](runs/003-group-signoff.rst)). The top
-is routed to GDS and its first whole sign-off run fails, with every miss in
-`signoff/pending` ([top sign-off](runs/004-top-signoff.rst)).
+Both levels pass the sign-off command: the channel group
+([group sign-off](runs/003-group-signoff.rst)) and the top
+([top closure](runs/006-top-closure.rst)) each end in SIGNOFF PASS. Two items
+stay open outside it, in `signoff/pending`: the project's own item 7 report
+fails on two of the top's rows at the slow corner, and the top's non-common
+clock latency is over the plan's budget.
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. The bridge payload and the output FIFO's reset
+changed after freeze, for the review cases R13 and R15 (design review), each
+of which failed a new test on the frozen RTL.
 
 ## Targets and results
 
@@ -27,28 +31,31 @@ uncertainty for setup, and at the fast corner for hold.
 
 | target | limit | group | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | FAIL | [group](runs/003-group-signoff.rst), [top](runs/004-top-signoff.rst) |
-| setup at 180 MHz | slack >= 0 | +0.136 ns | -0.566 ns | same |
-| hold | slack >= 0 | +0.025 ns | +0.009 ns | same |
+| sign-off | SIGNOFF PASS | PASS | PASS | [group](runs/003-group-signoff.rst), [top](runs/006-top-closure.rst) |
+| setup at 180 MHz | slack >= 0 | +0.136 ns | +0.030 ns | same |
+| hold | slack >= 0 | +0.025 ns | +0.015 ns | same |
 | throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
 | CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.130 slow, +0.073 fast | 0.04 to 0.06 slow | group flow report, top flow report |
-| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.98 slow, 0.34 fast; CLK_D2 0.14, CLK_D4 0.24, HCLK 0.04 | `make check-clocks` |
-| CLK to divided clock, launch to capture (item 7) | 0.5 ns | CLK_D2 to CLK 0.25 | CLK to CLK_D2 0.92 to 0.96 on reset paths into the groups, CLK_D4 to CLK 1.12 (slow) | `make check-item7` |
-| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.41 / 1.54 ns | CLK 3.41, CLK_D2 3.47, CLK_D4 3.10, HCLK 1.02 | top flow report |
-| non-common clock latency | 1.5 ns | | 1.60 to 2.53 ns | top flow report |
-| hold buffers | under 8% of cell area | 1.60% | 0.47% | flow reports |
-| static IR drop | 1.5% per level | 0.17% | 0.98% | same |
-| DRC, LVS | clean | clean | LVS clean, DRC not concluded | same |
+| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.44, CLK_D2 0.14, CLK_D4 0.55, HCLK 0.05 (slow); at most 0.29 fast | `make check-clocks` on the top's run 6 |
+| CLK to divided clock, launch to capture (item 7) | 0.5 ns | CLK_D2 to CLK 0.25 | groups 0.25 to 0.40; top CLK to CLK_D4 0.61 and CLK_D4 to CLK 1.07 (slow), at most 0.49 fast | `make check-item7` on run 6 |
+| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.41 / 1.54 ns | CLK 3.51, CLK_D2 3.39, CLK_D4 3.54, HCLK 1.01 (latest register, slow) | `make check-clocks` on run 6 |
+| non-common clock latency | 1.5 ns | | top 2.52 to 2.54, groups 1.59 to 1.73 ns | top flow report |
+| hold buffers | under 8% of cell area | 1.60% | 0.51% | `make check-areas` |
+| static IR drop | 1.5% per level | 0.17% | 0.99% | sign-off runs |
+| DRC, LVS | clean | clean | clean (main and extra rules) | same |
 | coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | same |
-| mutants | 26 of 30, 14 of 20 | 30, 19 | 29, 19 | same |
+| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | same |
 | group start utilization | 56% | 55.8% (61.1% routed) | | [group placement](runs/001-group-place.rst) |
+| die | | 682.56 x 884.52 um | 2,880.00 x 1,254.96 um (3.61 mm2) | sign-off runs |
 
-The project's own checks (`make own-checks`) ran on the two sign-off runs
-above: flat timing fails the functional mode at the slow corner on the same
-CLK paths as the top's run and passes the other three mode and corner pairs,
-the item 7 report and the flat skew fail as listed, and the hold-buffer area,
-utilization and TopMetal2 spacing checks pass. The SDCs set no clock-path slew
-limit, so that check reports nothing to measure.
+The project's own checks (`make own-checks`) ran on both levels' last
+sign-off runs: flat timing passes in both modes at both corners, clock skew
+and insertion delay pass in every domain, and the hold-buffer area,
+utilization and TopMetal2 spacing checks pass. The item 7 report fails on the
+two top rows above at the slow corner, and the top's non-common clock latency
+is over its budget; both are in `signoff/pending` with their causes. The SDCs
+set no clock-path slew limit, so that check reports nothing to measure; the
+sign-off command's own clock slew check passes.
 
 ## Tools
 
@@ -69,7 +76,11 @@ through placement (which stops on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the
 floorplan and scan check on the placed group, the two faulty constraint files
 that the flow must reject, `signoff run --early` on the placed group and on
-the top's synthesized netlist.
+the top's synthesized netlist, and the bridge unit bench (`make bench-bridge`,
+Icarus with the kit's clock-gate model) with the three broken bridge copies
+that it must reject (`make bench-bridge-faults`). The top bench's two runs
+beyond the sign-off command's twelve (`hrst_first`, `stream_reset`) run under
+its coverage and mutant checks.
 
 ## Layout of the repository
 
