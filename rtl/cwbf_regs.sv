@@ -1,6 +1,7 @@
-// Register file on CLK: settings, apply, counters and the configuration bus.
+// Register file on CLK: settings, apply, counters and the configuration bus (the sample counter on CLK_D4).
 module cwbf_regs (
     input  logic              clk,
+    input  logic              clk_d4,                // for the sample counter
     input  logic              rst_n,
     input  logic              scan_en,
     input  logic              access_valid,
@@ -59,12 +60,10 @@ module cwbf_regs (
   logic        frame_end;
   logic        d4_edge_next;
   logic        apply_due;
-  logic        sample_event;
   logic        drop_event;
   logic        frame_clk;
   logic        apply_clk;
   logic        nco_clk;
-  logic        sample_clk;
   logic        bus_clk;
 
   // ACCESS DECODE
@@ -260,22 +259,17 @@ module cwbf_regs (
   end
 
   // SAMPLE AND DROP COUNTERS
-  // The pulses come from CLK_D4 registers and last four CLK cycles. Each is
-  // counted once, at the CLK edge that is also the next CLK_D4 edge.
-  assign sample_event = sample_pulse & d4_edge_next;
-  assign drop_event   = drop_pulse & d4_edge_next;
+  // The pulses come from CLK_D4 registers and last four CLK cycles. The sample
+  // counter runs on CLK_D4 itself, so it counts at the CLK_D4 edge that ends
+  // the pulse. A CLK gate with the pulse as its enable would put a CLK_D4
+  // launch into a gate enable that sits above its own subtree on the CLK tree,
+  // and that path cannot be balanced within the launch-to-capture limit.
+  assign drop_event = drop_pulse & d4_edge_next;
 
-  cwbf_clock_gate u_sample_gate (
-      .clk        (clk),
-      .enable     (sample_event),
-      .test_enable(scan_en),
-      .gated_clk  (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
+  always_ff @(posedge clk_d4 or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 32'd0;
-    end else begin
+    end else if (sample_pulse) begin
       sample_count <= sample_count + 32'd1;
     end
   end

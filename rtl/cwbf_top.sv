@@ -152,6 +152,7 @@ module cwbf_top (
 
   cwbf_regs u_regs (
       .clk                (core_clk),
+      .clk_d4             (core_clk_d4),
       .rst_n              (core_rst_n),
       .scan_en            (scan_en),
       .access_valid       (access_valid),
