@@ -6,6 +6,10 @@ bench are recorded in `top bench against mutation survivors
 <005-top-mutants.rst>`_. Slack is at the slow corner with 5%
 OCV and the specification's uncertainty; placement rows use ideal clocks and
 estimated wires, so hold, overflow and DRC are not yet measured there.
+Utilization is as the sign-off command reports it: standard cells and
+macros (the SRAMs in the group, the four groups in the top) over the core
+area. The top's strip alone is given as its cell area over the area of the
+strip's rows, from the flow's placement report.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +62,7 @@ estimated wires, so hold, overflow and DRC are not yet measured there.
      - +0.025 (fast)
      - 0
      - 0
-     - 201,413 um2 cells, 61.1% of the core
+     - 201,413 um2 cells, 61.1% utilization (cells and SRAMs over the core)
      - `group sign-off <003-group-signoff.rst>`_
    * - 4
      - top
@@ -88,5 +92,15 @@ estimated wires, so hold, overflow and DRC are not yet measured there.
      - +0.015 (fast)
      - 0
      - 0
-     - 534,999 um2 cells, 85.9% utilization
+     - 534,999 um2 cells, 85.9% utilization (cells and groups over the core)
      - `top closure <006-top-closure.rst>`_
+   * - 7
+     - group
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 195,572 um2 cells, 60.2% utilization (cells and SRAMs over the core)
+     - `group grid and tree <007-group-grid.rst>`_

@@ -1,16 +1,16 @@
 name,figure,value
-cwbf_group,cell_area_um2,201413
+cwbf_group,cell_area_um2,195572
 cwbf_group,core_area_um2,590159
 cwbf_group,die_area_um2,603738
 cwbf_group,excepted_endpoints,0
 cwbf_group,exceptions,1
-cwbf_group,hold_slack_ns,0.025432
+cwbf_group,hold_slack_ns,0.053634
 cwbf_group,period_ns,5.555
-cwbf_group,power_mw,39.7877
-cwbf_group,setup_slack_ns,0.135676
+cwbf_group,power_mw,36.3014
+cwbf_group,setup_slack_ns,0.250401
 cwbf_group,synth_cells,5769
 cwbf_group,timed_endpoints,15403
-cwbf_group,wire_length_um,363383
+cwbf_group,wire_length_um,361316
 cwbf_top,bench_clk_per_sample,1024
 cwbf_top,cell_area_um2,534999
 cwbf_top,core_area_um2,3.43488e+06

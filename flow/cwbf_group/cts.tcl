@@ -12,6 +12,25 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# ROOT BUFFERS AT THE CLK PORT
+# The tree builder leaves each root buffer at the middle of its sinks, so the
+# port's own weak driver took some 800 um of wire (0.26 ns at the slow corner).
+# The root buffers are moved next to the pin to drive that wire instead. The
+# clk_d2 roots stay where they are, because CLK_D2 is padded late anyway.
+set block [ord::get_db_block]
+set port [$block findBTerm clk]
+set pin [$port getBBox]
+set core_top [[$block getCoreArea] yMax]
+foreach iterm [[$port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    error "the clk port drives [$inst getName], not a root buffer"
+  }
+  $inst setLocation [$pin xCenter] [expr {$core_top - [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals

@@ -19,6 +19,7 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # POWER GRID
 set rail_width 0.44
 set top_strap {TopMetal1 2.2 75.6 13.6}      ;# the supply pins: layer, width, pitch, offset
+set core_strap {Metal5 1.2 37.8}             ;# layer, width, pitch, each strap midway between two rails
 set bank_strap {Metal5 1.6 20.0 4.0}         ;# over the SRAMs' Metal4 supply pins
 
 # SCAN
@@ -33,7 +34,9 @@ set setup_margin 0.05
 # eight sinks at most and the root is buffered at a fixed distance.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}   ;# with buf_16 listed, every leaf took it (4% more cell area)
 set cts_root_buffer sg13g2_buf_16
-set cts_cluster {8 50}                ;# sinks and diameter in um of a leaf cluster
+# At 100 um the leaf clusters fill up (216 for CLK's registers against 269 at
+# 50 um), which took 0.05 ns off CLK's latency and 5,700 um2 off cell area.
+set cts_cluster {8 100}               ;# sinks and diameter in um of a leaf cluster
 set cts_buffer_distance 100
 set clk_d2_offset {0.0 0.2}           ;# CLK_D2 after CLK at the registers: least, most (ns)
 set clk_d2_estimate_bias 0.05         ;# offset from placement estimates less the extracted one
