@@ -6,7 +6,9 @@ worked only from the requirements and the plan. Each row is a fault they showed
 with a concrete case, the fix now in the specification, and the test or run
 that covers it. R13 to R15 come from a second reading of the plan's reset
 rules, made after the RTL existed; each was run on the design as it then stood
-(R13 and R15 failed there, R14 passed). Test names are bench runs (``top:NAME`` for the top testbench,
+(R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7
+report of the first closed top layout, where both rows failed at the slow
+corner. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -139,3 +141,25 @@ item marked *open* does not exist or has not passed yet.
        others
      - ``top:stream_reset`` (extra bench run, rst_n falls at every CLK_D4
        phase); output valid-time monitor in every top bench run
+   * - R16
+     - The sample counter's CLK clock gate took its enable from a CLK_D4
+       register. The gate's clock pin sits about 1.1 ns up the CLK tree from
+       the registers, so the CLK_D4 launch into the enable reached 1.067 ns of
+       launch-to-capture skew at the slow corner, and no balancing of the
+       trees can bring it under 0.5 ns
+     - serious
+     - ``SAMPLE_COUNT`` counts on CLK_D4 with the sample pulse as its enable;
+       no CLK gate takes an enable from CLK_D4
+     - item 7 report (top, CLK_D4 to CLK, both corners); ``top:ahb``, which
+       reads ``SAMPLE_COUNT`` after reset, after writes and across a frame
+       start
+   * - R17
+     - ``rst_stage3_core`` and ``rst_stage3_stream`` sat on an early CLK branch
+       (2.89 ns) and reset CLK_D4 registers on the latest branches (3.54 ns),
+       0.613 ns of launch-to-capture skew on their recovery and removal paths
+     - serious
+     - The CLK registers go into a fence at the centre of the strip, so the
+       CLK tree is short and even, and the two reset stages are clocked from
+       the CLK leaf buffer nearest in latency to the CLK_D4 registers' mean
+     - item 7 report (top, CLK to CLK_D4, both corners); ``top:rst_phase``,
+       ``top:stream_reset`` and the four-state check

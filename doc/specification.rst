@@ -384,7 +384,23 @@ the registers 0 to 0.2 ns after CLK at both corners. The top's trees are
 balanced to the clock latency that the group's timing views give.
 
 Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
-``scan_en`` as their test enable, so they are open in shift.
+``scan_en`` as their test enable, so they are open in shift. No functional
+CLK gate takes its enable from a CLK_D4 register: a gate's clock pin sits
+above its own registers on the CLK tree, so such a path cannot be balanced
+within the launch-to-capture limit (R16). ``SAMPLE_COUNT`` therefore counts on
+CLK_D4, with the output sample pulse as its enable, and changes at the same
+CLK edges as before.
+
+Top strip by clock domain. The CLK registers and the logic that feeds them are
+placed in a fence around the sum register at the centre, the HCLK logic in a
+fence at the AHB-Lite pins, and the CLK_D4 chain in the rest of the strip. A
+logic cell belongs to the domain of the nearest register that it feeds. The
+fences hold for global placement only. Each centre gate drives a single
+buffer beside it, which drives its tree, and ``out_clk`` leaves from the
+CLK_D4 gate's buffer. Each functional clock gate stands at the centre of its
+registers. The reset stages that reset CLK_D4 logic (``rst_stage3_core`` and
+``rst_stage3_stream``) are clocked from the CLK leaf buffer nearest in latency
+to the CLK_D4 registers' mean (R17).
 
 Resets
 ------
@@ -562,11 +578,15 @@ from TopMetal2. No TopMetal2 line is wider than 5 um, so the kit's TM2.bR
 spacing rule does not bind.
 
 Power grid of the group. Metal1 rails, TopMetal1 straps 2.2 um wide at a
-75.6 um pitch (the group's supply pins), and Metal5 straps 1.6 um wide at a
-20 um pitch over the SRAMs only, crossing their Metal4 pins. Metal5 straps in
-the core would block the stacked vias from the rails to TopMetal1 for every
-rail of the other net beneath them, so the core has none. Signals route on
-Metal2 to Metal5, and the group draws nothing on TopMetal2.
+75.6 um pitch (the group's supply pins), Metal5 straps 1.6 um wide at a 20 um
+pitch over the SRAMs, crossing their Metal4 pins, and Metal5 straps 1.2 um
+wide at a 37.8 um pitch over the core, one pair every ten rows. Metal5 runs
+parallel to the rails, so a core strap can meet a rail only where it lies on
+top of it. Laid over rails of their own net, the straps left channels that
+the grid generator could not repair (PDN-0179), so each core strap stands
+midway between two rails and joins the TopMetal1 straps, and the rails reach
+TopMetal1 by their own via stacks between the straps. Signals route on Metal2
+to Metal5, and the group draws nothing on TopMetal2.
 
 Budgets
 -------

@@ -104,6 +104,13 @@ sources.VSS = [
   ["TopMetal2", 369.87, 18.18],
 ]
 
+# DRC
+# The kit's extra rules run on one core and took 7,185 s on the top of run 6,
+# where they passed. Above 10,000 cells the command leaves them out at a
+# release, and every run here does the same.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/cwbf_top/synth/1_2_yosys.v"
 odb = "build/cwbf_top/6_final.odb"

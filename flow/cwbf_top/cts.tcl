@@ -107,6 +107,37 @@ puts [format "trunk root and centre tap at (%.1f, %.1f) um" $centre_x $centre_y]
 set out_driver [[lindex [[[$block findBTerm out_clk] getNet] getITerms] 0] getInst]
 set out_input [$out_driver findITerm A]
 $out_input disconnect
+
+# Each functional clock gate goes to the centre of its registers, so that its
+# own tree starts among them rather than at the end of a long wire.
+set hclk_net [[$block findBTerm hclk] getNet]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [$inst getPlacementStatus] == "FIRM"} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set from_centre [expr {$clock_net == $hclk_net}]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] in [list $top_clk_gate $top_d4_gate]} {
+      set from_centre 1
+    }
+  }
+  if {!$from_centre} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  lassign [centre_of $sinks] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr moved
+}
+puts "functional clock gates moved to their registers: $moved"
+
 foreach {name inst} [list TREE_CLK $top_clk_gate TREE_CLK_D4 $top_d4_gate] {
   create_clock -name $name -period 5.555 [get_pins "[$inst getName]/GCLK"]
 }
@@ -116,7 +147,18 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end
   -sink_clustering_max_diameter $tree_cluster_diameter \
   -distance_between_buffers $tree_buffer_distance -repair_clock_nets
 delete_clock [all_clocks]
-$out_input connect [[$top_d4_gate findITerm GCLK] getNet]
+
+# The centre gates are the kit's one size. Driving the first wires of their
+# trees, the CLK_D4 gate reached 1.1 ns of slew, so each now drives only a
+# buffer beside it, which takes over those wires, and out_clk hangs on the
+# CLK_D4 gate's buffer. Every branch below a gate gains the same delay.
+foreach inst [list $top_clk_gate $top_d4_gate] {
+  set gclk_net [get_name [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]]]
+  lassign [centre_of [list $inst]] x y
+  set root [insert_buffer -buffer_cell $trunk_buffer -net $gclk_net -location [list $x [expr {$y + 4.0}]] \
+    -buffer_name ${gclk_net}_root -net_name ${gclk_net}_root]
+}
+$out_input connect [[[$block findInst [get_full_name $root]] findITerm X] getNet]
 
 # CONSTRAINTS
 # The port budgets count from the mean arrival at the registers, so the SDC is
@@ -124,6 +166,77 @@ $out_input connect [[$top_d4_gate findITerm GCLK] getNet]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LATE LEAVES
+# The tree builder leaves a few leaf buffers at the end of a long branch, up to
+# 0.6 ns after their tree's mean. Each such leaf moves to the buffer of the
+# same tree within reach whose output, plus the leaf's own delay, lands
+# nearest the mean, if that buffer has a load to spare. A tree ends at a clock
+# gate, so a leaf never crosses into or out of a gated branch.
+proc tree_source {inst} {
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+foreach clock {CLK CLK_D4} {
+  set leaves {}
+  set parents {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|wire|delaybuf_)} [$inst getName]] ||
+        ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves [list $inst $arrival]
+    } else {
+      lappend parents [list $inst $arrival]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "no leaf buffers found on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {$arrival < $mean + $late_leaf_margin} continue
+    set own_delay [expr {$arrival - [pin_arrival [$inst getName]/A $clock slow]}]
+    lassign [[$inst findITerm A] getAvgXY] ok x y
+    set source [tree_source $inst]
+    set best ""
+    set best_error [expr {$arrival - $mean}]
+    foreach parent $parents {
+      lassign $parent parent_inst parent_arrival
+      if {[tree_source $parent_inst] ne $source} continue
+      set net [[$parent_inst findITerm X] getNet]
+      if {[llength [$net getITerms]] > $tree_cluster_size} continue
+      lassign [[$parent_inst findITerm X] getAvgXY] ok parent_x parent_y
+      if {abs($parent_x - $x) + abs($parent_y - $y) > $late_leaf_reach * $dbu} continue
+      set error [expr {abs($parent_arrival + $own_delay - $mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} continue
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $best
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts [format "late leaves on %s: %d moved, leaf mean %.3f ns" $clock $moved $mean]
+}
 
 # PADDING
 # Delay cells go in ahead of the pins named, the longest that still leaves the
@@ -226,6 +339,49 @@ for {set g 0} {$g < 4} {incr g} {
 set out_pin [$out_driver getName]/A
 set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow] [mean_latency CLK_D4 slow]]
 puts "out_clk padding: [llength $out_pads] cells"
+
+# RESET STAGES
+# rst_stage3_core and rst_stage3_stream are CLK registers that reset CLK_D4
+# logic, so their recovery and removal paths are launch-to-capture paths of
+# the specification's limit. Each moves to the leaf buffer of the ungated CLK
+# tree within reach whose latency is nearest the CLK_D4 registers' mean, with
+# a load to spare.
+set d4_mean [mean_latency CLK_D4 slow]
+foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string match "$name*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "reset stage $name not found"
+  }
+  set clock_pin [$register findITerm CLK]
+  lassign [$clock_pin getAvgXY] ok x y
+  set best ""
+  set best_error 1e9
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]] || [tree_source $leaf] ne [$top_clk_gate getName]} continue
+    set leaf_net [[$leaf findITerm X] getNet]
+    set loads [llength [lsearch -all -inline -not [lmap load [$leaf_net getITerms] {$load isInputSignal}] 0]]
+    lassign [[$leaf findITerm X] getAvgXY] ok leaf_x leaf_y
+    if {$loads >= $tree_cluster_size || abs($leaf_x - $x) + abs($leaf_y - $y) > $reset_leaf_reach * $dbu} continue
+    if {[catch {pin_arrival [$leaf getName]/X CLK slow} arrival]} continue
+    if {abs($arrival - $d4_mean) < $best_error} {
+      set best $leaf_net
+      set best_error [expr {abs($arrival - $d4_mean)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no CLK leaf buffer within reach of $name"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  puts [format "%s clocked from %s, %.3f ns at the register against a CLK_D4 mean of %.3f ns" \
+    [$register getName] [$best getName] [pin_arrival [$register getName]/CLK CLK slow] $d4_mean]
+}
 
 # LEGALIZE
 detailed_placement

@@ -40,12 +40,13 @@ dict for {layer adjustment} $layer_adjustment {
 global_route -allow_congestion
 
 # CLOCK BALANCE
-# Each group branch's pad cells are swapped for other sizes, one cell at a
-# time, keeping each swap that brings its side nearer the top's mean latency.
+# The pad cells ahead of the top's padded gate, then those of each group
+# branch, are swapped for other sizes, one cell at a time, keeping each swap
+# that brings the top's two trees together and each side nearer the top's
+# mean latency.
 # A swap keeps the nets, so their extracted wiring still holds.
 set tolerance 0.05
 set swap_cells [concat $pad_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
-set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
 
 proc side_latency {groups corner} {
   set times {}
@@ -57,9 +58,9 @@ proc side_latency {groups corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc branch_pads {branch} {
+proc branch_pads {branch {pin A}} {
   set pads {}
-  set iterm [[$::block findInst $branch] findITerm A]
+  set iterm [[$::block findInst $branch] findITerm $pin]
   while {1} {
     set driver ""
     foreach candidate [[$iterm getNet] getITerms] {
@@ -68,6 +69,8 @@ proc branch_pads {branch} {
       }
     }
     if {$driver eq "" || ![string match clk_pad* [$driver getName]]} break
+    # a pad that drives more than this chain is common to others
+    if {[llength [[$iterm getNet] getITerms]] > 2} break
     lappend pads $driver
     set iterm [$driver findITerm A]
   }
@@ -96,20 +99,21 @@ if {[dict size $sides] != 2} {
   error "expected two trunk branches, found [dict keys $sides]"
 }
 
-dict for {branch groups} $sides {
-  set measure [list side_latency $groups slow]
-  set error [expr {[eval $measure] - $top_latency}]
-  puts [format "branch %s (%s): %.3f ns after the top, pads %s" $branch $groups $error \
-    [lmap pad [branch_pads $branch] {[$pad getMaster] getName}]]
-  while {abs($error) > $tolerance} {
+# Swaps one pad cell at a time among the pads given, keeping each swap that
+# brings the measure nearer zero.
+proc balance_pads {label pads_command measure} {
+  set error [eval $measure]
+  puts [format "%s: %.3f ns off, pads %s" $label $error \
+    [lmap pad [eval $pads_command] {[$pad getMaster] getName}]]
+  while {abs($error) > $::tolerance} {
     set best ""
     set best_error $error
-    foreach pad [branch_pads $branch] {
+    foreach pad [eval $pads_command] {
       set master [[$pad getMaster] getName]
-      foreach cell $swap_cells {
+      foreach cell $::swap_cells {
         if {$cell eq $master} continue
         replace_cell [$pad getName] $cell
-        set trial [expr {[eval $measure] - $top_latency}]
+        set trial [eval $measure]
         replace_cell [$pad getName] $master
         if {abs($trial) < abs($best_error)} {
           set best [list [$pad getName] $cell]
@@ -119,9 +123,37 @@ dict for {branch groups} $sides {
     }
     if {$best eq ""} break
     replace_cell {*}$best
-    puts [format "branch %s: %s now %s, %.3f ns after the top" $branch {*}$best $best_error]
+    puts [format "%s: %s now %s, %.3f ns off" $label {*}$best $best_error]
     set error $best_error
   }
+}
+
+# The top's two trees first: the padded gate's own pads bring its registers
+# to the other tree's mean.
+set centre_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  foreach {clock pattern} {CLK *u_core_gate* CLK_D4 *u_d4_gate*} {
+    if {[string match $pattern [$inst getName]]} {
+      dict set centre_gates $clock [$inst getName]
+    }
+  }
+}
+if {[dict size $centre_gates] != 2} {
+  error "expected the centre CLK and CLK_D4 gates, found [dict keys $centre_gates]"
+}
+foreach {padded other} {CLK CLK_D4 CLK_D4 CLK} {
+  set gate [dict get $centre_gates $padded]
+  if {[llength [branch_pads $gate CLK]] > 0} {
+    balance_pads "$padded tree" [list branch_pads $gate CLK] \
+      [list expr "\[mean_latency $padded slow\] - \[mean_latency $other slow\]"]
+  }
+}
+set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
+
+dict for {branch groups} $sides {
+  balance_pads "branch $branch ($groups)" [list branch_pads $branch] \
+    [list expr "\[side_latency [list $groups] slow\] - $top_latency"]
 }
 
 # CLOCK PINS ON UPPER TREE NETS
@@ -197,19 +229,7 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets to route again"
 global_route -congestion_report_file $out_dir/5_3_eco_congestion.rpt -allow_congestion
-detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
-set violations [check_antennas -report_file $out_dir/5_3_eco_antenna.rpt]
-if {$violations > 0} {
-  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
-  check_antennas -report_file $out_dir/5_3_eco_antenna.rpt
-}
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
+route_and_fill $out_dir/5_3_eco_drc.rpt $out_dir/5_3_eco_antenna.rpt
 
 # SAVE
 write_db $out_dir/5_3_eco.odb

@@ -78,8 +78,105 @@ set band_top [expr {[lindex [[lindex $band_rows end] getOrigin] 1] + [[[lindex $
 create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]] -soft
 
+# DOMAIN FENCES
+# The CLK datapath is fenced around the sum register at the centre and the
+# HCLK logic beside the AHB-Lite pins. The CLK_D4 chain, most of the strip's
+# logic, takes the rest between them and the stream pins. The fences hold for
+# global placement only.
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+set sources [dict create hclk HCLK]
+set domain_sources {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set group_sink 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    set group_sink [expr {$group_sink || [[[$sink getInst] getMaster] isBlock]}]
+  }
+  if {!$group_sink} {
+    set domain [expr {[string match *d4_gate* [$inst getName]] ? "CLK_D4" : "CLK"}]
+    dict set sources [$inst getName] $domain
+    lappend domain_sources $inst
+  }
+}
+if {[llength $domain_sources] != 2} {
+  error "expected the centre CLK and CLK_D4 gates on the clk port"
+}
+set domains [register_domains $block $sources]
+set labels [label_logic $block $domains $domain_fanout_limit]
+set areas [domain_areas $block $labels]
+
+set strip_y0 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_y0 [expr {min($strip_y0, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] > $strip_y0} {
+    lappend strip_rows [lindex [$row getOrigin] 1]
+  }
+}
+set strip_y0 [tcl::mathfunc::min {*}$strip_rows]
+set strip_y1 [$core yMax]
+set strip_h [expr {($strip_y1 - $strip_y0) / double($dbu)}]
+
+proc fence_box {centre_x area} {
+  set width [expr {$area / double($::dbu) / $::dbu * $::domain_growth / ($::fence_utilization * $::strip_h)}]
+  set half [expr {round($width * $::dbu / 2)}]
+  set x0 [expr {max([$::core xMin], round($centre_x) - $half)}]
+  set x0 [expr {[$::core xMin] + (($x0 - [$::core xMin]) / $::site_w) * $::site_w}]
+  set x1 [expr {min([$::core xMax], $x0 + 2 * $half)}]
+  return [list $x0 $::strip_y0 $x1 $::strip_y1]
+}
+
+set sum_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst getPlacementStatus] == "FIRM"} {
+    lappend sum_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  }
+}
+set clk_box [fence_box [expr {[tcl::mathop::+ {*}$sum_x] / double([llength $sum_x])}] [dict get $areas CLK]]
+set ahb_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(hsel|haddr|hwdata|hrdata|htrans|hwrite|hsize|hready|hresp)} [$bterm getName]]} {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend ahb_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+}
+set hclk_box [fence_box [expr {[tcl::mathop::+ {*}$ahb_x] / double([llength $ahb_x])}] \
+  [expr {max([dict get $areas HCLK], $hclk_fence_least * $dbu * $dbu)}]]
+
+foreach {domain box} [list CLK $clk_box HCLK $hclk_box] {
+  set members {}
+  dict for {name label} $labels {
+    if {$label eq $domain} {
+      lappend members $name
+    }
+  }
+  # Fixed cells inside a fence (the sum register, the centre gates, taps) join it
+  lassign $box x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] &&
+        [$inst_box xMin] < $x1 && [$inst_box xMax] > $x0 && [$inst_box yMax] > $y0 &&
+        [lsearch -exact $members [$inst getName]] < 0} {
+      lappend members [$inst getName]
+    }
+  }
+  fence_domain $block FENCE_$domain $box $members
+  puts [format "fence %s: x %.1f to %.1f um, y %.1f to %.1f um, %d cells, %.0f um2 of logic" $domain \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] [llength $members] [expr {[dict get $areas $domain] / double($dbu) / $dbu}]]
+}
+dict for {domain area} $areas {
+  puts [format "domain %s: %.0f um2 of cells" $domain [expr {$area / double($dbu) / $dbu}]]
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+remove_fences $block
 estimate_parasitics -placement
 
 # REPAIR

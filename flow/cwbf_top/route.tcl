@@ -103,20 +103,8 @@ global_connect
 check_placement
 write_db $out_dir/5_2_grt.odb
 
-# DETAILED ROUTE
-detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
-set violations [check_antennas -report_file $out_dir/5_2_antenna.rpt]
-if {$violations > 0} {
-  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
-  check_antennas -report_file $out_dir/5_2_antenna.rpt
-}
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
+# DETAILED ROUTE AND FILL
+route_and_fill $out_dir/5_2_route_drc.rpt $out_dir/5_2_antenna.rpt
 
 # SAVE
 write_db $out_dir/5_2_route.odb

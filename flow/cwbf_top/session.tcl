@@ -37,3 +37,19 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+# Antenna diodes added after the first pass take one more pass of the router.
+proc route_and_fill {drc_report antenna_report} {
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [check_antennas -report_file $antenna_report]
+  if {$violations > 0} {
+    repair_antennas $::antenna_cell -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    check_antennas -report_file $antenna_report
+  }
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+}

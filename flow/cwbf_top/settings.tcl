@@ -4,12 +4,22 @@
 set scan_chains {16 CLK 17 CLK_D4 18 CLK_D4 19 HCLK}
 set scan_density 0.55
 
+# DOMAIN FENCES
+set place_density 0.62                         ;# the strip outside the fences holds 58% of its area
+set fence_utilization 0.55                     ;# of a fence, for the logic labelled to it
+set domain_growth 1.15                         ;# repair and tree cells still to come
+set domain_fanout_limit 16                     ;# nets wider than this carry no domain
+set hclk_fence_least 20000.0                   ;# um2, so the bus logic keeps some room
+
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16                ;# root, branch and tap nodes
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8                       ;# the kit's fanout limit of 8
 set tree_cluster_diameter 60
-set tree_buffer_distance 100
+set tree_buffer_distance 300
+set late_leaf_margin 0.2                       ;# ns after the leaf mean
+set late_leaf_reach 600.0                      ;# um, from a late leaf to its new parent
+set reset_leaf_reach 300.0                     ;# um, leaf buffers a reset stage may move to
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
 set hold_margin 0.05
 set clk_d2_offset 0.1                          ;# CLK_D2 after CLK at the groups' registers, aim in ns
