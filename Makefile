@@ -102,17 +102,27 @@ ci-flow:
 	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each (the
-# group first, since the top reads its views and its run), then the project's
-# own checks. Every step runs, and the target fails at the end if one failed.
+# Both levels from a clean checkout to GDS, the sign-off command on each, the
+# project's own checks and the hand-off views. The group's sign-off runs
+# beside the top's flow, which needs only the group's views; the top's
+# sign-off reads the group's report, so it waits for it. Runs repeat exactly
+# only at a fixed thread count, so the flows' counts are pinned here. Every
+# step runs, and the target fails at the end if one failed.
+RELEASE_GROUP_THREADS := 5
+RELEASE_TOP_THREADS := 7
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory group-final group-views || status=1; \
-	$(SIGNOFF) signoff/cwbf_group.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_group || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
+	( $(SIGNOFF) signoff/cwbf_group.toml -j 4 --out $(BUILD)/signoff/cwbf_group \
+	    > $(BUILD)/signoff/cwbf_group.log 2>&1; echo $$? > $(BUILD)/signoff/cwbf_group.status ) & \
+	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
+	wait; cat $(BUILD)/signoff/cwbf_group.log; \
+	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge || status=1; \
+	$(MAKE) --no-print-directory views item7 || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW
@@ -120,6 +130,9 @@ signoff:
 -include flow/Makefile.top
 -include flow/Makefile.dft
 -include flow/Makefile.checks
+-include flow/Makefile.views
+-include flow/Makefile.pictures
+-include flow/Makefile.docs
 
 clean:
 	rm -rf $(BUILD)/*

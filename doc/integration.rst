@@ -1,61 +1,892 @@
 Integration notes
 =================
 
-These notes list what the chip must provide around Pilchuck-CWBF and what it
-receives from us. The block is delivered as the top (``cwbf_top``) with the
-four hardened groups inside it, so the chip places one macro.
+Pilchuck-CWBF goes to the chip as one hard macro, ``cwbf_top``, with the four
+channel groups placed inside it. The chip places one instance with its south
+edge against the AFE, connects its supply ring, and clocks it from the clock
+pad that also drives the modulators. These notes give what the chip must
+provide around the block and what it gets from us.
 
-Clocks
-------
+The figures come from run 6 of the top and run 3 of the group (see the runs
+table in ``runs/``) and from the views that ``make views`` built from those
+two databases. Each table names its source, so that a later run can replace
+its figures one table at a time.
 
-- ``clk`` is the chip clock pad's 180 MHz clock, the same one that drives the
-  modulators. The chip's tree must balance the modulators' clock to this
-  block's CLK insertion delay, because the ``mod_bit`` budget of 2.5 ns counts
-  from the mean CLK arrival at our input registers (design review R7). The
-  measured insertion delay at both corners is given in the hand-off's timing
-  report.
-- ``hclk`` is the fabric clock, asynchronous to ``clk``.
-- ``out_clk`` is CLK_D4 forwarded with the stream. The receiver samples
-  ``out_valid``, ``out_i`` and ``out_q`` on its rising edge and drives
-  ``out_ready`` from the same edge. Budgets are 10 ns out and 10 ns in against
-  the ``out_clk`` pin.
+Views
+-----
+
+``make views`` writes the hand-off into ``build/views/cwbf_top`` and
+``build/views/cwbf_group``, and ``make item7`` adds the item 7 report. Every
+file is read from the final databases as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cwbf_top.gds``
+     - the whole layout, with the groups in full and the SRAMs merged from the
+       kit's GDS
+   * - ``cwbf_top.lef``
+     - abstract: signal pins, VDD and VSS pins on TopMetal1 and TopMetal2,
+       obstructions on Metal1 to TopMetal2
+   * - ``cwbf_top.v``, ``cwbf_top.pg.v``
+     - netlist without and with supply pins; the groups are instances of
+       ``cwbf_group``, whose netlists are in the group's views
+   * - ``cwbf_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``cwbf_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics, capacitance scaled by 1.12, 1.0 and 0.88
+   * - ``cwbf_top_MODE_CORNER.sdc``
+     - block constraints for the ``func`` and ``shift`` modes at each corner
+   * - ``cwbf_group.*``
+     - the group's netlists, parasitics, abstract, timing models and GDS, for
+       flat analysis
+   * - ``item7.txt``
+     - launch and capture latency of every path between CLK and a divided
+       clock, at both sign-off corners
+
+Pins
+----
+
+.. BEGIN PIN TABLE
+
+The table below is written by ``scripts/pin_table.py`` (``make
+integration-tables``) from the top's abstract and its functional constraints
+at the slow corner, as ``make views`` wrote them from run 6, and from the
+functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
+um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
+edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
+Positions are pin centres from the lower-left corner, and budgets are the
+maximum delays, with every minimum at 0 unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - side
+     - layer
+     - position (um)
+     - order
+     - clock
+     - budget (ns)
+   * - ``hrdata[31:0]``
+     - out
+     - north
+     - Metal4
+     - x 381.60 to 470.88
+     - lowest bit east
+     - HCLK
+     - 11.0
+   * - ``hwdata[31:0]``
+     - in
+     - north
+     - Metal4
+     - x 473.76 to 563.04
+     - lowest bit east
+     - HCLK
+     - 11.0
+   * - ``haddr[11:0]``
+     - in
+     - north
+     - Metal4
+     - x 565.92 to 597.60
+     - lowest bit east
+     - HCLK
+     - 11.0
+   * - ``hwrite``
+     - in
+     - north
+     - Metal4
+     - x 600.48
+     -
+     - HCLK
+     - 11.0
+   * - ``htrans[1:0]``
+     - in
+     - north
+     - Metal4
+     - x 603.36 to 609.12
+     - lowest bit east
+     - HCLK
+     - 11.0
+   * - ``scan_out[2:0]``
+     - out
+     - north
+     - Metal4
+     - x 606.24 to 614.88
+     - lowest bit west
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_out[3]``
+     - out
+     - north
+     - Metal4
+     - x 617.76
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``hsize[2:0]``
+     - in
+     - north
+     - Metal4
+     - x 620.64 to 626.40
+     - lowest bit east
+     - HCLK
+     - 11.0
+   * - ``hsel``
+     - in
+     - north
+     - Metal4
+     - x 629.28
+     -
+     - HCLK
+     - 11.0
+   * - ``hresp``
+     - out
+     - north
+     - Metal4
+     - x 632.16
+     -
+     - HCLK
+     - 11.0
+   * - ``hresetn``
+     - in
+     - north
+     - Metal4
+     - x 635.04
+     -
+     - HCLK
+     - 4.0 (20%)
+   * - ``hreadyout``
+     - out
+     - north
+     - Metal4
+     - x 637.92
+     -
+     - HCLK
+     - 11.0
+   * - ``hready``
+     - in
+     - north
+     - Metal4
+     - x 640.80
+     -
+     - HCLK
+     - 11.0
+   * - ``hclk``
+     - in
+     - north
+     - Metal4
+     - x 643.68
+     -
+     - source of HCLK
+     -
+   * - ``scan_in[3]``
+     - in
+     - north
+     - Metal4
+     - x 686.88
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``scan_in[2:0]``
+     - in
+     - north
+     - Metal4
+     - x 692.64 to 698.40
+     - lowest bit east
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_out[6:4]``
+     - out
+     - north
+     - Metal4
+     - x 1320.48 to 1326.24
+     - lowest bit west
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_out[7]``
+     - out
+     - north
+     - Metal4
+     - x 1329.12
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``test_mode``
+     - in
+     - north
+     - Metal4
+     - x 1395.36
+     -
+     - CLK, held at 0
+     - 1.111 (20%)
+   * - ``scan_out[19]``
+     - out
+     - north
+     - Metal4
+     - x 1398.24
+     -
+     - HCLK
+     - 4.0 (20%)
+   * - ``scan_in[7]``
+     - in
+     - north
+     - Metal4
+     - x 1401.12
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``scan_in[6:4]``
+     - in
+     - north
+     - Metal4
+     - x 1404.00 to 1409.76
+     - lowest bit east
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_out[18:17]``
+     - out
+     - north
+     - Metal4
+     - x 1412.64 to 1415.52
+     - lowest bit east
+     - CLK_D4
+     - 4.444 (20%)
+   * - ``scan_out[16]``
+     - out
+     - north
+     - Metal4
+     - x 1418.40
+     -
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_in[19]``
+     - in
+     - north
+     - Metal4
+     - x 1421.28
+     -
+     - HCLK
+     - 4.0 (20%)
+   * - ``scan_in[18:17]``
+     - in
+     - north
+     - Metal4
+     - x 1424.16 to 1427.04
+     - lowest bit east
+     - CLK_D4
+     - 4.444 (20%)
+   * - ``scan_in[16]``
+     - in
+     - north
+     - Metal4
+     - x 1429.92
+     -
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_en``
+     - in
+     - north
+     - Metal4
+     - x 1432.80
+     -
+     - CLK, held at 0
+     - 1.111 (20%)
+   * - ``clk``
+     - in
+     - north
+     - Metal4
+     - x 1441.44
+     -
+     - source of CLK
+     -
+   * - ``rst_n``
+     - in
+     - north
+     - Metal4
+     - x 1444.32
+     -
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_in[10:8]``
+     - in
+     - north
+     - Metal4
+     - x 1470.24 to 1476.00
+     - lowest bit west
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_in[11]``
+     - in
+     - north
+     - Metal4
+     - x 1478.88
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``scan_out[11]``
+     - out
+     - north
+     - Metal4
+     - x 1550.88
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``scan_out[10:8]``
+     - out
+     - north
+     - Metal4
+     - x 1553.76 to 1559.52
+     - lowest bit east
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_in[14:12]``
+     - in
+     - north
+     - Metal4
+     - x 2181.60 to 2190.24
+     - lowest bit west
+     - CLK
+     - 1.111 (20%)
+   * - ``scan_in[15]``
+     - in
+     - north
+     - Metal4
+     - x 2193.12
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``out_clk``
+     - out
+     - north
+     - Metal4
+     - x 2239.20
+     -
+     - source of OUT_CLK
+     -
+   * - ``out_ready``
+     - in
+     - north
+     - Metal4
+     - x 2242.08
+     -
+     - OUT_CLK
+     - 10.0
+   * - ``out_valid``
+     - out
+     - north
+     - Metal4
+     - x 2244.96
+     -
+     - OUT_CLK
+     - 10.0
+   * - ``out_i[23:0]``
+     - out
+     - north
+     - Metal4
+     - x 2247.84 to 2325.60
+     - lowest bit west
+     - OUT_CLK
+     - 10.0
+   * - ``scan_out[15]``
+     - out
+     - north
+     - Metal4
+     - x 2262.24
+     -
+     - CLK_D2
+     - 2.222 (20%)
+   * - ``scan_out[14:12]``
+     - out
+     - north
+     - Metal4
+     - x 2265.12 to 2273.76
+     - lowest bit east
+     - CLK
+     - 1.111 (20%)
+   * - ``out_q[23:0]``
+     - out
+     - north
+     - Metal4
+     - x 2328.48 to 2394.72
+     - lowest bit west
+     - OUT_CLK
+     - 10.0
+   * - ``mod_bit[15:0]``
+     - in
+     - south
+     - Metal2
+     - x 466.08 to 516.48
+     - mixed
+     - CLK
+     - 2.5
+   * - ``mod_bit[31:16]``
+     - in
+     - south
+     - Metal2
+     - x 1178.40 to 1228.80
+     - mixed
+     - CLK
+     - 2.5
+   * - ``mod_bit[47:32]``
+     - in
+     - south
+     - Metal2
+     - x 1651.20 to 1701.60
+     - mixed
+     - CLK
+     - 2.5
+   * - ``mod_bit[63:48]``
+     - in
+     - south
+     - Metal2
+     - x 2363.52 to 2413.92
+     - mixed
+     - CLK
+     - 2.5
+
+.. END PIN TABLE
+
+Budgets count from the mean arrival of the port's clock at the block's
+registers, except those of the stream, which count from the ``out_clk`` pin,
+and those of the CLK_D2 and CLK_D4 scan chains, which count from the divider
+gates inside the block. The block was signed off with every input driven by an
+``sg13g2_buf_2`` and every output loaded with 20 fF, so the chip's drivers must
+be at least that strong and its loads no larger.
+
+- ``mod_bit[16g+k]`` feeds channel k of group g and sits under that group's
+  pin. Within a group the bit order along the edge is mixed, so the AFE must
+  take each bit's position from the abstract.
+- The scan ports sit over the group pins that they serve, so some of them lie
+  among the AHB-Lite and stream pins.
+- The AHB-Lite slave takes only 32-bit word accesses and answers every other
+  NONSEQ or SEQ transfer with ERROR. Each valid access crosses to CLK and has
+  wait states until the CLK side answers (interface description, section
+  AHB-Lite slave).
+
+Clocks and insertion delay
+--------------------------
+
+The block has two clock inputs and one clock output. ``clk`` carries CLK at
+180 MHz and ``hclk`` carries HCLK at 50 MHz, asynchronous to CLK. ``out_clk``
+carries CLK_D4 (22.22 ns, high for 2.78 ns) forwarded with the stream. CLK_D2
+and CLK_D4 are made inside by clock gates and never reach a port other than
+``out_clk``. In shift mode ``clk`` and ``hclk`` both run at 25 MHz and the
+dividers are bypassed.
+
+Clock latency at the registers, from the ``clk`` or ``hclk`` port with
+propagated clocks and extracted parasitics, without the OCV derate (flow's
+final report of top run 6). The group rows add the clock-tree arcs of the
+group's timing view to the arrival at each group's clock pins, so they give
+the earliest and latest register only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and registers
+     - slow: earliest / mean / latest (ns)
+     - fast: earliest / mean / latest (ns)
+   * - CLK, top
+     - 2.927 / 3.016 / 3.211
+     - 1.196 / 1.242 / 1.357
+   * - CLK, groups
+     - 2.878 / - / 3.137
+     - 1.228 / - / 1.335
+   * - CLK_D2, groups
+     - 3.067 / - / 3.199
+     - 1.308 / - / 1.373
+   * - CLK_D4, top
+     - 2.853 / 3.033 / 3.374
+     - 1.132 / 1.222 / 1.405
+   * - HCLK, top
+     - 0.914 / 0.942 / 0.962
+     - 0.393 / 0.400 / 0.407
+
+With the 5% late derate, ``make check-clocks`` on run 6 puts the latest
+register at 3.51 ns (CLK), 3.39 ns (CLK_D2), 3.54 ns (CLK_D4) and 1.01 ns
+(HCLK) at the slow corner, against the specification's limits of 6.0, 6.5,
+6.5 and 2.7 ns. The CLK_D4 edge reaches the ``out_clk`` port buffer 3.000 ns
+(slow) and 1.180 ns (fast) after the ``clk`` edge (same flow report).
+
+What the chip's clock tree must do:
+
+- **Modulator clock.** The ``mod_bit`` budget counts from the mean CLK
+  arrival at the block's registers, not from the ``clk`` pin (design review,
+  R7). The chip must therefore balance the modulators' clock to this block's
+  CLK insertion delay: the modulator flip-flops see the pad's edge as late as
+  our registers do, that is the chip's own delay to ``clk`` plus 3.016 ns at
+  the slow corner and 1.242 ns at the fast corner. Those are the means over
+  the top's registers that the hand-off SDCs take as reference. The packers
+  that capture ``mod_bit`` sit in the groups, whose CLK registers lie within
+  the group rows above.
+- With that balance, the AFE's clock-to-output and wire delay must lie between
+  0 ns at the fast corner and 2.5 ns at the slow corner. A modulator clock
+  that arrives later than our registers' takes the difference out of the
+  2.5 ns. One that arrives earlier must be covered by the AFE's own minimum
+  delay, because the budget's minimum is 0.
+- **Fabric clock.** The AHB-Lite budgets of 11 ns count from the mean HCLK
+  arrival (0.942 ns slow, 0.400 ns fast). A master whose clock is not
+  balanced to it shows the difference in the chip's own timing with the view.
+- **Stream clock.** The receiver clocks from ``out_clk`` and needs no
+  balance. ``out_valid``, ``out_i`` and ``out_q`` are stable for 10 ns before
+  each rising edge of ``out_clk``, and the receiver must drive ``out_ready``
+  within 10 ns after each rising edge.
 
 Resets
 ------
 
-- ``rst_n`` is asserted and released asynchronously and is synchronized
-  inside. It must stay low for at least 16 CLK cycles.
-- ``hresetn`` is the AHB-Lite bus reset. It may be asserted asynchronously but
-  must be released synchronously to ``hclk``, as the bus requires, because the
-  slave takes it directly. It must stay low for at least 4 HCLK cycles.
-- The two resets are independent. The specification, section Resets, gives
-  the effect of each alone.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - asserted
+     - released
+     - low for at least
+   * - ``rst_n``
+     - CLK, CLK_D2, CLK_D4
+     - asynchronously
+     - asynchronously, synchronized inside, so the block leaves reset at the
+       third CLK edge after the release
+     - 16 CLK cycles (88.9 ns)
+   * - ``hresetn``
+     - HCLK
+     - asynchronously
+     - synchronously to ``hclk`` by the system's reset controller, as
+       AHB-Lite requires, because the slave takes it directly
+     - 4 HCLK cycles (80 ns)
+
+- Both minimum lengths are derived with both clocks running (the
+  specification, section Resets), so ``clk`` and ``hclk`` must run through
+  either reset.
+- Neither reset has to come before the other, and either may be asserted
+  alone. The specification, section Resets, gives what each does alone, and
+  the interface description lists the outcome of an access in the first cycle
+  after each.
+- When ``rst_n`` falls, ``out_clk`` gives at most one more pulse, at the next
+  CLK edge, and the stream outputs clear three or four CLK cycles after the
+  fall. A sample offered at that last pulse is transferred whole if
+  ``out_ready`` is high.
+- After ``rst_n`` the first eight samples settle and are not offered.
+  ``out_valid`` first rises with sample 9, which reaches the output FIFO
+  before CLK edge 9,728 counted from the block's release (the specification,
+  section Time reference), about 54 us at 180 MHz.
+- Leaving ``test_mode`` needs a ``rst_n`` of at least the minimum length, with
+  CLK held low while ``test_mode`` changes.
 
 Test
 ----
 
-- ``test_mode`` selects shift mode at 25 MHz on every clock, bypasses the
-  dividers and the reset synchronizers, and must only change while CLK is low
-  and ``rst_n`` is held low for at least its minimum length.
-- ``scan_en`` enables shifting. ``scan_in[4g+c]`` and ``scan_out[4g+c]`` are
-  group g's chain c, and chains 16 to 19 are the top's own (CLK, CLK_D4 twice,
-  HCLK).
+In functional operation ``test_mode`` and ``scan_en`` must be 0, and the
+functional SDC and the timing models hold them there. For shift, ``test_mode``
+and ``scan_en`` are 1 and ``clk`` and ``hclk`` run at 25 MHz, asynchronous to
+each other. ``test_mode`` lets every CLK pulse through the dividers and routes
+every reset pin to its reset port through a bypass, so ``rst_n`` and
+``hresetn`` must stay high while the chains shift. ``scan_en`` opens every
+functional clock gate. Each port has 8.0 ns (20% of the 40 ns period) in the
+shift SDCs.
 
-Bus
----
+Every flip-flop is on one of twenty chains, and each chain stays in one clock
+domain, so no chain has a lockup latch. ``scan_in[n]`` feeds chain n and
+``scan_out[n]`` ends it.
 
-The AHB-Lite slave takes only 32-bit word accesses and answers every other
-transfer with ERROR. Every register access crosses to CLK, so each has four
-or five wait states. The register map is in the interface description.
+.. list-table::
+   :header-rows: 1
 
-Physical
---------
+   * - chain n
+     - clock
+     - flip-flops
+     - source
+   * - 4g, 4g + 1 (group g)
+     - CLK
+     - 700 each
+     - group run 3, scan stage
+   * - 4g + 2
+     - CLK
+     - 698
+     - group run 3, scan stage
+   * - 4g + 3
+     - CLK_D2
+     - 64
+     - group run 3, scan stage
+   * - 16
+     - CLK
+     - 712
+     - top run 6, scan stage
+   * - 17, 18
+     - CLK_D4
+     - 1,314 each
+     - top run 6, scan stage
+   * - 19
+     - HCLK
+     - 91
+     - top run 6, scan stage
 
-- The block's signals use Metal1 to Metal5. Its supply grid and ring use
-  TopMetal1 and TopMetal2, and the chip connects to the ring. The IR-drop
-  analysis feeds the ring at the points listed in the top's sign-off
-  configuration.
-- ``mod_bit`` pins are on the south edge, under the group each feeds, for the
-  AFE that abuts that edge. The AHB-Lite pins are on the north edge west of
-  the centre, the stream pins east of it, and ``clk``, ``rst_n`` and the test
-  pins at the north centre.
+The chains hold 12,079 flip-flops, and the longest takes 1,314 shift cycles
+(52.6 us at 25 MHz). The scan shift simulation (``make scan-sim-top``) shifted
+patterns through all twenty chains of the run 6 netlist, with the run 3 group
+inside, and found every length as above (SCAN SHIFT PASS). No test patterns
+have been generated, so the block's fault coverage is not known.
+
+Supply
+------
+
+The block has one supply domain, VDD and VSS. Its ring lies in the die
+margin, 2.0 um outside the core, in lines 5.0 um wide and 5.0 um apart with
+VDD outside. The north and south sides are on
+TopMetal2 and the west and east sides on TopMetal1. Inside, TopMetal2 straps
+5.0 um wide run east to west across the whole block at a 45.36 um pitch per
+net, TopMetal1 straps 4.0 um wide run north to south at 75.6 um over the top
+strip and the south band, and the TopMetal2 straps join the groups'
+TopMetal1 supply pins. Ring positions from the abstract of run 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - north (TopMetal2)
+     - south (TopMetal2)
+     - west (TopMetal1)
+     - east (TopMetal1)
+   * - VDD
+     - y 1244.28 to 1249.28
+     - y 5.68 to 10.68
+     - x 3.16 to 8.16
+     - x 2871.84 to 2876.84
+   * - VSS
+     - y 1234.28 to 1239.28
+     - y 15.68 to 20.68
+     - x 13.16 to 18.16
+     - x 2861.84 to 2866.84
+
+The static IR-drop check feeds the ring at fourteen points per net, four on
+each TopMetal2 side and three on each TopMetal1 side, as the top's power grid
+stage of run 6 lists them for the sign-off configuration. The chip must connect its
+supply to the ring at least at these points, since the measured drop holds
+only for supplies fed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - north and south sides, x (um)
+     - west and east sides, y (um)
+   * - VDD
+     - 362.37, 1080.79, 1799.21, 2517.63 (on y 1246.78 and 8.18)
+     - 316.58, 627.48, 938.38 (on x 5.66 and 2874.34)
+   * - VSS
+     - 369.87, 1083.29, 1796.71, 2510.13 (on y 1236.78 and 18.18)
+     - 321.58, 627.48, 933.38 (on x 15.66 and 2864.34)
+
+The specification shares the 3% static IR-drop limit per rail between the
+levels, 1.5% each, because their drops add. Figures from the sign-off
+command's IR-drop check, from ideal supplies at the feed points (top) or at
+the group's TopMetal1 pins (group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - VDD
+     - VSS
+     - share
+   * - group
+     - 3
+     - 0.143% (1.72 mV)
+     - 0.174% (2.08 mV)
+     - 1.5%
+   * - top
+     - 6
+     - 0.987% (11.8 mV)
+     - 0.908% (10.9 mV)
+     - 1.5%
+   * - both levels
+     -
+     - 1.13%
+     - 1.08%
+     - 3%
+
+The chip's own drop up to the ring comes on top of these. The sign-off
+command's power figure for the whole block on the bench's workload is
+176.9 mW (run 6). Only static drop has been analysed.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5 at both levels, and Metal1 carries only
+cell pins and rails. Wire lengths are from the sign-off command's routing
+check (group run 3, top run 6), per group instance for the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - group
+     - top
+   * - Metal1
+     - cell pins, rails
+     - cell pins, rails
+   * - Metal2
+     - signals, 143,946 um
+     - signals, 371,394 um; ``mod_bit`` pins
+   * - Metal3
+     - signals, 142,608 um
+     - signals, 597,733 um
+   * - Metal4
+     - signals, 68,437 um
+     - signals, 131,229 um; every north pin
+   * - Metal5
+     - signals, 8,393 um; straps over the SRAMs
+     - signals, 250,743 um
+   * - TopMetal1
+     - straps, which are the group's supply pins
+     - straps; west and east ring sides
+   * - TopMetal2
+     - nothing
+     - straps; north and south ring sides
+
+No layer is left free over the block. The abstract obstructs Metal1 to
+TopMetal2 over the whole outline apart from 3.16 um along the west and east
+edges, so the chip routes nothing across it.
+
+TopMetal2 spacing
+-----------------
+
+The kit's rule TM2.bR keeps 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for over 50 um. No TopMetal2 line in the
+block is wider than 5.0 um, so the rule never binds inside it.
+``make check-tm2`` measured this on the GDS of run 6: 2,385 shapes, the widest
+5.00 um, no part wider than 5 um.
+
+At the ring the two TopMetal2 lines are 5.0 um wide and exactly 5.0 um apart.
+A chip line wider than 5 um that runs beside the north or south side of the
+ring for more than 50 um must keep 5 um from it. A chip connection that widens
+a ring line makes it a wide line, so it must not reach into the 5.0 um gap
+between the VDD and VSS lines.
+
+Timing models
+-------------
+
+Each corner's Liberty file was written by ``write_timing_model`` in a session
+of its own from the netlists of both levels, the extracted parasitics of the
+top and of every group instance, and the SRAM's own Liberty at that corner. No
+figure in it rests on the group's timing views. It holds setup and hold arcs
+on the inputs, clock-to-output arcs on the outputs, and the insertion delay
+of ``clk`` and ``hclk`` as clock-tree arcs, against which the chip's clock
+tree can be balanced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - slow, min / max (ns)
+     - typical, min / max (ns)
+     - fast, min / max (ns)
+   * - ``clk``
+     - 2.711 / 3.232
+     - 1.676 / 2.032
+     - 1.083 / 1.356
+   * - ``hclk``
+     - 0.688 / 0.737
+     - 0.441 / 0.477
+     - 0.311 / 0.325
+
+These are rising-edge figures from the views of run 6. They take the clock
+ports as ideal with no driving cell, and they are not the same measure as
+the register latencies in the section above.
+
+What the models leave out:
+
+- Functional mode only. ``test_mode`` and ``scan_en`` are held at 0 and have
+  no arcs, so shift timing is in the shift SDCs alone.
+- No supply pins and no power data. The supplies are in the abstract and in
+  ``cwbf_top.pg.v``.
+- No divided clocks. CLK_D2, CLK_D4 and OUT_CLK start inside the block, and
+  the model keeps arcs only for clocks on ports, so every register behind the
+  dividers has its arcs on ``clk`` at CLK's rising edges. ``out_clk`` has an
+  arc from ``clk``.
+- No OCV derate in the arcs, so the chip's own derate applies to them. The
+  block was closed with 5%.
+- No input slew dependence, because the ports' driving cells were left out.
+- No slew or capacitance limits on the pins. The driver and load above stand
+  in for them.
+- The kit's fast SRAM view is at -55 C against -40 C for the cells, so figures
+  through an SRAM at the fast corner are estimates.
+
+What the chip must add to its constraints, written here at the block's own
+ports as the read-back below uses them::
+
+   create_generated_clock -name OUT_CLK -source [get_ports clk] -edges {1 2 9} [get_ports out_clk]
+   set_propagated_clock [get_clocks OUT_CLK]
+   set_multicycle_path -setup 4 -start -from [get_clocks CLK] -to [get_clocks OUT_CLK]
+   set_multicycle_path -hold 3 -start -from [get_clocks CLK] -to [get_clocks OUT_CLK]
+   set_multicycle_path -setup 4 -end -from [get_clocks OUT_CLK] -to [get_clocks CLK]
+   set_multicycle_path -hold 3 -end -from [get_clocks OUT_CLK] -to [get_clocks CLK]
+   set_clock_uncertainty -setup 0.667 -from [get_clocks OUT_CLK] -to [get_clocks CLK]
+
+The multicycles give the stream its four CLK cycles, because the model relates
+the stream registers to every CLK edge. The block's own crossings between
+HCLK and CLK are closed inside it, so the model adds no path between the two
+clocks.
+
+``make views`` checked the models of run 6 by reading the top back as a
+macro (the abstract and the model in a wrapper, under each corner's
+functional SDC with the constraints above) against the flat netlists and
+parasitics, port by port, with derates at 1.0 and ideal ports. The tolerance
+is 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port checks
+     - largest difference (ns)
+     - failed
+     - ports not compared
+   * - slow
+     - 462
+     - 0.0292
+     - 0
+     - 12
+   * - typical
+     - 462
+     - 0.0183
+     - 0
+     - 12
+   * - fast
+     - 462
+     - 0.0118
+     - 0
+     - 12
+
+The twelve ports not compared are the scan ports of the CLK_D2 and CLK_D4
+chains, whose budgets count from the divider gates that the model does not
+show. ``htrans[0]`` has no path, because the slave decodes only ``htrans[1]``.
+Read alone on the final database, the hand-off SDCs gave the same slack as
+the top's own constraints at 2,916 port checks (largest difference 0.0001 ns).
+
+Open items
+----------
+
+Both levels end in SIGNOFF PASS, but two of the project's own items stay open
+(``signoff/pending``):
+
+- The item 7 report fails on two top rows at the slow corner: CLK to CLK_D4
+  at 0.613 ns and CLK_D4 to CLK at 1.067 ns, against 0.5 ns (``item7.txt``,
+  run 6). Every group row and every fast-corner row passes. Both paths lie
+  inside the block.
+- The top's non-common clock latency is over the 1.5 ns that the
+  specification's budgets assume.
+
+Not yet measured:
+
+- No chip-level router or power grid generator has been run against the
+  abstract. Its obstructions cover the supply pins too, and it carries no
+  antenna data.
+- The number of AHB-Lite wait states at the ports.
+- Dynamic IR drop, and the corner of the power figure.
+- Test pattern coverage.

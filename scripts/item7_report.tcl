@@ -145,6 +145,7 @@ foreach line [lrange $lines 1 end] {
   }
   set key [list $instance $corner $direction]
   dict lappend pairs $key "$launch $capture"
+  dict lappend latencies [list $instance $corner $direction $check] [list $launch_ns $capture_ns $skew]
   if {![dict exists $rows $key] || $skew > [lindex [dict get $rows $key] 0]} {
     dict set rows $key [list $skew "$launch -> $capture ($check)"]
   }
@@ -184,6 +185,44 @@ foreach key [lsort -unique $keys] {
   }
 }
 puts "paths are launch and capture register pairs, every pair counted, each timed for setup and hold with 5% OCV and the common-path credit"
+
+# HAND-OFF REPORT
+# ITEM7_REPORT names a file that gets, for each instance, corner, direction
+# and check, the range of launch and capture latency over its register pairs
+# and the worst skew. It is written only once every row has been judged.
+if {[info exists ::env(ITEM7_REPORT)]} {
+  set report [open $::env(ITEM7_REPORT) w]
+  puts $report "Launch and capture latency between CLK and the divided clocks"
+  puts $report ""
+  puts $report "Written by scripts/item7_report.tcl from [file tail $table_file], which holds every register pair."
+  puts $report "Latencies run from the clk port to the launching and capturing register clock pins, with extracted"
+  puts $report "parasitics and 5% OCV. Skew is launch less capture for setup and capture less launch for hold, after"
+  puts $report "the common-path credit, against the limit of $limit ns (the specification, section Budgets)."
+  puts $report ""
+  puts $report [format "%-9s %-16s %-13s %-5s %6s %15s %15s %8s  %s" instance corner direction check pairs \
+    "launch ns" "capture ns" "skew ns" verdict]
+  foreach key [lsort [dict keys $latencies]] {
+    lassign $key instance corner direction check
+    set launches [lmap row [dict get $latencies $key] {lindex $row 0}]
+    set captures [lmap row [dict get $latencies $key] {lindex $row 1}]
+    set skew [tcl::mathfunc::max {*}[lmap row [dict get $latencies $key] {lindex $row 2}]]
+    puts $report [format "%-9s %-16s %-13s %-5s %6d %7.3f-%-7.3f %7.3f-%-7.3f %8.3f  %s" $instance $corner $direction $check \
+      [llength [dict get $latencies $key]] [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
+      [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] $skew [expr {$skew > $limit ? "over" : "within"}]]
+  }
+  foreach key [lsort -unique $keys] {
+    if {![dict exists $rows $key]} {
+      puts $report "[join $key { }]: no paths found"
+    }
+  }
+  puts $report ""
+  if {$failed} {
+    puts $report "ITEM 7 FAIL: $failed rows over $limit ns or without paths"
+  } else {
+    puts $report "ITEM 7 PASS: every launch-to-capture skew within $limit ns"
+  }
+  close $report
+}
 if {$failed} {
   puts "ITEM 7 FAIL: $failed rows over $limit ns or without paths"
   exit 1
