@@ -8,7 +8,9 @@ that covers it. R13 to R15 come from a second reading of the plan's reset
 rules, made after the RTL existed; each was run on the design as it then stood
 (R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7
 report of the first closed top layout, where both rows failed at the slow
-corner. Test names are bench runs (``top:NAME`` for the top testbench,
+corner. R18 to R22 come from a second reading of the specification's changed
+clock and reset sections, made apart from their writing, with each case run
+on the design or on a tree-stage database as stated. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -148,7 +150,7 @@ item marked *open* does not exist or has not passed yet.
        launch-to-capture skew at the slow corner, and no balancing of the
        trees can bring it under 0.5 ns
      - serious
-     - ``SAMPLE_COUNT`` counts on CLK_D4 with the sample pulse as its enable;
+     - ``SAMPLE_COUNT`` counts on a CLK_D4 gate opened by the sample pulse;
        no CLK gate takes an enable from CLK_D4
      - item 7 report (top, CLK_D4 to CLK, both corners); ``top:ahb``, which
        reads ``SAMPLE_COUNT`` after reset, after writes and across a frame
@@ -163,3 +165,46 @@ item marked *open* does not exist or has not passed yet.
        the CLK leaf buffer nearest in latency to the CLK_D4 registers' mean
      - item 7 report (top, CLK to CLK_D4, both corners); ``top:rst_phase``,
        ``top:stream_reset`` and the four-state check
+   * - R18
+     - A copy of the register file whose ``SAMPLE_COUNT`` counts one CLK_D4
+       edge late passes every top bench run, because the top bench accepts a
+       window of counts around each read
+     - minor
+     - A unit bench of the register file predicts the counters at every CLK
+       edge and every read from the specification
+     - ``make bench-regs``; ``make bench-regs-faults`` (the late counter and
+       two other broken copies must fail)
+   * - R19
+     - On a tree-stage database of the new flow, ``rst_stage3_core`` at
+       2.63 ns resets CLK_D4 registers that reach from 2.38 to 3.10 ns, so its
+       removal path to ``u_halfband2.out_valid`` has 0.717 ns of
+       launch-to-capture skew; a few leaf buffers sat at the end of a long
+       branch, up to 0.6 ns after their tree's mean
+     - serious
+     - Late leaf buffers move to an earlier buffer of the same ungated tree,
+       and early ones take delay cells, before the reset stages are placed
+       on their leaf
+     - item 7 report (top, both corners); the tree stage's latency spread
+   * - R20
+     - A reset stage moved to a leaf behind a functional CLK gate (for example
+       the frame gate, closed during reset) would never leave reset; timing
+       and shift mode would both pass
+     - serious (latent)
+     - Leaves and new parents are taken only from the ungated tree of the
+       same gate, traced through buffers
+     - ``gatesim`` and ``equiv`` in the sign-off runs
+   * - R21
+     - The 32 counter flops clocked on every CLK_D4 edge through hold
+       multiplexers, against the requirement of clock gating throughout
+     - minor
+     - The counter's CLK_D4 gate (enable and clock on CLK_D4, test enable
+       ``scan_en``)
+     - ``power`` in the sign-off runs; ``make bench-regs``
+   * - R22
+     - The chains are ordered on a rough placement without the domain
+       fences, so on the fenced placement the scan wiring grows from
+       121,506 to 178,357 um and the two CLK_D4 chains span the strip
+     - minor
+     - Not changed: the chains stay within their domains and shift at
+       25 MHz; the longer wiring is judged by shift-mode timing and routing
+     - ``make scan-sim-top``; shift-mode timing in the sign-off runs

@@ -388,8 +388,8 @@ Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
 CLK gate takes its enable from a CLK_D4 register: a gate's clock pin sits
 above its own registers on the CLK tree, so such a path cannot be balanced
 within the launch-to-capture limit (R16). ``SAMPLE_COUNT`` therefore counts on
-CLK_D4, with the output sample pulse as its enable, and changes at the same
-CLK edges as before.
+a CLK_D4 gate that the output sample pulse opens, and changes at the same CLK
+edges as it would on CLK.
 
 Top strip by clock domain. The CLK registers and the logic that feeds them are
 placed in a fence around the sum register at the centre, the HCLK logic in a

@@ -62,6 +62,7 @@ module cwbf_regs (
   logic        apply_due;
   logic        drop_event;
   logic        frame_clk;
+  logic        sample_clk;
   logic        apply_clk;
   logic        nco_clk;
   logic        bus_clk;
@@ -260,16 +261,24 @@ module cwbf_regs (
 
   // SAMPLE AND DROP COUNTERS
   // The pulses come from CLK_D4 registers and last four CLK cycles. The sample
-  // counter runs on CLK_D4 itself, so it counts at the CLK_D4 edge that ends
-  // the pulse. A CLK gate with the pulse as its enable would put a CLK_D4
-  // launch into a gate enable that sits above its own subtree on the CLK tree,
-  // and that path cannot be balanced within the launch-to-capture limit.
+  // counter runs on a CLK_D4 gate opened by the pulse, so it counts at the
+  // CLK_D4 edge that ends the pulse. A CLK gate with the pulse as its enable
+  // would put a CLK_D4 launch into a gate enable that sits above its own
+  // subtree on the CLK tree, and that path cannot be balanced within the
+  // launch-to-capture limit.
   assign drop_event = drop_pulse & d4_edge_next;
 
-  always_ff @(posedge clk_d4 or negedge rst_n) begin
+  cwbf_clock_gate u_sample_gate (
+      .clk        (clk_d4),
+      .enable     (sample_pulse),
+      .test_enable(scan_en),
+      .gated_clk  (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 32'd0;
-    end else if (sample_pulse) begin
+    end else begin
       sample_count <= sample_count + 32'd1;
     end
   end

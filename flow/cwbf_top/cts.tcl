@@ -103,7 +103,8 @@ puts [format "trunk root and centre tap at (%.1f, %.1f) um" $centre_x $centre_y]
 # functional clock gates balanced into them, and the group taps are left alone.
 # The out_clk port buffer on the CLK_D4 gate's net looks like a clock buffer,
 # and the tree builder then leaves that whole net unbuffered (CTS-0105), so
-# the buffer is taken off the net for this step and put back below.
+# the buffer is taken off the net for this step and put back below, on the
+# gate's root buffer.
 set out_driver [[lindex [[[$block findBTerm out_clk] getNet] getITerms] 0] getInst]
 set out_input [$out_driver findITerm A]
 $out_input disconnect
@@ -332,8 +333,29 @@ for {set g 0} {$g < 4} {incr g} {
   puts [format "u_group%d CLK_D2 padding: %d cells, offset %.3f ns" $g [llength $offset_pads] [group_offset $g slow]]
 }
 
+# EARLY LEAVES
+# A leaf buffer of the top's two trees that reaches its registers well ahead
+# of its tree's mean takes delay cells at its input, up to near the mean.
+foreach clock {CLK CLK_D4} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
+    lappend leaves [list [$inst getName] $arrival]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set padded 0
+  foreach leaf $leaves {
+    lassign $leaf name arrival
+    if {$arrival > $mean - $early_leaf_margin} continue
+    set leaf_pads [pad $name/A [list pin_arrival $name/X $clock slow] [expr {$mean - $early_leaf_margin / 2}]]
+    incr padded [expr {[llength $leaf_pads] > 0}]
+  }
+  puts [format "early leaves on %s: %d padded, leaf mean %.3f ns" $clock $padded $mean]
+}
+
 # FORWARDED CLOCK
-# out_clk leaves from the CLK_D4 gate's own net, ahead of its tree, and is
+# out_clk leaves from the CLK_D4 gate's root buffer, ahead of its tree, and is
 # brought to the mean of the CLK_D4 registers by hand: repair_timing can crash
 # where a clock is the data.
 set out_pin [$out_driver getName]/A

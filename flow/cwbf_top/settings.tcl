@@ -18,6 +18,7 @@ set tree_cluster_size 8                       ;# the kit's fanout limit of 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 300
 set late_leaf_margin 0.2                       ;# ns after the leaf mean
+set early_leaf_margin 0.15                     ;# ns ahead of the leaf mean
 set late_leaf_reach 600.0                      ;# um, from a late leaf to its new parent
 set reset_leaf_reach 300.0                     ;# um, leaf buffers a reset stage may move to
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
