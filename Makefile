@@ -42,7 +42,7 @@ BRIDGE_RTL   := rtl/cwbf_sync.sv rtl/cwbf_clock_gate.sv rtl/cwbf_ahb_slave.sv rt
 CELL_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # $(1) is the folder, $(2) the bridge source, $(3) the bench's plusargs
-bridge_bench = iverilog -g2012 -DFUNCTIONAL -s cwbf_bridge_tb -o $(1)/bridge.vvp tb/cwbf_bridge_tb.sv \
+bridge_bench = iverilog -g2012 -DFUNCTIONAL -I tb -s cwbf_bridge_tb -o $(1)/bridge.vvp tb/cwbf_bridge_tb.sv \
 	  $(filter-out rtl/cwbf_cdc_bridge.sv,$(BRIDGE_RTL)) $(2) \
 	  -l $(CELL_MODELS)/sg13g2_stdcell.v -l $(CELL_MODELS)/sg13g2_udp.v > $(1)/iverilog.log 2>&1 \
 	  || { grep -v 'sorry: ifnone' $(1)/iverilog.log; exit 1; }; \
@@ -74,6 +74,53 @@ bench-bridge-faults:
 	    || { echo "fault $$name was not caught by the bridge bench"; exit 1; }; \
 	done
 
+# REGISTER FILE UNIT BENCH
+# The register file with the design's clock generator, so CLK_D4 comes from
+# its own clock gate. Same cell models and log filter as the bridge bench.
+REGS_BUILD := $(BUILD)/bench-regs
+REGS_RTL   := rtl/cwbf_sync.sv rtl/cwbf_clock_gate.sv rtl/cwbf_clkgen.sv
+
+.PHONY: bench-regs bench-regs-faults
+
+# $(1) is the folder, $(2) the register file source, $(3) the bench's plusargs
+regs_bench = iverilog -g2012 -DFUNCTIONAL -I tb -s cwbf_regs_tb -o $(1)/regs.vvp tb/cwbf_regs_tb.sv \
+	  $(REGS_RTL) $(2) \
+	  -l $(CELL_MODELS)/sg13g2_stdcell.v -l $(CELL_MODELS)/sg13g2_udp.v > $(1)/iverilog.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/iverilog.log; exit 1; }; \
+	vvp -n $(1)/regs.vvp $(3) > $(1)/regs.log 2>&1
+
+bench-regs:
+	@mkdir -p $(REGS_BUILD)
+	@$(call regs_bench,$(REGS_BUILD),rtl/cwbf_regs.sv,); \
+	  grep -E '^(BENCH|random resets|DROP_COUNT saturation|  |[0-9]+ CLK edges)' $(REGS_BUILD)/regs.log; \
+	  grep -q '^BENCH PASS$$' $(REGS_BUILD)/regs.log && ! grep -q '^BENCH FAIL' $(REGS_BUILD)/regs.log
+
+# Broken copies of the register file, each of which must fail the bench: the
+# sample counter one CLK_D4 edge late (counting on the pulse through one more
+# CLK_D4 register), the sample counter kept through rst_n, a drop counted at
+# two CLK edges, DROP_COUNT restarting at 0 when a clear meets a drop, and
+# DROP_COUNT wrapping in place of saturating.
+bench-regs-faults:
+	@mkdir -p $(REGS_BUILD)/late $(REGS_BUILD)/unreset $(REGS_BUILD)/double $(REGS_BUILD)/restart $(REGS_BUILD)/wrap
+	@perl -0pe 's/\(sample_pulse\)/(sample_late)/g; s/(\n  assign drop_event = [^\n]*\n)/$$1\n  logic sample_late;\n\n  always_ff \@(posedge clk_d4 or negedge rst_n) begin\n    if (!rst_n) sample_late <= 1\x27b0;\n    else sample_late <= sample_pulse;\n  end\n/' \
+	  rtl/cwbf_regs.sv > $(REGS_BUILD)/late/cwbf_regs.sv
+	@sed -e "s/sample_count <= 32'd0;/sample_count <= sample_count;/" \
+	  -e "s/logic \[31:0\] sample_count;/logic [31:0] sample_count = 32'd0;/" \
+	  rtl/cwbf_regs.sv > $(REGS_BUILD)/unreset/cwbf_regs.sv
+	@sed 's/assign drop_event = drop_pulse & d4_edge_next;/assign drop_event = drop_pulse \& frame_phase[0];/' \
+	  rtl/cwbf_regs.sv > $(REGS_BUILD)/double/cwbf_regs.sv
+	@sed "s/drop_count <= 16'd1;/drop_count <= 16'd0;/" rtl/cwbf_regs.sv > $(REGS_BUILD)/restart/cwbf_regs.sv
+	@sed "s/drop_count != 16'hFFFF/1'b1/" rtl/cwbf_regs.sv > $(REGS_BUILD)/wrap/cwbf_regs.sv
+	@for fault in late:+phase=random unreset:+phase=random double:+phase=random restart:+phase=random \
+	    wrap:+phase=saturation; do \
+	  name=$${fault%%:*}; \
+	  cmp -s rtl/cwbf_regs.sv $(REGS_BUILD)/$$name/cwbf_regs.sv \
+	    && { echo "fault $$name: the edit did not apply"; exit 1; }; \
+	  $(call regs_bench,$(REGS_BUILD)/$$name,$(REGS_BUILD)/$$name/cwbf_regs.sv,$${fault#*:}); \
+	  grep -m 1 -E '^BENCH FAIL' $(REGS_BUILD)/$$name/regs.log \
+	    || { echo "fault $$name was not caught by the register file bench"; exit 1; }; \
+	done
+
 mutants: mutants-group mutants-top
 
 mutants-group:
@@ -88,12 +135,12 @@ mutants-top:
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
-	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults
+	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
@@ -121,7 +168,7 @@ signoff:
 	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge || status=1; \
+	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
 	$(MAKE) --no-print-directory views item7 || status=1; \
 	exit $$status
 

@@ -173,7 +173,7 @@ item marked *open* does not exist or has not passed yet.
      - A unit bench of the register file predicts the counters at every CLK
        edge and every read from the specification
      - ``make bench-regs``; ``make bench-regs-faults`` (the late counter and
-       two other broken copies must fail)
+       four other broken copies must fail)
    * - R19
      - On a tree-stage database of the new flow, ``rst_stage3_core`` at
        2.63 ns resets CLK_D4 registers that reach from 2.38 to 3.10 ns, so its
