@@ -3,7 +3,8 @@ Runs
 
 One row per flow run that decided something; the mutation runs on the top
 bench are recorded in `top bench against mutation survivors
-<005-top-mutants.rst>`_. Slack is at the slow corner with 5%
+<005-top-mutants.rst>`_ and `top bench against the seed 1 draw
+<009-top-mutants-seed1.rst>`_. Slack is at the slow corner with 5%
 OCV and the specification's uncertainty; placement rows use ideal clocks and
 estimated wires, so hold, overflow and DRC are not yet measured there.
 Utilization is as the sign-off command reports it: standard cells and
