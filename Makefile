@@ -153,20 +153,22 @@ ci-flow:
 # project's own checks and the hand-off views. The group's sign-off runs
 # beside the top's flow, which needs only the group's views; the top's
 # sign-off reads the group's report, so it waits for it. Runs repeat exactly
-# only at a fixed thread count, so the flows' counts are pinned here. Every
-# step runs, and the target fails at the end if one failed.
+# only at a fixed thread count, so the flows' counts are pinned here. Each
+# sign-off run writes its figures to runs/signoff.csv (--record), to be
+# committed with the run's record. Every step runs, and the target fails at
+# the end if one failed.
 RELEASE_GROUP_THREADS := 5
-RELEASE_TOP_THREADS := 7
+RELEASE_TOP_THREADS := 10
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
-	( $(SIGNOFF) signoff/cwbf_group.toml -j 4 --out $(BUILD)/signoff/cwbf_group \
+	( $(SIGNOFF) signoff/cwbf_group.toml --record -j 4 --out $(BUILD)/signoff/cwbf_group \
 	    > $(BUILD)/signoff/cwbf_group.log 2>&1; echo $$? > $(BUILD)/signoff/cwbf_group.status ) & \
 	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	wait; cat $(BUILD)/signoff/cwbf_group.log; \
 	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
-	$(SIGNOFF) signoff/cwbf_top.toml -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
+	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
 	$(MAKE) --no-print-directory views item7 || status=1; \

@@ -170,10 +170,13 @@ estimate_parasitics -placement
 
 # LATE LEAVES
 # The tree builder leaves a few leaf buffers at the end of a long branch, up to
-# 0.6 ns after their tree's mean. Each such leaf moves to the buffer of the
-# same tree within reach whose output, plus the leaf's own delay, lands
-# nearest the mean, if that buffer has a load to spare. A tree ends at a clock
-# gate, so a leaf never crosses into or out of a gated branch.
+# 0.5 ns after their tree's mean. Each such leaf is tried on the nearest
+# earlier buffers of the same tree that have a load to spare, and moves to
+# the one that brings it nearest the mean, measured with the new wire. A new
+# parent may not slow down by more than a few picoseconds, since its other
+# loads would follow: one leaf moved 1 mm onto a long-wire buffer put its two
+# siblings 0.28 ns late. A tree ends at a clock gate, so a leaf never crosses
+# into or out of a gated branch.
 proc tree_source {inst} {
   while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     set driver ""
@@ -190,6 +193,25 @@ proc tree_source {inst} {
   return [$inst getName]
 }
 
+# A leaf here drives registers only, besides the tree builder's dummy loads:
+# a leaf of the tree that feeds the functional gates carries whole gated
+# branches.
+proc register_leaf {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc leaf_error {leaf clock mean} {
+  estimate_parasitics -placement
+  return [expr {abs([pin_arrival [$leaf getName]/X $clock slow] - $mean)}]
+}
+
 foreach clock {CLK CLK_D4} {
   set leaves {}
   set parents {}
@@ -198,7 +220,9 @@ foreach clock {CLK CLK_D4} {
         ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
     if {[string match clkbuf_leaf_* [$inst getName]]} {
-      lappend leaves [list $inst $arrival]
+      if {[register_leaf $inst]} {
+        lappend leaves [list $inst $arrival]
+      }
     } else {
       lappend parents [list $inst $arrival]
     }
@@ -211,29 +235,46 @@ foreach clock {CLK CLK_D4} {
   foreach leaf $leaves {
     lassign $leaf inst arrival
     if {$arrival < $mean + $late_leaf_margin} continue
-    set own_delay [expr {$arrival - [pin_arrival [$inst getName]/A $clock slow]}]
-    lassign [[$inst findITerm A] getAvgXY] ok x y
+    set input [$inst findITerm A]
+    set own_net [$input getNet]
+    set input_arrival [pin_arrival [$inst getName]/A $clock slow]
     set source [tree_source $inst]
-    set best ""
-    set best_error [expr {$arrival - $mean}]
+    lassign [$input getAvgXY] ok x y
+    set candidates {}
     foreach parent $parents {
       lassign $parent parent_inst parent_arrival
-      if {[tree_source $parent_inst] ne $source} continue
       set net [[$parent_inst findITerm X] getNet]
-      if {[llength [$net getITerms]] > $tree_cluster_size} continue
+      if {$net == $own_net || [llength [$net getITerms]] > $tree_cluster_size ||
+          $parent_arrival > $input_arrival - 0.05 || [tree_source $parent_inst] ne $source} continue
       lassign [[$parent_inst findITerm X] getAvgXY] ok parent_x parent_y
-      if {abs($parent_x - $x) + abs($parent_y - $y) > $late_leaf_reach * $dbu} continue
-      set error [expr {abs($parent_arrival + $own_delay - $mean)}]
-      if {$error < $best_error} {
+      set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+      if {$distance <= $late_leaf_reach * $dbu} {
+        lappend candidates [list $net $distance [$parent_inst getName]]
+      }
+    }
+    set best $own_net
+    set best_error [expr {$arrival - $mean}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$late_leaf_trials - 1}]] {
+      lassign $candidate net distance parent_name
+      estimate_parasitics -placement
+      set parent_arrival [pin_arrival $parent_name/X $clock slow]
+      $input disconnect
+      $input connect $net
+      set error [leaf_error $inst $clock $mean]
+      set parent_delay [expr {[pin_arrival $parent_name/X $clock slow] - $parent_arrival}]
+      if {$error < $best_error && $parent_delay <= $late_leaf_parent_slowdown} {
         set best $net
         set best_error $error
       }
+      $input disconnect
+      $input connect $own_net
     }
-    if {$best eq ""} continue
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect $best
-    incr moved
+    if {$best != $own_net} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+    puts [format "leaf %s: %.3f ns after the mean, now %.3f off" [$inst getName] [expr {$arrival - $mean}] $best_error]
   }
   estimate_parasitics -placement
   puts [format "late leaves on %s: %d moved, leaf mean %.3f ns" $clock $moved $mean]
@@ -334,12 +375,12 @@ for {set g 0} {$g < 4} {incr g} {
 }
 
 # EARLY LEAVES
-# A leaf buffer of the top's two trees that reaches its registers well ahead
+# A register leaf of the top's two trees that reaches its registers well ahead
 # of its tree's mean takes delay cells at its input, up to near the mean.
 foreach clock {CLK CLK_D4} {
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![register_leaf $inst]} continue
     if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
     lappend leaves [list [$inst getName] $arrival]
   }
@@ -366,9 +407,11 @@ puts "out_clk padding: [llength $out_pads] cells"
 # rst_stage3_core and rst_stage3_stream are CLK registers that reset CLK_D4
 # logic, so their recovery and removal paths are launch-to-capture paths of
 # the specification's limit. Each moves to the leaf buffer of the ungated CLK
-# tree within reach whose latency is nearest the CLK_D4 registers' mean, with
-# a load to spare.
-set d4_mean [mean_latency CLK_D4 slow]
+# tree within reach whose latency is nearest the middle of the CLK_D4
+# registers' range, with a load to spare, so that its recovery and removal
+# sides have the same room.
+lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
+set d4_mean [expr {($d4_least + $d4_most) / 2}]
 foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
   set register ""
   foreach inst [$block getInsts] {
@@ -401,7 +444,9 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
   $clock_pin disconnect
   $clock_pin connect $best
   estimate_parasitics -placement
-  puts [format "%s clocked from %s, %.3f ns at the register against a CLK_D4 mean of %.3f ns" \
+  # the CLK leaves sit near the CLK_D4 mean, so the rest is a delay cell
+  pad [$register getName]/CLK [list pin_arrival [$register getName]/CLK CLK slow] $d4_mean
+  puts [format "%s clocked from %s, %.3f ns at the register against the middle of CLK_D4, %.3f ns" \
     [$register getName] [$best getName] [pin_arrival [$register getName]/CLK CLK slow] $d4_mean]
 }
 

@@ -17,9 +17,11 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8                       ;# the kit's fanout limit of 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 300
-set late_leaf_margin 0.2                       ;# ns after the leaf mean
+set late_leaf_margin 0.15                      ;# ns after the leaf mean
 set early_leaf_margin 0.15                     ;# ns ahead of the leaf mean
 set late_leaf_reach 600.0                      ;# um, from a late leaf to its new parent
+set late_leaf_parent_slowdown 0.01             ;# ns that a new parent may lose
+set late_leaf_trials 6                         ;# nearest parents tried for each late leaf
 set reset_leaf_reach 300.0                     ;# um, leaf buffers a reset stage may move to
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
 set hold_margin 0.05
