@@ -6,11 +6,12 @@ worked only from the requirements and the plan. Each row is a fault they showed
 with a concrete case, the fix now in the specification, and the test or run
 that covers it. R13 to R15 come from a second reading of the plan's reset
 rules, made after the RTL existed; each was run on the design as it then stood
-(R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7
-report of the first closed top layout, where both rows failed at the slow
-corner. R18 to R22 come from a second reading of the specification's changed
-clock and reset sections, made apart from their writing, with each case run
-on the design or on a tree-stage database as stated. Test names are bench runs (``top:NAME`` for the top testbench,
+(R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7 report
+of the first closed top layout, where both rows failed at the slow corner, and
+R23 from the same report of run 8. R18 to R22 come from a second reading of the
+specification's changed clock and reset sections, made apart from their
+writing, with each case run on the design or on a tree-stage database as
+stated. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -162,7 +163,8 @@ item marked *open* does not exist or has not passed yet.
      - serious
      - The CLK registers go into a fence at the centre of the strip, so the
        CLK tree is short and even, and the two reset stages are clocked from
-       the CLK leaf buffer nearest in latency to the CLK_D4 registers' mean
+       a CLK leaf buffer and a delay cell at the middle of the CLK_D4
+       registers' latency range
      - item 7 report (top, CLK to CLK_D4, both corners); ``top:rst_phase``,
        ``top:stream_reset`` and the four-state check
    * - R18
@@ -208,3 +210,13 @@ item marked *open* does not exist or has not passed yet.
      - Not changed: the chains stay within their domains and shift at
        25 MHz; the longer wiring is judged by shift-mode timing and routing
      - ``make scan-sim-top``; shift-mode timing in the sign-off runs
+   * - R23
+     - With the top's CLK tree shortened, each ``rst_stage3_group`` copy sat
+       on a CLK leaf at the centre about 0.3 ns ahead of its group's CLK_D2
+       registers, so the removal paths into ``read_word`` of groups 0 and 1
+       reached 0.503 and 0.508 ns of launch-to-capture skew (run 8, slow)
+     - serious
+     - Each group's copy is clocked from a CLK leaf and a delay cell at the
+       middle of that group's CLK and CLK_D2 registers, as the CLK_D4 reset
+       stages are (R17)
+     - item 7 report (each group instance, both corners)

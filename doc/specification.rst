@@ -398,9 +398,11 @@ logic cell belongs to the domain of the nearest register that it feeds. The
 fences hold for global placement only. Each centre gate drives a single
 buffer beside it, which drives its tree, and ``out_clk`` leaves from the
 CLK_D4 gate's buffer. Each functional clock gate stands at the centre of its
-registers. The reset stages that reset CLK_D4 logic (``rst_stage3_core`` and
-``rst_stage3_stream``) are clocked from the CLK leaf buffer nearest in latency
-to the CLK_D4 registers' mean (R17).
+registers. Each reset stage that resets registers of another tree
+(``rst_stage3_core`` and ``rst_stage3_stream`` the CLK_D4 logic, each
+``rst_stage3_group`` copy its group's CLK and CLK_D2 registers) is clocked from
+a CLK leaf buffer and a delay cell at the middle of those registers' latency
+range (R17, R23).
 
 Resets
 ------

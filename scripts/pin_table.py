@@ -246,18 +246,10 @@ def table(rows):
 
 
 # DOCUMENT
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--run", required=True)
-    parser.add_argument("document")
-    arguments = parser.parse_args()
-
-    width, height, pins = read_abstract(arguments.lef)
-    periods, clock_ports, port_clocks, held = read_constraints(arguments.sdc)
-    entries = read_budgets(arguments.limits)
+def pin_block(lef, sdc, limits, run):
+    width, height, pins = read_abstract(lef)
+    periods, clock_ports, port_clocks, held = read_constraints(sdc)
+    entries = read_budgets(limits)
     rows = build_rows(pins, periods, clock_ports, port_clocks, held, entries)
 
     counts = []
@@ -271,12 +263,24 @@ def main():
     paragraph = (
         "The table below is written by ``scripts/pin_table.py`` (``make integration-tables``) from the "
         "top's abstract and its functional constraints at the slow corner, as ``make views`` wrote them "
-        f"from run {arguments.run}, and from the functional port budgets of the top's limits. The outline is "
+        f"from run {run}, and from the functional port budgets of the top's limits. The outline is "
         f"{width:.2f} x {height:.2f} um, with {len(pins)} signal pins: {' and '.join(counts)}. Each pin is "
         f"a {shapes} rectangle on the outline. Positions are pin centres from the lower-left corner, and "
         "budgets are the maximum delays, with every minimum at 0 unless the table says otherwise.")
     lines = textwrap.wrap(paragraph, 78, break_on_hyphens=False, break_long_words=False)
-    text = [BEGIN, ""] + lines + [""] + table(rows) + ["", END]
+    return [BEGIN, ""] + lines + [""] + table(rows) + ["", END], len(pins), len(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("document")
+    arguments = parser.parse_args()
+
+    text, pin_count, row_count = pin_block(arguments.lef, arguments.sdc, arguments.limits, arguments.run)
 
     document = read_text(arguments.document).splitlines()
     starts = [index for index, line in enumerate(document) if line.strip() == BEGIN]
@@ -288,7 +292,7 @@ def main():
     with open(temporary, "w", encoding="utf-8") as sink:
         sink.write("\n".join(document) + "\n")
     os.replace(temporary, arguments.document)
-    print(f"pin table: {len(pins)} pins in {len(rows)} rows, written to {arguments.document}")
+    print(f"pin table: {pin_count} pins in {row_count} rows, written to {arguments.document}")
 
 
 if __name__ == "__main__":

@@ -177,36 +177,6 @@ estimate_parasitics -placement
 # loads would follow: one leaf moved 1 mm onto a long-wire buffer put its two
 # siblings 0.28 ns late. A tree ends at a clock gate, so a leaf never crosses
 # into or out of a gated branch.
-proc tree_source {inst} {
-  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return port
-    }
-    set inst $driver
-  }
-  return [$inst getName]
-}
-
-# A leaf here drives registers only, besides the tree builder's dummy loads:
-# a leaf of the tree that feeds the functional gates carries whole gated
-# branches.
-proc register_leaf {inst} {
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc leaf_error {leaf clock mean} {
   estimate_parasitics -placement
   return [expr {abs([pin_arrival [$leaf getName]/X $clock slow] - $mean)}]
@@ -404,18 +374,34 @@ set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow
 puts "out_clk padding: [llength $out_pads] cells"
 
 # RESET STAGES
-# rst_stage3_core and rst_stage3_stream are CLK registers that reset CLK_D4
-# logic, so their recovery and removal paths are launch-to-capture paths of
-# the specification's limit. Each moves to the leaf buffer of the ungated CLK
-# tree within reach whose latency is nearest the middle of the CLK_D4
-# registers' range, with a load to spare, so that its recovery and removal
-# sides have the same room.
+# The rst_stage3 copies are CLK registers whose recovery and removal paths
+# reach registers of another tree: CLK_D4 for rst_stage3_core and
+# rst_stage3_stream, a group's CLK and CLK_D2 registers for each group's copy.
+# These are launch-to-capture paths of the specification's limit. Each copy
+# moves to the leaf buffer of the ungated CLK tree within reach whose latency
+# is nearest the middle of its registers' range, with a load to spare, and a
+# delay cell makes up the rest, so that its recovery and removal sides have
+# the same room.
+proc group_range {group corner} {
+  set times {}
+  foreach {clock pin} {CLK clk CLK_D2 clk_d2} {
+    lassign [view_latency $corner $pin] least most
+    set arrival [pin_arrival $group/$pin $clock $corner]
+    lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
 lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
-set d4_mean [expr {($d4_least + $d4_most) / 2}]
-foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
+set reset_aims [list u_clkgen.rst_stage3_core [expr {($d4_least + $d4_most) / 2}] \
+  u_clkgen.rst_stage3_stream [expr {($d4_least + $d4_most) / 2}]]
+for {set g 0} {$g < 4} {incr g} {
+  lappend reset_aims u_clkgen.rst_stage3_group$g [group_range u_group$g slow]
+}
+foreach {name aim} $reset_aims {
   set register ""
   foreach inst [$block getInsts] {
-    if {[string match "$name*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[string match "$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
       set register $inst
     }
   }
@@ -433,9 +419,9 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
     lassign [[$leaf findITerm X] getAvgXY] ok leaf_x leaf_y
     if {$loads >= $tree_cluster_size || abs($leaf_x - $x) + abs($leaf_y - $y) > $reset_leaf_reach * $dbu} continue
     if {[catch {pin_arrival [$leaf getName]/X CLK slow} arrival]} continue
-    if {abs($arrival - $d4_mean) < $best_error} {
+    if {abs($arrival - $aim) < $best_error} {
       set best $leaf_net
-      set best_error [expr {abs($arrival - $d4_mean)}]
+      set best_error [expr {abs($arrival - $aim)}]
     }
   }
   if {$best eq ""} {
@@ -444,10 +430,9 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
   $clock_pin disconnect
   $clock_pin connect $best
   estimate_parasitics -placement
-  # the CLK leaves sit near the CLK_D4 mean, so the rest is a delay cell
-  pad [$register getName]/CLK [list pin_arrival [$register getName]/CLK CLK slow] $d4_mean
-  puts [format "%s clocked from %s, %.3f ns at the register against the middle of CLK_D4, %.3f ns" \
-    [$register getName] [$best getName] [pin_arrival [$register getName]/CLK CLK slow] $d4_mean]
+  pad [$register getName]/CLK [list pin_arrival [$register getName]/CLK CLK slow] $aim
+  puts [format "%s clocked from %s, %.3f ns at the register against the middle of its registers, %.3f ns" \
+    [$register getName] [$best getName] [pin_arrival [$register getName]/CLK CLK slow] $aim]
 }
 
 # LEGALIZE
@@ -466,7 +451,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
+# The sign-off command scales the slow corner's capacitance by 1.12, and
+# long nets between the domain fences came out over the limits by that much.
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 repair_hold $hold_margin

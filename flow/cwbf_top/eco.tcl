@@ -159,24 +159,30 @@ dict for {branch groups} $sides {
 # CLOCK PINS ON UPPER TREE NETS
 # The tree builder hangs an occasional register on an upper-level net whose
 # leaf buffers lie a millimetre apart, and that register's clock pin reached
-# 206 ps of slew at the typical corner (the limit is 150 ps). Each such
-# register moves to the nearest leaf buffer of that net with a load to spare.
+# 270 ps of slew at the typical corner (the limit is 150 ps). Each such
+# register moves to the nearest register leaf of the same tree with a load to
+# spare.
+set tree_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [register_leaf $inst]} {
+    dict lappend tree_leaves [tree_source $inst] $inst
+  }
+}
 set moved_sinks 0
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_[0-9]} [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
-  set leaves {}
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
-    if {[string match clkbuf_leaf_* [$sink getName]]} {
-      lappend leaves $sink
-    } elseif {[[$sink getMaster] isSequential]} {
+    if {[[$sink getMaster] isSequential] && ![string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
       lappend registers $iterm
     }
   }
-  if {[llength $leaves] == 0} continue
+  set source [tree_source $inst]
+  if {[llength $registers] == 0 || ![dict exists $tree_leaves $source]} continue
+  set leaves [dict get $tree_leaves $source]
   foreach iterm $registers {
     lassign [$iterm getAvgXY] ok x y
     set best ""
@@ -201,6 +207,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock pins moved to leaf buffers: $moved_sinks"
+
+# SLEW AND CAPACITANCE ON THE EXTRACTED WIRING
+# The placement estimate left a few long nets between the domain fences over
+# the limits once extracted (334 fF against 300). Their new buffers' nets are
+# routed below with the other changed nets.
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 
 # SETUP ON THE EXTRACTED WIRING
 # Sizing only: new cells would have no extracted wiring.

@@ -39,7 +39,7 @@ puts "buffer chains: [llength $chain_cells] single-load repair buffers removed"
 if {[llength $chain_cells] > 0} {
   remove_buffers {*}$chain_cells
 }
-repair_design
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_hold $hold_margin
 detailed_placement

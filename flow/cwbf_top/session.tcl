@@ -53,3 +53,35 @@ proc route_and_fill {drc_report antenna_report} {
   global_connect
   check_placement
 }
+
+# CLOCK TREE STRUCTURE
+# The gate or port at the root of a buffer's tree, traced through buffers.
+proc tree_source {inst} {
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+# A leaf here drives registers only, besides the tree builder's dummy loads:
+# a leaf of the tree that feeds the functional gates carries whole gated
+# branches.
+proc register_leaf {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
