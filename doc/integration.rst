@@ -7,10 +7,33 @@ edge against the AFE, connects its supply ring, and clocks it from the clock
 pad that also drives the modulators. These notes give what the chip must
 provide around the block and what it gets from us.
 
-The figures come from run 6 of the top and run 3 of the group (see the runs
-table in ``runs/``) and from the views that ``make views`` built from those
-two databases. Each table names its source, so that a later run can replace
-its figures one table at a time.
+The figures come from the runs below (see the runs table in ``runs/``) and
+from the views that ``make views`` built from those two databases. Every
+table of run figures lies between marker comments and is rewritten by ``make
+integration-tables`` from the build folder, with the run numbers given as
+``DOCS_TOP_RUN`` and ``DOCS_GROUP_RUN``. Each table names its source.
+
+.. BEGIN RUNS TABLE
+
+From each level's sign-off report (``build/signoff/LEVEL/report.json``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - sign-off
+     - checks not run
+   * - group
+     - 8
+     - SIGNOFF PASS
+     - none
+   * - top
+     - 8
+     - SIGNOFF FAIL
+     - none
+
+.. END RUNS TABLE
 
 Views
 -----
@@ -53,7 +76,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 6, and from the
+at the slow corner, as ``make views`` wrote them from run 8, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -478,10 +501,15 @@ and CLK_D4 are made inside by clock gates and never reach a port other than
 dividers are bypassed.
 
 Clock latency at the registers, from the ``clk`` or ``hclk`` port with
-propagated clocks and extracted parasitics, without the OCV derate (flow's
-final report of top run 6). The group rows add the clock-tree arcs of the
-group's timing view to the arrival at each group's clock pins, so they give
-the earliest and latest register only:
+propagated clocks and extracted parasitics, without the OCV derate. The group
+rows add the clock-tree arcs of the group's timing view to the arrival at each
+group's clock pins, so they give the earliest and latest register only. The
+last row is the CLK_D4 edge at the ``out_clk`` port buffer.
+
+.. BEGIN LATENCY TABLE
+
+From the flow's final reports of top run 8 (``6_final_slow_report.txt`` and
+``6_final_fast_report.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -490,26 +518,102 @@ the earliest and latest register only:
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.927 / 3.016 / 3.211
-     - 1.196 / 1.242 / 1.357
+     - 2.177 / 2.319 / 2.434
+     - 0.906 / 0.976 / 1.030
    * - CLK, groups
-     - 2.878 / - / 3.137
-     - 1.228 / - / 1.335
+     - 2.210 / - / 2.484
+     - 0.947 / - / 1.076
    * - CLK_D2, groups
-     - 3.067 / - / 3.199
-     - 1.308 / - / 1.373
+     - 2.459 / - / 2.601
+     - 1.035 / - / 1.098
    * - CLK_D4, top
-     - 2.853 / 3.033 / 3.374
-     - 1.132 / 1.222 / 1.405
+     - 2.154 / 2.317 / 2.474
+     - 0.938 / 0.997 / 1.092
    * - HCLK, top
-     - 0.914 / 0.942 / 0.962
-     - 0.393 / 0.400 / 0.407
+     - 0.849 / 0.924 / 0.954
+     - 0.364 / 0.394 / 0.410
+   * - CLK_D4 at the ``out_clk`` port buffer
+     - 2.244
+     - 0.949
 
-With the 5% late derate, ``make check-clocks`` on run 6 puts the latest
-register at 3.51 ns (CLK), 3.39 ns (CLK_D2), 3.54 ns (CLK_D4) and 1.01 ns
-(HCLK) at the slow corner, against the specification's limits of 6.0, 6.5,
-6.5 and 2.7 ns. The CLK_D4 edge reaches the ``out_clk`` port buffer 3.000 ns
-(slow) and 1.180 ns (fast) after the ``clk`` edge (same flow report).
+.. END LATENCY TABLE
+
+With the 5% late derate, ``make check-clocks`` measures the latest register of
+each clock over both levels against the specification's insertion-delay
+limits:
+
+.. BEGIN INSERTION TABLE
+
+From the tables of ``make check-clocks`` on top run 8
+(``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
+pin of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - clock pins
+     - latest, slow (ns)
+     - latest, fast (ns)
+     - limit (ns)
+   * - CLK
+     - 9,072
+     - 2.734
+     - 1.173
+     - 6.0
+   * - CLK_D2
+     - 264
+     - 2.754
+     - 1.158
+     - 6.5
+   * - CLK_D4
+     - 2,660
+     - 2.598
+     - 1.147
+     - 6.5
+   * - HCLK
+     - 91
+     - 1.001
+     - 0.431
+     - 2.7
+
+.. END INSERTION TABLE
+
+The hand-off SDCs take the mean arrival over the top's own registers of each
+clock as the reference of the budgets that count from the registers. The
+register nearest that mean is the reference pin, and its early and late
+arrival with the 5% derate is given in parentheses:
+
+.. BEGIN REFERENCE TABLE
+
+From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
+8, whose means agree with the sign-off report's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, mean (reference) (ns)
+     - typical, mean (reference) (ns)
+     - fast, mean (reference) (ns)
+     - register clock pins
+   * - CLK
+     - 2.319 (2.2024 to 2.4343)
+     - 1.463 (1.3897 to 1.5359)
+     - 0.976 (0.9274 to 1.0250)
+     - 680
+   * - CLK_D4
+     - 2.317 (2.2008 to 2.4324)
+     - 1.478 (1.4044 to 1.5523)
+     - 0.997 (0.9467 to 1.0463)
+     - 2,660
+   * - HCLK
+     - 0.924 (0.8839 to 0.9769)
+     - 0.590 (0.5625 to 0.6217)
+     - 0.394 (0.3742 to 0.4136)
+     - 91
+
+.. END REFERENCE TABLE
 
 What the chip's clock tree must do:
 
@@ -517,18 +621,17 @@ What the chip's clock tree must do:
   arrival at the block's registers, not from the ``clk`` pin (design review,
   R7). The chip must therefore balance the modulators' clock to this block's
   CLK insertion delay: the modulator flip-flops see the pad's edge as late as
-  our registers do, that is the chip's own delay to ``clk`` plus 3.016 ns at
-  the slow corner and 1.242 ns at the fast corner. Those are the means over
-  the top's registers that the hand-off SDCs take as reference. The packers
-  that capture ``mod_bit`` sit in the groups, whose CLK registers lie within
-  the group rows above.
+  our registers do, that is the chip's own delay to ``clk`` plus the CLK mean
+  of the reference table at each corner. The packers that capture
+  ``mod_bit`` sit in the groups, whose CLK registers lie within the group rows
+  of the latency table.
 - With that balance, the AFE's clock-to-output and wire delay must lie between
   0 ns at the fast corner and 2.5 ns at the slow corner. A modulator clock
   that arrives later than our registers' takes the difference out of the
   2.5 ns. One that arrives earlier must be covered by the AFE's own minimum
   delay, because the budget's minimum is 0.
 - **Fabric clock.** The AHB-Lite budgets of 11 ns count from the mean HCLK
-  arrival (0.942 ns slow, 0.400 ns fast). A master whose clock is not
+  arrival of the reference table. A master whose clock is not
   balanced to it shows the difference in the chip's own timing with the view.
 - **Stream clock.** The receiver clocks from ``out_clk`` and needs no
   balance. ``out_valid``, ``out_i`` and ``out_q`` are stable for 10 ns before
@@ -593,6 +696,12 @@ Every flip-flop is on one of twenty chains, and each chain stays in one clock
 domain, so no chain has a lockup latch. ``scan_in[n]`` feeds chain n and
 ``scan_out[n]`` ends it.
 
+.. BEGIN CHAIN TABLE
+
+From the scan stage's chain lists of both levels (``scan_chains.txt``), with
+each chain's clock taken from the signed-off netlist in the tables of ``make
+check-clocks``.
+
 .. list-table::
    :header-rows: 1
 
@@ -603,33 +712,38 @@ domain, so no chain has a lockup latch. ``scan_in[n]`` feeds chain n and
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 3, scan stage
+     - group run 8, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 3, scan stage
+     - group run 8, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 3, scan stage
+     - group run 8, scan stage
    * - 16
      - CLK
-     - 712
-     - top run 6, scan stage
+     - 680
+     - top run 8, scan stage
    * - 17, 18
      - CLK_D4
-     - 1,314 each
-     - top run 6, scan stage
+     - 1,330 each
+     - top run 8, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 6, scan stage
+     - top run 8, scan stage
 
-The chains hold 12,079 flip-flops, and the longest takes 1,314 shift cycles
-(52.6 us at 25 MHz). The scan shift simulation (``make scan-sim-top``) shifted
-patterns through all twenty chains of the run 6 netlist, with the run 3 group
-inside, and found every length as above (SCAN SHIFT PASS). No test patterns
-have been generated, so the block's fault coverage is not known.
+The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
+longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
+
+.. END CHAIN TABLE
+
+``make scan-sim-top`` shifts patterns through all twenty chains of the top's
+netlist with the group inside and compares every length with the chain lists.
+It prints its verdict and keeps no report, so these notes carry no result of
+it. No test patterns have been generated, so the block's fault coverage is not
+known.
 
 Supply
 ------
@@ -641,7 +755,11 @@ TopMetal2 and the west and east sides on TopMetal1. Inside, TopMetal2 straps
 5.0 um wide run east to west across the whole block at a 45.36 um pitch per
 net, TopMetal1 straps 4.0 um wide run north to south at 75.6 um over the top
 strip and the south band, and the TopMetal2 straps join the groups'
-TopMetal1 supply pins. Ring positions from the abstract of run 6:
+TopMetal1 supply pins. The ring lies in the abstract as follows:
+
+.. BEGIN RING TABLE
+
+From the abstract of top run 8, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -662,11 +780,18 @@ TopMetal1 supply pins. Ring positions from the abstract of run 6:
      - x 13.16 to 18.16
      - x 2861.84 to 2866.84
 
-The static IR-drop check feeds the ring at fourteen points per net, four on
-each TopMetal2 side and three on each TopMetal1 side, as the top's power grid
-stage of run 6 lists them for the sign-off configuration. The chip must connect its
-supply to the ring at least at these points, since the measured drop holds
-only for supplies fed there.
+.. END RING TABLE
+
+The static IR-drop check feeds the ring at the points below, on the TopMetal2
+sides and on the TopMetal1 sides. The chip must connect its supply to the ring
+at least at these points, since the measured drop holds only for supplies fed
+there.
+
+.. BEGIN FEED TABLE
+
+From the feed points of the top's power grid stage of run 8
+(``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
+each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
 .. list-table::
    :header-rows: 1
@@ -681,10 +806,16 @@ only for supplies fed there.
      - 369.87, 1083.29, 1796.71, 2510.13 (on y 1236.78 and 18.18)
      - 321.58, 627.48, 933.38 (on x 15.66 and 2864.34)
 
+.. END FEED TABLE
+
 The specification shares the 3% static IR-drop limit per rail between the
-levels, 1.5% each, because their drops add. Figures from the sign-off
-command's IR-drop check, from ideal supplies at the feed points (top) or at
-the group's TopMetal1 pins (group):
+levels, 1.5% each, because their drops add. The sign-off command's IR-drop
+check starts from ideal supplies at the feed points (top) or at the group's
+TopMetal1 pins (group):
+
+.. BEGIN IR DROP TABLE
+
+From the IR-drop check of each level's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -695,31 +826,61 @@ the group's TopMetal1 pins (group):
      - VSS
      - share
    * - group
-     - 3
-     - 0.143% (1.72 mV)
-     - 0.174% (2.08 mV)
+     - 8
+     - 0.112% (1.34 mV)
+     - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 6
-     - 0.987% (11.8 mV)
-     - 0.908% (10.9 mV)
+     - 8
+     - 0.906% (10.9 mV)
+     - 0.829% (9.94 mV)
      - 1.5%
    * - both levels
      -
-     - 1.13%
-     - 1.08%
+     - 1.018%
+     - 0.978%
      - 3%
 
-The chip's own drop up to the ring comes on top of these. The sign-off
-command's power figure for the whole block on the bench's workload is
-176.9 mW (run 6). Only static drop has been analysed.
+.. END IR DROP TABLE
+
+The chip's own drop up to the ring comes on top of these. Only static drop has
+been analysed. The sign-off command's power figure for each level is taken on
+the bench's workload, and the top counts every group with the figure of the
+group run it was built on:
+
+.. BEGIN POWER TABLE
+
+From the power check of each level's sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - power (mW)
+     - workload
+     - corner
+     - groups counted at
+   * - group
+     - 8
+     - 36.3
+     - test=workload, func mode
+     - typ_1p20V_25C
+     - -
+   * - top
+     - 8
+     - 163.2
+     - test=workload, func mode
+     - typ_1p20V_25C
+     - 36.3 mW each
+
+.. END POWER TABLE
 
 Routing layers
 --------------
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 carries only
-cell pins and rails. Wire lengths are from the sign-off command's routing
-check (group run 3, top run 6), per group instance for the group.
+cell pins and rails.
 
 .. list-table::
    :header-rows: 1
@@ -731,23 +892,60 @@ check (group run 3, top run 6), per group instance for the group.
      - cell pins, rails
      - cell pins, rails
    * - Metal2
-     - signals, 143,946 um
-     - signals, 371,394 um; ``mod_bit`` pins
+     - signals
+     - signals; ``mod_bit`` pins
    * - Metal3
-     - signals, 142,608 um
-     - signals, 597,733 um
+     - signals
+     - signals
    * - Metal4
-     - signals, 68,437 um
-     - signals, 131,229 um; every north pin
+     - signals
+     - signals; every north pin
    * - Metal5
-     - signals, 8,393 um; straps over the SRAMs
-     - signals, 250,743 um
+     - signals; straps over the SRAMs
+     - signals
    * - TopMetal1
      - straps, which are the group's supply pins
      - straps; west and east ring sides
    * - TopMetal2
      - nothing
      - straps; north and south ring sides
+
+Signal wire length per layer, per group instance for the group:
+
+.. BEGIN WIRE TABLE
+
+From the routing check of the sign-off reports of group run 8 (one instance)
+and top run 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - group (um)
+     - top (um)
+   * - Metal1
+     - 0
+     - 0
+   * - Metal2
+     - 143,167
+     - 377,346
+   * - Metal3
+     - 143,546
+     - 662,733
+   * - Metal4
+     - 67,429
+     - 184,335
+   * - Metal5
+     - 7,174
+     - 592,325
+   * - TopMetal1
+     - 0
+     - 0
+   * - TopMetal2
+     - 0
+     - 0
+
+.. END WIRE TABLE
 
 No layer is left free over the block. The abstract obstructs Metal1 to
 TopMetal2 over the whole outline apart from 3.16 um along the west and east
@@ -758,9 +956,27 @@ TopMetal2 spacing
 
 The kit's rule TM2.bR keeps 5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um. No TopMetal2 line in the
-block is wider than 5.0 um, so the rule never binds inside it.
-``make check-tm2`` measured this on the GDS of run 6: 2,385 shapes, the widest
-5.00 um, no part wider than 5 um.
+block is wider than 5.0 um, so the rule never binds inside it. The check of
+``make check-tm2`` gives on the hand-off GDS:
+
+.. BEGIN TM2 TABLE
+
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 8, run by ``make
+integration-tables``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shapes
+     - widest rectangle (um)
+     - parts wider than 5 um
+     - nearest neighbour beside a wide line (um)
+   * - 2,385
+     - 5.00
+     - 0
+     - none within 100 um
+
+.. END TM2 TABLE
 
 At the ring the two TopMetal2 lines are 5.0 um wide and exactly 5.0 um apart.
 A chip line wider than 5 um that runs beside the north or south side of the
@@ -779,6 +995,10 @@ on the inputs, clock-to-output arcs on the outputs, and the insertion delay
 of ``clk`` and ``hclk`` as clock-tree arcs, against which the chip's clock
 tree can be balanced:
 
+.. BEGIN MODEL TABLE
+
+Rising-edge clock-tree arcs from the timing views of top run 8.
+
 .. list-table::
    :header-rows: 1
 
@@ -787,17 +1007,19 @@ tree can be balanced:
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 2.711 / 3.232
-     - 1.676 / 2.032
-     - 1.083 / 1.356
+     - 1.969 / 2.439
+     - 1.255 / 1.558
+     - 0.843 / 1.056
    * - ``hclk``
-     - 0.688 / 0.737
-     - 0.441 / 0.477
-     - 0.311 / 0.325
+     - 0.611 / 0.718
+     - 0.393 / 0.469
+     - 0.279 / 0.325
 
-These are rising-edge figures from the views of run 6. They take the clock
-ports as ideal with no driving cell, and they are not the same measure as
-the register latencies in the section above.
+.. END MODEL TABLE
+
+These are rising-edge figures. They take the clock ports as ideal with no
+driving cell, and they are not the same measure as the register latencies in
+the section above.
 
 What the models leave out:
 
@@ -833,54 +1055,157 @@ the stream registers to every CLK edge. The block's own crossings between
 HCLK and CLK are closed inside it, so the model adds no path between the two
 clocks.
 
-``make views`` checked the models of run 6 by reading the top back as a
-macro (the abstract and the model in a wrapper, under each corner's
-functional SDC with the constraints above) against the flat netlists and
-parasitics, port by port, with derates at 1.0 and ideal ports. The tolerance
-is 0.05 ns.
+``make views`` checks the models by reading the top back as a macro (the
+abstract and the model in a wrapper, under each corner's functional SDC with
+the constraints above) against the flat netlists and parasitics, port by
+port, with derates at 1.0 and ideal ports. The tolerance is 0.05 ns. It also
+reads each hand-off SDC alone on the level's final database and compares its
+slack with that of the level's own constraints.
+
+.. BEGIN READ-BACK TABLE
+
+From the descriptions that ``make views`` wrote with the views (``views.txt``)
+of top run 8 and group run 8.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - check
      - port checks
      - largest difference (ns)
      - failed
      - ports not compared
-   * - slow
+   * - model read-back, slow
      - 462
-     - 0.0292
+     - 0.0270
      - 0
      - 12
-   * - typical
+   * - model read-back, typical
      - 462
-     - 0.0183
+     - 0.0172
      - 0
      - 12
-   * - fast
+   * - model read-back, fast
      - 462
-     - 0.0118
+     - 0.0114
      - 0
      - 12
+   * - hand-off SDCs alone, top run 8
+     - 2,916
+     - 0.0001
+     - 0
+     - -
+   * - hand-off SDCs alone, group run 8
+     - 780
+     - 0.0001
+     - 0
+     - -
+
+.. END READ-BACK TABLE
 
 The twelve ports not compared are the scan ports of the CLK_D2 and CLK_D4
 chains, whose budgets count from the divider gates that the model does not
 show. ``htrans[0]`` has no path, because the slave decodes only ``htrans[1]``.
-Read alone on the final database, the hand-off SDCs gave the same slack as
-the top's own constraints at 2,916 port checks (largest difference 0.0001 ns).
 
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS, but two of the project's own items stay open
-(``signoff/pending``):
+The runs table gives each level's sign-off verdict. The top of run 8 is not
+signed off: setup misses by 0.591 ns on the CIC1 integrators at the slow
+corner, three long nets are over the capacitance limit with 48 slow pins
+behind them, four gated clock roots drive 32 leaves, and one clock pin has
+270 ps of slew. Each stands in ``signoff/pending`` with its cause, and so do
+two of the project's own items:
 
-- The item 7 report fails on two top rows at the slow corner: CLK to CLK_D4
-  at 0.613 ns and CLK_D4 to CLK at 1.067 ns, against 0.5 ns (``item7.txt``,
-  run 6). Every group row and every fast-corner row passes. Both paths lie
-  inside the block.
-- The top's non-common clock latency is over the 1.5 ns that the
-  specification's budgets assume.
+- The item 7 report judges the launch and capture latency between CLK and
+  each divided clock against 0.5 ns. The table gives its worst rows. The
+  paths lie inside the block.
+
+  .. BEGIN ITEM 7 TABLE
+
+  From ``item7.txt`` of top run 8, the worst row of each kind, over the four
+  groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 FAIL:
+  2 rows over 0.5 ns or without paths``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - direction
+       - check
+       - slow skew (ns)
+       - fast skew (ns)
+     * - top
+       - CLK->CLK_D4
+       - hold
+       - 0.239
+       - 0.157
+     * - top
+       - CLK->CLK_D4
+       - setup
+       - 0.461
+       - 0.172
+     * - top
+       - CLK_D4->CLK
+       - hold
+       - 0.292
+       - 0.122
+     * - top
+       - CLK_D4->CLK
+       - setup
+       - 0.095
+       - 0.068
+     * - groups
+       - CLK->CLK_D2
+       - hold
+       - 0.508 (over)
+       - 0.209
+     * - groups
+       - CLK->CLK_D2
+       - setup
+       - 0.169
+       - 0.083
+     * - groups
+       - CLK_D2->CLK
+       - hold
+       - 0.086
+       - 0.035
+     * - groups
+       - CLK_D2->CLK
+       - setup
+       - 0.299
+       - 0.121
+
+  .. END ITEM 7 TABLE
+
+- The specification's budgets assume a non-common clock latency of at most
+  1.5 ns. The flow's final reports give:
+
+  .. BEGIN NON-COMMON TABLE
+
+  From the flow's final reports of top run 8, counted from the top's centre
+  trunk buffer or from each group's tap buffer, over the four groups.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - tree
+       - slow (ns)
+       - fast (ns)
+     * - top CLK
+       - 1.843
+       - 0.799
+     * - top CLK_D4
+       - 1.841
+       - 0.819
+     * - group CLK
+       - 1.306 to 1.310
+       - 0.576 to 0.577
+     * - group CLK_D2
+       - 1.482 to 1.504
+       - 0.630 to 0.636
+
+  .. END NON-COMMON TABLE
 
 Not yet measured:
 
@@ -888,5 +1213,6 @@ Not yet measured:
   abstract. Its obstructions cover the supply pins too, and it carries no
   antenna data.
 - The number of AHB-Lite wait states at the ports.
-- Dynamic IR drop, and the corner of the power figure.
+- Dynamic IR drop.
+- The scan shift simulation's verdict, which no build file keeps.
 - Test pattern coverage.

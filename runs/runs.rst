@@ -105,3 +105,33 @@ strip's rows, from the flow's placement report.
      - 0
      - 195,572 um2 cells, 60.2% utilization (cells and SRAMs over the core)
      - `group grid and tree <007-group-grid.rst>`_
+   * - 8
+     - group
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to run 7
+     - `top placed by clock domain <008-top-closure.rst>`_
+   * - 8
+     - top
+     - GDS, whole sign-off from a clean checkout (SIGNOFF FAIL)
+     - -0.591
+     - -5.436
+     - +0.050 (fast)
+     - 0
+     - 0 (main rules)
+     - 531,793 um2 cells, 85.8% utilization (cells and groups over the core)
+     - `top placed by clock domain <008-top-closure.rst>`_
+   * - 10
+     - top
+     - global route (stopped)
+     - -1.372 at global route
+     - -34.468 at global route
+     - not run
+     - not run
+     - not run
+     - not kept
+     - `top placed by clock domain <008-top-closure.rst>`_

@@ -34,15 +34,7 @@ class Build:
         return self.instead.get(relative, os.path.join(self.folder, relative))
 
     def text(self, relative):
-        path = self.path(relative)
-        try:
-            with open(path, encoding="utf-8") as source:
-                text = source.read()
-        except (OSError, UnicodeDecodeError) as error:
-            fail(f"cannot read {path}: {error}")
-        if not text.strip():
-            fail(f"{path} is empty")
-        return text
+        return pin_table.read_text(self.path(relative))
 
     def report(self, level):
         relative = f"signoff/{level}/report.json"

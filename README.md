@@ -9,53 +9,75 @@ by 1,024 through two CICs and two half-bands, removes clutter with a
 first-order high-pass, and delivers one complex 24-bit sample per 1,024 CLK
 cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
-![Routed top: four groups along the south edge, the top strip along the north](runs/top_final.png)
+![Routed top of run 8: four groups along the south edge, the top strip along the north](runs/top_final.png)
 
-Both levels pass the sign-off command: the channel group
-([group sign-off](runs/003-group-signoff.rst)) and the top
-([top closure](runs/006-top-closure.rst)) each end in SIGNOFF PASS. Two items
-stay open outside it, in `signoff/pending`: the project's own item 7 report
-fails on two of the top's rows at the slow corner, and the top's non-common
-clock latency is over the plan's budget.
+The candidate for release 1.0 is run 8 ([record](runs/008-top-closure.rst)):
+one `make signoff` from a clean checkout of commit d12ea50 with an empty build
+folder, which took both levels to GDS, ran the sign-off command on each, the
+project's own checks and the hand-off views, in 114 minutes. The channel
+group is signed off (SIGNOFF PASS). The top is not, so 1.0 is not released
+([release note](doc/release.rst)): its whole run ends in SIGNOFF FAIL on setup (-0.591 ns
+on the CIC1 integrators at the slow corner), on slew, capacitance and fanout,
+and on one clock pin's slew, and the project's item 7 report fails two group
+rows by 3 and 8 ps. Every miss stands in `signoff/pending` with its figure and
+cause. Later commits change the top's flow for the electrical, clock-slew and
+item 7 misses; those changes have not been run to the end, so the figures
+below are all from run 8 at d12ea50.
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
-a review or a failing test. The bridge payload and the output FIFO's reset
-changed after freeze, for the review cases R13 and R15 (design review), each
-of which failed a new test on the frozen RTL.
+a review or a failing test: the bridge payload and the output FIFO's reset
+(design review R13 and R15), and the sample counter, which now counts on a
+CLK_D4 gate (R16, R21).
 
 ## Targets and results
 
-Figures come from the sign-off command's whole runs unless another source is
-named, at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty for setup, and at the fast corner for hold.
+Figures come from run 8's whole sign-off runs unless another source is named,
+at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty for setup, and at the fast corner for hold. Run 8's group is
+identical, figure for figure, to run 7 ([group grid and tree](runs/007-group-grid.rst)).
 
-| target | limit | group | top | run |
+| target | limit | group | top | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | PASS | [group](runs/003-group-signoff.rst), [top](runs/006-top-closure.rst) |
-| setup at 180 MHz | slack >= 0 | +0.136 ns | +0.030 ns | same |
-| hold | slack >= 0 | +0.025 ns | +0.015 ns | same |
+| sign-off | SIGNOFF PASS | PASS | FAIL: slack, electrical, clocks | run 8 |
+| setup at 180 MHz | slack >= 0 | +0.250 ns | -0.591 ns (18 endpoints) | run 8 |
+| hold | slack >= 0 | +0.054 ns | +0.050 ns (func), +0.038 ns (shift) | run 8 |
+| slew, capacitance, fanout | the kit's limits | pass | 48 pins, 3 pins and 4 clock roots over | run 8 |
+| clock-pin slew | 150 ps (typical) | pass | 270 ps on one pin | run 8 |
 | throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
-| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.130 slow, +0.073 fast | 0.04 to 0.06 slow | group flow report, top flow report |
-| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.44, CLK_D2 0.14, CLK_D4 0.55, HCLK 0.05 (slow); at most 0.29 fast | `make check-clocks` on the top's run 6 |
-| CLK to divided clock, launch to capture (item 7) | 0.5 ns | CLK_D2 to CLK 0.25 | groups 0.25 to 0.40; top CLK to CLK_D4 0.61 and CLK_D4 to CLK 1.07 (slow), at most 0.49 fast | `make check-item7` on run 6 |
-| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.41 / 1.54 ns | CLK 3.51, CLK_D2 3.39, CLK_D4 3.54, HCLK 1.01 (latest register, slow) | `make check-clocks` on run 6 |
-| non-common clock latency | 1.5 ns | | top 2.52 to 2.54, groups 1.59 to 1.73 ns | top flow report |
-| hold buffers | under 8% of cell area | 1.60% | 0.51% | `make check-areas` |
-| static IR drop | 1.5% per level | 0.17% | 0.99% | sign-off runs |
-| DRC, LVS | clean | clean | clean (main and extra rules) | same |
-| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | same |
-| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | same |
-| group start utilization | 56% | 55.8% (61.1% routed) | | [group placement](runs/001-group-place.rst) |
-| die | | 682.56 x 884.52 um | 2,880.00 x 1,254.96 um (3.61 mm2) | sign-off runs |
+| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.118 slow, +0.043 fast | 0.09 to 0.12 slow | group flow report, top flow report |
+| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.45, CLK_D2 0.15, CLK_D4 0.34, HCLK 0.11 (slow) | `make check-clocks` on run 8 |
+| CLK to divided clock, launch to capture (item 7) | 0.5 ns | groups 0.45 to 0.51 (two rows over) | CLK to CLK_D4 0.461, CLK_D4 to CLK 0.292 (slow); fast rows at most 0.21 | `make check-item7` on run 8 |
+| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.73, CLK_D2 2.75, CLK_D4 2.60, HCLK 1.00 (latest register, slow) | `make check-clocks` on run 8 |
+| non-common clock latency | 1.5 ns | CLK 1.31, CLK_D2 1.48 to 1.50 | CLK 1.84, CLK_D4 1.84 | top flow report, run 8 |
+| hold buffers | under 8% of cell area | 1.59% | 0.40% | `make check-areas` on run 8 |
+| static IR drop | 1.5% per level | 0.15% | 0.91% | run 8 |
+| DRC, LVS | clean | clean | clean (main rules; the extra rules are left out over 10,000 cells, as at a release) | run 8 |
+| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | run 8 |
+| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 (seed 1: 26, 19) | run 8; [seed 1](runs/009-top-mutants-seed1.rst) |
+| power on the workload | | 36.3 mW | 163.2 mW | run 8 |
+| outline | 610,000 / 3,650,000 um2 | 603,738 um2 | 3,614,285 um2 | run 8 |
 
-The project's own checks (`make own-checks`) ran on both levels' last
-sign-off runs: flat timing passes in both modes at both corners, clock skew
-and insertion delay pass in every domain, and the hold-buffer area,
-utilization and TopMetal2 spacing checks pass. The item 7 report fails on the
-two top rows above at the slow corner, and the top's non-common clock latency
-is over its budget; both are in `signoff/pending` with their causes. The SDCs
-set no clock-path slew limit, so that check reports nothing to measure; the
-sign-off command's own clock slew check passes.
+Utilization counts standard cells and macros over the core: 60.2% for the
+group (with its SRAMs) and 85.8% for the top (with its four groups). The
+project's own checks ran in run 8: the scan shift simulation of all twenty
+chains and the four-state check pass, clock skew, insertion delay,
+hold-buffer area, utilization and TopMetal2 spacing pass, and flat timing and
+the item 7 report fail as above. The SDCs set no clock-path slew limit, so
+that own check reports nothing to measure; the sign-off command's clock slew
+check is the one that fails.
+
+![Registers of run 8 by clock domain](runs/top_domains.png)
+
+## Hand-off
+
+`make views` writes both levels' GDS, LEF abstract, Liberty at the slow,
+typical and fast corners, netlists with and without supply pins, SPEF per
+corner and a stand-alone SDC per mode and corner into `build/views/`, each
+level with a `views.txt` that says what each view rests on, and reads the
+top back as a macro against the flat timing (run 8: 462 port checks a corner,
+largest difference 0.027 ns). `make item7` writes the item 7 report
+(`build/views/item7.txt`). The integration notes (`doc/integration.rst`) and
+the release note (`doc/release.rst`) go with them.
 
 ## Tools
 
@@ -78,7 +100,9 @@ floorplan and scan check on the placed group, the two faulty constraint files
 that the flow must reject, `signoff run --early` on the placed group and on
 the top's synthesized netlist, and the bridge unit bench (`make bench-bridge`,
 Icarus with the kit's clock-gate model) with the three broken bridge copies
-that it must reject (`make bench-bridge-faults`). The top bench's two runs
+that it must reject (`make bench-bridge-faults`), and the register-file unit
+bench (`make bench-regs`) with the five broken copies that it must reject
+(`make bench-regs-faults`). The top bench's two runs
 beyond the sign-off command's twelve (`hrst_first`, `stream_reset`) run under
 its coverage and mutant checks.
 
@@ -87,14 +111,14 @@ its coverage and mutant checks.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top and group testbenches |
+| `tb/` | the top and group testbenches, and the bridge and register-file unit benches |
 | `model/` | the bit-exact reference model, its self-checks, the vector and NCO table generators |
 | `tests/cases/` | vectors and faulty inputs written by the project |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the flow's Tcl stages by level |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the domain picture and the integration tables |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Build
@@ -106,7 +130,9 @@ checkout, runs the sign-off command on each and then the project's own
 checks (`make own-checks`: flat timing, the item 7 report, clock skew and
 insertion delay, hold-buffer area, utilization, TopMetal2 spacing, clock-path
 slew; `make scan-sim-group scan-sim-top xcheck`: the scan shift simulation
-and the four-state check). Each stage is redone only when the content of its
-inputs changes. The sign-off command is the only sign-off; where it cannot
+and the four-state check), and ends with `make views item7`. The group's
+sign-off runs beside the top's flow, the thread counts are pinned (group 5,
+top 10), and both sign-off runs record their figures in `runs/signoff.csv`.
+Each stage is redone only when the content of its inputs changes. The sign-off command is the only sign-off; where it cannot
 judge an item, the project's own check stands in and the pending list says
 so.
