@@ -202,3 +202,11 @@ the register file's 32-bit incrementer (``frame_count`` to ``apply_frame``),
 whose cells the larger fence spread further. Run 10 was stopped at the ECO and
 the CIC1 rule dropped. Not run since: the ECO changes, and a whole top run on
 the flow as committed. The setup miss of run 8 stays open.
+
+Run 11 started the committed flow from run 8's placement (the same
+placement, at the same 10 threads). At the tree stage the group reset
+copies landed within 0.03 ns of their groups' middles, but the 200 um buffer
+distance left the CLK_D4 registers spread from 2.22 to 2.78 ns (run 8: 2.16
+to 2.57 ns at the same stage), and setup was -0.58 ns at the placement
+estimate. Run 11 had not passed the route stage when this record was written,
+so its fanout and item 7 figures are not known.
