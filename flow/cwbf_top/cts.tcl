@@ -149,6 +149,62 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end
   -distance_between_buffers $tree_buffer_distance -repair_clock_nets
 delete_clock [all_clocks]
 
+# WIDE TREE NETS
+# The tree builder left the first buffer of some compact gated trees driving
+# 16 or 32 loads (run 8: clkbuf_0_u_halfband2.odd_clk, clkbuf_0_u_out_stream.entry_clk,
+# clkbuf_0_u_clutter.state_clk and clkbuf_0_core_clk_regs), against the kit's
+# fanout limit of 8. The loads of each such net are split along the strip
+# into runs of at most 8, each behind a buffer of its own at the run's centre.
+# Every load of the net gains the same stage; the leaf moves and padding below
+# balance the trees afterwards.
+proc split_wide_clock_nets {} {
+  set wide {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(clkbuf_|wire|delaybuf_)} [$inst getName]] ||
+        ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list [$iterm getInst] $pin $x $y]
+      }
+    }
+    if {[llength $loads] > $::tree_cluster_size} {
+      lappend wide [list [$net getName] $loads]
+    }
+  }
+  set count 0
+  foreach entry $wide {
+    lassign $entry net_name loads
+    set loads [lsort -integer -index 2 $loads]
+    set runs [expr {([llength $loads] + $::tree_cluster_size - 1) / $::tree_cluster_size}]
+    if {$runs > $::tree_cluster_size} {
+      error "clock net $net_name has [llength $loads] loads, more than one stage can split"
+    }
+    set size [expr {([llength $loads] + $runs - 1) / $runs}]
+    set registers 1
+    foreach load $loads {
+      set registers [expr {$registers && [[[lindex $load 0] getMaster] isSequential] &&
+                           ![string match sg13g2_*lgcp* [[[lindex $load 0] getMaster] getName]]}]
+    }
+    set kind [expr {$registers ? "clkbuf_leaf_split" : "clkbuf_split"}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set run [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins [lmap load $run {lindex $load 1}]
+      set x [um [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]] / double([llength $run])}]]
+      set y [um [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 3}]] / double([llength $run])}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name ${kind}_$count -net_name ${kind}_$count
+      incr count
+    }
+    puts [format "clock net %s: %d loads split over %d buffers" $net_name [llength $loads] $runs]
+  }
+  return $count
+}
+puts "wide tree nets: [split_wide_clock_nets] buffers added"
+
 # The centre gates are the kit's one size. Driving the first wires of their
 # trees, the CLK_D4 gate reached 1.1 ns of slew, so each now drives only a
 # buffer beside it, which takes over those wires, and out_clk hangs on the

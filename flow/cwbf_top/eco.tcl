@@ -208,11 +208,13 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins moved to leaf buffers: $moved_sinks"
 
-# SLEW AND CAPACITANCE ON THE EXTRACTED WIRING
-# The placement estimate left a few long nets between the domain fences over
-# the limits once extracted (334 fF against 300). Their new buffers' nets are
-# routed below with the other changed nets.
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+# SLEW AND CAPACITANCE
+# No repair_design here. Its new buffers' nets have no extracted wiring, so it
+# sizes them on wire-load models (EST-0027): in run 13 it left a buf_1 on a
+# net that routed to 0.27 pF, 1.72 ns of slew and 1.28 ns of delay on a CIC1
+# add. The limits are kept with a margin at the route stage instead, where the
+# long nets of run 8 (buffers that global placement had pushed out of the
+# fences) no longer arise.
 
 # SETUP ON THE EXTRACTED WIRING
 # Sizing only: new cells would have no extracted wiring.

@@ -175,7 +175,15 @@ dict for {domain area} $areas {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# The timing-driven iterations buffer long nets, and by default the placer
+# keeps those buffers. They join no fence, so the placer pushed each one out of
+# the fence its net lies in: in run 8 the CIC1 adds' buffers stood on the CLK
+# fence's edges (x 1153.9, 1714.1 and 1715.0 um, around logic at 1,180 to
+# 1,650 um), and their detours cost most of the 0.59 ns setup miss. They are
+# dropped here, and the repair below, with the fences gone, buffers the nets
+# where they run.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
 remove_fences $block
 estimate_parasitics -placement
 

@@ -39,8 +39,18 @@ puts "buffer chains: [llength $chain_cells] single-load repair buffers removed"
 if {[llength $chain_cells] > 0} {
   remove_buffers {*}$chain_cells
 }
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
+# The margin is for the wiring still to come. In run 12 this repair met setup
+# on the placement estimate (-0.006 ns), extraction after detailed routing
+# read -0.258 ns, and the routed ECO's sizing won back only part of it, since
+# each net of a resized cell is routed again and came out longer (0.08 ns on
+# the worst CIC1 add). The CIC1 adds are some 30 gates deep, so sizing here,
+# before the first detailed route, is where they gain.
+# Long wires get repeaters. The buffers removed above had also parted the
+# last CIC1 integrators' outputs from their comb registers 1,100 um away at
+# the strip's west end, and without them each such output drove 0.32 pF
+# into its own add (1.03 ns from clock to output, -0.244 ns in run 13).
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement

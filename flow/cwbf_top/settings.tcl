@@ -16,7 +16,7 @@ set trunk_buffer sg13g2_buf_16                ;# root, branch and tap nodes
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8                       ;# the kit's fanout limit of 8
 set tree_cluster_diameter 60
-set tree_buffer_distance 200
+set tree_buffer_distance 300
 set late_leaf_margin 0.15                      ;# ns after the leaf mean
 set early_leaf_margin 0.15                     ;# ns ahead of the leaf mean
 set late_leaf_reach 600.0                      ;# um, from a late leaf to its new parent
@@ -26,6 +26,7 @@ set reset_leaf_reach 300.0                     ;# um, leaf buffers a reset stage
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
 set hold_margin 0.05
 set drv_margin 15                              ;# percent of slew and capacitance limits kept free
+set max_wire_length 300                        ;# um, longer wires get repeaters at the route stage
 set clk_d2_offset 0.1                          ;# CLK_D2 after CLK at the groups' registers, aim in ns
 
 # ROUTING
