@@ -219,4 +219,5 @@ item marked *open* does not exist or has not passed yet.
      - Each group's copy is clocked from a CLK leaf and a delay cell at the
        middle of that group's CLK and CLK_D2 registers, as the CLK_D4 reset
        stages are (R17)
-     - item 7 report (each group instance, both corners)
+     - item 7 report (each group instance, both corners); run 14: every
+       group row 0.344 to 0.355 ns slow, 0.154 to 0.172 ns fast

@@ -25,11 +25,11 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 8
+     - 14
      - SIGNOFF PASS
      - none
    * - top
-     - 8
+     - 14
      - SIGNOFF FAIL
      - none
 
@@ -76,7 +76,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 8, and from the
+at the slow corner, as ``make views`` wrote them from run 14, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -508,7 +508,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 8 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 14 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -518,23 +518,23 @@ From the flow's final reports of top run 8 (``6_final_slow_report.txt`` and
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.177 / 2.319 / 2.434
-     - 0.906 / 0.976 / 1.030
+     - 2.223 / 2.270 / 2.301
+     - 0.944 / 0.958 / 0.982
    * - CLK, groups
-     - 2.210 / - / 2.484
-     - 0.947 / - / 1.076
+     - 2.051 / - / 2.315
+     - 0.893 / - / 1.020
    * - CLK_D2, groups
-     - 2.459 / - / 2.601
-     - 1.035 / - / 1.098
+     - 2.312 / - / 2.423
+     - 0.985 / - / 1.042
    * - CLK_D4, top
-     - 2.154 / 2.317 / 2.474
-     - 0.938 / 0.997 / 1.092
+     - 1.890 / 2.109 / 2.232
+     - 0.808 / 0.903 / 0.977
    * - HCLK, top
-     - 0.849 / 0.924 / 0.954
-     - 0.364 / 0.394 / 0.410
+     - 0.843 / 0.922 / 0.949
+     - 0.361 / 0.394 / 0.409
    * - CLK_D4 at the ``out_clk`` port buffer
-     - 2.244
-     - 0.949
+     - 2.043
+     - 0.858
 
 .. END LATENCY TABLE
 
@@ -544,7 +544,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 8
+From the tables of ``make check-clocks`` on top run 14
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -558,23 +558,23 @@ pin of both levels.
      - limit (ns)
    * - CLK
      - 9,072
-     - 2.734
-     - 1.173
+     - 2.559
+     - 1.115
      - 6.0
    * - CLK_D2
      - 264
-     - 2.754
-     - 1.158
+     - 2.567
+     - 1.099
      - 6.5
    * - CLK_D4
      - 2,660
-     - 2.598
-     - 1.147
+     - 2.344
+     - 1.026
      - 6.5
    * - HCLK
      - 91
-     - 1.001
-     - 0.431
+     - 0.997
+     - 0.430
      - 2.7
 
 .. END INSERTION TABLE
@@ -587,7 +587,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-8, whose means agree with the sign-off report's.
+14, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +598,19 @@ From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
      - fast, mean (reference) (ns)
      - register clock pins
    * - CLK
-     - 2.319 (2.2024 to 2.4343)
-     - 1.463 (1.3897 to 1.5359)
-     - 0.976 (0.9274 to 1.0250)
+     - 2.270 (2.1563 to 2.3833)
+     - 1.433 (1.3612 to 1.5045)
+     - 0.958 (0.9101 to 1.0059)
      - 680
    * - CLK_D4
-     - 2.317 (2.2008 to 2.4324)
-     - 1.478 (1.4044 to 1.5523)
-     - 0.997 (0.9467 to 1.0463)
+     - 2.109 (2.0033 to 2.2142)
+     - 1.343 (1.2763 to 1.4107)
+     - 0.903 (0.8576 to 0.9479)
      - 2,660
    * - HCLK
-     - 0.924 (0.8839 to 0.9769)
-     - 0.590 (0.5625 to 0.6217)
-     - 0.394 (0.3742 to 0.4136)
+     - 0.922 (0.8883 to 0.9818)
+     - 0.589 (0.5670 to 0.6267)
+     - 0.394 (0.3770 to 0.4167)
      - 91
 
 .. END REFERENCE TABLE
@@ -712,27 +712,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 8, scan stage
+     - group run 14, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 8, scan stage
+     - group run 14, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 8, scan stage
+     - group run 14, scan stage
    * - 16
      - CLK
      - 680
-     - top run 8, scan stage
+     - top run 14, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 8, scan stage
+     - top run 14, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 8, scan stage
+     - top run 14, scan stage
 
 The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -759,7 +759,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 8, the outermost supply line on each side.
+From the abstract of top run 14, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -789,7 +789,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 8
+From the feed points of the top's power grid stage of run 14
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -826,18 +826,18 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 8
+     - 14
      - 0.112% (1.34 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 8
-     - 0.906% (10.9 mV)
+     - 14
+     - 0.905% (10.9 mV)
      - 0.829% (9.94 mV)
      - 1.5%
    * - both levels
      -
-     - 1.018%
+     - 1.017%
      - 0.978%
      - 3%
 
@@ -862,14 +862,14 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 8
+     - 14
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 8
-     - 163.2
+     - 14
+     - 163.1
      - test=workload, func mode
      - typ_1p20V_25C
      - 36.3 mW each
@@ -914,8 +914,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 8 (one instance)
-and top run 8.
+From the routing check of the sign-off reports of group run 14 (one instance)
+and top run 14.
 
 .. list-table::
    :header-rows: 1
@@ -928,16 +928,16 @@ and top run 8.
      - 0
    * - Metal2
      - 143,167
-     - 377,346
+     - 390,178
    * - Metal3
      - 143,546
-     - 662,733
+     - 691,766
    * - Metal4
      - 67,429
-     - 184,335
+     - 192,309
    * - Metal5
      - 7,174
-     - 592,325
+     - 505,543
    * - TopMetal1
      - 0
      - 0
@@ -961,7 +961,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 8, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 14, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -997,7 +997,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 8.
+Rising-edge clock-tree arcs from the timing views of top run 14.
 
 .. list-table::
    :header-rows: 1
@@ -1007,13 +1007,13 @@ Rising-edge clock-tree arcs from the timing views of top run 8.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 1.969 / 2.439
-     - 1.255 / 1.558
-     - 0.843 / 1.056
+     - 1.739 / 2.294
+     - 1.112 / 1.476
+     - 0.756 / 1.011
    * - ``hclk``
-     - 0.611 / 0.718
-     - 0.393 / 0.469
-     - 0.279 / 0.325
+     - 0.609 / 0.718
+     - 0.393 / 0.471
+     - 0.278 / 0.327
 
 .. END MODEL TABLE
 
@@ -1065,7 +1065,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 8 and group run 8.
+of top run 14 and group run 14.
 
 .. list-table::
    :header-rows: 1
@@ -1087,15 +1087,15 @@ of top run 8 and group run 8.
      - 12
    * - model read-back, fast
      - 462
-     - 0.0114
+     - 0.0113
      - 0
      - 12
-   * - hand-off SDCs alone, top run 8
+   * - hand-off SDCs alone, top run 14
      - 2,916
      - 0.0001
      - 0
      - -
-   * - hand-off SDCs alone, group run 8
+   * - hand-off SDCs alone, group run 14
      - 780
      - 0.0001
      - 0
@@ -1110,12 +1110,11 @@ show. ``htrans[0]`` has no path, because the slave decodes only ``htrans[1]``.
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict. The top of run 8 is not
-signed off: setup misses by 0.591 ns on the CIC1 integrators at the slow
-corner, three long nets are over the capacitance limit with 48 slow pins
-behind them, four gated clock roots drive 32 leaves, and one clock pin has
-270 ps of slew. Each stands in ``signoff/pending`` with its cause, and so do
-two of the project's own items:
+The runs table gives each level's sign-off verdict. The top of run 14 is not
+signed off: setup misses by 0.101 ns at the slow corner on 12 endpoints, the
+register file's frame counter and the CIC1 integrator adds. Slew,
+capacitance, fanout and clock-pin slew pass. The setup miss stands in
+``signoff/pending`` with its cause, and so do two of the project's own items:
 
 - The item 7 report judges the launch and capture latency between CLK and
   each divided clock against 0.5 ns. The table gives its worst rows. The
@@ -1123,9 +1122,9 @@ two of the project's own items:
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 8, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 14, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 FAIL:
-  2 rows over 0.5 ns or without paths``.
+  1 rows over 0.5 ns or without paths``.
 
   .. list-table::
      :header-rows: 1
@@ -1138,28 +1137,28 @@ two of the project's own items:
      * - top
        - CLK->CLK_D4
        - hold
-       - 0.239
-       - 0.157
+       - 0.144
+       - 0.099
      * - top
        - CLK->CLK_D4
        - setup
-       - 0.461
-       - 0.172
+       - 0.575 (over)
+       - 0.233
      * - top
        - CLK_D4->CLK
        - hold
-       - 0.292
-       - 0.122
+       - 0.467
+       - 0.193
      * - top
        - CLK_D4->CLK
        - setup
-       - 0.095
-       - 0.068
+       - 0.031
+       - 0.019
      * - groups
        - CLK->CLK_D2
        - hold
-       - 0.508 (over)
-       - 0.209
+       - 0.355
+       - 0.172
      * - groups
        - CLK->CLK_D2
        - setup
@@ -1169,12 +1168,12 @@ two of the project's own items:
        - CLK_D2->CLK
        - hold
        - 0.086
-       - 0.035
+       - 0.036
      * - groups
        - CLK_D2->CLK
        - setup
-       - 0.299
-       - 0.121
+       - 0.289
+       - 0.118
 
   .. END ITEM 7 TABLE
 
@@ -1183,7 +1182,7 @@ two of the project's own items:
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 8, counted from the top's centre
+  From the flow's final reports of top run 14, counted from the top's centre
   trunk buffer or from each group's tap buffer, over the four groups.
 
   .. list-table::
@@ -1193,16 +1192,16 @@ two of the project's own items:
        - slow (ns)
        - fast (ns)
      * - top CLK
-       - 1.843
-       - 0.799
+       - 1.819
+       - 0.781
      * - top CLK_D4
-       - 1.841
-       - 0.819
+       - 1.658
+       - 0.726
      * - group CLK
-       - 1.306 to 1.310
-       - 0.576 to 0.577
+       - 1.307 to 1.313
+       - 0.576 to 0.579
      * - group CLK_D2
-       - 1.482 to 1.504
+       - 1.484 to 1.501
        - 0.630 to 0.636
 
   .. END NON-COMMON TABLE

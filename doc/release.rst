@@ -2,9 +2,9 @@ Release note
 ============
 
 Release 1.0 is the hand-off that the chip team takes at its floorplan
-freeze. Its candidate is run 8: one ``make signoff`` from a clean checkout of
-commit d12ea50 with an empty build folder. The channel group passed; the top
-did not, so 1.0 is not released yet.
+freeze. Its candidate is run 14: one ``make signoff`` from a clean checkout
+of commit 2ce11d4 with an empty build folder, 98 minutes. The channel group
+passed; the top did not, so 1.0 is not released yet.
 
 Contents
 --------
@@ -30,8 +30,8 @@ parasitics, Verilog netlists with and without supply pins, SPEF per corner,
 and a stand-alone SDC per mode and corner. Each level's ``views.txt`` says
 what each view rests on. ``make item7`` writes the item 7 report.
 
-Sign-off state of run 8
------------------------
+Sign-off state of run 14
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -41,21 +41,24 @@ Sign-off state of run 8
      - project's own checks
    * - ``cwbf_group``
      - SIGNOFF PASS, 29 checks
-     - pass, except two item 7 rows measured at the top (below)
+     - pass, with every group row of the item 7 report (0.27 to 0.355 ns)
    * - ``cwbf_top``
-     - SIGNOFF FAIL: slack (setup -0.591 ns), electrical (slew, capacitance,
-       fanout), clocks (one pin's slew)
-     - flat timing fails at the slow corner in functional mode; item 7 fails
-       two group rows (0.503 and 0.508 ns); the scan shift simulation, the
-       four-state check, clock skew and insertion delay, hold-buffer area,
-       utilization and TopMetal2 spacing pass; the views read back within
-       0.027 ns
+     - SIGNOFF FAIL: slack open (setup -0.101 ns on 12 endpoints), and the
+       electrical and clock-slew rows of the pending list failed because
+       nothing failed under them any more
+     - flat timing fails at the slow corner in functional mode on the same
+       paths; item 7 fails the top's CLK to CLK_D4 row (0.575 ns); the scan
+       shift simulation, the four-state check, clock skew and insertion
+       delay, hold-buffer area, utilization and TopMetal2 spacing pass; the
+       views read back within 0.027 ns
 
-``signoff/pending`` lists each miss with its figure and cause, and two items
-of the project's own: the item 7 rows and the non-common clock latency (top
-1.84 ns, group CLK_D2 up to 1.504 ns, against 1.5 ns). The commits after
-d12ea50 change the top's flow for the electrical, clock-slew and item 7
-misses; they have not been run to the end. The setup miss has no fix yet.
+``signoff/pending`` lists the setup miss with its figure and cause, and three
+items of the project's own: the item 7 row, flat timing on the same paths,
+and the non-common clock latency (top 1.82 ns, group CLK_D2 up to 1.501 ns,
+against 1.5 ns). The two stale rows were removed after run 14. The commit
+after 2ce11d4 drops the routed ECO's pin swaps; on run 14's routed database
+its two rounds end at -0.06 ns by the flow's own timing (run 15), which is
+still a setup miss, and it has not been run whole.
 
 Not run
 -------
@@ -67,4 +70,4 @@ Not run
 - Dynamic IR drop, and test-pattern generation and coverage.
 - A chip-level router or power-grid tool against the abstract.
 - The item 7 report and flat timing at the typical corner.
-- A clean ``make signoff`` at the latest commit.
+- A clean ``make signoff`` at the latest commit (the ECO without pin swaps).

@@ -135,3 +135,64 @@ strip's rows, from the flow's placement report.
      - not run
      - not kept
      - `top placed by clock domain <008-top-closure.rst>`_
+   * - A, B
+     - top
+     - placement trials
+     - -0.372 (A), -0.496 (B)
+     - -6.521 (A), -9.335 (B)
+     - not run
+     - not run
+     - not run
+     - not kept
+     - `top setup at its cause <010-top-setup.rst>`_
+   * - 12
+     - top
+     - GDS, flow's own final report
+     - -0.090
+     - -0.309
+     - +0.008 (fast, flow's report)
+     - 0
+     - 0 (router)
+     - 531,975 um2 cells
+     - `top setup at its cause <010-top-setup.rst>`_
+   * - 13
+     - top
+     - GDS, flow's own final report
+     - -0.009
+     - -0.009
+     - +0.008 (fast, flow's report)
+     - 0
+     - 0 (router)
+     - 533,027 um2 cells
+     - `top setup at its cause <010-top-setup.rst>`_
+   * - 14
+     - group
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to runs 7 and 8
+     - `top setup at its cause <010-top-setup.rst>`_
+   * - 14
+     - top
+     - GDS, whole sign-off from a clean checkout (SIGNOFF FAIL: setup open,
+       two stale pending rows)
+     - -0.101
+     - -0.625
+     - +0.044 (fast), +0.028 (shift, fast)
+     - 0
+     - 0 (main rules)
+     - 550,522 um2 cells, 86.3% utilization (cells and groups over the core)
+     - `top setup at its cause <010-top-setup.rst>`_
+   * - 15
+     - top
+     - two ECO rounds on run 14's routed database, flow's own timing
+     - -0.06
+     - not counted
+     - not measured
+     - 0
+     - not run
+     - not kept
+     - `top setup at its cause <010-top-setup.rst>`_

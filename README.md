@@ -9,20 +9,24 @@ by 1,024 through two CICs and two half-bands, removes clutter with a
 first-order high-pass, and delivers one complex 24-bit sample per 1,024 CLK
 cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
-![Routed top of run 8: four groups along the south edge, the top strip along the north](runs/top_final.png)
+![Routed top of run 14: four groups along the south edge, the top strip along the north](runs/top_final.png)
 
-The candidate for release 1.0 is run 8 ([record](runs/008-top-closure.rst)):
-one `make signoff` from a clean checkout of commit d12ea50 with an empty build
+The candidate for release 1.0 is run 14 ([record](runs/010-top-setup.rst)):
+one `make signoff` from a clean checkout of commit 2ce11d4 with an empty build
 folder, which took both levels to GDS, ran the sign-off command on each, the
-project's own checks and the hand-off views, in 114 minutes. The channel
+project's own checks and the hand-off views, in 98 minutes. The channel
 group is signed off (SIGNOFF PASS). The top is not, so 1.0 is not released
-([release note](doc/release.rst)): its whole run ends in SIGNOFF FAIL on setup (-0.591 ns
-on the CIC1 integrators at the slow corner), on slew, capacitance and fanout,
-and on one clock pin's slew, and the project's item 7 report fails two group
-rows by 3 and 8 ps. Every miss stands in `signoff/pending` with its figure and
-cause. Later commits change the top's flow for the electrical, clock-slew and
-item 7 misses; those changes have not been run to the end, so the figures
-below are all from run 8 at d12ea50.
+([release note](doc/release.rst)). Its whole run ended in SIGNOFF FAIL:
+setup misses by 0.101 ns at the slow corner on 12 endpoints (the register
+file's frame counter and the CIC1 integrator adds), and two rows of the
+pending list from run 8 (electrical, clock-pin slew) had nothing left under
+them, which the command fails until they are removed; they are now removed.
+The project's item 7 report fails one top row (CLK to CLK_D4, 0.575 ns
+against 0.5 ns at the slow corner). Every miss stands in `signoff/pending`
+with its figure and cause. A later commit drops the ECO's pin swaps, which
+the timer judged without their wires; on run 14's routed database that ECO
+ends at -0.06 ns (run 15, flow's own timing), and it has not been run whole.
+The figures below are from run 14 at 2ce11d4.
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test: the bridge payload and the output FIFO's reset
@@ -31,42 +35,43 @@ CLK_D4 gate (R16, R21).
 
 ## Targets and results
 
-Figures come from run 8's whole sign-off runs unless another source is named,
-at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty for setup, and at the fast corner for hold. Run 8's group is
-identical, figure for figure, to run 7 ([group grid and tree](runs/007-group-grid.rst)).
+Figures come from run 14's whole sign-off runs unless another source is
+named, at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty for setup, and at the fast corner for hold. Run
+14's group is identical, figure for figure, to runs 7 and 8 ([group grid and
+tree](runs/007-group-grid.rst)).
 
 | target | limit | group | top | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | FAIL: slack, electrical, clocks | run 8 |
-| setup at 180 MHz | slack >= 0 | +0.250 ns | -0.591 ns (18 endpoints) | run 8 |
-| hold | slack >= 0 | +0.054 ns | +0.050 ns (func), +0.038 ns (shift) | run 8 |
-| slew, capacitance, fanout | the kit's limits | pass | 48 pins, 3 pins and 4 clock roots over | run 8 |
-| clock-pin slew | 150 ps (typical) | pass | 270 ps on one pin | run 8 |
+| sign-off | SIGNOFF PASS | PASS | FAIL: slack open; two stale pending rows | run 14 |
+| setup at 180 MHz | slack >= 0 | +0.250 ns | -0.101 ns (12 endpoints) | run 14 |
+| hold | slack >= 0 | +0.054 ns | +0.044 ns (func), +0.028 ns (shift) | run 14 |
+| slew, capacitance, fanout | the kit's limits | pass | pass | run 14 |
+| clock-pin slew | 150 ps (typical) | pass (76.9 ps) | pass (121.7 ps) | run 14 |
 | throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
-| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.118 slow, +0.043 fast | 0.09 to 0.12 slow | group flow report, top flow report |
-| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.45, CLK_D2 0.15, CLK_D4 0.34, HCLK 0.11 (slow) | `make check-clocks` on run 8 |
-| CLK to divided clock, launch to capture (item 7) | 0.5 ns | groups 0.45 to 0.51 (two rows over) | CLK to CLK_D4 0.461, CLK_D4 to CLK 0.292 (slow); fast rows at most 0.21 | `make check-item7` on run 8 |
-| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.73, CLK_D2 2.75, CLK_D4 2.60, HCLK 1.00 (latest register, slow) | `make check-clocks` on run 8 |
-| non-common clock latency | 1.5 ns | CLK 1.31, CLK_D2 1.48 to 1.50 | CLK 1.84, CLK_D4 1.84 | top flow report, run 8 |
-| hold buffers | under 8% of cell area | 1.59% | 0.40% | `make check-areas` on run 8 |
-| static IR drop | 1.5% per level | 0.15% | 0.91% | run 8 |
-| DRC, LVS | clean | clean | clean (main rules; the extra rules are left out over 10,000 cells, as at a release) | run 8 |
-| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | run 8 |
-| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 (seed 1: 26, 19) | run 8; [seed 1](runs/009-top-mutants-seed1.rst) |
-| power on the workload | | 36.3 mW | 163.2 mW | run 8 |
-| outline | 610,000 / 3,650,000 um2 | 603,738 um2 | 3,614,285 um2 | run 8 |
+| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.118 slow, +0.043 fast | 0.09 to 0.11 slow | group flow report, top flow report |
+| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.28, CLK_D2 0.12, CLK_D4 0.36, HCLK 0.11 (slow) | `make check-clocks` on run 14 |
+| CLK to divided clock, launch to capture (item 7) | 0.5 ns | groups 0.27 to 0.355 slow | CLK to CLK_D4 0.575 (over), CLK_D4 to CLK 0.467 (slow); fast rows at most 0.233 | `make check-item7` on run 14 |
+| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.56, CLK_D2 2.57, CLK_D4 2.34, HCLK 1.00 (latest register, slow) | `make check-clocks` on run 14 |
+| non-common clock latency | 1.5 ns | CLK 1.31, CLK_D2 1.48 to 1.501 | CLK 1.82, CLK_D4 1.66 | top flow report, run 14 |
+| hold buffers | under 8% of cell area | 1.59% | 0.35% | `make check-areas` on run 14 |
+| static IR drop | 1.5% per level | 0.15% | 0.91% | run 14 |
+| DRC, LVS | clean | clean | clean (main rules; the extra rules are left out over 10,000 cells, as at a release) | run 14 |
+| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | run 14 |
+| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 (seed 1: 26, 19) | run 14; [seed 1](runs/009-top-mutants-seed1.rst) |
+| power on the workload | | 36.3 mW | 163.1 mW | run 14 |
+| outline | 610,000 / 3,650,000 um2 | 603,738 um2 | 3,614,285 um2 | run 14 |
 
 Utilization counts standard cells and macros over the core: 60.2% for the
-group (with its SRAMs) and 85.8% for the top (with its four groups). The
-project's own checks ran in run 8: the scan shift simulation of all twenty
+group (with its SRAMs) and 86.3% for the top (with its four groups). The
+project's own checks ran in run 14: the scan shift simulation of all twenty
 chains and the four-state check pass, clock skew, insertion delay,
-hold-buffer area, utilization and TopMetal2 spacing pass, and flat timing and
-the item 7 report fail as above. The SDCs set no clock-path slew limit, so
-that own check reports nothing to measure; the sign-off command's clock slew
-check is the one that fails.
+hold-buffer area, utilization and TopMetal2 spacing pass, and flat timing
+(the same setup paths) and the item 7 report (one top row) fail. The SDCs
+set no clock-path slew limit, so that own check reports nothing to measure;
+the sign-off command's clock slew check is the one that binds.
 
-![Registers of run 8 by clock domain](runs/top_domains.png)
+![Registers of run 14 by clock domain](runs/top_domains.png)
 
 ## Hand-off
 
@@ -74,7 +79,7 @@ check is the one that fails.
 typical and fast corners, netlists with and without supply pins, SPEF per
 corner and a stand-alone SDC per mode and corner into `build/views/`, each
 level with a `views.txt` that says what each view rests on, and reads the
-top back as a macro against the flat timing (run 8: 462 port checks a corner,
+top back as a macro against the flat timing (run 14: 462 port checks a corner,
 largest difference 0.027 ns). `make item7` writes the item 7 report
 (`build/views/item7.txt`). The integration notes (`doc/integration.rst`) and
 the release note (`doc/release.rst`) go with them.
