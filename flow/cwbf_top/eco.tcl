@@ -217,9 +217,13 @@ puts "clock pins moved to leaf buffers: $moved_sinks"
 # fences) no longer arise.
 
 # SETUP ON THE EXTRACTED WIRING
-# Sizing only: new cells would have no extracted wiring.
+# Sizing only: new cells would have no extracted wiring. Pin swaps are left
+# out too: a swapped load pin has no node in the extracted wiring, so the
+# timer saw it without its wire. In run 14 each round's swaps (39 and 28)
+# were followed by 0.23 to 0.25 ns of setup lost once the nets were routed
+# again and extracted; without them (run 15) the loss was gone.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_stage $out_dir/5_3_eco_report.txt
 
 # LEGALIZE
