@@ -55,7 +55,9 @@ Sign-off state of run 14
 ``signoff/pending`` lists the setup miss with its figure and cause, and three
 items of the project's own: the item 7 row, flat timing on the same paths,
 and the non-common clock latency (top 1.82 ns, group CLK_D2 up to 1.501 ns,
-against 1.5 ns). The two stale rows were removed after run 14. The commit
+against 1.5 ns). The two stale rows were removed after run 14; the
+sign-off command run again on run 14's build with the new list ended in
+SIGNOFF OPEN (30 checks passed, setup open). The commit
 after 2ce11d4 drops the routed ECO's pin swaps; on run 14's routed database
 its two rounds end at -0.06 ns by the flow's own timing (run 15), which is
 still a setup miss, and it has not been run whole.

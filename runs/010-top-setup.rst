@@ -201,7 +201,13 @@ Electrical and clocks failed only because their pending rows of run 8 no
 longer had anything under them: slew, capacitance and fanout pass in both
 modes at every corner, and the largest clock-pin slew that the command
 reports is 121.7 ps (limit 150 ps at the typical corner). Those rows are
-removed. Setup is the one open miss. Setup at the slow corner through the
+removed. The sign-off command run again on run 14's build with the pending
+list of commit bb552ce (no other change; ``--out
+build/signoff/cwbf_top-recheck``) ended in::
+
+    SIGNOFF OPEN cwbf_top (not signed off): 30 passed; open: slack; not applicable: frozen, rebuilt, faults
+
+Setup is the one open miss. Setup at the slow corner through the
 stages:
 
 .. list-table::
@@ -350,6 +356,21 @@ register file's 32-bit frame counter (``frame_count + 1``, a ripple carry)
 and the CIC1 adds have no larger cells left on their paths. Run 15 was judged
 by the flow's own timing on its own extraction; the sign-off command did not
 run on it.
+
+Trial C: wrapped arithmetic operators
+-------------------------------------
+
+The flow's synthesis can keep each wide adder as a module of its own with a
+parallel-prefix architecture (``SYNTH_WRAPPED_OPERATORS = 1``; Han-Carlson by
+default), which ABC then cannot fold back into a ripple carry. One trial ran
+synthesis to placement with it, at 6 threads: the CIC1 adds left the worst
+paths, and CLK at the placement estimate went from -0.372 ns (36 endpoints,
+-6.521 ns in all) to -0.338 ns (18 endpoints, -2.923 ns). The worst paths
+were then the mixer's multiply behind three ``buf_1`` fanout buffers
+(-0.34 ns) and the frame counter's increment (-0.33 ns), which stayed a
+ripple carry. The netlist keeps the adder modules as hierarchy, which the
+sign-off command's equivalence, scan and structure checks have not been run
+on. Not adopted.
 
 Not run
 -------

@@ -20,7 +20,9 @@ group is signed off (SIGNOFF PASS). The top is not, so 1.0 is not released
 setup misses by 0.101 ns at the slow corner on 12 endpoints (the register
 file's frame counter and the CIC1 integrator adds), and two rows of the
 pending list from run 8 (electrical, clock-pin slew) had nothing left under
-them, which the command fails until they are removed; they are now removed.
+them, which the command fails until they are removed; they are now removed, and
+the command run again on the same build with that list ends in SIGNOFF OPEN
+(30 passed, setup open).
 The project's item 7 report fails one top row (CLK to CLK_D4, 0.575 ns
 against 0.5 ns at the slow corner). Every miss stands in `signoff/pending`
 with its figure and cause. A later commit drops the ECO's pin swaps, which
