@@ -17,7 +17,7 @@ Read from run 8's database (``6_final.odb``) and the sign-off command's
 setup report:
 
 - The worst path, ``u_cic1.integrator[53]`` to ``u_cic1.integrator[102]``,
-  had four repair buffers that stood on the CLK fence's edges: ``place3383``
+  had four repair buffers, three of them on the CLK fence's edges: ``place3383``
   at x 1153.9 um (the fence runs from 1165.9 to 1714.1 um), ``place3372`` at
   1714.1 um and ``place3362`` at 1715.0 um, while the add's gates lay
   between 1,180 and 1,650 um. The path went from 1,518 um out to 1,714 um,
