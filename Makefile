@@ -121,6 +121,31 @@ bench-regs-faults:
 	    || { echo "fault $$name was not caught by the register file bench"; exit 1; }; \
 	done
 
+# CUT CARRY MAP
+# The top's synthesis maps the carries of its CLK-domain adders with
+# flow/cwbf_top/lcu_cut.v. Its equivalence with Yosys's own arithmetic is
+# proved at ten widths; three broken copies must fail: one bit's carry
+# dropped, the carry-in ignored, and each node joined one bit too near.
+LCU_BUILD := $(BUILD)/lcu-cut
+
+.PHONY: check-lcu-cut check-lcu-cut-faults
+check-lcu-cut:
+	scripts/check_lcu_cut.sh flow/cwbf_top/lcu_cut.v $(LCU_BUILD)/map
+
+check-lcu-cut-faults:
+	@mkdir -p $(LCU_BUILD)
+	@sed 's/g\[s\*WIDTH+j-D\]);/g[s*WIDTH+j-D] \& (j != 5));/' flow/cwbf_top/lcu_cut.v > $(LCU_BUILD)/dropped.v
+	@sed 's/G\[0\] | (P\[0\] & CI)/G[0]/' flow/cwbf_top/lcu_cut.v > $(LCU_BUILD)/carry_in.v
+	@sed 's/g\[s\*WIDTH+j-D\]);/g[s*WIDTH+j-D+1]);/' flow/cwbf_top/lcu_cut.v > $(LCU_BUILD)/near.v
+	@for fault in dropped carry_in near; do \
+	  cmp -s flow/cwbf_top/lcu_cut.v $(LCU_BUILD)/$$fault.v && { echo "fault $$fault: the edit did not apply"; exit 1; }; \
+	  if scripts/check_lcu_cut.sh $(LCU_BUILD)/$$fault.v $(LCU_BUILD)/$$fault > $(LCU_BUILD)/$$fault.log 2>&1; then \
+	    echo "fault $$fault was not caught by the carry map check"; exit 1; \
+	  else \
+	    echo "fault $$fault: caught, $$(grep -c 'NOT EQUIVALENT' $(LCU_BUILD)/$$fault.log) of 10 widths fail"; \
+	  fi; \
+	done
+
 mutants: mutants-group mutants-top
 
 mutants-group:
@@ -135,12 +160,13 @@ mutants-top:
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
+	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6

@@ -35,3 +35,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 5555
 export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+# The flow's final ABC pass (area script) still folded the carry trees into
+# ripple carries: in run 14 the frame counter's increment and the CIC1
+# integrator adds were 28 to 30 gates deep and missed CLK. The adders of the
+# units named here get Brent-Kung carries with cuts that ABC keeps
+# (synth.tcl, lcu_cut.v). On the synthesized netlist without wires, the
+# frame increment went from 4.91 to 1.97 ns and the integrator adds from 4.45
+# to 2.48 ns, for 1,700 um2 less cell area at the floorplan (run 16). The
+# mixer's multiplies gained nothing in a trial and are left out.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/cwbf_top/synth.tcl
+export CWBF_CUT_UNITS = cwbf_regs cwbf_cic1 cwbf_nco

@@ -45,8 +45,13 @@ global_route -allow_congestion
 # that brings the top's two trees together and each side nearer the top's
 # mean latency.
 # A swap keeps the nets, so their extracted wiring still holds.
+# The tree stage's pads (sg13g2_dlygate4sd3_1 at 0.58 ns, sg13g2_dlygate4sd1_1
+# at 0.22 ns, at light load and the slow corner) leave a 0.36 ns step that one
+# swap could not split: in run 14 the CLK tree stayed 0.157 ns after CLK_D4,
+# and the reset stages on it were 0.575 ns after the CLK_D4 registers that
+# they reset. sg13g2_dlygate4sd2_1 (0.30 ns) and sg13g2_buf_1 fill the steps.
 set tolerance 0.05
-set swap_cells [concat $pad_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set swap_cells [concat $pad_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 
 proc side_latency {groups corner} {
   set times {}
