@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # ROUTED DATABASE, SLOW CORNER, EXTRACTED
 # The trees are balanced and setup is repaired here on the extracted wiring,
@@ -11,33 +12,11 @@ read_spef $::env(ROUTE_SPEF)
 read_constraints
 report_stage $out_dir/5_3_eco_routed_report.txt
 
-# WIRING BEFORE THE CHANGES
-# A net whose pins change or move loses its wires and is routed again.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 set before [net_signatures]
 
 remove_fillers
 
-# GLOBAL ROUTE
-# Resizing calls the global router back, which crashes unless it has routed
-# in this session. Its guides are made again after the changes.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-dict for {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
+eco_global_route
 
 # CLOCK BALANCE
 # The pad cells ahead of the top's padded gate, then those of each group
@@ -229,30 +208,63 @@ puts "clock pins moved to leaf buffers: $moved_sinks"
 # again and extracted; without them (run 15) the loss was gone.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-report_stage $out_dir/5_3_eco_report.txt
 
-# LEGALIZE
-# The placement is legal apart from the resized cells, so the placer moves
-# only those and their neighbours, and only their nets lose their wires.
-detailed_placement
-check_placement
-
-# ROUTING OF THE CHANGED NETS
-# Nets that keep their wires are left as they are by the router.
-set after [net_signatures]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# WEAK DRIVERS ON LONG NETS, FIRST ROUND ONLY
+# Sizing cannot help a gate that the kit makes in one size only, such as
+# sg13g2_xnor2_1, when it drives a long net. In run 16 one in the beam sum's
+# add drove 0.079 pF over 285 um (0.85 ns, 1.03 ns of slew) and was the worst
+# path after both rounds' sizing. On each path that still fails after sizing,
+# such a driver (not a buffer, which is a repeater already) on a net of over
+# 0.04 pF with over 0.3 ns of slew gets a buffer beside it that takes all of
+# its loads. The new nets are routed with the other changed
+# nets, and the second round sizes the buffer on their extracted wiring; the
+# second round inserts nothing, since nothing after it would.
+set weak_net_cap 0.04                     ;# pF
+set weak_slew 0.3                         ;# ns at the driver, slow corner
+set weak_buffers 0
+if {$::env(ECO_ROUND) == 1} {
+  set scene [sta::cmd_scene]
+  set weak_nets {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size] || $family eq "sg13g2_buf"} continue
+      if {[get_property $pin slew_max] < $weak_slew} continue
+      set larger [lsearch -all -inline -not [lmap cell [get_lib_cells */${family}_*] {
+        regexp {_(\d+)$} [get_name $cell] -> other; expr {$other > $size}}] 0]
+      if {[llength $larger] > 0} continue
+      set net [get_nets -of_objects $pin]
+      if {[$net capacitance $scene max] < $weak_net_cap * 1e-12} continue
+      if {[get_full_name $net] ni $weak_nets} {
+        lappend weak_nets [get_full_name $net]
+      }
     }
-    incr changed
+  }
+  foreach name $weak_nets {
+    set net [$block findNet $name]
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] ok x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [get_pins $loads] \
+      -buffer_name eco_weak$weak_buffers -net_name eco_weak$weak_buffers \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    puts [format "weak driver %s on %s: %d loads moved to %s" \
+      [[$driver getInst] getName] $name [llength $loads] [get_full_name $buffer]]
+    incr weak_buffers
   }
 }
-puts "eco: $changed nets to route again"
-global_route -congestion_report_file $out_dir/5_3_eco_congestion.rpt -allow_congestion
-route_and_fill $out_dir/5_3_eco_drc.rpt $out_dir/5_3_eco_antenna.rpt
+puts "weak drivers buffered: $weak_buffers"
+report_stage $out_dir/5_3_eco_report.txt
+
+eco_route_changes $before 5_3_eco
 
 # SAVE
 write_db $out_dir/5_3_eco.odb

@@ -1,0 +1,53 @@
+# Shared by the routed-layout ECO rounds: setup (eco.tcl) and hold
+# (eco_hold.tcl).
+
+# WIRING BEFORE THE CHANGES
+# A net whose pins change or move loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# GLOBAL ROUTE
+# Resizing calls the global router back, which crashes unless it has routed
+# in this session. Its guides are made again after the changes.
+proc eco_global_route {} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  dict for {layer adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+}
+
+# LEGALIZE AND ROUTE THE CHANGED NETS
+# The placement is legal apart from the changed cells, so the placer moves
+# only those and their neighbours, and only their nets lose their wires.
+# Nets that keep their wires are left as they are by the router. The reports
+# are named after the round.
+proc eco_route_changes {before name} {
+  detailed_placement
+  check_placement
+  set after [net_signatures]
+  set changed 0
+  dict for {net_name pins} $after {
+    if {![dict exists $before $net_name] || [dict get $before $net_name] ne $pins} {
+      set wire [[$::block findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets to route again"
+  global_route -congestion_report_file $::out_dir/${name}_congestion.rpt -allow_congestion
+  route_and_fill $::out_dir/${name}_drc.rpt $::out_dir/${name}_antenna.rpt
+}
