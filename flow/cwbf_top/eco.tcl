@@ -7,16 +7,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # placement estimate read the top's trees 0.24 ns later and the group
 # branches 0.1 ns earlier than extraction did, which no margin at the tree
 # stage can follow.
-open_corner slow $::env(ROUTE_ODB)
-read_spef $::env(ROUTE_SPEF)
-read_constraints
-report_stage $out_dir/5_3_eco_routed_report.txt
-
-set before [net_signatures]
-
-remove_fillers
-
-eco_global_route
+set before [eco_open slow 5_3_eco_routed_report.txt]
 
 # CLOCK BALANCE
 # The pad cells ahead of the top's padded gate, then those of each group
@@ -140,12 +131,76 @@ dict for {branch groups} $sides {
     [list expr "\[side_latency [list $groups] slow\] - $top_latency"]
 }
 
+# RESET STAGES
+# The tree stage clocks rst_stage3_core and rst_stage3_stream, whose recovery
+# and removal paths reach the CLK_D4 registers, at the middle of those
+# registers' range on the placement estimate. On the extracted wiring of run
+# 16, rst_stage3_core ended 0.502 ns after the earliest of them (item 7, limit
+# 0.5 ns). Each moves to the leaf of its own CLK tree within reach, with a load
+# to spare, whose extracted arrival is nearest the middle of the CLK_D4
+# registers' range here, where that is nearer than its own leaf. The moved
+# clock net is routed again, and the second round measures it extracted.
+lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
+set reset_aim [expr {($d4_least + $d4_most) / 2}]
+foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string match "$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "reset stage $name not found"
+  }
+  set clock_pin [$register findITerm CLK]
+  set own_net [$clock_pin getNet]
+  set own_leaf ""
+  foreach iterm [$own_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set own_leaf [$iterm getInst]
+    }
+  }
+  if {![string match clkbuf_leaf_* [$own_leaf getName]]} {
+    puts "[$register getName] stays behind [$own_leaf getName]"
+    continue
+  }
+  set source [tree_source $own_leaf]
+  set own [pin_arrival [$register getName]/CLK CLK slow]
+  set best ""
+  set best_error [expr {abs($own - $reset_aim)}]
+  lassign [$clock_pin getAvgXY] ok x y
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]] || [tree_source $leaf] ne $source} continue
+    set leaf_net [[$leaf findITerm X] getNet]
+    if {$leaf_net eq $own_net} continue
+    set loads [llength [lsearch -all -inline -not [lmap load [$leaf_net getITerms] {$load isInputSignal}] 0]]
+    lassign [[$leaf findITerm X] getAvgXY] ok leaf_x leaf_y
+    if {$loads >= $tree_cluster_size || abs($leaf_x - $x) + abs($leaf_y - $y) > $reset_leaf_reach * $dbu} continue
+    set arrival [pin_arrival [$leaf getName]/X CLK slow]
+    if {abs($arrival - $reset_aim) < $best_error} {
+      set best $leaf_net
+      set best_error [expr {abs($arrival - $reset_aim)}]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "%s stays on %s: %.3f ns against the middle of the CLK_D4 registers, %.3f ns" \
+      [$register getName] [$own_net getName] $own $reset_aim]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "%s moved from %s (%.3f ns) to %s, whose leaf is %.3f ns from the middle of the CLK_D4 registers, %.3f ns" \
+    [$register getName] [$own_net getName] $own [$best getName] $best_error $reset_aim]
+}
+
 # CLOCK PINS ON UPPER TREE NETS
 # The tree builder hangs an occasional register on an upper-level net whose
 # leaf buffers lie a millimetre apart, and that register's clock pin reached
-# 270 ps of slew at the typical corner (the limit is 150 ps). Each such
-# register moves to the nearest register leaf of the same tree with a load to
-# spare.
+# 270 ps of slew at the typical corner (the limit is 150 ps). The route
+# stage's long-wire repair puts repeaters (wire*) on such nets too: in run 16
+# one drove u_halfband1.next_even 1.45 mm away, 300 ps of slew. Each register
+# on an upper net or a repeater of a tree moves to the nearest register leaf
+# of the same tree with a load to spare.
 set tree_leaves [dict create]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]] && [register_leaf $inst]} {
@@ -154,13 +209,14 @@ foreach inst [$block getInsts] {
 }
 set moved_sinks 0
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_[0-9]} [$inst getName]]} continue
+  if {![regexp {^(clkbuf_[0-9]|wire[0-9])} [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
-    if {[[$sink getMaster] isSequential] && ![string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
+    if {[[$sink getMaster] isSequential] && ![string match sg13g2_*lgcp* [[$sink getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers $iterm
     }
   }

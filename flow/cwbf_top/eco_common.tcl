@@ -17,6 +17,21 @@ proc net_signatures {} {
   return $signatures
 }
 
+# ROUTED DATABASE
+# One corner, its extracted wiring and the constraints once the trees are
+# built; the layout as it stands is reported, its nets' pins are noted, the
+# fillers go and the global router runs. Returns the nets' pins.
+proc eco_open {corner routed_report} {
+  open_corner $corner $::env(ROUTE_ODB)
+  read_spef $::env(ROUTE_SPEF)
+  read_constraints
+  report_stage $::out_dir/$routed_report
+  set before [net_signatures]
+  remove_fillers
+  eco_global_route
+  return $before
+}
+
 # GLOBAL ROUTE
 # Resizing calls the global router back, which crashes unless it has routed
 # in this session. Its guides are made again after the changes.

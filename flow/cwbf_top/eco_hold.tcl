@@ -9,14 +9,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # repairs hold on the second setup round's layout, extracted with the fast
 # corner's capacitance as the sign-off command takes it, in a session with
 # that corner alone, and with scan_en free, so that shift paths count.
-open_corner fast $::env(ROUTE_ODB)
-read_spef $::env(ROUTE_SPEF)
-read_constraints
-report_stage $out_dir/5_5_hold_routed_report.txt
-
-set before [net_signatures]
-remove_fillers
-eco_global_route
+set before [eco_open fast 5_5_hold_routed_report.txt]
 
 # HOLD
 # New buffers have no extracted wiring; a hold buffer's own delay is most of
