@@ -138,8 +138,12 @@ dict for {branch groups} $sides {
 # 16, rst_stage3_core ended 0.502 ns after the earliest of them (item 7, limit
 # 0.5 ns). Each moves to the leaf of its own CLK tree within reach, with a load
 # to spare, whose extracted arrival is nearest the middle of the CLK_D4
-# registers' range here, where that is nearer than its own leaf. The moved
-# clock net is routed again, and the second round measures it extracted.
+# registers' range here, where that is nearer than where it is. A stage
+# that the tree stage padded may go back onto its own leaf, ahead of the
+# pads: in a trial on run 16's layout both stages sat behind a buf_2 pad 0.10
+# and 0.11 ns late, which no swap of that pad could mend. Pads left without
+# loads go below. A moved clock net is routed again, and the second round
+# measures it extracted.
 lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
 set reset_aim [expr {($d4_least + $d4_most) / 2}]
 foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
@@ -154,14 +158,22 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
   }
   set clock_pin [$register findITerm CLK]
   set own_net [$clock_pin getNet]
+  # the leaf ahead of the tree stage's pads, if it padded the register
   set own_leaf ""
-  foreach iterm [$own_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set own_leaf [$iterm getInst]
+  set net $own_net
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || ![string match clk_pad* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
   }
-  if {![string match clkbuf_leaf_* [$own_leaf getName]]} {
-    puts "[$register getName] stays behind [$own_leaf getName]"
+  set own_leaf $driver
+  if {$own_leaf eq "" || ![string match clkbuf_leaf_* [$own_leaf getName]]} {
+    puts "[$register getName] stays on [$own_net getName]"
     continue
   }
   set source [tree_source $own_leaf]
@@ -174,6 +186,10 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
     set leaf_net [[$leaf findITerm X] getNet]
     if {$leaf_net eq $own_net} continue
     set loads [llength [lsearch -all -inline -not [lmap load [$leaf_net getITerms] {$load isInputSignal}] 0]]
+    # its own leaf keeps its load count, the pads going
+    if {$leaf eq $own_leaf} {
+      incr loads -1
+    }
     lassign [[$leaf findITerm X] getAvgXY] ok leaf_x leaf_y
     if {$loads >= $tree_cluster_size || abs($leaf_x - $x) + abs($leaf_y - $y) > $reset_leaf_reach * $dbu} continue
     set arrival [pin_arrival [$leaf getName]/X CLK slow]
@@ -247,6 +263,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock pins moved to leaf buffers: $moved_sinks"
+
+# A repeater or pad left without loads goes, and its net with it, since the
+# router stops on a net with a driver alone (DRT-0222 in a trial on run 16's
+# layout). One that fed only such a cell goes in the next pass.
+set dropped 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|clk_pad)[0-9]} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    if {[llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+      lappend unloaded $inst
+    }
+  }
+  if {[llength $unloaded] == 0} break
+  foreach inst $unloaded {
+    set net [[$inst findITerm X] getNet]
+    puts "[$inst getName] without loads removed with [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "repeaters and pads without loads removed: $dropped"
 
 # SLEW AND CAPACITANCE
 # No repair_design here. Its new buffers' nets have no extracted wiring, so it
