@@ -303,60 +303,61 @@ puts "repeaters and pads without loads removed: $dropped"
 # timer saw it without its wire. In run 14 each round's swaps (39 and 28)
 # were followed by 0.23 to 0.25 ns of setup lost once the nets were routed
 # again and extracted; without them (run 15) the loss was gone.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp \
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 
-# WEAK DRIVERS ON LONG NETS, FIRST ROUND ONLY
+# WEAK DRIVERS ON LONG NETS
 # Sizing cannot help a gate that the kit makes in one size only, such as
 # sg13g2_xnor2_1, when it drives a long net. In run 16 one in the beam sum's
 # add drove 0.079 pF over 285 um (0.85 ns, 1.03 ns of slew) and was the worst
-# path after both rounds' sizing. On each path that still fails after sizing,
-# such a driver (not a buffer, which is a repeater already) on a net of over
-# 0.04 pF with over 0.3 ns of slew gets a buffer beside it that takes all of
-# its loads. The new nets are routed with the other changed
-# nets, and the second round sizes the buffer on their extracted wiring; the
-# second round inserts nothing, since nothing after it would.
+# path after both rounds' sizing. On each path still short of the sizing's
+# margin after sizing, such a driver (not a buffer, which is a repeater
+# already) on a net of over 0.04 pF with over 0.3 ns of slew gets a buffer
+# beside it that takes all of its loads. The new nets are routed with the
+# other changed nets. The second round sizes the first round's buffers on
+# their extracted wiring and buffers what the first one's left showing: in
+# trial D, with the first round alone, the beam sum's next xnor2_1 (0.045 pF,
+# 0.61 ns of slew) left setup at -0.003 ns.
 set weak_net_cap 0.04                     ;# pF
 set weak_slew 0.3                         ;# ns at the driver, slow corner
 set weak_buffers 0
-if {$::env(ECO_ROUND) == 1} {
-  set scene [sta::cmd_scene]
-  set weak_nets {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size] || $family eq "sg13g2_buf"} continue
-      if {[get_property $pin slew_max] < $weak_slew} continue
-      set larger [lsearch -all -inline -not [lmap cell [get_lib_cells */${family}_*] {
-        regexp {_(\d+)$} [get_name $cell] -> other; expr {$other > $size}}] 0]
-      if {[llength $larger] > 0} continue
-      set net [get_nets -of_objects $pin]
-      if {[$net capacitance $scene max] < $weak_net_cap * 1e-12} continue
-      if {[get_full_name $net] ni $weak_nets} {
-        lappend weak_nets [get_full_name $net]
-      }
+set scene [sta::cmd_scene]
+set weak_nets {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size] || $family eq "sg13g2_buf"} continue
+    if {[get_property $pin slew_max] < $weak_slew} continue
+    set larger [lsearch -all -inline -not [lmap cell [get_lib_cells */${family}_*] {
+      regexp {_(\d+)$} [get_name $cell] -> other; expr {$other > $size}}] 0]
+    if {[llength $larger] > 0} continue
+    set net [get_nets -of_objects $pin]
+    if {[$net capacitance $scene max] < $weak_net_cap * 1e-12} continue
+    if {[get_full_name $net] ni $weak_nets} {
+      lappend weak_nets [get_full_name $net]
     }
   }
-  foreach name $weak_nets {
-    set net [$block findNet $name]
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      } elseif {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
+}
+foreach name $weak_nets {
+  set net [$block findNet $name]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
-    lassign [$driver getAvgXY] ok x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [get_pins $loads] \
-      -buffer_name eco_weak$weak_buffers -net_name eco_weak$weak_buffers \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    puts [format "weak driver %s on %s: %d loads moved to %s" \
-      [[$driver getInst] getName] $name [llength $loads] [get_full_name $buffer]]
-    incr weak_buffers
   }
+  lassign [$driver getAvgXY] ok x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [get_pins $loads] \
+    -buffer_name eco_weak$::env(ECO_ROUND)_$weak_buffers -net_name eco_weak$::env(ECO_ROUND)_$weak_buffers \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  puts [format "weak driver %s on %s: %d loads moved to %s" \
+    [[$driver getInst] getName] $name [llength $loads] [get_full_name $buffer]]
+  incr weak_buffers
 }
 puts "weak drivers buffered: $weak_buffers"
 report_stage $out_dir/5_3_eco_report.txt

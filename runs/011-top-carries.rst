@@ -1,0 +1,168 @@
+Top setup at synthesis: carry trees that ABC keeps
+=================================================
+
+Run 14 (`top setup at its cause <010-top-setup.rst>`_) ended the top's whole
+sign-off run with setup open at -0.101 ns: the register file's 32-bit frame
+increment and the CIC1 integrator adds, ripple carries some 30 gates deep in
+the synthesized netlist, which the routed ECO could only size. This record
+covers the change at synthesis, run 16 (the top flow whole on it, at 8
+threads to placement and 10 after, and the sign-off command on its layout),
+trial D (the ECO's new steps on run 16's routed database), and run 17, the
+clean ``make signoff`` on the result.
+
+Diagnosis
+---------
+
+- The flow's synthesis maps each adder's carry unit to a Kogge-Stone tree and
+  then runs ABC with its area script on the whole netlist. ABC folds those
+  trees back into ripple carries, the smallest form. Read on run 14's
+  sign-off report, the frame increment runs through 30 nand and nor gates
+  from ``u_regs.frame_count[0]`` to ``u_regs.apply_frame[29]`` (2.80 to
+  7.45 ns).
+- Timed on the synthesized netlist alone (slow corner, ideal clocks, no
+  wires, the synthesis buffers removed as the floorplan stage removes them),
+  the frame increment takes 4.91 ns and the worst integrator add 4.45 ns of
+  the 5.17 ns that the period leaves after uncertainty and setup.
+- The flow's speed script (``ABC_AREA = 0``) was tried and was worse: the
+  integrator adds took 9.74 ns.
+
+The change
+----------
+
+``flow/cwbf_top/synth.tcl`` wraps the flow's synthesis script. Before the
+fine stage it maps the adders and multipliers of the units named in
+``CWBF_CUT_UNITS`` (``cwbf_regs``, ``cwbf_cic1``, ``cwbf_nco``: the CLK-domain
+arithmetic) with ``flow/cwbf_top/lcu_cut.v``, a Brent-Kung carry unit with an
+``sg13g2_buf_1`` after each prefix node. ABC cannot see through a cell, so
+each tree keeps its depth. Before ABC, cut buffers with a constant input are
+taken out, one level a round (``cut_const.v``); opt_clean removes those that
+nothing reads with their logic; the floorplan stage removes the rest with
+the other synthesis buffers. ``make check-lcu-cut`` proves the map equal to
+Yosys's own arithmetic at ten widths (add, increment, signed compare and
+subtract, multiply), and ``make check-lcu-cut-faults`` sees three broken
+copies fail (6, 10 and 9 widths of 10).
+
+Variants measured on the synthesized netlist (no wires, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - frame increment (ns)
+     - worst integrator add (ns)
+     - cell area at the floorplan
+   * - run 14 (flow's Kogge-Stone map, area script)
+     - 4.91
+     - 4.45
+     - 470,790 um2, 79 strip rows
+   * - Kogge-Stone, carries kept by the keep attribute
+     - 6.42 (the AND terms folded)
+     - 2.86
+     - +107,520 um2 of liberty area (dead kept logic)
+   * - Kogge-Stone with cuts
+     - 1.32
+     - 1.83
+     - 490,062 um2, 82 rows (die 1.9% larger, 3,056 um2 under the limit)
+   * - Brent-Kung with cuts (adopted)
+     - 1.97
+     - 2.48
+     - 469,055 um2, 79 rows
+
+The mixer's multiplies were tried in the cut set too and gained nothing (4.11
+against 3.95 ns), so they are left out.
+
+Run 16
+------
+
+The top flow whole on the new synthesis, with run 14's group views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own report, CLK, slow)
+     - run 14 WNS (ns), failing
+     - run 16 WNS (ns), failing
+   * - placement estimate, after the stage's repair
+     - -0.372, 36
+     - -0.433, 19 (the NCO table to the mixer's held registers)
+   * - tree stage
+     - -0.342, 8
+     - +0.005, 0
+   * - route stage's repair, placement estimate
+     - +0.057, 0
+     - +0.143, 0
+   * - global route
+     - -0.563, 54
+     - -0.269, 10
+   * - first ECO round, extracted / after sizing
+     - -0.279, 20 / +0.071
+     - -0.332, 9 / -0.230, 3
+   * - second ECO round, extracted / after sizing
+     - -0.169, 14 / +0.064
+     - -0.200, 3 / -0.200, 2
+   * - final, extracted
+     - -0.101, 12
+     - -0.200, 2
+
+The sign-off command on run 16 (not recorded): SIGNOFF FAIL, 28 passed;
+slack, clocks and record failed.
+
+- Setup -0.200 ns on two endpoints, ``u_group0/beam_sum[1]`` to
+  ``u_beam_sum.sum[6]``: an ``sg13g2_xnor2_1`` in the beam sum's add drove
+  0.079 pF over 285 um (0.85 ns, 1.03 ns of slew). The kit makes that gate in
+  one size only, so the ECO's sizing could not help it. The frame counter and
+  the CIC1 adds are off the list.
+- Hold at the fast corner, func and shift, -0.005 ns on one scan path
+  (``u_halfband1.out_q[8]`` to the scan input of ``u_halfband1.out_valid``).
+  Hold is last repaired at the tree stage.
+- Clock-pin slew at the typical corner, 299.9 ps on
+  ``u_halfband1.next_even`` (limit 150 ps): the route stage's long-wire
+  repair had put a repeater (``wire8248``) on a clock net, 1.45 mm from the
+  register it drove, and the ECO's move of registers off upper tree nets
+  looked only at the tree builder's buffers.
+- Record: the synthesized cell count (42,324 against 40,897, the cut
+  buffers) and wire length (1.961 against 1.780 m) differ from run 14's
+  recorded figures. A run with ``--record`` writes the new figures.
+- Item 7 (``make check-item7`` on run 16, slow): top CLK to CLK_D4 0.502 ns
+  (over by 2 ps), from ``u_clkgen.rst_stage3_core`` to
+  ``u_halfband2.odd_line[20]``; CLK_D4 to CLK 0.323 ns (run 14: 0.467);
+  group rows 0.277 to 0.384 ns; every fast row passes.
+
+ECO changes and trial D
+-----------------------
+
+Each change answers one of run 16's misses. Trial D ran the ECO rounds on
+run 16's routed database at 6 and 8 threads, with the flow's own timing.
+
+1. Weak drivers on long nets (first round only). On each path that still
+   fails after sizing, a driver that the kit makes in no larger size, and
+   that is not a buffer, on a net of over 0.04 pF with over 0.3 ns of slew,
+   gets an ``sg13g2_buf_4`` beside it that takes its loads; the second round
+   sizes it on its extracted wiring. A first version without the buffer and
+   slew conditions also buffered two ``sg13g2_buf_16`` repeaters. In trial
+   D the one buffer (after ``_40704_``) took the second round's start from
+   -0.200 to -0.103 ns, and its sizing to -0.003 ns (3 endpoints).
+2. Reset stages. ``rst_stage3_core`` and ``rst_stage3_stream`` move to the
+   leaf of their tree whose extracted arrival is nearest the middle of the
+   CLK_D4 registers' range, or back onto their own leaf ahead of the tree
+   stage's pad. In trial D both sat behind a ``buf_2`` pad 0.10 and 0.11 ns
+   late; swapping the pad gained 5 ps, so the move ahead of the pad was
+   added, and both came within 0.003 ns of the aim (2.297 ns).
+3. Registers behind clock-net repeaters move to a leaf like those on upper
+   tree nets, and a repeater or pad left without loads is removed with its
+   net. Without the removal the router stopped on ``wire8248`` (DRT-0222).
+4. Hold round (``eco_hold.tcl``): after the second setup round, hold is
+   repaired on the layout extracted at the fast corner, in a session with
+   that corner alone, scan_en free.
+5. The pad swaps may also use ``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_1``,
+   filling the 0.36 ns step between the tree stage's two delay cells.
+
+Run 17
+------
+
+To be filled in.
+
+Not run
+-------
+
+The kit's extra DRC rules and the stricter antenna deck on the top.

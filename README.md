@@ -109,7 +109,9 @@ the top's synthesized netlist, and the bridge unit bench (`make bench-bridge`,
 Icarus with the kit's clock-gate model) with the three broken bridge copies
 that it must reject (`make bench-bridge-faults`), and the register-file unit
 bench (`make bench-regs`) with the five broken copies that it must reject
-(`make bench-regs-faults`). The top bench's two runs
+(`make bench-regs-faults`), and the equivalence proof of the top's cut carry
+map (`make check-lcu-cut`) with the three broken maps that it must reject
+(`make check-lcu-cut-faults`). The top bench's two runs
 beyond the sign-off command's twelve (`hrst_first`, `stream_reset`) run under
 its coverage and mutant checks.
 
