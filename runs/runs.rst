@@ -196,3 +196,24 @@ strip's rows, from the flow's placement report.
      - not run
      - not kept
      - `top setup at its cause <010-top-setup.rst>`_
+   * - 16
+     - top
+     - GDS and the sign-off command (not recorded), on synthesis with cut
+       Brent-Kung carries (SIGNOFF FAIL: setup, clock-pin slew, record)
+     - -0.200
+     - -0.324
+     - -0.005 (fast, func and shift, one scan path)
+     - 0
+     - 0 (main rules)
+     - 557,498 um2 cells (flow's report)
+     - `top setup at synthesis <011-top-carries.rst>`_
+   * - D
+     - top
+     - the ECO's new steps on run 16's routed database, flow's own timing
+     - -0.003 (second round, extracted)
+     - not counted
+     - +0.057 (fast, hold round's estimate)
+     - 0
+     - not run
+     - not kept
+     - `top setup at synthesis <011-top-carries.rst>`_

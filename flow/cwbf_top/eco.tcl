@@ -142,7 +142,7 @@ dict for {branch groups} $sides {
 # that the tree stage padded may go back onto its own leaf, ahead of the
 # pads: in a trial on run 16's layout both stages sat behind a buf_2 pad 0.10
 # and 0.11 ns late, which no swap of that pad could mend. Pads left without
-# loads go below. A moved clock net is routed again, and the second round
+# loads go below. A moved clock net is routed again, and the next round
 # measures it extracted.
 lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
 set reset_aim [expr {($d4_least + $d4_most) / 2}]
@@ -315,9 +315,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_
 # margin after sizing, such a driver (not a buffer, which is a repeater
 # already) on a net of over 0.04 pF with over 0.3 ns of slew gets a buffer
 # beside it that takes all of its loads. The new nets are routed with the
-# other changed nets. The second round sizes the first round's buffers on
-# their extracted wiring and buffers what the first one's left showing: in
-# trial D, with the first round alone, the beam sum's next xnor2_1 (0.045 pF,
+# other changed nets. Each later round sizes the earlier round's buffers on
+# their extracted wiring and buffers what that round left showing: in trial
+# D, with the first round alone, the beam sum's next xnor2_1 (0.045 pF,
 # 0.61 ns of slew) left setup at -0.003 ns.
 set weak_net_cap 0.04                     ;# pF
 set weak_slew 0.3                         ;# ns at the driver, slow corner

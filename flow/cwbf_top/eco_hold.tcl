@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # setup rounds' sizing and clock pin moves, rerouting and extraction change
 # it: in run 16 a shift path (u_halfband1.out_q[8] to the scan input of
 # u_halfband1.out_valid) ended 5 ps short at the fast corner. This round
-# repairs hold on the second setup round's layout, extracted with the fast
+# repairs hold on the last setup round's layout, extracted with the fast
 # corner's capacitance as the sign-off command takes it, in a session with
 # that corner alone, and with scan_en free, so that shift paths count.
 set before [eco_open fast 5_5_hold_routed_report.txt]
