@@ -160,7 +160,69 @@ run 16's routed database at 6 and 8 threads, with the flow's own timing.
 Run 17
 ------
 
-To be filled in.
+One ``make signoff`` from a clean checkout with an empty build folder,
+started at commit 6d08765; the ECO's files were brought to 0e32cd3 before the
+top flow reached its ECO stage, so every stage ran with 0e32cd3's content
+(the commits between change only ``eco.tcl`` and ``eco_common.tcl``). The
+setup row was taken out of ``signoff/pending`` before the top's sign-off run.
+
+- Group: SIGNOFF PASS, 29 checks, figure for figure as in run 14 (setup
+  +0.2504 ns, hold +0.0536 ns).
+- Top flow: identical to run 16 up to routing. ECO rounds (flow's own
+  timing, CLK, slow):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - round
+       - extracted
+       - after sizing
+       - changes
+     * - first
+       - -0.332, 9 endpoints
+       - -0.230
+       - 9 cells resized; reset stages onto ``clknet_leaf_6_core_clk_regs``
+         (2.407 and 2.441 ns before, aim 2.290 ns) and their pads removed;
+         8 clock pins moved to leaves, ``wire8248`` removed; weak drivers
+         ``_40704_`` (beam sum) and ``_51546_`` (NCO table) buffered
+     * - second
+       - -0.122, 2
+       - -0.003
+       - 1 cell resized; weak drivers ``_40717_`` and ``_51337_`` buffered
+     * - final
+       - -0.051, 1
+       -
+       - hold round: 16 hold buffers, fast-corner hold -0.005 to +0.056 ns
+
+- Top sign-off: SIGNOFF FAIL, 29 passed, slack failed: setup -0.0508 ns on
+  one endpoint, ``u_nco.phase_high[14]`` to ``u_mixer.msin_held[2]`` (the
+  NCO table, whose fanout buffers the second round's rerouting left
+  ``buf_1`` and ``buf_2``). Hold +0.0507 ns; clock-pin slew, electrical,
+  DRC, LVS, IR drop and the rest pass.
+- Own checks on run 17: item 7 passes every row at both corners (top CLK to
+  CLK_D4 0.413 ns slow, CLK_D4 to CLK 0.321 ns; groups up to 0.384 ns). Flat
+  timing fails at the slow corner on three endpoints, worst
+  ``u_beam_sum.sum[6]`` at -0.100 ns (see below).
+
+A trial of a third round's sizing on run 17's second-round extraction
+resized three cells and reached +0.042 ns before its rerouting, so the flow
+now runs a third setup round before the hold round.
+
+Flat timing against the group's view
+------------------------------------
+
+Flat (``make check-flat-timing``, run 17, slow) the path from
+``u_group0/u_popcount.beam_sum[1]`` to ``u_beam_sum.sum[6]`` reaches the
+group's pin at 3.116 ns; through the group's Liberty view, which the
+sign-off command and the flow time with, it reaches it at 3.020 ns. The
+view's clock-to-output arcs are tables over the output load alone, so they
+take no account of the slew at the group's clk pin. That pin is driven by
+the group's clock gate (``u_clkgen.u_group0_gate``, an ``sg13g2_slgcp_1``,
+the only clock-gate cell in use) with 0.261 ns of slew at the slow corner,
+and the group's first tree buffer is slower for it. The view is therefore
+about 0.1 ns optimistic on the group's outputs. Not fixed in this session:
+the next step is a strong buffer between each group's gate and its clk pin
+(or views characterized at that slew), judged by flat timing.
 
 Not run
 -------
