@@ -217,3 +217,23 @@ strip's rows, from the flow's placement report.
      - not run
      - not kept
      - `top setup at synthesis <011-top-carries.rst>`_
+   * - 17
+     - group
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to runs 7, 8 and 14
+     - `top setup at synthesis <011-top-carries.rst>`_
+   * - 17
+     - top
+     - GDS, whole sign-off from a clean checkout (SIGNOFF FAIL: setup)
+     - -0.051
+     - -0.051
+     - +0.051 (fast)
+     - 0
+     - 0 (main rules)
+     - 557,730 um2 cells (flow's report)
+     - `top setup at synthesis <011-top-carries.rst>`_
