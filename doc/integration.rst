@@ -25,12 +25,12 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 14
+     - 17
      - SIGNOFF PASS
      - none
    * - top
-     - 14
-     - SIGNOFF FAIL
+     - 18
+     - SIGNOFF PASS
      - none
 
 .. END RUNS TABLE
@@ -76,7 +76,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 14, and from the
+at the slow corner, as ``make views`` wrote them from run 18, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -508,7 +508,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 14 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 18 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -518,23 +518,23 @@ From the flow's final reports of top run 14 (``6_final_slow_report.txt`` and
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.223 / 2.270 / 2.301
-     - 0.944 / 0.958 / 0.982
+     - 2.240 / 2.287 / 2.314
+     - 0.938 / 0.953 / 0.978
    * - CLK, groups
-     - 2.051 / - / 2.315
-     - 0.893 / - / 1.020
+     - 2.096 / - / 2.349
+     - 0.899 / - / 1.024
    * - CLK_D2, groups
-     - 2.312 / - / 2.423
-     - 0.985 / - / 1.042
+     - 2.351 / - / 2.462
+     - 0.993 / - / 1.046
    * - CLK_D4, top
-     - 1.890 / 2.109 / 2.232
-     - 0.808 / 0.903 / 0.977
+     - 2.069 / 2.204 / 2.511
+     - 0.871 / 0.946 / 1.101
    * - HCLK, top
-     - 0.843 / 0.922 / 0.949
-     - 0.361 / 0.394 / 0.409
+     - 0.845 / 0.938 / 0.975
+     - 0.362 / 0.399 / 0.415
    * - CLK_D4 at the ``out_clk`` port buffer
-     - 2.043
-     - 0.858
+     - 2.200
+     - 0.926
 
 .. END LATENCY TABLE
 
@@ -544,7 +544,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 14
+From the tables of ``make check-clocks`` on top run 18
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -558,23 +558,23 @@ pin of both levels.
      - limit (ns)
    * - CLK
      - 9,072
-     - 2.559
-     - 1.115
+     - 2.594
+     - 1.119
      - 6.0
    * - CLK_D2
      - 264
-     - 2.567
-     - 1.099
+     - 2.610
+     - 1.104
      - 6.5
    * - CLK_D4
      - 2,660
-     - 2.344
-     - 1.026
+     - 2.637
+     - 1.156
      - 6.5
    * - HCLK
      - 91
-     - 0.997
-     - 0.430
+     - 1.024
+     - 0.436
      - 2.7
 
 .. END INSERTION TABLE
@@ -587,7 +587,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-14, whose means agree with the sign-off report's.
+18, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +598,19 @@ From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
      - fast, mean (reference) (ns)
      - register clock pins
    * - CLK
-     - 2.270 (2.1563 to 2.3833)
-     - 1.433 (1.3612 to 1.5045)
-     - 0.958 (0.9101 to 1.0059)
+     - 2.287 (2.1725 to 2.4012)
+     - 1.437 (1.3648 to 1.5084)
+     - 0.954 (0.9058 to 1.0012)
      - 680
    * - CLK_D4
-     - 2.109 (2.0033 to 2.2142)
-     - 1.343 (1.2763 to 1.4107)
-     - 0.903 (0.8576 to 0.9479)
+     - 2.204 (2.0934 to 2.3138)
+     - 1.405 (1.3349 to 1.4754)
+     - 0.946 (0.8983 to 0.9929)
      - 2,660
    * - HCLK
-     - 0.922 (0.8883 to 0.9818)
-     - 0.589 (0.5670 to 0.6267)
-     - 0.394 (0.3770 to 0.4167)
+     - 0.938 (0.9011 to 0.9959)
+     - 0.598 (0.5729 to 0.6332)
+     - 0.399 (0.3790 to 0.4189)
      - 91
 
 .. END REFERENCE TABLE
@@ -633,6 +633,14 @@ What the chip's clock tree must do:
 - **Fabric clock.** The AHB-Lite budgets of 11 ns count from the mean HCLK
   arrival of the reference table. A master whose clock is not
   balanced to it shows the difference in the chip's own timing with the view.
+- **Clock edge at clk.** The views' clock-to-output arcs are tables over
+  the output load alone: they do not change with the slew at the clock pin.
+  Inside this block, where the same holds for the groups' views, a group's
+  clk pin driven by its clock gate at 0.261 ns of slew (slow corner) made
+  the group's worst output path 0.096 ns later in flat timing than through
+  its view (run 17); run 18 passes flat timing with +0.074 ns there. A chip
+  clock with a slow edge at ``clk`` likewise makes this block's outputs
+  later than its view says, by an amount not measured here.
 - **Stream clock.** The receiver clocks from ``out_clk`` and needs no
   balance. ``out_valid``, ``out_i`` and ``out_q`` are stable for 10 ns before
   each rising edge of ``out_clk``, and the receiver must drive ``out_ready``
@@ -712,27 +720,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 14, scan stage
+     - group run 17, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 14, scan stage
+     - group run 17, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 14, scan stage
+     - group run 17, scan stage
    * - 16
      - CLK
      - 680
-     - top run 14, scan stage
+     - top run 18, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 14, scan stage
+     - top run 18, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 14, scan stage
+     - top run 18, scan stage
 
 The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -759,7 +767,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 14, the outermost supply line on each side.
+From the abstract of top run 18, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -789,7 +797,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 14
+From the feed points of the top's power grid stage of run 18
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -826,14 +834,14 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 14
+     - 17
      - 0.112% (1.34 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 14
+     - 18
      - 0.905% (10.9 mV)
-     - 0.829% (9.94 mV)
+     - 0.829% (9.95 mV)
      - 1.5%
    * - both levels
      -
@@ -862,14 +870,14 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 14
+     - 17
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 14
-     - 163.1
+     - 18
+     - 163.6
      - test=workload, func mode
      - typ_1p20V_25C
      - 36.3 mW each
@@ -914,8 +922,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 14 (one instance)
-and top run 14.
+From the routing check of the sign-off reports of group run 17 (one instance)
+and top run 18.
 
 .. list-table::
    :header-rows: 1
@@ -928,16 +936,16 @@ and top run 14.
      - 0
    * - Metal2
      - 143,167
-     - 390,178
+     - 392,289
    * - Metal3
      - 143,546
-     - 691,766
+     - 723,264
    * - Metal4
      - 67,429
-     - 192,309
+     - 230,623
    * - Metal5
      - 7,174
-     - 505,543
+     - 613,213
    * - TopMetal1
      - 0
      - 0
@@ -961,7 +969,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 14, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 18, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -997,7 +1005,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 14.
+Rising-edge clock-tree arcs from the timing views of top run 18.
 
 .. list-table::
    :header-rows: 1
@@ -1007,13 +1015,13 @@ Rising-edge clock-tree arcs from the timing views of top run 14.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 1.739 / 2.294
-     - 1.112 / 1.476
-     - 0.756 / 1.011
+     - 1.895 / 2.337
+     - 1.212 / 1.504
+     - 0.812 / 1.042
    * - ``hclk``
-     - 0.609 / 0.718
-     - 0.393 / 0.471
-     - 0.278 / 0.327
+     - 0.611 / 0.743
+     - 0.394 / 0.484
+     - 0.279 / 0.333
 
 .. END MODEL TABLE
 
@@ -1065,7 +1073,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 14 and group run 14.
+of top run 18 and group run 17.
 
 .. list-table::
    :header-rows: 1
@@ -1077,12 +1085,12 @@ of top run 14 and group run 14.
      - ports not compared
    * - model read-back, slow
      - 462
-     - 0.0270
+     - 0.0273
      - 0
      - 12
    * - model read-back, typical
      - 462
-     - 0.0172
+     - 0.0173
      - 0
      - 12
    * - model read-back, fast
@@ -1090,12 +1098,12 @@ of top run 14 and group run 14.
      - 0.0113
      - 0
      - 12
-   * - hand-off SDCs alone, top run 14
+   * - hand-off SDCs alone, top run 18
      - 2,916
      - 0.0001
      - 0
      - -
-   * - hand-off SDCs alone, group run 14
+   * - hand-off SDCs alone, group run 17
      - 780
      - 0.0001
      - 0
@@ -1122,9 +1130,9 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 14, the worst row of each kind, over the four
-  groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 FAIL:
-  1 rows over 0.5 ns or without paths``.
+  From ``item7.txt`` of top run 18, the worst row of each kind, over the four
+  groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
+  every launch-to-capture skew within 0.5 ns``.
 
   .. list-table::
      :header-rows: 1
@@ -1137,43 +1145,43 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
      * - top
        - CLK->CLK_D4
        - hold
-       - 0.144
-       - 0.099
+       - 0.413
+       - 0.232
      * - top
        - CLK->CLK_D4
        - setup
-       - 0.575 (over)
-       - 0.233
+       - 0.400
+       - 0.160
      * - top
        - CLK_D4->CLK
        - hold
-       - 0.467
-       - 0.193
+       - 0.183
+       - 0.080
      * - top
        - CLK_D4->CLK
        - setup
-       - 0.031
-       - 0.019
+       - 0.321
+       - 0.204
      * - groups
        - CLK->CLK_D2
        - hold
-       - 0.355
-       - 0.172
+       - 0.384
+       - 0.179
      * - groups
        - CLK->CLK_D2
        - setup
-       - 0.169
-       - 0.083
+       - 0.165
+       - 0.081
      * - groups
        - CLK_D2->CLK
        - hold
-       - 0.086
-       - 0.036
+       - 0.082
+       - 0.034
      * - groups
        - CLK_D2->CLK
        - setup
-       - 0.289
-       - 0.118
+       - 0.294
+       - 0.120
 
   .. END ITEM 7 TABLE
 
@@ -1182,7 +1190,7 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 14, counted from the top's centre
+  From the flow's final reports of top run 18, counted from the top's centre
   trunk buffer or from each group's tap buffer, over the four groups.
 
   .. list-table::
@@ -1192,16 +1200,16 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
        - slow (ns)
        - fast (ns)
      * - top CLK
-       - 1.819
-       - 0.781
+       - 1.849
+       - 0.791
      * - top CLK_D4
-       - 1.658
-       - 0.726
+       - 1.766
+       - 0.783
      * - group CLK
-       - 1.307 to 1.313
-       - 0.576 to 0.579
+       - 1.306 to 1.310
+       - 0.576 to 0.577
      * - group CLK_D2
-       - 1.484 to 1.501
+       - 1.483 to 1.502
        - 0.630 to 0.636
 
   .. END NON-COMMON TABLE

@@ -2,9 +2,12 @@ Release note
 ============
 
 Release 1.0 is the hand-off that the chip team takes at its floorplan
-freeze. Its candidate is run 14: one ``make signoff`` from a clean checkout
-of commit 2ce11d4 with an empty build folder, 98 minutes. The channel group
-passed; the top did not, so 1.0 is not released yet.
+freeze. Both levels now end their whole sign-off runs in SIGNOFF PASS: the
+channel group in run 17, one ``make signoff`` from a clean checkout with an
+empty build folder, and the top in run 18, which reran the top flow from
+its routed ECO on run 17's build at commit d7530f7. Release 1.0 is not cut
+yet: its candidate must be one clean ``make signoff`` of the release commit,
+and run 18 is not that run.
 
 Contents
 --------
@@ -30,8 +33,8 @@ parasitics, Verilog netlists with and without supply pins, SPEF per corner,
 and a stand-alone SDC per mode and corner. Each level's ``views.txt`` says
 what each view rests on. ``make item7`` writes the item 7 report.
 
-Sign-off state of run 14
-------------------------
+Sign-off state of runs 17 and 18
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -40,27 +43,22 @@ Sign-off state of run 14
      - sign-off command
      - project's own checks
    * - ``cwbf_group``
-     - SIGNOFF PASS, 29 checks
-     - pass, with every group row of the item 7 report (0.27 to 0.355 ns)
+     - SIGNOFF PASS, 29 checks (run 17)
+     - pass, with every group row of the item 7 report (0.270 to 0.384 ns
+       slow)
    * - ``cwbf_top``
-     - SIGNOFF FAIL: slack open (setup -0.101 ns on 12 endpoints), and the
-       electrical and clock-slew rows of the pending list failed because
-       nothing failed under them any more
-     - flat timing fails at the slow corner in functional mode on the same
-       paths; item 7 fails the top's CLK to CLK_D4 row (0.575 ns); the scan
-       shift simulation, the four-state check, clock skew and insertion
-       delay, hold-buffer area, utilization and TopMetal2 spacing pass; the
-       views read back within 0.027 ns
+     - SIGNOFF PASS, 30 checks (run 18): setup +0.078 ns, hold +0.051 ns
+     - pass (run 18): flat timing in both modes at the slow and fast
+       corners, item 7 on every row (top 0.413 and 0.321 ns slow), clock
+       skew and insertion delay, hold-buffer area, utilization, TopMetal2
+       spacing; the scan shift simulation and the four-state check pass
 
-``signoff/pending`` lists the setup miss with its figure and cause, and three
-items of the project's own: the item 7 row, flat timing on the same paths,
-and the non-common clock latency (top 1.82 ns, group CLK_D2 up to 1.501 ns,
-against 1.5 ns). The two stale rows were removed after run 14; the
-sign-off command run again on run 14's build with the new list ended in
-SIGNOFF OPEN (30 checks passed, setup open). The commit
-after 2ce11d4 drops the routed ECO's pin swaps; on run 14's routed database
-its two rounds end at -0.06 ns by the flow's own timing (run 15), which is
-still a setup miss, and it has not been run whole.
+``signoff/pending`` lists one item of the project's own: the non-common
+clock latency (top 1.85 ns, group CLK_D2 up to 1.502 ns, against 1.5 ns).
+The group's Liberty view is about 0.1 ns optimistic on its outputs (its
+clock-to-output arcs ignore the slew at its clk pin), so an integrator
+should judge the group's outputs by flat timing; see the integration notes
+and the record of runs 16 to 18.
 
 Not run
 -------
@@ -72,4 +70,5 @@ Not run
 - Dynamic IR drop, and test-pattern generation and coverage.
 - A chip-level router or power-grid tool against the abstract.
 - The item 7 report and flat timing at the typical corner.
-- A clean ``make signoff`` at the latest commit (the ECO without pin swaps).
+- A clean ``make signoff`` at the latest commit: run 18 rests on run 17's
+  build.

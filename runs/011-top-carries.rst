@@ -7,8 +7,10 @@ increment and the CIC1 integrator adds, ripple carries some 30 gates deep in
 the synthesized netlist, which the routed ECO could only size. This record
 covers the change at synthesis, run 16 (the top flow whole on it, at 8
 threads to placement and 10 after, and the sign-off command on its layout),
-trial D (the ECO's new steps on run 16's routed database), and run 17, the
-clean ``make signoff`` on the result.
+trial D (the ECO's new steps on run 16's routed database), run 17 (the
+clean ``make signoff`` on the result: group SIGNOFF PASS, top 0.051 ns short
+on one setup path) and run 18 (a third ECO round on run 17's build: top
+SIGNOFF PASS, and the project's own checks pass).
 
 Diagnosis
 ---------
@@ -217,14 +219,111 @@ group's pin at 3.116 ns; through the group's Liberty view, which the
 sign-off command and the flow time with, it reaches it at 3.020 ns. The
 view's clock-to-output arcs are tables over the output load alone, so they
 take no account of the slew at the group's clk pin. That pin is driven by
-the group's clock gate (``u_clkgen.u_group0_gate``, an ``sg13g2_slgcp_1``,
-the only clock-gate cell in use) with 0.261 ns of slew at the slow corner,
-and the group's first tree buffer is slower for it. The view is therefore
+the group's clock gate (``u_clkgen.u_group0_gate``, the kit's
+``sg13g2_slgcp_1`` that the RTL's gate wrapper instantiates) with 0.261 ns
+of slew at the slow corner, and the group's first tree buffer is slower for
+it. The view is therefore
 about 0.1 ns optimistic on the group's outputs. Not fixed in this session:
 the next step is a strong buffer between each group's gate and its clk pin
 (or views characterized at that slew), judged by flat timing.
 
+Run 18
+------
+
+Run 17's build, copied, with the flow brought to commit d7530f7 (the third
+setup round): ``make top-final`` at 10 threads ran again the first and second
+ECO rounds (a comment in ``eco.tcl`` had changed, and their results match
+run 17's line for line), then the third round, the hold round and the final
+stage, 41 minutes. The sign-off command then ran whole on the top with
+``--record`` (``-j 8``, 12 minutes), reading run 17's group report; then
+``make own-checks``, the scan shift simulations, the four-state check, the
+two unit benches, ``make views`` and ``make item7``, as ``make signoff``
+runs them.
+
+- Third round: extracted -0.051 ns (1 endpoint); two cells resized to
+  +0.042 ns; ``rst_stage3_stream`` onto another leaf 0.004 ns from the aim;
+  one weak driver buffered (``_40723_``, in the beam sum's add, the gate on
+  run 17's flat path). Flow's own timing after its rerouting: +0.10 ns.
+- Hold round: 16 hold buffers; fast-corner hold -0.005 to +0.053 ns.
+- Final (flow's report, slow): CLK +0.100 ns; CLK tree 0.083 ns after
+  CLK_D4 on the mean; CLK_D2 0.095 to 0.116 ns after CLK at the groups'
+  registers (0.017 to 0.023 ns fast); 37,336 cells, 122 hold buffers.
+
+**Sign-off command, top: SIGNOFF PASS, 30 checks.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast (ns)
+     - hold slow / typical / fast (ns)
+   * - func
+     - +0.078 / +1.948 / +2.273
+     - +0.221 / +0.116 / +0.051
+   * - shift
+     - +3.414 / +4.286 / +4.772
+     - +0.221 / +0.116 / +0.051
+
+Clock-pin slew 103.4 ps (typical); IR drop 0.91%; power 163.6 mW; DRC and
+LVS clean (main rules); coverage 99.8% of lines, 99.3% of branches; mutants
+28 of 30, control 20 of 20; 557,754 um2 of cells, 86.5% utilization (cells
+and groups over the core); synthesized cells 42,324 (the cut buffers
+included); wire length 1.959 m.
+
+Own checks on run 18 (``make own-checks``: OWN CHECKS PASS):
+
+- Flat timing passes in both modes at the slow and fast corners: func slow
+  setup +0.074 ns (``u_beam_sum.sum[6]``), CLK_D4 setup +0.078 ns (recovery
+  from ``rst_stage3_stream`` into ``u_out_stream.entry_i[79]``), hold at
+  least +0.051 ns.
+- Item 7, every row at both corners:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - instance
+       - CLK to divided, slow / fast (ns)
+       - divided to CLK, slow / fast (ns)
+     * - top
+       - 0.413 / 0.232
+       - 0.321 / 0.204
+     * - u_group0
+       - 0.384 / 0.179
+       - 0.292 / 0.119
+     * - u_group1
+       - 0.375 / 0.173
+       - 0.294 / 0.120
+     * - u_group2
+       - 0.352 / 0.169
+       - 0.276 / 0.115
+     * - u_group3
+       - 0.354 / 0.171
+       - 0.270 / 0.113
+
+- Clock skew (slow): CLK 0.267, CLK_D2 0.119, CLK_D4 0.464, HCLK 0.137 ns;
+  latest registers CLK 2.594, CLK_D2 2.610, CLK_D4 2.637, HCLK 1.024 ns.
+- Hold buffers 0.36% of the top's cell area (group 1.59%); utilization and
+  TopMetal2 spacing pass.
+- Scan shift simulation of all twenty chains, the four-state check and both
+  unit benches pass.
+
+Still over: the non-common clock latency (flow's final report, slow): top
+CLK 1.849 ns and CLK_D4 1.766 ns against 1.5 ns; u_group0's CLK_D2 1.502 ns.
+It stays in ``signoff/pending`` with its cause.
+
+Weakness found
+--------------
+
+The group's Liberty view is about 0.1 ns optimistic on its outputs at the
+top (section above). Flat timing passes on run 18 with +0.074 ns on the
+worst such path, but the flow's ECO and the sign-off command time through
+the view, so a later run can pass both and miss flat. ``make own-checks``
+is the check that catches it.
+
 Not run
 -------
 
-The kit's extra DRC rules and the stricter antenna deck on the top.
+The kit's extra DRC rules and the stricter antenna deck on the top. A clean
+``make signoff`` of commit d7530f7 or later: run 18 rests on run 17's build
+(run 17 was clean at 0e32cd3), and its flow stages from the first ECO round
+on were run again.

@@ -237,3 +237,14 @@ strip's rows, from the flow's placement report.
      - 0 (main rules)
      - 557,730 um2 cells (flow's report)
      - `top setup at synthesis <011-top-carries.rst>`_
+   * - 18
+     - top
+     - run 17's build with the third ECO round, hold round and final stage,
+       whole sign-off (SIGNOFF PASS)
+     - +0.078
+     - 0
+     - +0.051 (fast, func and shift)
+     - 0
+     - 0 (main rules)
+     - 557,754 um2 cells, 86.5% utilization (cells and groups over the core)
+     - `top setup at synthesis <011-top-carries.rst>`_

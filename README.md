@@ -16,10 +16,11 @@ Both levels end their whole sign-off runs in SIGNOFF PASS
 
 - The channel group in run 17, one `make signoff` from a clean checkout
   with an empty build folder (figure for figure as in runs 7, 8 and 14).
-- The top in run 18: run 17's build, with the flow's stages from the third
-  routed-ECO round on run again at commit d7530f7 (`make top-final`), and
-  the sign-off command run whole on it with `--record`. Run 17's own top
-  run ended 0.051 ns short on one setup path, which the third round closed.
+- The top in run 18: run 17's build, with the top flow's stages from the
+  first routed-ECO round on run again at commit d7530f7 (`make top-final`),
+  and the sign-off command run whole on it with `--record`. Run 17's own top
+  run ended 0.051 ns short on one setup path, which the new third ECO round
+  closed.
 
 The top's setup miss of run 14 (-0.101 ns) is closed at its cause: the
 flow's ABC pass had folded the carry trees of the frame counter and the CIC1
@@ -29,11 +30,15 @@ keeps. The routed ECO gained a buffer step for gates that the kit makes in
 one size only, a re-aim of the reset stages on extracted timing, a third
 setup round and a hold round at the fast corner.
 
-Still open (each in `signoff/pending` with its figure and cause, and in the
-record): the project's flat timing check, which times the groups flat
-rather than through their Liberty views, and the non-common clock latency
-against its 1.5 ns budget. Release 1.0 is not cut ([release
-note](doc/release.rst)).
+The project's own checks pass on run 18, item 7 on every row at both
+corners. Still open: the non-common clock latency, over its 1.5 ns budget
+at the top (1.85 ns) and by 2 ps in one group, listed in `signoff/pending`
+with its cause. A weakness is recorded too: the group's Liberty view is
+about 0.1 ns optimistic on its outputs, because its clock-to-output arcs
+ignore the slew at its clk pin, so flat timing (`make check-flat-timing`,
++0.074 ns on run 18) is the check that binds there. Run 18 rests on run
+17's build rather than a clean checkout, and release 1.0 is not cut
+([release note](doc/release.rst)).
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test: the bridge payload and the output FIFO's reset
@@ -61,7 +66,7 @@ corner for hold. Run 17's group is identical, figure for figure, to runs 7,
 | CLK to divided clock, launch to capture (item 7) | 0.5 ns | groups 0.270 to 0.384 slow, at most 0.179 fast | CLK to CLK_D4 0.413, CLK_D4 to CLK 0.321 (slow); 0.232, 0.204 (fast) | `make check-item7` on run 18 |
 | insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.59, CLK_D2 2.61, CLK_D4 2.64, HCLK 1.02 (latest register, slow) | `make check-clocks` on run 18 |
 | non-common clock latency | 1.5 ns | CLK 1.31, CLK_D2 1.48 to 1.502 | CLK 1.85, CLK_D4 1.77 (over) | top flow report, run 18 |
-| hold buffers | under 8% of cell area | 1.59% | HOLDPCT | `make check-areas` on run 18 |
+| hold buffers | under 8% of cell area | 1.59% | 0.36% | `make check-areas` on run 18 |
 | static IR drop | 1.5% per level | 0.15% | 0.91% | runs 17, 18 |
 | DRC, LVS | clean | clean | clean (main rules; the extra rules are left out over 10,000 cells, as at a release) | runs 17, 18 |
 | coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% | runs 17, 18 |
@@ -74,7 +79,7 @@ group (with its SRAMs) and 86.5% for the top (with its four groups). The
 project's own checks ran on run 18 (`make own-checks`): flat timing in both
 modes at the slow and fast corners, the item 7 report, clock skew and
 insertion delay, hold-buffer area, utilization and TopMetal2 spacing pass
-(OWNCHECKS). The scan shift simulation of all twenty chains, the
+(OWN CHECKS PASS). The scan shift simulation of all twenty chains, the
 four-state check and the two unit benches pass. The SDCs set no clock-path
 slew limit, so that own check reports nothing to measure; the sign-off
 command's clock slew check is the one that binds. The non-common clock
@@ -89,7 +94,7 @@ u_group0's CLK_D2, listed in `signoff/pending`.
 typical and fast corners, netlists with and without supply pins, SPEF per
 corner and a stand-alone SDC per mode and corner into `build/views/`, each
 level with a `views.txt` that says what each view rests on, and reads the
-top back as a macro against the flat timing (run 14: 462 port checks a corner,
+top back as a macro against the flat timing (run 18: 462 port checks a corner,
 largest difference 0.027 ns). `make item7` writes the item 7 report
 (`build/views/item7.txt`). The integration notes (`doc/integration.rst`) and
 the release note (`doc/release.rst`) go with them.
