@@ -8,7 +8,8 @@ that covers it. R13 to R15 come from a second reading of the plan's reset
 rules, made after the RTL existed; each was run on the design as it then stood
 (R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7 report
 of the first closed top layout, where both rows failed at the slow corner, and
-R23 from the same report of run 8. R18 to R22 come from a second reading of the
+R23 from the same report of run 8, and R24 from the flat timing check of run
+17. R18 to R22 come from a second reading of the
 specification's changed clock and reset sections, made apart from their
 writing, with each case run on the design or on a tree-stage database as
 stated. Test names are bench runs (``top:NAME`` for the top testbench,
@@ -221,3 +222,18 @@ item marked *open* does not exist or has not passed yet.
        stages are (R17)
      - item 7 report (each group instance, both corners); run 14: every
        group row 0.344 to 0.355 ns slow, 0.154 to 0.172 ns fast
+   * - R24
+     - The group's timing view gives its clock-to-output arcs over the output
+       load alone, not the slew at its clk pin, which the group's clock gate
+       drives at 0.261 ns (slow). The top's flow and sign-off time through
+       the view, and read the path from ``u_group0`` to
+       ``u_beam_sum.sum[6]`` reaching the group's pin 0.096 ns earlier than
+       flat timing did (run 17: -0.100 ns flat, where the sign-off command's
+       worst setup path, through the view, was elsewhere at -0.051 ns)
+     - serious
+     - *open*: not changed; flat timing (``make own-checks``) is the check
+       that binds on the groups' outputs. A strong buffer between each
+       group's gate and its clk pin, or views characterized at that slew, is
+       the fix not yet built
+     - ``make check-flat-timing``; run 17: -0.100 ns (fail), run 18:
+       +0.074 ns (pass)
