@@ -81,6 +81,21 @@ def lib_summary(path):
     return f"{pins} pins, arcs: {arcs}"
 
 
+def group_lib_axes(path):
+    """The clock-pin and data-pin slew axes of a group view and its base slews."""
+    text = open(need(path)).read()
+    axes = {}
+    for template in ("delay_2d", "constraint_2d"):
+        match = re.search(r"lu_table_template\(" + template + r"\) \{(.*?)\}", text, re.S)
+        if not match:
+            fail(f"{path} has no {template} table template")
+        axes[template] = re.search(r'index_1\("([^"]*)"\)', match.group(1)).group(1).split(", ")
+    base = re.search(r'clock tree paths at the base slews ([^"]*)"', text)
+    if not base:
+        fail(f"{path} does not name its base slews")
+    return axes["delay_2d"], axes["constraint_2d"], base.group(1)
+
+
 # NETLISTS
 def verilog_summary(path):
     masters = collections.Counter()
@@ -195,9 +210,25 @@ def main():
     for corner in CORNERS:
         lines.append(f"- {level}_{corner}.lib ({CORNER_TITLES[corner]}): {lib_summary(path(f'{level}_{corner}.lib'))}.")
     if level == "cwbf_group":
+        clock_axis, data_axis, base = group_lib_axes(path("cwbf_group_slow.lib"))
         lines += [
-            "  Each was written by write_timing_model in a session of its own from the group's netlist, its",
-            "  extracted parasitics and the SRAM's own Liberty at that corner, in functional mode.",
+            "  Each was characterized in a session of its own from the group's netlist, its extracted",
+            "  parasitics and the SRAM's own Liberty at that corner, in functional mode, without OCV derates",
+            "  (the top applies its own): write_timing_model once for each pair of a clock-pin slew and a",
+            "  data-pin slew, joined by flow/cwbf_group/merge_view.py into tables. Clock to output is a table",
+            "  over the clock-pin slew and the load, from the arrival and slew read at each output port;",
+            "  setup and hold are tables over the data-pin and the clock-pin slew. Output pins carry no",
+            "  capacitance, since the tables hold the group's own wire behind each output.",
+            f"  The view is characterized for slews at clk and clk_d2 from {clock_axis[0]} to {clock_axis[-1]} ns and",
+            f"  at the data pins from {data_axis[0]} to {data_axis[-1]} ns, the tables' axes; beyond them the view is",
+            "  extrapolated. The clock tree paths at clk and clk_d2, which the top's tree balances against,",
+            "  stay scalar, at each corner's base slews:",
+        ]
+        for corner in CORNERS:
+            lines.append(f"  {corner}: {group_lib_axes(path(f'cwbf_group_{corner}.lib'))[2]}.")
+        lines += [
+            "  make check-group-views reads the views back inside the top against flat timing, for each",
+            "  instance at the slews that the top gives.",
         ]
     else:
         lines += [
@@ -209,9 +240,11 @@ def main():
             "  clk. The chip creates OUT_CLK on out_clk (edges 1 2 9 of clk) and times the stream with a",
             "  multicycle of four CLK cycles, as ../check/cwbf_top_macro_CORNER.sdc does for the read-back.",
         ]
+        lines += [
+            "  The arcs carry no OCV derate, since write_timing_model sets the derates aside, and they are scalar",
+            "  in the input slew, since the ports' driving cells were left out. clk and hclk are taken as ideal.",
+        ]
     lines += [
-        "  The arcs carry no OCV derate, since write_timing_model sets the derates aside, and they are scalar",
-        "  in the input slew, since the ports' driving cells were left out. clk and hclk are taken as ideal.",
         "  test_mode and scan_en are held at 0, so they have no arcs, and shift timing is in the SDC only.",
         "  The kit has the SRAM at its slow, typical and fast corners, but its fast view is at -55 C",
         "  against -40 C for the cells, so figures through an SRAM at the fast corner are estimates.",

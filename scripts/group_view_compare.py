@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Compare the group boundary tables of the view and flat sessions.
+
+Usage: group_view_compare.py VIEW_TSV FLAT_TSV TOLERANCE_NS OUT_TSV LABEL
+
+Both tables come from scripts/group_view_readback.tcl for one mode and one
+corner. Each row (instance, pin, check, edge) must be in both tables; where one has
+a path and the other none, the row fails. A value is the arrival at the top
+pin after a group output, or the required time at the top pin before a group
+input. The difference is view minus flat. Exit status 1 on any failed row,
+on a table without rows, or on an instance without a compared row.
+"""
+import sys
+
+HEADER = ["instance", "pin", "direction", "check", "edge", "point", "value_ns"]
+INSTANCES = ["u_group0", "u_group1", "u_group2", "u_group3"]
+
+
+def read_table(path):
+    with open(path) as source:
+        lines = source.read().strip().split("\n")
+    if lines[0].split("\t") != HEADER:
+        raise SystemExit(f"{path}: no table header")
+    rows = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(HEADER):
+            raise SystemExit(f"{path}:{number}: unreadable row: {line!r}")
+        instance, pin, direction, check, edge, point, value = fields
+        key = (instance, pin, check, edge)
+        if key in rows:
+            raise SystemExit(f"{path}:{number}: row repeated: {key}")
+        if value != "-":
+            try:
+                value = float(value)
+            except ValueError:
+                raise SystemExit(f"{path}:{number}: unreadable value {value!r}")
+        rows[key] = (direction, point, value)
+    return rows
+
+
+def main():
+    if len(sys.argv) != 6:
+        raise SystemExit(__doc__)
+    view_file, flat_file, tolerance, out_file, label = sys.argv[1:]
+    tolerance = float(tolerance)
+    view = read_table(view_file)
+    flat = read_table(flat_file)
+    failed = 0
+    compared = {instance: 0 for instance in INSTANCES}
+    worst = {instance: (0.0, "") for instance in INSTANCES}
+    with open(out_file, "w") as sink:
+        sink.write("\t".join(["label", "instance", "pin", "direction", "check", "edge", "view_point", "flat_point",
+                              "view_ns", "flat_ns", "difference_ns", "verdict"]) + "\n")
+        for key in sorted(set(view) | set(flat)):
+            instance, pin, check, edge = key
+            view_row = view.get(key)
+            flat_row = flat.get(key)
+            difference = "-"
+            if view_row is None or flat_row is None:
+                verdict = "in one session only"
+            elif view_row[2] == "-" and flat_row[2] == "-":
+                verdict = "no path"
+            elif view_row[2] == "-" or flat_row[2] == "-":
+                verdict = "path in one session only"
+            else:
+                value = view_row[2] - flat_row[2]
+                difference = f"{value:.4f}"
+                verdict = "ok" if abs(value) <= tolerance else "over"
+                if instance not in compared:
+                    raise SystemExit(f"unexpected instance {instance}")
+                compared[instance] += 1
+                if abs(value) > abs(worst[instance][0]):
+                    worst[instance] = (value, f"{pin} {check} {edge}")
+            if verdict not in ("ok", "no path"):
+                failed += 1
+            direction = (view_row or flat_row)[0]
+            sink.write("\t".join([label, instance, pin, direction, check, edge,
+                                  view_row[1] if view_row else "missing",
+                                  flat_row[1] if flat_row else "missing",
+                                  "missing" if view_row is None else str(view_row[2]),
+                                  "missing" if flat_row is None else str(flat_row[2]),
+                                  difference, verdict]) + "\n")
+    for instance in INSTANCES:
+        value, where = worst[instance]
+        print(f"{label} {instance}: {compared[instance]} pin checks compared, "
+              f"largest difference {value:+.4f} ns ({where or 'none'})")
+        if compared[instance] == 0:
+            failed += 1
+    largest = max(abs(value) for value, _ in worst.values())
+    print(f"{label}: largest difference {largest:.4f} ns, tolerance {tolerance:.3f} ns, {failed} failed rows")
+    if failed:
+        print(f"GROUP VIEWS READ-BACK FAIL: {label}")
+        sys.exit(1)
+    print(f"GROUP VIEWS READ-BACK PASS: {label}")
+
+
+if __name__ == "__main__":
+    main()
