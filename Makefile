@@ -146,6 +146,39 @@ check-lcu-cut-faults:
 	  fi; \
 	done
 
+# GROUP VIEW MERGE
+# flow/cwbf_group/merge_view.py on a small grid of models with known figures,
+# and four broken grids that it must stop on. Five broken copies of the
+# script must fail the check: the output pins' capacitance kept, the model's
+# clock-to-output rows or its setup and hold figures kept in place of the
+# measured ones, rise and fall swapped, and setup and hold swapped.
+MERGE_BUILD := $(BUILD)/merge-view
+
+.PHONY: check-merge-view check-merge-view-faults
+check-merge-view:
+	$(PYTHON) scripts/check_merge_view.py $(MERGE_BUILD)/check
+
+check-merge-view-faults:
+	@mkdir -p $(MERGE_BUILD)
+	@sed 's/base_lines\[number\] = f"{found.group(1)}capacitance : 0.0000;"/pass/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/capacitance.py
+	@sed 's/value = points\[clock_slew, load\]\[column\]/value = model_value/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/model_rows.py
+	@sed 's/edge = "rise" if table/edge = "fall" if table/; s/ else "fall"$$/ else "rise"/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/edges.py
+	@sed 's/value = points\[clock_slew, data_slew\]/value = models[clock_slew, data_slew][place]["values"][0]/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/model_checks.py
+	@sed 's/check = "setup" if kind == "setup_rising" else "hold"/check = "hold" if kind == "setup_rising" else "setup"/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/swapped_checks.py
+	@for fault in capacitance model_rows edges model_checks swapped_checks; do \
+	  cmp -s flow/cwbf_group/merge_view.py $(MERGE_BUILD)/$$fault.py && { echo "fault $$fault: the edit did not apply"; exit 1; }; \
+	  if MERGE_VIEW=$(MERGE_BUILD)/$$fault.py $(PYTHON) scripts/check_merge_view.py $(MERGE_BUILD)/$$fault > $(MERGE_BUILD)/$$fault.log 2>&1; then \
+	    echo "fault $$fault was not caught by the merge check"; exit 1; \
+	  else \
+	    echo "fault $$fault: caught, $$(grep -m 1 '^FAIL' $(MERGE_BUILD)/$$fault.log)"; \
+	  fi; \
+	done
+
 mutants: mutants-group mutants-top
 
 mutants-group:
@@ -160,13 +193,14 @@ mutants-top:
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
+	$(MAKE) --no-print-directory check-merge-view check-merge-view-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
@@ -178,7 +212,8 @@ ci-flow:
 # Both levels from a clean checkout to GDS, the sign-off command on each, the
 # project's own checks and the hand-off views. The group's sign-off runs
 # beside the top's flow, which needs only the group's views; the top's
-# sign-off reads the group's report, so it waits for it. Runs repeat exactly
+# sign-off reads the group's report and compares the hand-off views with the
+# committed ones, so it waits for both. Runs repeat exactly
 # only at a fixed thread count, so the flows' counts are pinned here. Each
 # sign-off run writes its figures to runs/signoff.csv (--record), to be
 # committed with the run's record. Every step runs, and the target fails at
@@ -194,10 +229,10 @@ signoff:
 	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	wait; cat $(BUILD)/signoff/cwbf_group.log; \
 	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory views item7 || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
-	$(MAKE) --no-print-directory views item7 || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW

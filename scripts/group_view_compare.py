@@ -4,15 +4,16 @@
 Usage: group_view_compare.py VIEW_TSV FLAT_TSV TOLERANCE_NS OUT_TSV LABEL
 
 Both tables come from scripts/group_view_readback.tcl for one mode and one
-corner. Each row (instance, pin, check, edge) must be in both tables; where one has
-a path and the other none, the row fails. A value is the arrival at the top
-pin after a group output, or the required time at the top pin before a group
-input. The difference is view minus flat. Exit status 1 on any failed row,
-on a table without rows, or on an instance without a compared row.
+corner. Each row (instance, pin, clock, check, edge, quantity) must be in both
+tables, with its boundary point on the same top pin; where one has a path and
+the other none, the row fails. A value is the arrival at the top pin after a
+group output, or the arrival or the required time at the top pin before a
+group input. The difference is view minus flat. Exit status 1 on any failed
+row, on a table without rows, or on an instance without a compared row.
 """
 import sys
 
-HEADER = ["instance", "pin", "direction", "check", "edge", "point", "value_ns"]
+HEADER = ["instance", "pin", "direction", "clock", "check", "edge", "quantity", "point", "value_ns"]
 INSTANCES = ["u_group0", "u_group1", "u_group2", "u_group3"]
 
 
@@ -26,8 +27,8 @@ def read_table(path):
         fields = line.split("\t")
         if len(fields) != len(HEADER):
             raise SystemExit(f"{path}:{number}: unreadable row: {line!r}")
-        instance, pin, direction, check, edge, point, value = fields
-        key = (instance, pin, check, edge)
+        instance, pin, direction, clock, check, edge, quantity, point, value = fields
+        key = (instance, pin, clock, check, edge, quantity)
         if key in rows:
             raise SystemExit(f"{path}:{number}: row repeated: {key}")
         if value != "-":
@@ -47,13 +48,15 @@ def main():
     view = read_table(view_file)
     flat = read_table(flat_file)
     failed = 0
+    no_path = 0
     compared = {instance: 0 for instance in INSTANCES}
     worst = {instance: (0.0, "") for instance in INSTANCES}
     with open(out_file, "w") as sink:
-        sink.write("\t".join(["label", "instance", "pin", "direction", "check", "edge", "view_point", "flat_point",
+        sink.write("\t".join(["label", "instance", "pin", "direction", "clock", "check", "edge", "quantity",
+                               "view_point", "flat_point",
                               "view_ns", "flat_ns", "difference_ns", "verdict"]) + "\n")
         for key in sorted(set(view) | set(flat)):
-            instance, pin, check, edge = key
+            instance, pin, clock, check, edge, quantity = key
             view_row = view.get(key)
             flat_row = flat.get(key)
             difference = "-"
@@ -63,6 +66,8 @@ def main():
                 verdict = "no path"
             elif view_row[2] == "-" or flat_row[2] == "-":
                 verdict = "path in one session only"
+            elif view_row[1] != flat_row[1]:
+                verdict = "boundary points differ"
             else:
                 value = view_row[2] - flat_row[2]
                 difference = f"{value:.4f}"
@@ -71,11 +76,13 @@ def main():
                     raise SystemExit(f"unexpected instance {instance}")
                 compared[instance] += 1
                 if abs(value) > abs(worst[instance][0]):
-                    worst[instance] = (value, f"{pin} {check} {edge}")
+                    worst[instance] = (value, f"{pin} {clock} {check} {edge} {quantity}")
+            if verdict == "no path":
+                no_path += 1
             if verdict not in ("ok", "no path"):
                 failed += 1
             direction = (view_row or flat_row)[0]
-            sink.write("\t".join([label, instance, pin, direction, check, edge,
+            sink.write("\t".join([label, instance, pin, direction, clock, check, edge, quantity,
                                   view_row[1] if view_row else "missing",
                                   flat_row[1] if flat_row else "missing",
                                   "missing" if view_row is None else str(view_row[2]),
@@ -88,7 +95,8 @@ def main():
         if compared[instance] == 0:
             failed += 1
     largest = max(abs(value) for value, _ in worst.values())
-    print(f"{label}: largest difference {largest:.4f} ns, tolerance {tolerance:.3f} ns, {failed} failed rows")
+    print(f"{label}: largest difference {largest:.4f} ns, tolerance {tolerance:.3f} ns, "
+          f"{no_path} rows without a path in either session, {failed} failed rows")
     if failed:
         print(f"GROUP VIEWS READ-BACK FAIL: {label}")
         sys.exit(1)

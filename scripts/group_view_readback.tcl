@@ -4,20 +4,23 @@
 # that the top's sign-off configuration names); with VIEW_SESSION = flat, both
 # levels' netlists and parasitics are read flat (scripts/flat_design.tcl).
 #
-# For each of the four group instances and each group pin except the clocks,
-# the worst setup and the worst hold path through the pin is found, for a rise
-# and for a fall at the pin, and the boundary point on the top's side of the
-# pin is read from it:
+# For each of the four group instances, each group pin except the clocks and
+# each of the group's clocks (CLK and CLK_D2), the worst setup and the worst
+# hold path through the pin is found, for a rise and for a fall at the pin,
+# and the boundary point on the top's side of the pin is read from it:
 #   output pin: the arrival at the first top pin after the group (the load),
-#   input pin:  the required time at the last top pin before it (the driver),
-#               the arrival there plus the path's setup slack (minus its hold
-#               slack).
+#   input pin:  at the last top pin before it (the driver), the delay from the
+#               path's start, which moves with the view's pin capacitance, and
+#               the required time, the arrival plus the path's setup slack
+#               (minus its hold slack).
+# The arrival at a driver is not compared itself: where a path starts at a top
+# input, its launch follows the top's port budget, whose reference register is
+# another one when the groups' registers are hidden behind their views.
 # These points are leaf pins of the top's netlist in both sessions, so the two
-# tables compare the view's clock-to-output and setup/hold arcs, clock tree
-# path included, against the group's own cells and wires.
-#
-# Derates go to 1.0 in both sessions, because the view carries none. The
-# table is written to BOUNDARY_TABLE.
+# tables compare the view's clock-to-output and setup/hold arcs and its pin
+# capacitances against the group's own cells and wires. The top's derates
+# stay as its SDC sets them, as in sign-off. The table is written to
+# BOUNDARY_TABLE.
 
 suppress_msg 1010
 
@@ -58,8 +61,6 @@ if {$session eq "flat"} {
 set clock_tree_built 1
 read_sdc [need_file constraints/cwbf_top/$mode.sdc]
 set_propagated_clock [all_clocks]
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 # CLOCK PINS
 # The group's ports that carry a clock are the ends of the top's tree, not
@@ -104,7 +105,7 @@ proc boundary_point {points instance direction} {
 }
 
 set table [open $table_file w]
-puts $table [join {instance pin direction check edge point value_ns} "\t"]
+puts $table [join {instance pin direction clock check edge quantity point value_ns} "\t"]
 set rows 0
 foreach instance $group_instances {
   foreach entry [group_pin_names $instance] {
@@ -112,39 +113,58 @@ foreach instance $group_instances {
     set port [lindex [split $name /] end]
     regsub {\[\d+\]$} $port {} base
     if {$base in $clock_ports || $base in {VDD VSS}} continue
-    foreach side {max min} check {setup hold} {
-     foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_through [get_pins $name] -path_delay $side \
-                  -group_path_count 1 -endpoint_path_count 1]
-      set point_name -
-      set value -
-      set worst ""
-      foreach end $ends {
-        if {$worst ne "" && [$end slack] >= [$worst slack]} continue
-        set worst $end
-      }
-      if {$worst ne ""} {
-        set point [boundary_point [get_property $worst points] $instance $direction]
-        if {$point eq ""} {
-          error "$name: no top pin next to the group on the $check path to [get_full_name [$worst pin]]"
-        }
-        set point_name [get_full_name [get_property $point pin]]
-        # A point inside a path carries its arrival only; the required time
-        # there is the arrival plus the path's setup slack, or minus its hold
-        # slack, since the slack is the same at every point of a path.
-        set value [get_property $point arrival]
-        if {$direction eq "input"} {
+    # An input is read once for each capturing clock. An output is read once,
+    # and its row names the clock that launched the worst path.
+    set clocks [expr {$direction eq "output" ? {launch} : {CLK CLK_D2}}]
+    foreach clock $clocks {
+      set capture [expr {$clock eq "launch" ? {} : [list -to [get_clocks $clock]]}]
+      foreach side {max min} check {setup hold} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths {*}$capture -${edge}_through [get_pins $name] \
+                      -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+          set worst ""
+          foreach end $ends {
+            if {$worst ne "" && [$end slack] >= [$worst slack]} continue
+            set worst $end
+          }
+          set label $clock
+          if {$clock eq "launch" && $worst ne ""} {
+            set label [get_name [get_property $worst startpoint_clock]]
+          }
+          set quantities [expr {$direction eq "output" ? {arrival} : {delay required}}]
+          if {$worst eq ""} {
+            foreach quantity $quantities {
+              puts $table [join [list $instance $port $direction $label $check $edge $quantity - -] "\t"]
+              incr rows
+            }
+            continue
+          }
+          set point [boundary_point [get_property $worst points] $instance $direction]
+          if {$point eq ""} {
+            error "$name: no top pin next to the group on the $check path to [get_full_name [$worst pin]]"
+          }
+          set point_name [get_full_name [get_property $point pin]]
+          set arrival [get_property $point arrival]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "$name: unreadable $check arrival '$arrival' at $point_name"
+          }
+          # A point inside a path carries its arrival only. The required time
+          # there is the arrival plus the path's setup slack, or minus its hold
+          # slack, since the slack is the same at every point of a path.
           set slack [sta::time_sta_ui [$worst slack]]
-          set value [expr {$side eq "max" ? $value + $slack : $value - $slack}]
+          set start [get_property [lindex [get_property $worst points] 0] arrival]
+          foreach quantity $quantities {
+            switch $quantity {
+              arrival {set value $arrival}
+              delay {set value [expr {$arrival - $start}]}
+              required {set value [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]}
+            }
+            puts $table [join [list $instance $port $direction $label $check $edge $quantity $point_name \
+              [format %.4f $value]] "\t"]
+            incr rows
+          }
         }
-        if {![string is double -strict $value] || abs($value) > 1e6} {
-          error "$name: unreadable $check value '$value' at $point_name"
-        }
-        set value [format %.4f $value]
       }
-      puts $table [join [list $instance $port $direction $check $edge $point_name $value] "\t"]
-      incr rows
-     }
     }
   }
 }

@@ -2,19 +2,21 @@
 """Join the group's timing models, written at a grid of input slews, into one
 Liberty view whose arcs are tables over those slews.
 
-Usage: merge_view.py --grid DIR --clock-slews "S ..." --data-slews "S ..."
-                     --base-slews "clk S clk_d2 S data S" --out FILE
+Usage: merge_view.py --grid DIR --out FILE
 
-DIR holds base.lib and cC_dD.lib for every clock-pin slew C and data-pin slew D
-(as flow/cwbf_group/views.tcl writes them with write_timing_model, which gives
-arcs that are scalar in the input slew). Every model must have the same arcs
+DIR holds grid.txt (the clock-pin slews, the data-pin slews and the base
+model's slews), base.lib and cC_dD.lib for every clock-pin slew C and data-pin
+slew D (as flow/cwbf_group/views.tcl writes them with write_timing_model, which
+gives arcs that are scalar in the input slew). Every model must have the same arcs
 in the same order. The output is base.lib with:
   - clock-to-output arcs (rising_edge): tables over the clock-pin slew
     (input_net_transition) and the load, from DIR/outputs.tsv, the arrival and
     slew measured at the output port for each clock-pin slew and load; the
     models must not move with the data-pin slew (0.1 ps);
   - setup and hold arcs: tables over the data-pin slew
-    (constrained_pin_transition) and the clock-pin slew (related_pin_transition);
+    (constrained_pin_transition) and the clock-pin slew (related_pin_transition),
+    from DIR/checks.tsv, the checks measured at each input with the group's
+    derates;
   - the clock tree paths as in base.lib.
 Any other kind of arc stops the merge.
 """
@@ -79,7 +81,25 @@ def parse(path):
                                values=values))
             number = cursor + 1
         number += 1
+    # every table of the model must be one of those read above
+    read = {table["last"] - 1 for table in tables}
+    for number, line in enumerate(lines):
+        if "values(" in line and number not in read:
+            raise SystemExit(f"{path}:{number + 1}: a table of a kind that the merge does not read")
     return lines, tables
+
+
+def measurements(folder, name, header):
+    """The rows of a measured table of the grid, checked against its header."""
+    with open(os.path.join(folder, name)) as source:
+        lines = source.read().strip().split("\n")
+    if lines[0].split("\t") != header:
+        raise SystemExit(f"{name} has no table header")
+    rows = [line.split("\t") for line in lines[1:]]
+    for row in rows:
+        if len(row) != len(header):
+            raise SystemExit(f"{name}: unreadable row {row}")
+    return rows
 
 
 def signature(tables):
@@ -94,14 +114,18 @@ def numbers(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--grid", required=True)
-    parser.add_argument("--clock-slews", required=True)
-    parser.add_argument("--data-slews", required=True)
-    parser.add_argument("--base-slews", required=True,
-                        help="the base model's input slews, as 'clk S clk_d2 S data S', for the library's comment")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    clock_slews = arguments.clock_slews.split()
-    data_slews = arguments.data_slews.split()
+    axes = {}
+    with open(os.path.join(arguments.grid, "grid.txt")) as source:
+        for line in source:
+            if line.strip():
+                name, *values = line.split()
+                axes[name] = values
+    if set(axes) != {"clock_slews", "data_slews", "base_slews"}:
+        raise SystemExit(f"grid.txt names {sorted(axes)}, not clock_slews, data_slews and base_slews")
+    clock_slews = axes["clock_slews"]
+    data_slews = axes["data_slews"]
     if len(clock_slews) < 2 or len(data_slews) < 2:
         raise SystemExit("at least two slews on each axis")
 
@@ -122,14 +146,17 @@ def main():
 
     # measured clock to output: (port, clock port, edge) -> {(clock slew, load): (arrival, slew)}
     measured = {}
-    with open(os.path.join(arguments.grid, "outputs.tsv")) as source:
-        lines = source.read().strip().split("\n")
-    if lines[0].split("\t") != ["port", "clock", "clock_slew", "load", "edge", "arrival_ns", "slew_ns"]:
-        raise SystemExit("outputs.tsv has no table header")
-    for line in lines[1:]:
-        port, clock, clock_slew, load, edge, arrival, slew = line.split("\t")
+    for port, clock, clock_slew, load, edge, arrival, slew in measurements(
+            arguments.grid, "outputs.tsv", ["port", "clock", "clock_slew", "load", "edge", "arrival_ns", "slew_ns"]):
         measured.setdefault((port, clock, edge), {})[clock_slew, float(load)] = (float(arrival), float(slew))
     worst_change = (0.0, "")
+
+    # measured setup and hold: (port, clock port, check, edge) -> {(clock slew, data slew): value}
+    checks = {}
+    for port, clock, clock_slew, data_slew, check, edge, value in measurements(
+            arguments.grid, "checks.tsv", ["port", "clock", "clock_slew", "data_slew", "check", "edge", "value_ns"]):
+        checks.setdefault((port, clock, check, edge), {})[clock_slew, data_slew] = float(value)
+    worst_check = (0.0, "")
 
     replacements = {}
     for place, table in enumerate(base_tables):
@@ -174,9 +201,25 @@ def main():
         elif kind in CHECK_TYPES:
             if table["template"] != "scalar":
                 raise SystemExit(f"{table['pin']}: {kind} {table['name']} is not scalar")
+            check = "setup" if kind == "setup_rising" else "hold"
+            edge = "rise" if table["name"] == "rise_constraint" else "fall"
+            points = checks.get((table["pin"], table["related"], check, edge))
+            if points is None:
+                raise SystemExit(f"{table['pin']}: no measured {edge} {check} to {table['related']}")
             rows = []
             for data_slew in data_slews:
-                rows.append([models[clock_slew, data_slew][place]["values"][0] for clock_slew in clock_slews])
+                row = []
+                for clock_slew in clock_slews:
+                    if (clock_slew, data_slew) not in points:
+                        raise SystemExit(f"{table['pin']}: no measured {edge} {check} at clock slew "
+                                         f"{clock_slew}, data slew {data_slew}")
+                    value = points[clock_slew, data_slew]
+                    model_value = models[clock_slew, data_slew][place]["values"][0]
+                    if abs(value - model_value) > abs(worst_check[0]):
+                        worst_check = (value - model_value, f"{table['pin']} {check} {edge} "
+                                       f"at {clock_slew} ns clock, {data_slew} ns data")
+                    row.append(value)
+                rows.append(row)
             text = [f"{indent}{table['name']}(constraint_2d) {{",
                     f'{inner}index_1("{", ".join(data_slews)}");',
                     f'{inner}index_2("{", ".join(clock_slews)}");',
@@ -238,7 +281,7 @@ def main():
     if not templates_added:
         raise SystemExit("base.lib has no template_1")
     if output[1].strip().startswith("comment"):
-        base = arguments.base_slews.split()
+        base = axes["base_slews"]
         if len(base) % 2:
             raise SystemExit("--base-slews needs pairs of a name and a slew")
         base = ", ".join(f"{name} {slew} ns" for name, slew in zip(base[::2], base[1::2]))
@@ -249,7 +292,8 @@ def main():
         sink.write("\n".join(output))
     print(f"merge_view: {len(replacements)} tables over {len(clock_slews)} clock-pin and "
           f"{len(data_slews)} data-pin slews in {arguments.out}; measured clock to output differs from "
-          f"the model by up to {worst_change[0]:+.4f} ns ({worst_change[1]})")
+          f"the model by up to {worst_change[0]:+.4f} ns ({worst_change[1]}), measured setup and hold "
+          f"by up to {worst_check[0]:+.4f} ns ({worst_check[1]})")
 
 
 if __name__ == "__main__":

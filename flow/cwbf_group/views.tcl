@@ -29,46 +29,56 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# CONSTRAINTS WITHOUT INPUT DRIVERS OR DERATES
-# write_timing_model folds a port's driving cell into every arc from it, and it
-# would fold the group's on-chip variation derates into the arcs, on which the
-# top applies its own.
+# CONSTRAINTS WITHOUT INPUT DRIVERS
+# write_timing_model folds a port's driving cell into every arc from it. The
+# check step launches every input from its capturing clock at 0 ns, and the
+# port budgets' reference pins could not be unset in the session, so it reads
+# the constraints without port delays and without uncertainty.
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "model"}]
+set dropped [expr {$step eq "checks" ? {set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty}
+                                     : {set_driving_cell}}]
 set source [open $func_sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set filtered [open $build/objects/views_$corner.sdc w]
+set filtered [open $build/objects/views_${step}_$corner.sdc w]
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+  if {![regexp "^\\s*($dropped)\\M" $line]} {
     puts $filtered $line
   }
 }
 close $filtered
 read_spef $build/6_final_$corner.spef
-read_sdc $build/objects/views_$corner.sdc
+read_sdc $build/objects/views_${step}_$corner.sdc
 set_propagated_clock [all_clocks]
 
-# TIMING VIEW
 # The clock ports' source latency belongs to the top, so it stays out of the arcs.
 set_clock_latency -source 0 [all_clocks]
 
+# SLEW GRID
 # write_timing_model writes arcs that are scalar in the slew at the view's
 # input pins, and in the top that slew is far from ideal: the group clock gate
 # (sg13g2_slgcp_1, the kit's only size) drives the CLK pin at 0.26 ns (slow
-# corner, run 18), and the data inputs see 0 to 0.8 ns; in a read-back trial on
-# run 18 the scalar view was off by up to 0.18 ns. The model is written
-# once for each pair of a clock-pin slew and a data-pin slew on the grid below,
-# and merge_view.py joins the models into tables over those slews: clock to
-# output by clock-pin slew and load, setup and hold by data-pin and clock-pin
-# slew. The base model gives the clock tree path, which stays scalar, at the
-# clock-pin slew that the top gave in run 18 (the mean over the four instances
-# at the group's first clock buffers in flat timing: CLK 0.255 to 0.261 ns
-# slow, 0.172 to 0.175 typical, 0.116 to 0.118 fast; CLK_D2 0.038 to 0.044,
-# 0.024 to 0.027, 0.016 to 0.018) and at the data inputs' median slew there.
+# corner, run 18), and the data inputs see 0 to 0.8 ns; in a read-back trial
+# on run 18 the scalar view was off by up to 0.18 ns. The model is written
+# once for each pair of a clock-pin slew and a data-pin slew on the grid
+# below, the checks and the clock-to-output arcs are measured on it, and
+# merge_view.py joins them into tables over those slews. The base model gives
+# the clock tree path, which stays scalar, at the clock-pin slew that the top
+# gave in run 18 (the mean over the four instances at the group's first clock
+# buffers in flat timing: CLK 0.255 to 0.261 ns slow, 0.172 to 0.175 typical,
+# 0.116 to 0.118 fast; CLK_D2 0.038 to 0.044, 0.024 to 0.027, 0.016 to 0.018)
+# and at the data inputs' median slew there.
 set clock_ports {clk clk_d2}
 set data_ports {}
 foreach port [all_inputs] {
   if {[get_name $port] ni $clock_ports} {
     lappend data_ports $port
+  }
+}
+set port_clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set port_clocks [get_full_name $source] $clock
   }
 }
 set clock_slews {0.01 0.05 0.1 0.2 0.3 0.45 0.7}
@@ -77,10 +87,63 @@ set base_slews [dict create \
   slow    {clk 0.258 clk_d2 0.041 data 0.097} \
   typical {clk 0.173 clk_d2 0.025 data 0.060} \
   fast    {clk 0.117 clk_d2 0.016 data 0.038}]
+set base [dict get $base_slews $corner]
 set grid $build/objects/view_grid_$corner
+
+# SETUP AND HOLD, MEASURED
+# write_timing_model leaves the derates out of its setup and hold arcs, and the
+# top applies none to a check arc, so the group's on-chip variation would be
+# lost at its inputs (0.11 ns of setup on average at the slow corner, in a
+# read-back trial on run 18 with the top's derates). The checks are read here
+# with the group's derates instead, for each pair of slews on the grid. Each
+# input is launched at 0 ns from its capturing clock, whose paths to the other
+# clock are cut, so that a port's setup slack is the clock's period less the
+# setup arc and its hold slack the hold arc negated. Uncertainty is left out,
+# since the top adds its own at the check.
+if {$step eq "checks"} {
+  set checks [open $grid/checks.tsv w]
+  puts $checks [join {port clock clock_slew data_slew check edge value_ns} "\t"]
+  foreach clock_port $clock_ports {
+    set clock [dict get $port_clocks $clock_port]
+    set period [get_property $clock period]
+    unset_input_delay $data_ports
+    set_input_delay 0 -clock $clock $data_ports
+    foreach other [all_clocks] {
+      if {[get_name $other] ne [get_name $clock]} {
+        set_false_path -from $clock -to $other
+      }
+    }
+    foreach clock_slew $clock_slews {
+      foreach data_slew $data_slews {
+        set_input_transition $clock_slew [get_ports $clock_ports]
+        set_input_transition $data_slew $data_ports
+        foreach port $data_ports {
+          foreach side {max min} check {setup hold} {
+            foreach edge {rise fall} {
+              set slack [get_property $port slack_${side}_$edge]
+              if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+              set value [expr {$side eq "max" ? $period - $slack : -$slack}]
+              puts $checks [join [list [get_name $port] $clock_port $clock_slew $data_slew $check $edge \
+                [format %.5f $value]] "\t"]
+            }
+          }
+        }
+      }
+    }
+  }
+  close $checks
+  puts "group views: $corner setup and hold"
+  exit
+}
+
+# MODELS
 file delete -force $grid
 file mkdir $grid
-set base [dict get $base_slews $corner]
+set axes [open $grid/grid.txt w]
+puts $axes "clock_slews $clock_slews"
+puts $axes "data_slews $data_slews"
+puts $axes "base_slews $base"
+close $axes
 set_input_transition [dict get $base clk] [get_ports clk]
 set_input_transition [dict get $base clk_d2] [get_ports clk_d2]
 set_input_transition [dict get $base data] $data_ports
@@ -96,18 +159,16 @@ foreach clock_slew $clock_slews {
 # CLOCK TO OUTPUT, MEASURED
 # write_timing_model's clock-to-output tables rise too steeply with the load
 # (1.27 against 0.96 ns/pF on beam_sum[3] at the slow corner), which left the
-# view up to 0.09 ns late on a long top net in the read-back trial on run 18. The arrival and slew at each output
-# port are read here for each clock-pin slew and each load of the models' load
-# axis, and merge_view.py puts them in place of the model's tables. (Below
-# about 0.03 pF the port's load did not move the arrival in this session, seen
-# on beam_sum[5] at the slow corner, so the tables are flat there.)
+# view up to 0.09 ns late on a long top net in a read-back trial on run 18.
+# The arrival and slew at each output port are read here for each clock-pin
+# slew and each load of the models' load axis. Below about 0.03 pF the port's
+# load did not move the arrival in this session (beam_sum[5], slow corner), so
+# the tables are flat there. The top derates these arcs as cell delays, so
+# they are measured without the group's derates; the setup and hold arcs keep
+# them, and so do the clock tree paths, as the top's tree was balanced on them.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 set loads {0.00100 0.09360 0.15600 0.25920 0.43200 0.72000 1.20000}
-set port_clocks {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set port_clocks [get_full_name $source] $clock
-  }
-}
 set measured [open $grid/outputs.tsv w]
 puts $measured [join {port clock clock_slew load edge arrival_ns slew_ns} "\t"]
 set_input_transition [dict get $base data] $data_ports
@@ -131,8 +192,6 @@ foreach clock_slew $clock_slews {
   }
 }
 close $measured
-puts [exec python3 $flow_dir/merge_view.py --grid $grid --clock-slews $clock_slews --data-slews $data_slews \
-  --base-slews $base --out $views/cwbf_group_$corner.lib]
 file copy -force $build/6_final_$corner.spef $views/cwbf_group_$corner.spef
 
 # ABSTRACT, NETLIST AND LAYOUT
@@ -141,4 +200,4 @@ if {$corner eq "typical"} {
   write_verilog $views/cwbf_group.v
   file copy -force $build/6_final.gds $views/cwbf_group.gds
 }
-puts "group views: $corner"
+puts "group views: $corner models"

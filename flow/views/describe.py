@@ -212,12 +212,13 @@ def main():
     if level == "cwbf_group":
         clock_axis, data_axis, base = group_lib_axes(path("cwbf_group_slow.lib"))
         lines += [
-            "  Each was characterized in a session of its own from the group's netlist, its extracted",
-            "  parasitics and the SRAM's own Liberty at that corner, in functional mode, without OCV derates",
-            "  (the top applies its own): write_timing_model once for each pair of a clock-pin slew and a",
-            "  data-pin slew, joined by flow/cwbf_group/merge_view.py into tables. Clock to output is a table",
-            "  over the clock-pin slew and the load, from the arrival and slew read at each output port;",
-            "  setup and hold are tables over the data-pin and the clock-pin slew. Output pins carry no",
+            "  Each was characterized in sessions of its own from the group's netlist, its extracted",
+            "  parasitics and the SRAM's own Liberty at that corner, in functional mode, on a grid of",
+            "  clock-pin and data-pin slews, and joined by flow/cwbf_group/merge_view.py into tables.",
+            "  Clock to output is a table over the clock-pin slew and the load, from the arrival and slew",
+            "  read at each output port without the group's derates, since the top derates it as a cell",
+            "  delay. Setup and hold are tables over the data-pin and the clock-pin slew, read at each input",
+            "  with the group's 5% derates, since the top derates no check. Output pins carry no",
             "  capacitance, since the tables hold the group's own wire behind each output.",
             f"  The view is characterized for slews at clk and clk_d2 from {clock_axis[0]} to {clock_axis[-1]} ns and",
             f"  at the data pins from {data_axis[0]} to {data_axis[-1]} ns, the tables' axes; beyond them the view is",
