@@ -5,9 +5,10 @@
 # levels' netlists and parasitics are read flat (scripts/flat_design.tcl).
 #
 # For each of the four group instances, each group pin except the clocks and
-# each of the group's clocks (CLK and CLK_D2), the worst setup and the worst
-# hold path through the pin is found, for a rise and for a fall at the pin,
-# and the boundary point on the top's side of the pin is read from it:
+# each of the mode's clocks at the group (CLK, and CLK_D2 in functional mode),
+# the worst setup and the worst hold path through the pin is found, for a rise
+# and for a fall at the pin, and the boundary point on the top's side of the
+# pin is read from it:
 #   output pin: the arrival at the first top pin after the group (the load),
 #   input pin:  at the last top pin before it (the driver), the delay from the
 #               path's start, which moves with the view's pin capacitance, and
@@ -104,6 +105,18 @@ proc boundary_point {points instance direction} {
   return [lindex $points $index]
 }
 
+# The mode's clocks at the groups' clock pins: CLK and CLK_D2 in functional
+# mode, CLK alone in shift mode, where the dividers are bypassed.
+set capture_clocks {}
+foreach clock {CLK CLK_D2} {
+  if {[llength [get_clocks -quiet $clock]]} {
+    lappend capture_clocks $clock
+  }
+}
+if {[llength $capture_clocks] == 0} {
+  error "no CLK in the $mode constraints"
+}
+
 set table [open $table_file w]
 puts $table [join {instance pin direction clock check edge quantity point value_ns} "\t"]
 set rows 0
@@ -115,7 +128,7 @@ foreach instance $group_instances {
     if {$base in $clock_ports || $base in {VDD VSS}} continue
     # An input is read once for each capturing clock. An output is read once,
     # and its row names the clock that launched the worst path.
-    set clocks [expr {$direction eq "output" ? {launch} : {CLK CLK_D2}}]
+    set clocks [expr {$direction eq "output" ? {launch} : $capture_clocks}]
     foreach clock $clocks {
       set capture [expr {$clock eq "launch" ? {} : [list -to [get_clocks $clock]]}]
       foreach side {max min} check {setup hold} {
