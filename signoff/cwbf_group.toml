@@ -75,6 +75,17 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the group's clock gates open on scan_en and its reset bypass sits in the top, so test_mode only keeps the group's port list equal to the top's wiring"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing views are the release run's. A change that
+# moves one must come with a new release of the views.
+[[rebuilt]]
+committed = "views/cwbf_group/cwbf_group.lef"
+built = "build/cwbf_group/views/cwbf_group.lef"
+
+[[rebuilt]]
+committed = "views/cwbf_group/cwbf_group_*.lib"
+built = "build/cwbf_group/views/cwbf_group_*.lib"
+
 [files]
 synth = "build/cwbf_group/synth/1_2_yosys.v"
 odb = "build/cwbf_group/6_final.odb"

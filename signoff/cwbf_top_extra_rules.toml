@@ -4,8 +4,11 @@
 # 10,000 cells the sign-off command leaves them out at a release, as
 # signoff/cwbf_top.toml does on every run; this configuration runs them alone.
 # It names the design, the macros and the layout as signoff/cwbf_top.toml does,
-# and nothing else, so it serves the drc check only.
+# and nothing else, so it serves the drc check only. On run 18's top the extra
+# rules had not ended after the three hours that the default patience gives
+# them, so they get six.
 name = "cwbf_top"
+patience = 6
 include = "signoff/cwbf_top.limits.toml"
 design = "design.json"
 

@@ -1,0 +1,34 @@
+# Hand-off views of release 1.0
+
+These files are generated. `make views item7` wrote them in run 19, the
+release run (one `make signoff` from a clean checkout of commit c3bbae5 with
+an empty build folder), and they are committed here as it wrote them, from
+`build/views/`. The sign-off configurations compare them with the views that
+each run builds (`[[rebuilt]]` in `signoff/cwbf_group.toml` and
+`signoff/cwbf_top.toml`), so a change that moves a view fails sign-off until
+the views here are released again.
+
+| file | contents |
+|---|---|
+| `cwbf_top/cwbf_top.lef` | the top's abstract: signal pins, VDD and VSS pins, obstructions |
+| `cwbf_top/cwbf_top_{slow,typical,fast}.lib` | the top's timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C |
+| `cwbf_top/cwbf_top_{func,shift}_{slow,typical,fast}.sdc` | stand-alone block constraints per mode and corner |
+| `cwbf_top/views.txt` | what each of the top's views rests on, with the model read-back figures |
+| `cwbf_group/cwbf_group.lef` | the channel group's abstract |
+| `cwbf_group/cwbf_group_{slow,typical,fast}.lib` | the group's timing views, tables over clock-pin and data-pin slew |
+| `cwbf_group/cwbf_group_{func,shift}_{slow,typical,fast}.sdc` | the group's stand-alone constraints per mode and corner |
+| `cwbf_group/views.txt` | what each of the group's views rests on, with the slew range of its timing views |
+| `item7.txt` | launch and capture latency of every path between CLK and a divided clock, both sign-off corners |
+
+The large views are not committed: both levels' GDS, the SPEF of each corner,
+and the netlists with and without supply pins. They are built from committed
+files only, into `build/views/`:
+
+    make signoff
+    make group-final group-views GROUP_THREADS=5 && make top-final TOP_THREADS=10 && make views item7
+
+The first also runs both sign-off runs and the project's own checks; the
+second builds the flows and views alone. The flows repeat exactly at those
+pinned thread counts, so the rebuilt files equal the release run's. The integration notes
+(`doc/integration.rst`) describe how the chip uses these views, and the
+release note (`doc/release.rst`) lists what is closed and what is open.
