@@ -244,9 +244,14 @@ def main():
         lines += [
             "  The arcs carry no OCV derate, since write_timing_model sets the derates aside, and they are scalar",
             "  in the input slew, since the ports' driving cells were left out. clk and hclk are taken as ideal.",
+            "  test_mode and scan_en are held at 0, so they have no arcs, and shift timing is in the SDC only.",
+        ]
+    if level == "cwbf_group":
+        lines += [
+            "  The group's functional SDC leaves scan_en and the scan inputs free, so they have setup and hold",
+            "  arcs. test_mode has none, since nothing inside the group reads it.",
         ]
     lines += [
-        "  test_mode and scan_en are held at 0, so they have no arcs, and shift timing is in the SDC only.",
         "  The kit has the SRAM at its slow, typical and fast corners, but its fast view is at -55 C",
         "  against -40 C for the cells, so figures through an SRAM at the fast corner are estimates.",
         "",
