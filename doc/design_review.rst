@@ -12,7 +12,10 @@ R23 from the same report of run 8, and R24 from the flat timing check of run
 17. R18 to R22 come from a second reading of the
 specification's changed clock and reset sections, made apart from their
 writing, with each case run on the design or on a tree-stage database as
-stated. Test names are bench runs (``top:NAME`` for the top testbench,
+stated. R25 to R28 come from a second reading of the group's new timing views
+and of their read-back inside the top, made apart from their writing, with
+each case run on run 18's build and on views rebuilt by the new view stage
+from run 18's group database. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -45,8 +48,10 @@ item marked *open* does not exist or has not passed yet.
      - Dividers are integrated clock gates with CLK registers as enables, and
        CLK passes an identical gate
      - item 7 report, ``make check-item7``, at both corners on the routed
-       top (top run 6): every group row passes (0.25 to 0.40 ns); two top rows
-       fail at the slow corner (*open*)
+       top: run 19 (the release run), every row passes:
+       top CLK to CLK_D4 0.413 ns slow and 0.241 ns fast, CLK_D4 to CLK
+       0.402 and 0.258 ns, group rows at most 0.425 ns slow and 0.167 ns
+       fast
    * - R4
      - Clocks split at the clock generator leave about 2 ns of non-common
        latency, and 5% OCV on it adds 0.22 ns of skew
@@ -55,8 +60,11 @@ item marked *open* does not exist or has not passed yet.
        gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
        0.2 ns after CLK at the registers
      - item 7 report with OCV, ``make check-item7``; flat timing,
-       ``make check-flat-timing`` (passes on top run 6); the top's non-common
-       latency is 2.5 ns against the budget (*open*)
+       ``make check-flat-timing``; flat timing passes on run 19 (func slow
+       setup +0.109 ns). The non-common latency of run 19 is 1.91 ns at the
+       top and up to 1.63 ns in the groups' CLK_D2 against the 1.5 ns budget
+       (*open*, in ``signoff/pending``); the item 7 report, which judges the
+       skew that the budget bounds, passes
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
@@ -68,16 +76,17 @@ item marked *open* does not exist or has not passed yet.
        ``A_ADDR`` needs 1.00 ns (slow) and 0.42 ns (fast)
      - minor
      - Hold-buffer estimate of two or three delay cells per SRAM input
-     - hold-buffer area script, ``make check-areas`` (1.25% on the routed
-       group)
+     - hold-buffer area script, ``make check-areas`` (run 19: 1.59% on the group, 0.47% on the top)
    * - R7
      - ``mod_bit`` budget counted from the pad would move hold by the whole
        insertion delay
      - no change
      - The chip's tree balances the modulators' clock to this block's
        insertion delay; the budget counts from the mean arrival
-     - ``mod_bit`` hold at the fast corner in sign-off and flat timing (both
-       pass on top run 6)
+     - ``mod_bit`` hold at the fast corner in sign-off and flat timing
+       (both pass on run 19: the sign-off command's
+       worst hold, elsewhere, is +0.049 ns and flat timing's on CLK at the fast
+       corner +0.084 ns)
    * - R8
      - ``rst_n`` during a bridge access hangs the bus and later performs a
        pre-reset write; ``hresetn`` alone completes a new request with a stale
@@ -220,20 +229,80 @@ item marked *open* does not exist or has not passed yet.
      - Each group's copy is clocked from a CLK leaf and a delay cell at the
        middle of that group's CLK and CLK_D2 registers, as the CLK_D4 reset
        stages are (R17)
-     - item 7 report (each group instance, both corners); run 14: every
-       group row 0.344 to 0.355 ns slow, 0.154 to 0.172 ns fast
+     - item 7 report (each group instance, both corners); run 19: every group
+       row at most 0.425 ns slow and 0.167 ns fast
    * - R24
-     - The group's timing view gives its clock-to-output arcs over the output
+     - The group's timing view gave its clock-to-output arcs over the output
        load alone, not the slew at its clk pin, which the group's clock gate
-       drives at 0.261 ns (slow). The top's flow and sign-off time through
-       the view, and read the path from ``u_group0`` to
-       ``u_beam_sum.sum[6]`` reaching the group's pin 0.096 ns earlier than
-       flat timing did (run 17: -0.100 ns flat, where the sign-off command's
-       worst setup path, through the view, was elsewhere at -0.051 ns)
+       drives at 0.261 ns (slow), nor the slew at its data pins, which the top
+       drives at 0 to 0.8 ns. The top's flow and sign-off time through the
+       view, and read the path from ``u_group0`` to ``u_beam_sum.sum[6]``
+       reaching the group's pin 0.096 ns earlier than flat timing did (run
+       17: -0.100 ns flat)
      - serious
-     - *open*: not changed; flat timing (``make own-checks``) is the check
-       that binds on the groups' outputs. A strong buffer between each
-       group's gate and its clk pin, or views characterized at that slew, is
-       the fix not yet built
-     - ``make check-flat-timing``; run 17: -0.100 ns (fail), run 18:
-       +0.074 ns (pass)
+     - The group's views are tables over the clock-pin and data-pin slews
+       (0.01 to 0.7 ns and 0.01 to 1.0 ns), built by the view stage from
+       write_timing_model runs on a grid of slews, with the clock-to-output
+       arcs read at each output port for each slew and load; output pins
+       carry no capacitance
+     - ``make check-group-views`` (in ``make own-checks``): every group
+       pin of the four instances through the view against flat timing, both
+       modes, slow and fast, tolerance 0.03 ns. Run 18's view fails it (func
+       slow 0.439 ns, 851 rows over); run 19: every row of the four instances within 0.028 ns slow
+       and 0.014 ns fast except ``u_group2/scan_out[3]`` at the slow corner,
+       0.043 ns early through the view (*open*: the output tables are flat
+       below the group's own wire capacitance behind an output, because the
+       view stage's timer ignored a port load smaller than it; in
+       ``signoff/pending``)
+   * - R25
+     - write_timing_model leaves the derates out of its setup and hold arcs,
+       and the top derates no check arc, so the group's 5% OCV on its input
+       paths and its capture clock was lost: with the top's derates kept,
+       the view's required times at the inputs were 0.03 to 0.16 ns late at
+       the slow corner (``u_group3/rst_n`` recovery slack 0.503 ns through
+       the view against 0.353 ns flat)
+     - serious
+     - Setup and hold are measured at each input with the group's derates,
+       each input launched at 0 ns from its capturing clock, on the whole
+       slew grid; the clock-to-output arcs stay nominal, as the top derates
+       them. The read-back keeps the top's derates
+     - ``make check-group-views``; on run 18's build with the new views the
+       input required times agree within 0.004 ns (func slow)
+   * - R26
+     - The read-back compared the required time before each input only, which
+       cancels the top driver's own delay, so a wrong input-pin capacitance
+       in the view (20 fF more on ``cfg_wdata[9]``) moved the compared figure
+       by 0.013 to 0.023 ns while the top's setup slack moved by up to
+       0.123 ns. It also compared only the worst path at each pin, so a
+       wrong arc to the other clock (``rst_n`` to ``clk_d2``, 0.3 ns) passed
+     - minor
+     - The read-back also compares the delay from each path's start to the
+       top's driver, and reads each input once for each capturing clock
+       (CLK, CLK_D2); rows whose boundary points differ fail
+     - ``make check-group-views``
+   * - R27
+     - The top's port budgets count from the mean register arrival of their
+       clock (``at_mean_arrival``). With the groups behind their views the
+       mean is taken over other registers, so the sign-off run, which times
+       through the views, launches ``mod_bit`` 0.072 to 0.079 ns earlier
+       than flat timing does (slow) and ``scan_in[3]`` (CLK_D2 budget)
+       1.35 ns earlier
+     - minor
+     - *open*: not changed. The required times are unaffected, ``mod_bit``
+       keeps over 1.2 ns of setup slack, and flat timing
+       (``make check-flat-timing``) times those budgets with every register
+       in place
+     - ``make check-flat-timing``; the read-back compares delays from the
+       path's start, not these launch times
+   * - R28
+     - The view's clock tree paths, which the top's tree balances against,
+       stay scalar at the clock-pin slew of run 18 (0.258 ns slow for CLK),
+       and nothing reads them back: 0.5 ns added to them passed the
+       read-back. They move about 0.33 ns per ns of clock-pin slew. Only the
+       slow and fast views are read back, not the typical one. At top loads
+       under 0.02 pF the view's outputs are up to 0.026 ns late (slow), within
+       the tolerance but on the side that flatters hold
+     - minor
+     - *open*: not changed. A wrong clock tree path shows in the flat
+       latency, skew and item 7 checks, which time the groups' own trees
+     - ``make check-clocks``, ``make check-item7``

@@ -25,11 +25,11 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 17
+     - 19
      - SIGNOFF PASS
      - none
    * - top
-     - 18
+     - 19
      - SIGNOFF PASS
      - none
 
@@ -69,6 +69,11 @@ file is read from the final databases as they stand.
      - launch and capture latency of every path between CLK and a divided
        clock, at both sign-off corners
 
+The small views of release 1.0 (both levels' LEF, Liberty, stand-alone SDCs
+and ``views.txt``, and ``item7.txt``) are committed in ``views/`` as run 19
+wrote them, and every sign-off run compares them with the views it builds.
+GDS, SPEF and netlists are rebuilt from the release commit by ``make views``.
+
 Pins
 ----
 
@@ -76,7 +81,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 18, and from the
+at the slow corner, as ``make views`` wrote them from run 19, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -508,7 +513,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 18 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 19 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -518,23 +523,23 @@ From the flow's final reports of top run 18 (``6_final_slow_report.txt`` and
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.240 / 2.287 / 2.314
-     - 0.938 / 0.953 / 0.978
+     - 2.302 / 2.349 / 2.482
+     - 0.972 / 0.986 / 1.041
    * - CLK, groups
-     - 2.096 / - / 2.349
-     - 0.899 / - / 1.024
+     - 2.203 / - / 2.450
+     - 0.936 / - / 1.057
    * - CLK_D2, groups
-     - 2.351 / - / 2.462
-     - 0.993 / - / 1.046
+     - 2.456 / - / 2.567
+     - 1.028 / - / 1.081
    * - CLK_D4, top
-     - 2.069 / 2.204 / 2.511
-     - 0.871 / 0.946 / 1.101
+     - 2.181 / 2.324 / 2.592
+     - 0.925 / 1.003 / 1.145
    * - HCLK, top
-     - 0.845 / 0.938 / 0.975
-     - 0.362 / 0.399 / 0.415
+     - 0.844 / 0.925 / 0.951
+     - 0.360 / 0.396 / 0.409
    * - CLK_D4 at the ``out_clk`` port buffer
-     - 2.200
-     - 0.926
+     - 2.298
+     - 0.980
 
 .. END LATENCY TABLE
 
@@ -544,7 +549,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 18
+From the tables of ``make check-clocks`` on top run 19
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -558,23 +563,23 @@ pin of both levels.
      - limit (ns)
    * - CLK
      - 9,072
-     - 2.594
-     - 1.119
+     - 2.606
+     - 1.109
      - 6.0
    * - CLK_D2
      - 264
-     - 2.610
-     - 1.104
+     - 2.715
+     - 1.138
      - 6.5
    * - CLK_D4
      - 2,660
-     - 2.637
-     - 1.156
+     - 2.721
+     - 1.203
      - 6.5
    * - HCLK
      - 91
-     - 1.024
-     - 0.436
+     - 0.998
+     - 0.430
      - 2.7
 
 .. END INSERTION TABLE
@@ -587,7 +592,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-18, whose means agree with the sign-off report's.
+19, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +603,19 @@ From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
      - fast, mean (reference) (ns)
      - register clock pins
    * - CLK
-     - 2.287 (2.1725 to 2.4012)
-     - 1.437 (1.3648 to 1.5084)
-     - 0.954 (0.9058 to 1.0012)
+     - 2.349 (2.2316 to 2.4665)
+     - 1.478 (1.4045 to 1.5523)
+     - 0.986 (0.9370 to 1.0357)
      - 680
    * - CLK_D4
-     - 2.204 (2.0934 to 2.3138)
-     - 1.405 (1.3349 to 1.4754)
-     - 0.946 (0.8983 to 0.9929)
+     - 2.324 (2.2076 to 2.4399)
+     - 1.484 (1.4094 to 1.5578)
+     - 1.003 (0.9526 to 1.0529)
      - 2,660
    * - HCLK
-     - 0.938 (0.9011 to 0.9959)
-     - 0.598 (0.5729 to 0.6332)
-     - 0.399 (0.3790 to 0.4189)
+     - 0.925 (0.8932 to 0.9872)
+     - 0.591 (0.5705 to 0.6305)
+     - 0.396 (0.3797 to 0.4197)
      - 91
 
 .. END REFERENCE TABLE
@@ -633,14 +638,14 @@ What the chip's clock tree must do:
 - **Fabric clock.** The AHB-Lite budgets of 11 ns count from the mean HCLK
   arrival of the reference table. A master whose clock is not
   balanced to it shows the difference in the chip's own timing with the view.
-- **Clock edge at clk.** The views' clock-to-output arcs are tables over
-  the output load alone: they do not change with the slew at the clock pin.
-  Inside this block, where the same holds for the groups' views, a group's
-  clk pin driven by its clock gate at 0.261 ns of slew (slow corner) made
-  the group's worst output path 0.096 ns later in flat timing than through
-  its view (run 17); run 18 passes flat timing with +0.074 ns there. A chip
-  clock with a slow edge at ``clk`` likewise makes this block's outputs
-  later than its view says, by an amount not measured here.
+- **Clock edge at clk.** The top's timing models take ``clk`` and ``hclk``
+  as ideal, and their clock-to-output arcs are tables over the output load
+  alone. Inside this block a slow edge at a group's clock pin made the
+  group's outputs up to 0.1 ns later than a view of that kind said (run 17,
+  design review R24), which is why the group's views are now tables over the
+  pin slews (see Group timing views). A chip clock with a slow edge at
+  ``clk`` likewise makes this block's outputs later than its model says, by
+  an amount not measured here.
 - **Stream clock.** The receiver clocks from ``out_clk`` and needs no
   balance. ``out_valid``, ``out_i`` and ``out_q`` are stable for 10 ns before
   each rising edge of ``out_clk``, and the receiver must drive ``out_ready``
@@ -720,27 +725,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 17, scan stage
+     - group run 19, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 17, scan stage
+     - group run 19, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 17, scan stage
+     - group run 19, scan stage
    * - 16
      - CLK
      - 680
-     - top run 18, scan stage
+     - top run 19, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 18, scan stage
+     - top run 19, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 18, scan stage
+     - top run 19, scan stage
 
 The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -767,7 +772,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 18, the outermost supply line on each side.
+From the abstract of top run 19, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +802,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 18
+From the feed points of the top's power grid stage of run 19
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -834,12 +839,12 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 17
+     - 19
      - 0.112% (1.34 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 18
+     - 19
      - 0.905% (10.9 mV)
      - 0.829% (9.95 mV)
      - 1.5%
@@ -870,14 +875,14 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 17
+     - 19
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 18
-     - 163.6
+     - 19
+     - 163.5
      - test=workload, func mode
      - typ_1p20V_25C
      - 36.3 mW each
@@ -922,8 +927,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 17 (one instance)
-and top run 18.
+From the routing check of the sign-off reports of group run 19 (one instance)
+and top run 19.
 
 .. list-table::
    :header-rows: 1
@@ -936,16 +941,16 @@ and top run 18.
      - 0
    * - Metal2
      - 143,167
-     - 392,289
+     - 392,833
    * - Metal3
      - 143,546
-     - 723,264
+     - 711,412
    * - Metal4
      - 67,429
-     - 230,623
+     - 226,401
    * - Metal5
      - 7,174
-     - 613,213
+     - 559,946
    * - TopMetal1
      - 0
      - 0
@@ -969,7 +974,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 18, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 19, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -1005,7 +1010,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 18.
+Rising-edge clock-tree arcs from the timing views of top run 19.
 
 .. list-table::
    :header-rows: 1
@@ -1015,13 +1020,13 @@ Rising-edge clock-tree arcs from the timing views of top run 18.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 1.895 / 2.337
-     - 1.212 / 1.504
-     - 0.812 / 1.042
+     - 2.016 / 2.427
+     - 1.286 / 1.562
+     - 0.869 / 1.089
    * - ``hclk``
-     - 0.611 / 0.743
-     - 0.394 / 0.484
-     - 0.279 / 0.333
+     - 0.607 / 0.717
+     - 0.390 / 0.468
+     - 0.275 / 0.325
 
 .. END MODEL TABLE
 
@@ -1073,7 +1078,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 18 and group run 17.
+of top run 19 and group run 19.
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1090,7 @@ of top run 18 and group run 17.
      - ports not compared
    * - model read-back, slow
      - 462
-     - 0.0273
+     - 0.0270
      - 0
      - 12
    * - model read-back, typical
@@ -1098,12 +1103,12 @@ of top run 18 and group run 17.
      - 0.0113
      - 0
      - 12
-   * - hand-off SDCs alone, top run 18
+   * - hand-off SDCs alone, top run 19
      - 2,916
      - 0.0001
      - 0
      - -
-   * - hand-off SDCs alone, group run 17
+   * - hand-off SDCs alone, group run 19
      - 780
      - 0.0001
      - 0
@@ -1115,14 +1120,85 @@ The twelve ports not compared are the scan ports of the CLK_D2 and CLK_D4
 chains, whose budgets count from the divider gates that the model does not
 show. ``htrans[0]`` has no path, because the slave decodes only ``htrans[1]``.
 
+Group timing views
+------------------
+
+The top's flow and its sign-off run time each group through the group's own
+Liberty view, and the chip gets those views with the group's netlists for
+flat analysis. The top drives the group's pins far from ideal: each group's
+clock gate drives ``clk`` at about 0.26 ns of slew at the slow corner, and the
+data pins see 0 to 0.8 ns. The views are therefore tables over those slews:
+
+- Clock to output is a table over the ``clk`` or ``clk_d2`` slew and the
+  load, read at each output port without derates, because the top derates
+  it as a cell delay.
+- Setup and hold are tables over the data-pin and the clock-pin slew, read
+  with the group's 5% derates, because the top applies no derate to a check.
+- The tables span clock-pin slews of 0.01 to 0.7 ns and data-pin slews of
+  0.01 to 1.0 ns. Beyond them the timer extrapolates.
+- The clock tree paths, which the top's tree balances against, stay scalar
+  at the slews that the top gave in run 18 (``clk`` 0.258, 0.173 and
+  0.117 ns at the slow, typical and fast corners, ``clk_d2`` 0.041, 0.025 and
+  0.016 ns).
+- Output pins carry no capacitance, because the tables hold the group's own
+  wire behind each output.
+
+``make check-group-views`` reads the views back inside the top. For each of
+the four instances and every group pin, it times the worst setup and hold
+path through the pin, rise and fall, once for each capturing clock, through
+the view and in flat timing with the top's derates. It compares the arrival
+after each output, and the delay to the top's driver and the required time
+there before each input. The tolerance is 0.03 ns.
+
+From the tables of ``make check-group-views`` on run 19, the largest
+difference at each instance in ns (view less flat), over 416 to 420 compared
+rows each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``u_group0``
+     - ``u_group1``
+     - ``u_group2``
+     - ``u_group3``
+   * - func, slow
+     - +0.015
+     - +0.028
+     - -0.043 (``scan_out[3]``, over)
+     - -0.026
+   * - func, fast
+     - +0.008
+     - +0.012
+     - -0.014
+     - -0.010
+   * - shift, slow
+     - +0.015
+     - +0.028
+     - -0.043 (``scan_out[3]``, over)
+     - -0.026
+   * - shift, fast
+     - +0.008
+     - +0.012
+     - -0.014
+     - -0.010
+
+The one miss is an output with 0.116 pF of the group's own wire behind its
+port. The view stage's timer ignored a port load below that capacitance, so
+the view's clock-to-output table for such an output is flat up to it, and the
+view gives the output too early by about the delay of the top's own load.
+The top's sign-off and routed ECO time the groups through these views. The
+path behind ``scan_out[3]`` has 2.4 ns of output setup slack, and the error
+makes hold pessimistic there.
+
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict. The top of run 14 is not
-signed off: setup misses by 0.101 ns at the slow corner on 12 endpoints, the
-register file's frame counter and the CIC1 integrator adds. Slew,
-capacitance, fanout and clock-pin slew pass. The setup miss stands in
-``signoff/pending`` with its cause, and so do two of the project's own items:
+The runs table gives each level's sign-off verdict: both levels of run 19
+pass the sign-off command. The group views' read-back misses on one output
+(see Group timing views), and that miss is open in ``signoff/pending`` with
+its cause. Two more figures of the project's own stand beside the verdicts,
+and the second is open in ``signoff/pending`` too:
 
 - The item 7 report judges the launch and capture latency between CLK and
   each divided clock against 0.5 ns. The table gives its worst rows. The
@@ -1130,7 +1206,7 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 18, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 19, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
   every launch-to-capture skew within 0.5 ns``.
 
@@ -1146,42 +1222,42 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
        - CLK->CLK_D4
        - hold
        - 0.413
-       - 0.232
+       - 0.241
      * - top
        - CLK->CLK_D4
        - setup
-       - 0.400
-       - 0.160
+       - 0.388
+       - 0.162
      * - top
        - CLK_D4->CLK
        - hold
-       - 0.183
-       - 0.080
+       - 0.221
+       - 0.091
      * - top
        - CLK_D4->CLK
        - setup
-       - 0.321
-       - 0.204
+       - 0.402
+       - 0.258
      * - groups
        - CLK->CLK_D2
        - hold
-       - 0.384
-       - 0.179
+       - 0.340
+       - 0.142
      * - groups
        - CLK->CLK_D2
        - setup
-       - 0.165
-       - 0.081
+       - 0.172
+       - 0.073
      * - groups
        - CLK_D2->CLK
        - hold
-       - 0.082
-       - 0.034
+       - -0.015
+       - -0.003
      * - groups
        - CLK_D2->CLK
        - setup
-       - 0.294
-       - 0.120
+       - 0.425
+       - 0.167
 
   .. END ITEM 7 TABLE
 
@@ -1190,7 +1266,7 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 18, counted from the top's centre
+  From the flow's final reports of top run 19, counted from the top's centre
   trunk buffer or from each group's tap buffer, over the four groups.
 
   .. list-table::
@@ -1200,17 +1276,17 @@ capacitance, fanout and clock-pin slew pass. The setup miss stands in
        - slow (ns)
        - fast (ns)
      * - top CLK
-       - 1.849
-       - 0.791
+       - 1.913
+       - 0.822
      * - top CLK_D4
-       - 1.766
-       - 0.783
+       - 1.888
+       - 0.839
      * - group CLK
-       - 1.306 to 1.310
-       - 0.576 to 0.577
+       - 1.434 to 1.437
+       - 0.621 to 0.622
      * - group CLK_D2
-       - 1.483 to 1.502
-       - 0.630 to 0.636
+       - 1.605 to 1.634
+       - 0.675 to 0.684
 
   .. END NON-COMMON TABLE
 

@@ -248,3 +248,37 @@ strip's rows, from the flow's placement report.
      - 0 (main rules)
      - 557,754 um2 cells, 86.5% utilization (cells and groups over the core)
      - `top setup at synthesis <011-top-carries.rst>`_
+   * - E
+     - top
+     - run 18's build, the group views read back inside the top: run 18's
+       views, then views of the new stage from run 18's group
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - read-back 0.439 ns (run 18's views), 0.028 ns (new)
+     - `release 1.0 <012-release.rst>`_
+   * - 19
+     - group
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS), and with
+       ``--release`` (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to runs 7, 8, 14 and 17
+     - `release 1.0 <012-release.rst>`_
+   * - 19
+     - top
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS), and with
+       ``--release`` (SIGNOFF PASS); own checks fail on one row of the group
+       views' read-back (0.043 ns)
+     - +0.109
+     - 0
+     - +0.049 (fast, func and shift)
+     - 0
+     - 0 (main rules)
+     - 553,648 um2 cells (sign-off)
+     - `release 1.0 <012-release.rst>`_

@@ -1,9 +1,10 @@
-# Hand-off views of release 1.0
+# Hand-off views of run 19
 
 These files are generated. `make views item7` wrote them in run 19, the
-release run (one `make signoff` from a clean checkout of commit c3bbae5 with
-an empty build folder), and they are committed here as it wrote them, from
-`build/views/`. The sign-off configurations compare them with the views that
+candidate for release 1.0 (one `make signoff` from a clean checkout of commit
+c3bbae5 with an empty build folder), and they are committed here as it wrote
+them, from `build/views/`. The group's `views.txt` was written again from the
+same views by the corrected `flow/views/describe.py`. The sign-off configurations compare them with the views that
 each run builds (`[[rebuilt]]` in `signoff/cwbf_group.toml` and
 `signoff/cwbf_top.toml`), so a change that moves a view fails sign-off until
 the views here are released again.
