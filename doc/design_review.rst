@@ -250,10 +250,12 @@ item marked *open* does not exist or has not passed yet.
        modes, slow and fast, tolerance 0.03 ns. Run 18's view fails it (func
        slow 0.439 ns, 851 rows over); run 19: every row of the four instances within 0.028 ns slow
        and 0.014 ns fast except ``u_group2/scan_out[3]`` at the slow corner,
-       0.043 ns early through the view (*open*: the output tables are flat
+       0.043 ns early through the view (*open*: the output tables were flat
        below the group's own wire capacitance behind an output, because the
-       view stage's timer ignored a port load smaller than it; in
-       ``signoff/pending``)
+       view stage's timer took the larger of the port load and that
+       capacitance; the stage now sets the load on top of the wire, and trial
+       F on run 19's build passes at 0.029 ns slow and 0.013 ns fast, but
+       the release run has not been made again)
    * - R25
      - write_timing_model leaves the derates out of its setup and hold arcs,
        and the top derates no check arc, so the group's 5% OCV on its input

@@ -1189,7 +1189,10 @@ the view's clock-to-output table for such an output is flat up to it, and the
 view gives the output too early by about the delay of the top's own load.
 The top's sign-off and routed ECO time the groups through these views. The
 path behind ``scan_out[3]`` has 2.4 ns of output setup slack, and the error
-makes hold pessimistic there.
+makes hold pessimistic there. The view stage now sets each output's load on
+top of that wire; views so written from run 19's group read back within
+0.029 ns inside run 19's top (trial F in the runs table), but no top has been
+built on them yet.
 
 Open items
 ----------

@@ -77,9 +77,11 @@ Open
 
 - The group views' read-back miss on ``u_group2/scan_out[3]`` (0.043 ns at
   the slow corner), in ``signoff/pending`` with its cause: the view stage's
-  measured output tables are flat below the group's own wire capacitance
-  behind an output. The fix changes the group views, so the release run must
-  be made again.
+  measured output tables were flat below the group's own wire capacitance
+  behind an output. The stage now sets each output's load on top of that
+  wire, and the read-back of views so written passes inside run 19's top
+  (trial F, 0.029 ns slow). The fix changes the group views, so the release
+  run must be made again.
 - The non-common clock latency, over its 1.5 ns budget at the top (CLK
   1.913 ns, CLK_D4 1.888 ns) and in the groups' CLK_D2 (1.605 to 1.634 ns),
   is in ``signoff/pending`` with its cause. The item 7 report, which judges

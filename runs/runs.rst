@@ -259,6 +259,17 @@ strip's rows, from the flow's placement report.
      - not run
      - read-back 0.439 ns (run 18's views), 0.028 ns (new)
      - `release 1.0 <012-release.rst>`_
+   * - F
+     - top
+     - run 19's build, the group views written again with each output's load
+       set on top of its own wire, read back in functional mode
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - read-back 0.029 ns slow, 0.013 ns fast (pass)
+     - `release 1.0 <012-release.rst>`_
    * - 19
      - group
      - GDS, whole sign-off from a clean checkout (SIGNOFF PASS), and with

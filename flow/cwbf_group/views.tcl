@@ -157,18 +157,28 @@ foreach clock_slew $clock_slews {
 }
 
 # CLOCK TO OUTPUT, MEASURED
-# write_timing_model's clock-to-output tables rise too steeply with the load
-# (1.27 against 0.96 ns/pF on beam_sum[3] at the slow corner), which left the
-# view up to 0.09 ns late on a long top net in a read-back trial on run 18.
-# The arrival and slew at each output port are read here for each clock-pin
-# slew and each load of the models' load axis. Below about 0.03 pF the port's
-# load did not move the arrival in this session (beam_sum[5], slow corner), so
-# the tables are flat there. The top derates these arcs as cell delays, so
-# they are measured without the group's derates; the setup and hold arcs keep
-# them, and so do the clock tree paths, as the top's tree was balanced on them.
+# With write_timing_model's own clock-to-output tables and output pin
+# capacitance, the view was up to 0.1 ns late in a read-back trial on run 18.
+# The arrival and slew at each output port are read here instead, for each
+# clock-pin slew and each load of the models' load axis, and the view's
+# output pins carry no capacitance. The top derates these arcs as cell
+# delays, so they are measured without the group's derates; the setup and
+# hold arcs keep them, and so do the clock tree paths, as the top's tree was
+# balanced on them.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set loads {0.00100 0.09360 0.15600 0.25920 0.43200 0.72000 1.20000}
+# The timer takes the larger of a port's load and the net's own extracted
+# capacitance, not their sum: scan_out[3], with 0.116 pF of wire inside the
+# group, did not move from 0 to 0.12 pF of port load. Each load is therefore
+# set on top of the wire, as write_timing_model gives it for the output pin.
+set source [open $grid/base.lib]
+set wire_capacitance {}
+foreach {match name capacitance} [regexp -all -inline \
+    {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} [read $source]] {
+  dict set wire_capacitance $name $capacitance
+}
+close $source
 set measured [open $grid/outputs.tsv w]
 puts $measured [join {port clock clock_slew load edge arrival_ns slew_ns} "\t"]
 set_input_transition [dict get $base data] $data_ports
@@ -176,7 +186,10 @@ foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports $clock_ports]
   foreach port [all_outputs] {
     foreach load $loads {
-      set_load $load $port
+      if {![dict exists $wire_capacitance [get_name $port]]} {
+        error "no output pin [get_name $port] in $grid/base.lib"
+      }
+      set_load [expr {$load + [dict get $wire_capacitance [get_name $port]]}] $port
       foreach clock_port $clock_ports {
         set clock [dict get $port_clocks $clock_port]
         foreach edge {rise fall} {

@@ -37,8 +37,13 @@ sign-off run compares them with the ones it builds.
 
 Still open:
 
-- The read-back miss above, in `signoff/pending` with its cause. Its fix
-  changes the group views, so the release run must be made again.
+- The read-back miss above, in `signoff/pending` with its cause. The view
+  stage now sets each output's load on top of the group's own wire, and with
+  views written so from run 19's group the read-back passes inside run 19's
+  top (trial F, functional mode: 0.029 ns slow, 0.013 ns fast). The top must
+  be built again on those views, so the release run must be made again, and
+  until then the committed views of run 19 differ from what the view stage
+  writes.
 - The non-common clock latency, over its 1.5 ns budget at the top (1.91 ns)
   and in the groups' CLK_D2 (up to 1.63 ns), in `signoff/pending`.
 - The kit's extra DRC rules on run 19's top: started on run 19's GDS at 14:34 with a patience of six hours, and not ended when this landed (on run 18's top a trial had not ended after the default three hours).
