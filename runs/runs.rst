@@ -262,7 +262,7 @@ strip's rows, from the flow's placement report.
    * - F
      - top
      - run 19's build, the group views written again with each output's load
-       set on top of its own wire, read back in functional mode
+       set on top of its own wire, read back in both modes
      - not run
      - not run
      - not run

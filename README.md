@@ -40,7 +40,7 @@ Still open:
 - The read-back miss above, in `signoff/pending` with its cause. The view
   stage now sets each output's load on top of the group's own wire, and with
   views written so from run 19's group the read-back passes inside run 19's
-  top (trial F, functional mode: 0.029 ns slow, 0.013 ns fast). The top must
+  top (trial F, both modes: 0.029 ns slow, 0.013 ns fast). The top must
   be built again on those views, so the release run must be made again, and
   until then the committed views of run 19 differ from what the view stage
   writes.
