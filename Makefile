@@ -210,7 +210,8 @@ ci-flow:
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, the
-# project's own checks and the hand-off views. The group's sign-off runs
+# project's own checks, the stricter antenna deck on the top (beside the own
+# checks) and the hand-off views. The group's sign-off runs
 # beside the top's flow, which needs only the group's views; the top's
 # sign-off reads the group's report and compares the hand-off views with the
 # committed ones, so it waits for both. Runs repeat exactly
@@ -231,8 +232,12 @@ signoff:
 	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory views item7 || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
+	( $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/signoff/antenna-strict.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/antenna-strict.status ) & \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
+	wait; cat $(BUILD)/signoff/antenna-strict.log; \
+	test "$$(cat $(BUILD)/signoff/antenna-strict.status)" = 0 || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW
