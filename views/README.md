@@ -1,13 +1,16 @@
-# Hand-off views of run 19
+# Hand-off views of release 1.0
 
-These files are generated. `make views item7` wrote them in run 19, the
-candidate for release 1.0 (one `make signoff` from a clean checkout of commit
-c3bbae5 with an empty build folder), and they are committed here as it wrote
-them, from `build/views/`. The group's `views.txt` was written again from the
-same views by the corrected `flow/views/describe.py`. The sign-off configurations compare them with the views that
-each run builds (`[[rebuilt]]` in `signoff/cwbf_group.toml` and
-`signoff/cwbf_top.toml`), so a change that moves a view fails sign-off until
-the views here are released again.
+These files are generated. `make views item7` wrote them in run 20, which
+built both levels from a clean checkout of commit ed64a59 with an empty build
+folder (`make group-final group-views GROUP_THREADS=5`, `make top-final
+TOP_THREADS=10`, `make views item7`), and they are committed here as it wrote
+them, from `build/views/`. The commits after ed64a59 change no input of a
+flow or view stage. The release run, one `make signoff` of the commit
+that adds them, builds them again from committed files alone, and its
+sign-off runs compare the two (`[[rebuilt]]` in `signoff/cwbf_group.toml`
+and `signoff/cwbf_top.toml`), so a change that moves a view fails sign-off
+until the views here are released again. The runs are recorded in
+`runs/013-release.rst`.
 
 | file | contents |
 |---|---|
