@@ -90,6 +90,10 @@ def main():
     parser.add_argument("--strip")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
+    # KLayout resolves a relative report path from the input GDS's folder, so
+    # every path handed to it is made absolute.
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
 
     pdk_root = os.environ.get("PDK_ROOT")
     if not pdk_root:
