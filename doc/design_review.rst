@@ -48,9 +48,9 @@ item marked *open* does not exist or has not passed yet.
      - Dividers are integrated clock gates with CLK registers as enables, and
        CLK passes an identical gate
      - item 7 report, ``make check-item7``, at both corners on the routed
-       top: run 19 (the release run), every row passes:
-       top CLK to CLK_D4 0.413 ns slow and 0.241 ns fast, CLK_D4 to CLK
-       0.402 and 0.258 ns, group rows at most 0.425 ns slow and 0.167 ns
+       top: run 21 (the release run), every row passes:
+       top CLK to CLK_D4 0.499 ns slow and 0.307 ns fast, CLK_D4 to CLK
+       0.295 and 0.138 ns, group rows at most 0.488 ns slow and 0.213 ns
        fast
    * - R4
      - Clocks split at the clock generator leave about 2 ns of non-common
@@ -60,9 +60,9 @@ item marked *open* does not exist or has not passed yet.
        gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
        0.2 ns after CLK at the registers
      - item 7 report with OCV, ``make check-item7``; flat timing,
-       ``make check-flat-timing``; flat timing passes on run 19 (func slow
-       setup +0.109 ns). The non-common latency of run 19 is 1.91 ns at the
-       top and up to 1.63 ns in the groups' CLK_D2 against the 1.5 ns budget
+       ``make check-flat-timing``; flat timing passes on run 21 (func slow
+       setup +0.105 ns). The non-common latency of run 21 is 1.88 ns at the
+       top and up to 1.62 ns in the groups' CLK_D2 against the 1.5 ns budget
        (*open*, in ``signoff/pending``); the item 7 report, which judges the
        skew that the budget bounds, passes
    * - R5
@@ -76,7 +76,7 @@ item marked *open* does not exist or has not passed yet.
        ``A_ADDR`` needs 1.00 ns (slow) and 0.42 ns (fast)
      - minor
      - Hold-buffer estimate of two or three delay cells per SRAM input
-     - hold-buffer area script, ``make check-areas`` (run 19: 1.59% on the group, 0.47% on the top)
+     - hold-buffer area script, ``make check-areas`` (run 21: 1.59% on the group, 0.44% on the top)
    * - R7
      - ``mod_bit`` budget counted from the pad would move hold by the whole
        insertion delay
@@ -84,8 +84,8 @@ item marked *open* does not exist or has not passed yet.
      - The chip's tree balances the modulators' clock to this block's
        insertion delay; the budget counts from the mean arrival
      - ``mod_bit`` hold at the fast corner in sign-off and flat timing
-       (both pass on run 19: the sign-off command's
-       worst hold, elsewhere, is +0.049 ns and flat timing's on CLK at the fast
+       (both pass on run 21: the sign-off command's
+       worst hold, elsewhere, is +0.051 ns and flat timing's on CLK at the fast
        corner +0.084 ns)
    * - R8
      - ``rst_n`` during a bridge access hangs the bus and later performs a
@@ -229,8 +229,8 @@ item marked *open* does not exist or has not passed yet.
      - Each group's copy is clocked from a CLK leaf and a delay cell at the
        middle of that group's CLK and CLK_D2 registers, as the CLK_D4 reset
        stages are (R17)
-     - item 7 report (each group instance, both corners); run 19: every group
-       row at most 0.425 ns slow and 0.167 ns fast
+     - item 7 report (each group instance, both corners); run 21: every group
+       row at most 0.488 ns slow and 0.213 ns fast
    * - R24
      - The group's timing view gave its clock-to-output arcs over the output
        load alone, not the slew at its clk pin, which the group's clock gate
@@ -247,15 +247,15 @@ item marked *open* does not exist or has not passed yet.
        carry no capacitance
      - ``make check-group-views`` (in ``make own-checks``): every group
        pin of the four instances through the view against flat timing, both
-       modes, slow and fast, tolerance 0.03 ns. Run 18's view fails it (func
-       slow 0.439 ns, 851 rows over); run 19: every row of the four instances within 0.028 ns slow
-       and 0.014 ns fast except ``u_group2/scan_out[3]`` at the slow corner,
-       0.043 ns early through the view (*open*: the output tables were flat
-       below the group's own wire capacitance behind an output, because the
-       view stage's timer took the larger of the port load and that
-       capacitance; the stage now sets the load on top of the wire, and trial
-       F on run 19's build passes at 0.029 ns slow and 0.013 ns fast, but
-       the release run has not been made again)
+       modes, slow, fast and typical, tolerance 0.03 ns. Run 18's view fails
+       it (func slow 0.439 ns, 851 rows over). Run 19 failed on
+       ``u_group2/scan_out[3]`` at the slow corner, 0.043 ns early through
+       the view: the output tables were flat below the group's own wire
+       capacitance behind an output, because the view stage's timer took the
+       larger of the port load and that capacitance. The stage now sets the
+       load on top of the wire, and run 21 (the release run) passes: every
+       row of the four instances within 0.028 ns slow, 0.012 ns fast and
+       0.017 ns typical
    * - R25
      - write_timing_model leaves the derates out of its setup and hold arcs,
        and the top derates no check arc, so the group's 5% OCV on its input
@@ -301,10 +301,12 @@ item marked *open* does not exist or has not passed yet.
        stay scalar at the clock-pin slew of run 18 (0.258 ns slow for CLK),
        and nothing reads them back: 0.5 ns added to them passed the
        read-back. They move about 0.33 ns per ns of clock-pin slew. Only the
-       slow and fast views are read back, not the typical one. At top loads
+       slow and fast views were read back, not the typical one (the read-back
+       now covers the typical corner too, and passes on run 21). At top loads
        under 0.02 pF the view's outputs are up to 0.026 ns late (slow), within
        the tolerance but on the side that flatters hold
      - minor
-     - *open*: not changed. A wrong clock tree path shows in the flat
-       latency, skew and item 7 checks, which time the groups' own trees
+     - *open* for the clock tree paths: not changed. A wrong clock tree path
+       shows in the flat latency, skew and item 7 checks, which time the
+       groups' own trees
      - ``make check-clocks``, ``make check-item7``

@@ -25,11 +25,11 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 19
+     - 21
      - SIGNOFF PASS
      - none
    * - top
-     - 19
+     - 21
      - SIGNOFF PASS
      - none
 
@@ -70,9 +70,10 @@ file is read from the final databases as they stand.
        clock, at both sign-off corners
 
 The small views of release 1.0 (both levels' LEF, Liberty, stand-alone SDCs
-and ``views.txt``, and ``item7.txt``) are committed in ``views/`` as run 19
-wrote them, and every sign-off run compares them with the views it builds.
-GDS, SPEF and netlists are rebuilt from the release commit by ``make views``.
+and ``views.txt``, and ``item7.txt``) are committed in ``views/`` as run 20
+wrote them; run 21, the release run, built them again equal, and every
+sign-off run compares them with the views it builds. GDS, SPEF and netlists
+are rebuilt from the release commit by ``make views``.
 
 Pins
 ----
@@ -81,7 +82,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 19, and from the
+at the slow corner, as ``make views`` wrote them from run 21, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -513,7 +514,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 19 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 21 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -523,23 +524,23 @@ From the flow's final reports of top run 19 (``6_final_slow_report.txt`` and
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.302 / 2.349 / 2.482
-     - 0.972 / 0.986 / 1.041
+     - 2.278 / 2.319 / 2.430
+     - 0.950 / 0.968 / 1.016
    * - CLK, groups
-     - 2.203 / - / 2.450
-     - 0.936 / - / 1.057
+     - 2.197 / - / 2.453
+     - 0.930 / - / 1.056
    * - CLK_D2, groups
-     - 2.456 / - / 2.567
-     - 1.028 / - / 1.081
+     - 2.454 / - / 2.563
+     - 1.022 / - / 1.079
    * - CLK_D4, top
-     - 2.181 / 2.324 / 2.592
-     - 0.925 / 1.003 / 1.145
+     - 2.192 / 2.313 / 2.710
+     - 0.935 / 0.994 / 1.221
    * - HCLK, top
-     - 0.844 / 0.925 / 0.951
-     - 0.360 / 0.396 / 0.409
+     - 0.851 / 0.934 / 0.966
+     - 0.365 / 0.396 / 0.409
    * - CLK_D4 at the ``out_clk`` port buffer
-     - 2.298
-     - 0.980
+     - 2.313
+     - 0.984
 
 .. END LATENCY TABLE
 
@@ -549,7 +550,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 19
+From the tables of ``make check-clocks`` on top run 21
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -563,22 +564,22 @@ pin of both levels.
      - limit (ns)
    * - CLK
      - 9,072
-     - 2.606
-     - 1.109
+     - 2.579
+     - 1.108
      - 6.0
    * - CLK_D2
      - 264
-     - 2.715
-     - 1.138
+     - 2.716
+     - 1.139
      - 6.5
    * - CLK_D4
      - 2,660
-     - 2.721
-     - 1.203
+     - 2.846
+     - 1.282
      - 6.5
    * - HCLK
      - 91
-     - 0.998
+     - 1.014
      - 0.430
      - 2.7
 
@@ -592,7 +593,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-19, whose means agree with the sign-off report's.
+21, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -603,19 +604,19 @@ From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
      - fast, mean (reference) (ns)
      - register clock pins
    * - CLK
-     - 2.349 (2.2316 to 2.4665)
-     - 1.478 (1.4045 to 1.5523)
-     - 0.986 (0.9370 to 1.0357)
+     - 2.319 (2.2042 to 2.4362)
+     - 1.459 (1.3871 to 1.5332)
+     - 0.968 (0.9195 to 1.0163)
      - 680
    * - CLK_D4
-     - 2.324 (2.2076 to 2.4399)
-     - 1.484 (1.4094 to 1.5578)
-     - 1.003 (0.9526 to 1.0529)
+     - 2.313 (2.1974 to 2.4287)
+     - 1.475 (1.4008 to 1.5483)
+     - 0.995 (0.9448 to 1.0442)
      - 2,660
    * - HCLK
-     - 0.925 (0.8932 to 0.9872)
-     - 0.591 (0.5705 to 0.6305)
-     - 0.396 (0.3797 to 0.4197)
+     - 0.934 (0.8942 to 0.9883)
+     - 0.595 (0.5685 to 0.6283)
+     - 0.396 (0.3759 to 0.4155)
      - 91
 
 .. END REFERENCE TABLE
@@ -725,27 +726,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 19, scan stage
+     - group run 21, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 19, scan stage
+     - group run 21, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 19, scan stage
+     - group run 21, scan stage
    * - 16
      - CLK
      - 680
-     - top run 19, scan stage
+     - top run 21, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 19, scan stage
+     - top run 21, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 19, scan stage
+     - top run 21, scan stage
 
 The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -772,7 +773,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 19, the outermost supply line on each side.
+From the abstract of top run 21, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +803,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 19
+From the feed points of the top's power grid stage of run 21
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -839,13 +840,13 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 19
+     - 21
      - 0.112% (1.34 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 19
-     - 0.905% (10.9 mV)
+     - 21
+     - 0.906% (10.9 mV)
      - 0.829% (9.95 mV)
      - 1.5%
    * - both levels
@@ -875,14 +876,14 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 19
+     - 21
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 19
-     - 163.5
+     - 21
+     - 163.7
      - test=workload, func mode
      - typ_1p20V_25C
      - 36.3 mW each
@@ -927,8 +928,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 19 (one instance)
-and top run 19.
+From the routing check of the sign-off reports of group run 21 (one instance)
+and top run 21.
 
 .. list-table::
    :header-rows: 1
@@ -941,16 +942,16 @@ and top run 19.
      - 0
    * - Metal2
      - 143,167
-     - 392,833
+     - 393,882
    * - Metal3
      - 143,546
-     - 711,412
+     - 723,306
    * - Metal4
      - 67,429
-     - 226,401
+     - 218,547
    * - Metal5
      - 7,174
-     - 559,946
+     - 583,448
    * - TopMetal1
      - 0
      - 0
@@ -974,7 +975,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 19, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 21, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -1010,7 +1011,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 19.
+Rising-edge clock-tree arcs from the timing views of top run 21.
 
 .. list-table::
    :header-rows: 1
@@ -1020,13 +1021,13 @@ Rising-edge clock-tree arcs from the timing views of top run 19.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 2.016 / 2.427
-     - 1.286 / 1.562
-     - 0.869 / 1.089
+     - 2.016 / 2.534
+     - 1.282 / 1.654
+     - 0.870 / 1.162
    * - ``hclk``
-     - 0.607 / 0.717
-     - 0.390 / 0.468
-     - 0.275 / 0.325
+     - 0.610 / 0.727
+     - 0.393 / 0.472
+     - 0.278 / 0.323
 
 .. END MODEL TABLE
 
@@ -1078,7 +1079,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 19 and group run 19.
+of top run 21 and group run 21.
 
 .. list-table::
    :header-rows: 1
@@ -1090,25 +1091,25 @@ of top run 19 and group run 19.
      - ports not compared
    * - model read-back, slow
      - 462
-     - 0.0270
+     - 0.0274
      - 0
      - 12
    * - model read-back, typical
      - 462
-     - 0.0173
+     - 0.0175
      - 0
      - 12
    * - model read-back, fast
      - 462
-     - 0.0113
+     - 0.0114
      - 0
      - 12
-   * - hand-off SDCs alone, top run 19
+   * - hand-off SDCs alone, top run 21
      - 2,916
      - 0.0001
      - 0
      - -
-   * - hand-off SDCs alone, group run 19
+   * - hand-off SDCs alone, group run 21
      - 780
      - 0.0001
      - 0
@@ -1141,7 +1142,8 @@ data pins see 0 to 0.8 ns. The views are therefore tables over those slews:
   0.117 ns at the slow, typical and fast corners, ``clk_d2`` 0.041, 0.025 and
   0.016 ns).
 - Output pins carry no capacitance, because the tables hold the group's own
-  wire behind each output.
+  wire behind each output: each load of a table is set on top of that wire
+  when the table is measured, so a table rises from its first load on.
 
 ``make check-group-views`` reads the views back inside the top. For each of
 the four instances and every group pin, it times the worst setup and hold
@@ -1150,58 +1152,124 @@ the view and in flat timing with the top's derates. It compares the arrival
 after each output, and the delay to the top's driver and the required time
 there before each input. The tolerance is 0.03 ns.
 
-From the tables of ``make check-group-views`` on run 19, the largest
-difference at each instance in ns (view less flat), over 416 to 420 compared
-rows each:
+From the tables of ``make check-group-views`` on run 21, the release run, the
+largest difference at each instance in ns (view less flat), over 420 compared
+rows each in functional mode and 416 in shift mode. Both modes give the same
+figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode, corner
+   * - corner
      - ``u_group0``
      - ``u_group1``
      - ``u_group2``
      - ``u_group3``
-   * - func, slow
-     - +0.015
+   * - slow
+     - +0.017
      - +0.028
-     - -0.043 (``scan_out[3]``, over)
-     - -0.026
-   * - func, fast
-     - +0.008
+     - +0.019
+     - +0.022
+   * - fast
+     - +0.009
      - +0.012
-     - -0.014
-     - -0.010
-   * - shift, slow
-     - +0.015
-     - +0.028
-     - -0.043 (``scan_out[3]``, over)
-     - -0.026
-   * - shift, fast
-     - +0.008
+     - +0.009
+     - +0.010
+   * - typical
+     - +0.010
+     - +0.017
      - +0.012
-     - -0.014
-     - -0.010
+     - +0.014
 
-The one miss is an output with 0.116 pF of the group's own wire behind its
-port. The view stage's timer ignored a port load below that capacitance, so
-the view's clock-to-output table for such an output is flat up to it, and the
-view gives the output too early by about the delay of the top's own load.
-The top's sign-off and routed ECO time the groups through these views. The
-path behind ``scan_out[3]`` has 2.4 ns of output setup slack, and the error
-makes hold pessimistic there. The view stage now sets each output's load on
-top of that wire; views so written from run 19's group read back within
-0.029 ns inside run 19's top (trial F in the runs table), but no top has been
-built on them yet.
+Every row lies within the 0.03 ns tolerance, and the largest are late through
+the view (``beam_sum[5]`` and ``cfg_rdata[12]``), which is the side that
+does not flatter setup. The thinnest margin is 0.002 ns at ``u_group1``'s
+``beam_sum[5]``, slow. Run 19's view, whose output tables were flat below the
+group's own wire behind an output, read ``u_group2/scan_out[3]`` 0.043 ns
+early; the view stage now sets each table's load on top of that wire.
+
+The views hold for clock-pin slews of 0.01 to 0.7 ns and data-pin slews of
+0.01 to 1.0 ns (each group ``views.txt``). The top's group clock gates
+drove the ``clk`` pins at 0.255 to 0.261 ns at the slow corner in run 18 (flat
+timing at the groups' first clock buffers), inside that range; the slew at
+the pins of run 21 was not measured on its own, but the read-back above
+times the views at the slews that run 21's top gives.
+
+Fill, density and antennas
+--------------------------
+
+The block's GDS carries no metal fill and no Activ or GatPoly fill; its
+rows hold only the kit's filler cells. The kit's density deck (``density.drc``),
+run on the hand-off GDS of top run 21, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - limits
+     - markers
+   * - Activ
+     - 30.8%
+     - 35 to 55%
+     - global minimum (AFil.g)
+   * - GatPoly
+     - 19.8%
+     - at least 15%
+     - none
+   * - Metal1
+     - 26.1%
+     - 35 to 60%
+     - global minimum (M1.j), 2 windows (M1Fil.h)
+   * - Metal2
+     - 12.6%
+     - 35 to 60%
+     - global minimum (M2.j), 21 windows (M2Fil.h)
+   * - Metal3
+     - 14.8%
+     - 35 to 60%
+     - global minimum (M3.j), 21 windows (M3Fil.h)
+   * - Metal4
+     - 11.4%
+     - 35 to 60%
+     - global minimum (M4.j), 21 windows (M4Fil.h)
+   * - Metal5
+     - 9.2%
+     - 35 to 60%
+     - global minimum (M5.j), 21 windows (M5Fil.h)
+   * - TopMetal1
+     - 7.8%
+     - 25 to 70%
+     - global minimum (TM1.c)
+   * - TopMetal2
+     - 22.7%
+     - 25 to 70%
+     - global minimum (TM2.c)
+
+94 markers in all (14.6 min at 2 threads).
+
+The global minima fail on every layer but GatPoly, and so do the 800 um
+windows of Metal1 to Metal5 (M1Fil.h to M5Fil.h), so the chip's fill step
+must fill over the block on each layer. Nothing here has been run with fill in place: the fill's effect on
+the block's timing, through the added capacitance, is not measured.
+
+The groups' abstract carries no antenna values, so the top's flow places an
+antenna diode (``sg13g2_antennanp``) beside each group input and beside each
+gate that a group drives. The kit's antenna deck counts a diode anywhere on a
+net, even one that only a higher metal joins; ``make check-antenna-strict``
+runs a copy that counts a diode only at the metal steps that already join it,
+on the GDS that the top's sign-off run checked. On run 21 it finds no marker
+(no marker in 31 rule checks, 20.3 min at 4 threads). Without the diodes (``make check-antenna-strict-fault``, on run
+19's GDS) it finds 22 (Ant.b on Metal4 to TopMetal2). The chip's own nets
+that reach the block's pins are the chip's to check.
 
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict: both levels of run 19
-pass the sign-off command. The group views' read-back misses on one output
-(see Group timing views), and that miss is open in ``signoff/pending`` with
-its cause. Two more figures of the project's own stand beside the verdicts,
-and the second is open in ``signoff/pending`` too:
+The runs table gives each level's sign-off verdict: both levels of run 21
+pass the sign-off command, and the project's own checks pass on it. Two
+figures of the project's own stand beside the verdicts, and the second is
+open in ``signoff/pending``:
 
 - The item 7 report judges the launch and capture latency between CLK and
   each divided clock against 0.5 ns. The table gives its worst rows. The
@@ -1209,7 +1277,7 @@ and the second is open in ``signoff/pending`` too:
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 19, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 21, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
   every launch-to-capture skew within 0.5 ns``.
 
@@ -1224,43 +1292,43 @@ and the second is open in ``signoff/pending`` too:
      * - top
        - CLK->CLK_D4
        - hold
-       - 0.413
-       - 0.241
+       - 0.499
+       - 0.307
      * - top
        - CLK->CLK_D4
        - setup
-       - 0.388
-       - 0.162
+       - 0.417
+       - 0.154
      * - top
        - CLK_D4->CLK
        - hold
-       - 0.221
-       - 0.091
+       - 0.295
+       - 0.106
      * - top
        - CLK_D4->CLK
        - setup
-       - 0.402
-       - 0.258
+       - 0.262
+       - 0.138
      * - groups
        - CLK->CLK_D2
        - hold
-       - 0.340
-       - 0.142
+       - 0.488
+       - 0.213
      * - groups
        - CLK->CLK_D2
        - setup
-       - 0.172
-       - 0.073
+       - 0.112
+       - 0.049
      * - groups
        - CLK_D2->CLK
        - hold
-       - -0.015
+       - -0.016
        - -0.003
      * - groups
        - CLK_D2->CLK
        - setup
-       - 0.425
-       - 0.167
+       - 0.419
+       - 0.166
 
   .. END ITEM 7 TABLE
 
@@ -1269,7 +1337,7 @@ and the second is open in ``signoff/pending`` too:
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 19, counted from the top's centre
+  From the flow's final reports of top run 21, counted from the top's centre
   trunk buffer or from each group's tap buffer, over the four groups.
 
   .. list-table::
@@ -1279,17 +1347,17 @@ and the second is open in ``signoff/pending`` too:
        - slow (ns)
        - fast (ns)
      * - top CLK
-       - 1.913
-       - 0.822
+       - 1.879
+       - 0.804
      * - top CLK_D4
-       - 1.888
-       - 0.839
+       - 1.873
+       - 0.830
      * - group CLK
-       - 1.434 to 1.437
-       - 0.621 to 0.622
+       - 1.431 to 1.440
+       - 0.621 to 0.623
      * - group CLK_D2
-       - 1.605 to 1.634
-       - 0.675 to 0.684
+       - 1.609 to 1.624
+       - 0.676 to 0.681
 
   .. END NON-COMMON TABLE
 

@@ -2,14 +2,23 @@ Release note
 ============
 
 Release 1.0 is the hand-off that the chip team takes at its floorplan
-freeze. Its candidate is run 19, one ``make signoff`` from a clean checkout
-of commit c3bbae5 with an empty build folder, with ``signoff run
---release`` at each level on that build from commit aa65f45, which adds to
-c3bbae5 only the views that run 19 wrote (``views/``), their comparison in
-the sign-off configurations (``[[rebuilt]]``) and run 19's figures; no input
-of a flow stage differs. Both levels pass the sign-off command, but one of
-the project's own checks fails on run 19 (the group views' read-back, below),
-so release 1.0 is not cut yet.
+freeze. Its release commit is 7c79fa3, and its release run is run 21: one
+``make signoff`` from a clean checkout of 7c79fa3 with an empty build folder.
+``signoff run --release`` then ran at each level on run 21's build from
+commit 6d1090b, which adds to 7c79fa3 only run 21's figures in
+``runs/signoff.csv``; no input of a flow or view stage differs. Both levels
+pass the sign-off command in run 21 and with ``--release``, the committed
+views equal the ones run 21 built, and the project's own checks, the scan
+shift simulations, the four-state check and the unit benches pass on it, so
+release 1.0 is cut on run 21.
+
+``make signoff`` itself ended run 21 with exit status 2: the stricter
+antenna check, added beside the own checks for this release, could not
+write its report, because the script handed KLayout a relative path, which
+KLayout reads from the GDS's folder. The check failed, as a check that cannot
+run must. Commit b6fbd4d gives KLayout absolute paths, changes nothing that
+a flow or view stage reads, and the check then passed on run 21's build
+(no marker in 31 rule checks, 20.3 min at 4 threads).
 
 Contents
 --------
@@ -25,26 +34,29 @@ Contents
 - The flow for both levels (``flow/``): synthesis, floorplan, scan, power
   grid, placement by clock domain at the top, clock trees, routing, the
   routed ECO, GDS, and the hand-off views (``make views``, ``make item7``).
-- The small hand-off views of run 19 (``views/``): each level's LEF, Liberty
-  at three corners, stand-alone SDC per mode and corner and ``views.txt``,
-  and the item 7 report. GDS, SPEF and netlists are rebuilt by ``make
-  views`` (see ``views/README.md``).
+- The small hand-off views (``views/``): each level's LEF, Liberty at three
+  corners, stand-alone SDC per mode and corner and ``views.txt``, and the
+  item 7 report. Run 20 wrote them from a clean build of ed64a59, whose flow
+  and view stages are those of the release commit, and run 21 built them
+  again equal (the sign-off runs' ``[[rebuilt]]`` comparison). GDS, SPEF and
+  netlists are rebuilt by ``make views`` (see ``views/README.md``).
 - The specification, interface description, design review, integration
   notes and this note (``doc/``), and the run records (``runs/``).
 
-Changes since runs 17 and 18
-----------------------------
+Changes since run 19
+--------------------
 
-- The group's timing views are tables over the slew at the group's clock
-  and data pins, with the group's derates in their setup and hold arcs
-  (design review R24, R25). The top's flow, ECO and sign-off time the
-  groups through them.
-- ``make check-group-views`` reads the group views back inside the top at
-  every group pin against flat timing, and is part of ``make own-checks``.
-- ``make signoff`` writes the hand-off views before the top's sign-off run,
-  which compares them with the committed ones.
+- The group's view stage sets each output's load on top of the group's own
+  wire behind the port, so the measured clock-to-output tables no longer
+  stay flat up to that wire (the read-back miss of run 19 on
+  ``u_group2/scan_out[3]``).
+- ``make check-group-views`` reads the group views back at the typical
+  corner as well as the slow and fast ones.
+- ``make check-antenna-strict`` runs the kit's antenna deck with a diode
+  counted only at the metal steps that join it, on the top's checked GDS,
+  beside the own checks in ``make signoff``.
 
-Sign-off state of run 19
+Sign-off state of run 21
 ------------------------
 
 .. list-table::
@@ -54,52 +66,54 @@ Sign-off state of run 19
      - sign-off command
      - project's own checks
    * - ``cwbf_group``
-     - SIGNOFF PASS, 29 checks; with ``--release`` SIGNOFF PASS, 31 checks
-       (run 19, figure for figure as run 17)
-     - pass, with every group row of the item 7 report (at most 0.425 ns
-       slow, 0.167 ns fast)
+     - SIGNOFF PASS, 30 checks; with ``--release`` SIGNOFF PASS, 31 checks
+       (run 21, figure for figure as runs 17 and 19)
+     - pass, with every group row of the item 7 report (at most 0.488 ns
+       slow, 0.213 ns fast)
    * - ``cwbf_top``
-     - SIGNOFF PASS, 30 checks: setup +0.109 ns, hold +0.049 ns; with
-       ``--release`` SIGNOFF PASS, 32 checks, the comparison of the committed views and the recorded figures included
-     - fail in one item: the group views' read-back finds
-       ``u_group2/scan_out[3]`` 0.043 ns early through the slow view
-       (tolerance 0.03 ns). Flat timing in both modes at the slow and fast
-       corners (func slow setup +0.116 ns), the item 7 report on every row
-       (top 0.413 and 0.402 ns slow), clock skew and insertion delay,
-       hold-buffer area, utilization and TopMetal2 spacing pass, and so do
-       the scan shift simulations of all twenty chains, the four-state check and the two unit benches
+     - SIGNOFF PASS, 31 checks: setup +0.105 ns, hold +0.051 ns, the
+       committed views and item 7 report rebuilt equal (19 of 19); with
+       ``--release`` SIGNOFF PASS, 32 checks, the recorded figures compared
+     - pass (OWN CHECKS PASS): flat timing in both modes at the slow and
+       fast corners (func slow setup +0.105 ns), the group views' read-back
+       (0.028 ns slow, 0.012 ns fast, 0.017 ns typical, tolerance 0.03 ns),
+       the item 7 report on every row (top 0.499 and 0.295 ns slow), clock
+       skew and insertion delay, hold-buffer area, utilization and TopMetal2
+       spacing; the scan shift simulations of all twenty chains, the
+       four-state check and the two unit benches pass, and so does the
+       stricter antenna deck after the path fix above
 
-Run 19's record (``runs/012-release.rst``) gives its figures beside run
-18's, and says where and why they differ.
+The sign-off command leaves the kit's extra DRC rules out of a top of over
+10,000 cells. Run in a configuration of their own
+(``signoff/cwbf_top_extra_rules.toml``, ``--only drc``) on run 20's top,
+whose GDS equals run 21's, they were started at 18:00 with a patience of six hours and had not ended when this note landed (on run 19's top they passed, 3 of 3 items, in 3 h 6 min); the group's own sign-off runs them at its
+size (862 rules).
+
+Run 21's record (``runs/013-release.rst``) gives its figures beside run
+19's and says where and why they differ.
 
 Open
 ----
 
-- The group views' read-back miss on ``u_group2/scan_out[3]`` (0.043 ns at
-  the slow corner), in ``signoff/pending`` with its cause: the view stage's
-  measured output tables were flat below the group's own wire capacitance
-  behind an output. The stage now sets each output's load on top of that
-  wire, and the read-back of views so written passes inside run 19's top
-  (trial F, 0.029 ns slow). The fix changes the group views, so the release
-  run must be made again.
 - The non-common clock latency, over its 1.5 ns budget at the top (CLK
-  1.913 ns, CLK_D4 1.888 ns) and in the groups' CLK_D2 (1.605 to 1.634 ns),
-  is in ``signoff/pending`` with its cause. The item 7 report, which judges
-  the skew that the budget was to bound, passes every row.
+  1.879 ns, CLK_D4 1.873 ns) and in the groups' CLK_D2 (1.609 to
+  1.624 ns), is in ``signoff/pending`` with its cause. The item 7 report,
+  which judges the skew that the budget was to bound, passes every row, with
+  1 ps to spare on its worst top row (0.499 ns, the removal check from the
+  core reset stage into ``u_halfband2``) and 12 ps on its worst group row.
+- The block carries no fill. The kit's density deck finds every layer of the
+  top but GatPoly under its minimum density (Activ 30.8% against 35%; Metal1 to Metal5 26.1, 12.6, 14.8, 11.4 and 9.2% against 35%; TopMetal1 7.8% and TopMetal2 22.7% against 25%), so the chip's fill step must
+  fill over the block (integration notes, Fill and density).
 - The top's port budgets take their reference register from another set when
   the groups are behind their views, so the sign-off command launches
   ``mod_bit`` about 0.08 ns earlier than flat timing does (design review
   R27). Flat timing, which passes, is the check that binds there.
 - The groups' clock tree paths in their views are scalar, at run 18's
   clock-pin slews, and nothing reads them back (R28).
-- The kit's extra DRC rules on the top: started on run 19's GDS at 14:34 with a patience of six hours, and not ended when this landed (on run 18's top a trial had not ended after the default three hours).
 
 Not run
 -------
 
-- The kit's stricter antenna deck on the top's GDS at the groups' edges.
-- The density rules on either level.
 - Dynamic IR drop, and test-pattern generation and coverage.
 - A chip-level router or power-grid tool against the abstract.
-- The item 7 report, flat timing and the group views' read-back at the
-  typical corner.
+- The item 7 report and flat timing at the typical corner.

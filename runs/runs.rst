@@ -293,3 +293,37 @@ strip's rows, from the flow's placement report.
      - 0 (main rules)
      - 553,648 um2 cells (sign-off)
      - `release 1.0 <012-release.rst>`_
+   * - 20
+     - both
+     - views run: group and top to GDS from a clean checkout of ed64a59, views
+       and item 7 report (no sign-off run)
+     - +0.105 (flow's report)
+     - 0
+     - +0.051 (fast, flow's report)
+     - 0
+     - not run
+     - 557,184 um2 cells (top, flow's report)
+     - `release 1.0 on the corrected views <013-release.rst>`_
+   * - 21
+     - group
+     - GDS, whole sign-off from a clean checkout of the release commit
+       (SIGNOFF PASS), and with ``--release`` (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to runs 7, 8, 14, 17 and 19
+     - `release 1.0 on the corrected views <013-release.rst>`_
+   * - 21
+     - top
+     - GDS, whole sign-off from a clean checkout of the release commit
+       (SIGNOFF PASS), and with ``--release`` (SIGNOFF PASS); own checks pass;
+       identical to run 20
+     - +0.105
+     - 0
+     - +0.051 (fast, func and shift)
+     - 0
+     - 0 (main rules; extra rules not ended when this landed)
+     - 557,184 um2 cells, 86.5% utilization
+     - `release 1.0 on the corrected views <013-release.rst>`_
