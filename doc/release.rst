@@ -103,7 +103,7 @@ Open
   core reset stage into ``u_halfband2``) and 12 ps on its worst group row.
 - The block carries no fill. The kit's density deck finds every layer of the
   top but GatPoly under its minimum density (Activ 30.8% against 35%; Metal1 to Metal5 26.1, 12.6, 14.8, 11.4 and 9.2% against 35%; TopMetal1 7.8% and TopMetal2 22.7% against 25%), so the chip's fill step must
-  fill over the block (integration notes, Fill and density).
+  fill over the block (integration notes, Fill, density and antennas).
 - The top's port budgets take their reference register from another set when
   the groups are behind their views, so the sign-off command launches
   ``mod_bit`` about 0.08 ns earlier than flat timing does (design review
@@ -114,6 +114,13 @@ Open
 Not run
 -------
 
-- Dynamic IR drop, and test-pattern generation and coverage.
-- A chip-level router or power-grid tool against the abstract.
-- The item 7 report and flat timing at the typical corner.
+- Dynamic IR drop: the sign-off command judges static drop only, and the
+  project has no vectorless or vector-based dynamic analysis.
+- Test-pattern generation and fault coverage: the scan chains are flushed in
+  simulation, but no pattern generator has been run.
+- A chip-level router or power-grid tool against the abstract: there is no
+  chip database here to run one in.
+- The item 7 report and flat timing at the typical corner: they run at the
+  slow and fast corners only, where the sign-off runs find setup and hold
+  tightest (the top's typical corner: setup +1.915 ns, hold +0.113 ns); the
+  group views' read-back covers the typical corner.
