@@ -22,5 +22,5 @@ foreach clock {OUT_CLK CLK_D4 CLK_D2} {
 # TIMING VIEW
 # The clock ports' source latency belongs to the chip, so it stays out of the arcs.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cwbf_top_$::env(VIEW_CORNER) -cell_name cwbf_top $::env(VIEWS_DIR)/cwbf_top_$::env(VIEW_CORNER).lib
+write_timing_model -library_name cwbf_top_$::env(VIEW_CORNER) -cell_name cwbf_top $::env(VIEW_LIB)
 puts "top views: $::env(VIEW_CORNER) timing model from the flat netlists"
