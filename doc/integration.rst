@@ -69,11 +69,16 @@ file is read from the final databases as they stand.
      - launch and capture latency of every path between CLK and a divided
        clock, at both sign-off corners
 
-The small views of release 1.0 (both levels' LEF, Liberty, stand-alone SDCs
-and ``views.txt``, and ``item7.txt``) are committed in ``views/`` as run 20
-wrote them; run 21, the release run, built them again equal, and every
-sign-off run compares them with the views it builds. GDS, SPEF and netlists
-are rebuilt from the release commit by ``make views``.
+The small views of release 1.0.1 (both levels' LEF, Liberty, stand-alone
+SDCs and ``views.txt``, and ``item7.txt``) are committed in ``views/``: run
+20 wrote them, and the group's three Liberty views were written again with
+each pin's timing groups in one fixed order (``flow/views/liberty_order.py``);
+run 22, the release run, built them all again equal, and every sign-off run
+compares them with the views it builds. Only the order of the timing
+groups moved: the top's flow in run 22, which reads the group views, built
+on release 1.0.1's the same database, file for file, as run 21 built on
+release 1.0's. GDS, SPEF and netlists are rebuilt from the release commit by
+``make views``.
 
 Pins
 ----

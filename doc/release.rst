@@ -1,8 +1,86 @@
 Release note
 ============
 
-Release 1.0 is the hand-off that the chip team takes at its floorplan
-freeze. Its release commit is 7c79fa3, and its release run is run 21: one
+Release 1.0.1 is the hand-off that the chip team takes at its floorplan
+freeze, in place of release 1.0. Its release commit is 2663bca, and its
+release run is run 22: one ``make signoff`` from a clean checkout of 2663bca
+with an empty build folder. Both levels pass the sign-off command in run 22 and with
+``signoff run --release`` on its build, the committed views equal the ones
+run 22 built, and the project's own checks, the scan shift simulations, the
+four-state check, the unit benches and the stricter antenna deck pass on it,
+so release 1.0.1 is cut on run 22. Run 22 built release 1.0's databases
+file for file, so every figure of release 1.0 below holds for 1.0.1. The
+record is ``runs/014-release.rst``.
+
+Release 1.0.1
+-------------
+
+What changed
+~~~~~~~~~~~~
+
+- The hand-off timing views are written in one fixed order.
+  ``write_timing_model`` gives a pin's timing groups in an order that
+  changes from one session to the next, and the group's view stage kept it,
+  so one clean ``make signoff`` of release 1.0 on another machine built
+  group views with the timing groups of pins ``rst_n`` and ``scan_en`` in
+  another order and failed ``[[rebuilt]]`` at the group (and ``levels`` at
+  the top). ``flow/views/liberty_order.py`` now puts each pin's timing
+  groups in order of related pin, then timing type, and the group's and the
+  top's view stages both run it.
+- The group's three timing views in ``views/`` are released again in that
+  order. Each holds release 1.0's timing groups, the same text, with those
+  of ``rst_n`` and ``scan_en`` moved (``clk`` before ``clk_d2``). The top's
+  views and every other committed view are release 1.0's, byte for byte.
+- Nothing else that a flow, view or sign-off stage reads changed: RTL,
+  constraints, flow scripts and sign-off configurations are release 1.0's,
+  and run 22 built release 1.0's databases (below).
+
+Sign-off state of run 22
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off command
+     - project's own checks
+   * - ``cwbf_group``
+     - SIGNOFF PASS, 30 checks, ``rebuilt`` 4 of 4 items; with ``--release``
+       SIGNOFF PASS, 31 checks; every figure as run 21's
+     - pass, with every group row of the item 7 report
+   * - ``cwbf_top``
+     - SIGNOFF PASS, 31 checks, ``rebuilt`` 19 of 19 items; with
+       ``--release`` SIGNOFF PASS, 32 checks; every figure as run 21's but the control
+       mutants (19 of 20 caught, against 20 of 20)
+     - OWN CHECKS PASS, figure for figure as run 21; the scan shift
+       simulations of all twenty chains, the four-state check, the two unit
+       benches and the stricter antenna deck (no marker in 31 rule checks)
+       pass
+
+The kit's extra DRC rules, which the sign-off command leaves out of a top of
+over 10,000 cells, ran in their own configuration
+(``signoff/cwbf_top_extra_rules.toml``, ``--only drc``) on run 21's top
+GDS, which equals run 22's by ``strmcmp``, and ended after 4 h 0 min: PASS,
+no marker in 862 rules. The groups are black boxes there, judged by the
+group's own sign-off, which runs the extra rules at its size.
+
+Release 1.0
+-----------
+
+.. note::
+
+   Release 1.0's clean rebuild can fail ``[[rebuilt]]`` at the group: its
+   group view stage writes a pin's timing groups in an order that changes
+   from one session to the next. One ``make signoff`` from a clean checkout
+   of b830273 (release 1.0 and its records) with an empty build folder, on
+   another machine, ended with the group in SIGNOFF FAIL on ``rebuilt``
+   (1 of 4 items; each group Liberty view had 20 entries in ``rst_n`` and
+   ``scan_en`` that differed from the view just built, such as
+   ``cwbf_group/rst_n/timing/related_pin (clk_d2 against clk)``) and the
+   top in SIGNOFF FAIL on ``levels`` alone; every other check passed with
+   run 21's figures. Rebuild release 1.0.1 instead.
+
+Release 1.0's release commit is 7c79fa3, and its release run is run 21: one
 ``make signoff`` from a clean checkout of 7c79fa3 with an empty build folder.
 ``signoff run --release`` then ran at each level on run 21's build from
 commit 6d1090b, which adds to 7c79fa3 only run 21's figures in
@@ -21,7 +99,7 @@ a flow or view stage reads, and the check then passed on run 21's build
 (no marker in 31 rule checks, 20.3 min at 4 threads).
 
 Contents
---------
+~~~~~~~~
 
 - RTL (``rtl/``), frozen, with the bridge payload, output FIFO reset and
   sample counter changes that the design review gives reasons for (R13, R15,
@@ -44,7 +122,7 @@ Contents
   notes and this note (``doc/``), and the run records (``runs/``).
 
 Changes since run 19
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The group's view stage sets each output's load on top of the group's own
   wire behind the port, so the measured clock-to-output tables no longer
@@ -57,7 +135,7 @@ Changes since run 19
   beside the own checks in ``make signoff``.
 
 Sign-off state of run 21
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +165,8 @@ The sign-off command leaves the kit's extra DRC rules out of a top of over
 10,000 cells. Run in a configuration of their own
 (``signoff/cwbf_top_extra_rules.toml``, ``--only drc``) on run 20's top,
 whose GDS equals run 21's, they were started at 18:00 with a patience of six hours and had not ended when this note landed (on run 19's top they passed, 3 of 3 items, in 3 h 6 min); the group's own sign-off runs them at its
-size (862 rules).
+size (862 rules). Run again on run 21's build for release 1.0.1, they passed with no
+marker (see Release 1.0.1).
 
 Run 21's record (``runs/013-release.rst``) gives its figures beside run
 19's and says where and why they differ.
@@ -110,6 +189,13 @@ Open
   R27). Flat timing, which passes, is the check that binds there.
 - The groups' clock tree paths in their views are scalar, at run 18's
   clock-pin slews, and nothing reads them back (R28).
+- Control mutant 93 of the top's draw (``rtl/cwbf_bank.sv:56``: the SRAM
+  port registers load at odd phases too) survives in runs 19 and 22; the
+  sign-off command set it aside by its rule in run 21. The mutants check
+  passes (19 of 20 control mutants caught, against at least 70%). Read from
+  the RTL, the mutant differs only if a channel's coarse delay changes
+  between an even and the next odd CLK edge; no bench has been written for
+  it, and it has not been proven equivalent.
 
 Not run
 -------

@@ -1,6 +1,21 @@
 Release 1.0: the release run on the corrected group views
 =========================================================
 
+.. note::
+
+   Release 1.0's clean rebuild can fail ``[[rebuilt]]`` at the group.
+   One ``make signoff`` from a clean checkout of b830273 (release 1.0 and
+   its records) with an empty build folder, on another machine, ended with
+   the group in SIGNOFF FAIL on ``rebuilt`` (1 of 4 items: each group
+   Liberty view had 20 entries in pins ``rst_n`` and ``scan_en`` that
+   differed from the view just built, such as
+   ``cwbf_group/rst_n/timing/related_pin (clk_d2 against clk)``) and the top
+   in SIGNOFF FAIL on ``levels`` alone; every other check passed with run
+   21's figures. The group's view stage wrote a pin's timing groups in an
+   order that changes from one session to the next. Release 1.0.1
+   (`release 1.0.1 <014-release.rst>`_) writes them in one fixed order and
+   is the release to rebuild.
+
 Run 19 (`release 1.0 candidate <012-release.rst>`_) passed the sign-off
 command at both levels, with and without the release bars, but failed one
 of the project's own checks: the group views' read-back found
@@ -242,7 +257,8 @@ What went unchecked
   item7``) passed in the run itself.
 - The kit's extra DRC rules on the release GDS: ``signoff run
   signoff/cwbf_top_extra_rules.toml --only drc`` on run 20's build, whose
-  top GDS is run 21's (``strmcmp`` finds them equal), started at 18:00 with the configuration's patience of six hours, had not ended when this record landed. On run 19's top
+  top GDS is run 21's (``strmcmp`` finds them equal), started at 18:00 with the configuration's patience of six hours, had not ended when this record landed. (Run again on run 21's build in the next session, it ended after 4 h 0 min
+  with no marker in 862 rules: `release 1.0.1 <014-release.rst>`_.) On run 19's top
   the same configuration passed (3 of 3 items, 11,165 s), with the note that
   the groups are black boxes there, judged by the group's own sign-off,
   which runs the extra rules at its size.

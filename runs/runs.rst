@@ -324,6 +324,30 @@ strip's rows, from the flow's placement report.
      - 0
      - +0.051 (fast, func and shift)
      - 0
-     - 0 (main rules; extra rules not ended when this landed)
+     - 0 (main rules; the kit's extra rules: 0, ended after this landed, in
+       `release 1.0.1 <014-release.rst>`_)
      - 557,184 um2 cells, 86.5% utilization
      - `release 1.0 on the corrected views <013-release.rst>`_
+   * - 22
+     - group
+     - GDS, whole sign-off from a clean checkout of the release 1.0.1
+       commit (SIGNOFF PASS), and with ``--release`` (SIGNOFF PASS)
+     - +0.250
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - identical to runs 7, 8, 14, 17, 19 and 21
+     - `release 1.0.1 <014-release.rst>`_
+   * - 22
+     - top
+     - GDS, whole sign-off from a clean checkout of the release 1.0.1
+       commit (SIGNOFF PASS), and with ``--release`` (SIGNOFF PASS); own checks
+       pass; identical to runs 20 and 21
+     - +0.105
+     - 0
+     - +0.051 (fast, func and shift)
+     - 0
+     - 0 (main rules; the kit's extra rules, on run 21's equal GDS: 0)
+     - 557,184 um2 cells, 86.5% utilization
+     - `release 1.0.1 <014-release.rst>`_
