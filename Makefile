@@ -148,10 +148,11 @@ check-lcu-cut-faults:
 
 # GROUP VIEW MERGE
 # flow/cwbf_group/merge_view.py on a small grid of models with known figures,
-# and four broken grids that it must stop on. Five broken copies of the
+# and six broken grids that it must stop on. Seven broken copies of the
 # script must fail the check: the output pins' capacitance kept, the model's
 # clock-to-output rows or its setup and hold figures kept in place of the
-# measured ones, rise and fall swapped, and setup and hold swapped.
+# measured ones, rise and fall swapped, setup and hold swapped, the scalar
+# clock tree paths kept, and the base model's path written at every slew.
 MERGE_BUILD := $(BUILD)/merge-view
 
 .PHONY: check-merge-view check-merge-view-faults
@@ -170,7 +171,11 @@ check-merge-view-faults:
 	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/model_checks.py
 	@sed 's/check = "setup" if kind == "setup_rising" else "hold"/check = "hold" if kind == "setup_rising" else "setup"/' \
 	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/swapped_checks.py
-	@for fault in capacitance model_rows edges model_checks swapped_checks; do \
+	@sed 's/^        if kind in TREE_TYPES:$$/&\n            continue/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/scalar_trees.py
+	@sed 's/values("{numbers(row)}")/values("{numbers([table["values"][0]] * len(row))}")/' \
+	  flow/cwbf_group/merge_view.py > $(MERGE_BUILD)/base_trees.py
+	@for fault in capacitance model_rows edges model_checks swapped_checks scalar_trees base_trees; do \
 	  cmp -s flow/cwbf_group/merge_view.py $(MERGE_BUILD)/$$fault.py && { echo "fault $$fault: the edit did not apply"; exit 1; }; \
 	  if MERGE_VIEW=$(MERGE_BUILD)/$$fault.py $(PYTHON) scripts/check_merge_view.py $(MERGE_BUILD)/$$fault > $(MERGE_BUILD)/$$fault.log 2>&1; then \
 	    echo "fault $$fault was not caught by the merge check"; exit 1; \
@@ -187,13 +192,60 @@ mutants-group:
 mutants-top:
 	$(SIGNOFF) signoff/cwbf_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-top
 
+# BANK PORT PROOF
+# Control mutant 93 of the top's draw loads the SRAM port registers of
+# cwbf_bank at every CLK edge. formal/bank_ports.sby proves that every SRAM of
+# such a group samples the same pins at every CLK_D2 edge as the design's,
+# with cwbf_clkgen dividing the clock, and covers the port registers holding
+# other values between edges. Two inputs must fail: port registers that load
+# at the CLK_D2 edges, and mutant 93 with test_mode free, which lets every
+# CLK pulse through to CLK_D2. Each task runs on one thread, and the proof
+# takes 10 to 20 minutes.
+BANK_PORTS_BUILD  := $(BUILD)/formal/bank-ports
+BANK_PORTS_SOURCE := $(BANK_PORTS_BUILD)/source
+BANK_LOAD_TEST    := end else if (!phase\[0\]) begin
+
+.PHONY: bank-ports-source prove-bank-ports prove-bank-ports-faults
+
+bank-ports-source:
+	@mkdir -p $(BANK_PORTS_SOURCE)/mutant93 $(BANK_PORTS_SOURCE)/odd
+	@sed -e 's/^module cwbf_bank (/module cwbf_bank_mutant (/' -e "s/$(BANK_LOAD_TEST)/end else if (!1'b0) begin/" \
+	  rtl/cwbf_bank.sv > $(BANK_PORTS_SOURCE)/mutant93/cwbf_bank_mutant.sv
+	@sed -e 's/^module cwbf_bank (/module cwbf_bank_mutant (/' -e "s/$(BANK_LOAD_TEST)/end else if (phase[0]) begin/" \
+	  rtl/cwbf_bank.sv > $(BANK_PORTS_SOURCE)/odd/cwbf_bank_mutant.sv
+	@sed -e 's/^module cwbf_group #(/module cwbf_group_mutant #(/' -e 's/^    cwbf_bank u_bank (/    cwbf_bank_mutant u_bank (/' \
+	  rtl/cwbf_group.sv > $(BANK_PORTS_SOURCE)/cwbf_group_mutant.sv
+	@for copy in bank:mutant93/cwbf_bank_mutant bank:odd/cwbf_bank_mutant group:cwbf_group_mutant; do \
+	  test "$$(diff rtl/cwbf_$${copy%%:*}.sv $(BANK_PORTS_SOURCE)/$${copy#*:}.sv | grep -c '^>')" = 2 \
+	    || { echo "$${copy#*:}: the edits did not apply"; exit 1; }; \
+	done
+
+# $(1) is the task
+bank_ports = MUTANT_SOURCE=$(BANK_PORTS_SOURCE) sby -f --prefix $(BANK_PORTS_BUILD)/bank_ports formal/bank_ports.sby $(1) \
+	  > $(BANK_PORTS_BUILD)/$(1).log 2>&1
+
+prove-bank-ports: bank-ports-source
+	@for task in cover prove; do \
+	  $(call bank_ports,$$task); status=$$?; \
+	  grep -E 'summary: (engine|  reached|  failed|Elapsed clock)|DONE' $(BANK_PORTS_BUILD)/$$task.log; \
+	  test $$status = 0 || exit 1; \
+	done
+
+prove-bank-ports-faults: bank-ports-source
+	@for task in odd shift; do \
+	  $(call bank_ports,$$task); \
+	  grep -q '^FAIL' $(BANK_PORTS_BUILD)/bank_ports_$$task/status \
+	    || { echo "fault $$task was not caught by the bank port proof"; exit 1; }; \
+	  echo "fault $$task: caught, $$(grep -m 1 -o 'failed assertion.*' $(BANK_PORTS_BUILD)/$$task.log)"; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Function at both levels runs beside the group's flow; the top is synthesized
 # once the group's views exist.
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
@@ -201,6 +253,7 @@ ci-function:
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
 	$(MAKE) --no-print-directory check-merge-view check-merge-view-faults
+	$(MAKE) --no-print-directory prove-bank-ports-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
@@ -211,12 +264,12 @@ ci-flow:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, the
 # project's own checks, the stricter antenna deck on the top (beside the own
-# checks) and the hand-off views. The group's sign-off runs
-# beside the top's flow, which needs only the group's views; the top's
-# sign-off reads the group's report and compares the hand-off views with the
-# committed ones, so it waits for both. Runs repeat exactly
-# only at a fixed thread count, so the flows' counts are pinned here. Each
-# sign-off run writes its figures to runs/signoff.csv (--record), to be
+# checks), the bank port proof (beside the flows) and the hand-off views. The
+# group's sign-off runs beside the top's flow, which needs only the group's
+# views; the top's sign-off reads the group's report and compares the
+# hand-off views with the committed ones, so it waits for both. Runs repeat
+# exactly only at a fixed thread count, so the flows' counts are pinned here.
+# Each sign-off run writes its figures to runs/signoff.csv (--record), to be
 # committed with the run's record. Every step runs, and the target fails at
 # the end if one failed.
 RELEASE_GROUP_THREADS := 5
@@ -224,6 +277,8 @@ RELEASE_TOP_THREADS := 10
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; status=0; \
+	( $(MAKE) --no-print-directory prove-bank-ports > $(BUILD)/signoff/bank-ports.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/bank-ports.status ) & \
 	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
 	( $(SIGNOFF) signoff/cwbf_group.toml --record -j 4 --out $(BUILD)/signoff/cwbf_group \
 	    > $(BUILD)/signoff/cwbf_group.log 2>&1; echo $$? > $(BUILD)/signoff/cwbf_group.status ) & \
@@ -238,6 +293,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
 	wait; cat $(BUILD)/signoff/antenna-strict.log; \
 	test "$$(cat $(BUILD)/signoff/antenna-strict.status)" = 0 || status=1; \
+	tail -n 3 $(BUILD)/signoff/bank-ports.log; \
+	test "$$(cat $(BUILD)/signoff/bank-ports.status)" = 0 || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW

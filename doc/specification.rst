@@ -350,7 +350,8 @@ Clocks
      - 11.11 ns
      - equal to CLK
    * - CLK_D4
-     - clock gate at the top's centre tap, passing one CLK pulse in four
+     - clock gates at the top's centre tap and at the taps of groups 0 and 3,
+       each passing one CLK pulse in four
      - 22.22 ns
      - equal to CLK
    * - OUT_CLK
@@ -368,20 +369,46 @@ and carry no divider clock-to-Q against CLK (R3). CLK passes an identical gate
 with its enable tied high, so every clock sees the same cells at every corner.
 The enables come from CLK registers in ``cwbf_clkgen``: ``d2_enable`` is high in
 odd cycles and ``d4_enable`` in cycles with n mod 4 = 3. Each group tap has its
-own copy of ``d2_enable``. Both enables are cleared synchronously while the
+own copy of ``d2_enable`` and each CLK_D4 gate its own copy of ``d4_enable``,
+so the three CLK_D4 gates pass the same CLK pulses. The one exception is
+the edge after ``rst_n`` falls: the copies sample the asynchronously cleared
+reset stage on their own, so one gate can pass a last pulse that another
+does not, while every register behind them is already in reset. Both enables are cleared synchronously while the
 reset stage reads 0, and the gates latch them while CLK is low, so the divided
 clocks stop and start on whole pulses (R11). The gates' test enable is
 ``test_mode``, which lets every CLK pulse through in shift mode. ``out_clk``
 carries CLK_D4 unchanged, high for 2.78 ns with its rising edge at CLK_D4's.
 
 Clock structure. One CLK trunk leaves the clock generator at the centre of
-the top strip and runs, hand-placed, to a tap over each group's clock pins.
-Each tap holds that group's CLK gate and CLK_D2 gate, so everything up to the
-tap is common to CLK and CLK_D2 and 5% OCV acts only on the gate and the
-group's own trees. The CLK_D4 gate and the top's own CLK gate sit at the
-centre tap. Inside a group the CLK_D2 root is padded so that CLK_D2 reaches
-the registers 0 to 0.2 ns after CLK at both corners. The top's trees are
-balanced to the clock latency that the group's timing views give.
+the top strip and runs, hand-placed, to a tap over each group's clock pins and
+to a centre tap. A divided clock's gate always sits at the same tap as the
+CLK gate of the registers that it meets, so that everything up to the tap is
+common to the two clocks and 5% OCV acts only on the gates and the trees below
+them. Each group tap holds that group's CLK gate and CLK_D2 gate, and a buffer
+beside each of them drives the group's pin. The top's own CLK gate and its
+centre CLK_D4 gate sit at the centre tap, which serves every CLK_D4 register
+with a CLK partner: the first CIC's combs, the clutter filter, the output
+stream and ``SAMPLE_COUNT``. The second CIC and the two half-bands meet CLK
+only through their reset, so each takes CLK_D4 from a gate at the tap of group
+0 or group 3, beside a CLK gate of its own that clocks its reset stage. Every
+tree is balanced to the groups' clock latency at the slow corner. The delay
+that the centre's trees need for this goes in ahead of the centre tap's
+buffer, where it is common to both of them.
+
+The non-common latency of each pair of gates at a tap, from the last cell
+that the two share to the mean of the registers that each reaches, is at
+most 1.5 ns at the slow corner. That leaves 0.5 - 0.05 x (1.5 + 1.5) =
+0.35 ns of the launch-to-capture limit for the difference between the two
+trees and the spread within them. The latest register of each tree is
+reported beside the mean, and the item 7 report judges every pair.
+
+CLK_D2 inside a group. Its root is padded until the CLK_D2 registers that
+take the SRAMs' read data reach their clock within 0.05 ns of the CLK
+registers that they feed, at both corners. The setup and hold skews of those
+pairs then lie on either side of zero. The SRAMs' own clock, on a short tree
+of its own, comes some 0.1 ns earlier, and the write side takes hold buffers.
+At the top, delay cells after each CLK_D2 gate bring the group's ``clk_d2`` pin
+to its ``clk`` pin's arrival if it is earlier.
 
 Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
 ``scan_en`` as their test enable, so they are open in shift. No functional
@@ -392,17 +419,20 @@ a CLK_D4 gate that the output sample pulse opens, and changes at the same CLK
 edges as it would on CLK.
 
 Top strip by clock domain. The CLK registers and the logic that feeds them are
-placed in a fence around the sum register at the centre, the HCLK logic in a
-fence at the AHB-Lite pins, and the CLK_D4 chain in the rest of the strip. A
-logic cell belongs to the domain of the nearest register that it feeds. The
-fences hold for global placement only. Each centre gate drives a single
-buffer beside it, which drives its tree, and ``out_clk`` leaves from the
-CLK_D4 gate's buffer. Each functional clock gate stands at the centre of its
-registers. Each reset stage that resets registers of another tree
-(``rst_stage3_core`` and ``rst_stage3_stream`` the CLK_D4 logic, each
-``rst_stage3_group`` copy its group's CLK and CLK_D2 registers) is clocked from
-a CLK leaf buffer and a delay cell at the middle of those registers' latency
-range (R17, R23).
+placed in a fence around the sum register at the centre, the second CIC in a
+fence at the strip's west end around group 0's tap, the HCLK logic in a fence
+next to it toward the AHB-Lite pins, and the half-bands in a fence at the east
+end around group 3's tap. The rest of the CLK_D4 chain, on the centre tap,
+takes the strip between the fences. A logic cell belongs to the domain of the
+nearest register that it feeds. The fences hold for global placement only.
+Each gate with a tree drives a single buffer beside it, which drives its
+tree, and ``out_clk`` leaves from the centre CLK_D4 gate's buffer. Each
+functional clock gate stands at the centre of its registers. Each reset stage
+that resets registers of a divided clock is clocked at their tap and brought
+with delay cells to the middle of those registers' latency range (R17, R23):
+``rst_stage3_core`` and ``rst_stage3_stream`` from a leaf buffer of the centre
+CLK tree, ``rst_stage3_cic2`` and ``rst_stage3_halfband`` from their own taps'
+CLK gates, and each ``rst_stage3_group`` copy from its group's CLK gate.
 
 Resets
 ------
@@ -418,8 +448,11 @@ that window would be answered without being performed.
 
 ``rst_n`` goes through a two-register synchronizer on CLK (``rst_stage1``,
 ``rst_stage2``) and one more stage, ``rst_stage3``, which is built once for each
-group (driving its ``rst_n`` port), once for the top's CLK and CLK_D4 logic and
-once for the divider enables. A last copy, ``rst_stage3_stream``, resets the
+group (driving its ``rst_n`` port), once for the top's CLK logic and the
+CLK_D4 logic of the centre tap, once for the second CIC, once for the
+half-bands and once for the divider enables. Each copy is clocked at the tap
+of the registers that it resets, by a CLK gate that passes every CLK edge, so
+all copies see the same CLK edges. A last copy, ``rst_stage3_stream``, resets the
 output FIFO and asserts two to three CLK edges after the others, as described
 below. All copies release at the same edge (edge 0). In
 ``test_mode`` every reset pin follows its reset port through a bypass after
@@ -621,11 +654,16 @@ Budgets
    * - CLK to a divided clock
      - 0.5 ns
      - launch to capture with OCV, both corners
-   * - CLK_D2 offset at the group's registers
-     - 0 to 0.2 ns after CLK
-     - 0.5 - 0.05 x (1.5 + 1.5) = 0.35 ns is left after OCV on 1.5 ns of
-       non-common latency per clock; a late CLK_D2 keeps the read side safe
-       for hold and the write side takes hold buffers
+   * - non-common clock latency
+     - 1.5 ns at the slow corner
+     - from the last cell that a tap's two gates share to the mean of their
+       registers; 0.5 - 0.05 x (1.5 + 1.5) = 0.35 ns is then left for the
+       difference between the two trees
+   * - CLK_D2 offset at the read-side crossing
+     - -0.05 to +0.05 ns
+     - the CLK_D2 read registers against the CLK registers that they feed,
+       so that the setup and hold skews of the 512 read-side pairs of a group
+       lie on either side of zero
    * - insertion delay
      - 6.0 / 6.5 / 2.7 ns
      - CLK / divided clocks / HCLK

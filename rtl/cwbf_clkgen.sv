@@ -11,6 +11,10 @@ module cwbf_clkgen (
     output logic       core_clk,
     output logic       core_clk_d4,
     output logic       core_rst_n,
+    output logic       cic2_clk_d4,       // CLK_D4 at the second CIC's tap
+    output logic       cic2_rst_n,
+    output logic       halfband_clk_d4,   // CLK_D4 at the half-bands' tap
+    output logic       halfband_rst_n,
     output logic       stream_rst_n,      // output registers on CLK_D4
     output logic       test_rst_n,        // acts in test mode only
     output logic       clk_side_ready     // HCLK, the CLK side is out of reset
@@ -22,6 +26,8 @@ module cwbf_clkgen (
   (* keep *) logic rst_stage3_group2;
   (* keep *) logic rst_stage3_group3;
   (* keep *) logic rst_stage3_core;
+  (* keep *) logic rst_stage3_cic2;
+  (* keep *) logic rst_stage3_halfband;
   (* keep *) logic rst_stage3_divider;
   (* keep *) logic rst_stage3_stream;
   logic stream_hold;
@@ -30,7 +36,11 @@ module cwbf_clkgen (
   (* keep *) logic d2_enable2;
   (* keep *) logic d2_enable3;
   logic [1:0] d4_phase;   // n mod 4
-  logic       d4_enable;
+  (* keep *) logic d4_enable;
+  (* keep *) logic d4_enable_cic2;
+  (* keep *) logic d4_enable_halfband;
+  logic       cic2_reset_clk;
+  logic       halfband_reset_clk;
 
   // CENTRE TAP
   cwbf_clock_gate u_core_gate (
@@ -45,6 +55,39 @@ module cwbf_clkgen (
       .enable     (d4_enable),
       .test_enable(test_mode),
       .gated_clk  (core_clk_d4)
+  );
+
+  // CLK_D4 TAPS
+  // The second CIC and the two half-bands have no CLK partner but their
+  // reset, so each takes CLK_D4 from a gate at a trunk tap of its own, beside
+  // a CLK gate that clocks its reset stage. Their clock trees then share the
+  // trunk down to that tap.
+  cwbf_clock_gate u_cic2_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (cic2_reset_clk)
+  );
+
+  cwbf_clock_gate u_cic2_d4_gate (
+      .clk        (clk),
+      .enable     (d4_enable_cic2),
+      .test_enable(test_mode),
+      .gated_clk  (cic2_clk_d4)
+  );
+
+  cwbf_clock_gate u_halfband_gate (
+      .clk        (clk),
+      .enable     (1'b1),
+      .test_enable(test_mode),
+      .gated_clk  (halfband_reset_clk)
+  );
+
+  cwbf_clock_gate u_halfband_d4_gate (
+      .clk        (clk),
+      .enable     (d4_enable_halfband),
+      .test_enable(test_mode),
+      .gated_clk  (halfband_clk_d4)
   );
 
   // GROUP TAPS
@@ -114,9 +157,13 @@ module cwbf_clkgen (
   );
 
   // One rst_stage3 per destination, all released at edge 0. Each copy has its
-  // own kept process, so that synthesis does not merge them.
+  // own kept process, so that synthesis does not merge them. Each copy but
+  // rst_stage3_divider and rst_stage3_stream is clocked at the tap of the
+  // registers that it resets: a group's copy by that group's CLK gate, the
+  // copies for the second CIC and the half-bands by gates of their own. All
+  // these gates pass every CLK edge, like u_core_gate.
   (* keep *)
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       rst_stage3_group0 <= 1'b0;
     end else begin
@@ -125,7 +172,7 @@ module cwbf_clkgen (
   end
 
   (* keep *)
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       rst_stage3_group1 <= 1'b0;
     end else begin
@@ -134,7 +181,7 @@ module cwbf_clkgen (
   end
 
   (* keep *)
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       rst_stage3_group2 <= 1'b0;
     end else begin
@@ -143,7 +190,7 @@ module cwbf_clkgen (
   end
 
   (* keep *)
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       rst_stage3_group3 <= 1'b0;
     end else begin
@@ -157,6 +204,24 @@ module cwbf_clkgen (
       rst_stage3_core <= 1'b0;
     end else begin
       rst_stage3_core <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge cic2_reset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_cic2 <= 1'b0;
+    end else begin
+      rst_stage3_cic2 <= rst_stage2;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge halfband_reset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage3_halfband <= 1'b0;
+    end else begin
+      rst_stage3_halfband <= rst_stage2;
     end
   end
 
@@ -194,6 +259,8 @@ module cwbf_clkgen (
   assign group_rst_n[2] = test_mode ? rst_n : rst_stage3_group2;
   assign group_rst_n[3] = test_mode ? rst_n : rst_stage3_group3;
   assign core_rst_n     = test_mode ? rst_n : rst_stage3_core;
+  assign cic2_rst_n     = test_mode ? rst_n : rst_stage3_cic2;
+  assign halfband_rst_n = test_mode ? rst_n : rst_stage3_halfband;
   assign stream_rst_n   = test_mode ? rst_n : rst_stage3_stream;
 
   // Registers that must not be cleared by a functional reset still follow
@@ -248,17 +315,48 @@ module cwbf_clkgen (
     end
   end
 
-  // d4_enable is high in cycles with n mod 4 = 3
+  // d4_enable and its copies for the other CLK_D4 taps are high in cycles
+  // with n mod 4 = 3.
   always_ff @(posedge core_clk or negedge test_rst_n) begin
     if (!test_rst_n) begin
-      d4_phase  <= 2'd0;
+      d4_phase <= 2'd0;
+    end else if (!rst_stage3_divider) begin
+      d4_phase <= 2'd0;
+    end else begin
+      d4_phase <= d4_phase + 2'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
       d4_enable <= 1'b0;
     end else if (!rst_stage3_divider) begin
-      d4_phase  <= 2'd0;
       d4_enable <= 1'b0;
     end else begin
-      d4_phase  <= d4_phase + 2'd1;
       d4_enable <= (d4_phase == 2'd2);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d4_enable_cic2 <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d4_enable_cic2 <= 1'b0;
+    end else begin
+      d4_enable_cic2 <= (d4_phase == 2'd2);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d4_enable_halfband <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d4_enable_halfband <= 1'b0;
+    end else begin
+      d4_enable_halfband <= (d4_phase == 2'd2);
     end
   end
 

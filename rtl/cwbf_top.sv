@@ -32,6 +32,10 @@ module cwbf_top (
   logic       core_clk;
   logic       core_clk_d4;
   logic       core_rst_n;
+  logic       cic2_clk_d4;
+  logic       cic2_rst_n;
+  logic       halfband_clk_d4;
+  logic       halfband_rst_n;
   logic       stream_rst_n;
   logic       test_rst_n;
   logic       clk_side_ready;
@@ -88,20 +92,24 @@ module cwbf_top (
 
   // CLOCKS AND RESETS
   cwbf_clkgen u_clkgen (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .hclk          (hclk),
-      .hresetn       (hresetn),
-      .test_mode     (test_mode),
-      .group_clk     (group_clk),
-      .group_clk_d2  (group_clk_d2),
-      .group_rst_n   (group_rst_n),
-      .core_clk      (core_clk),
-      .core_clk_d4   (core_clk_d4),
-      .core_rst_n    (core_rst_n),
-      .stream_rst_n  (stream_rst_n),
-      .test_rst_n    (test_rst_n),
-      .clk_side_ready(clk_side_ready)
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .hclk            (hclk),
+      .hresetn         (hresetn),
+      .test_mode       (test_mode),
+      .group_clk       (group_clk),
+      .group_clk_d2    (group_clk_d2),
+      .group_rst_n     (group_rst_n),
+      .core_clk        (core_clk),
+      .core_clk_d4     (core_clk_d4),
+      .core_rst_n      (core_rst_n),
+      .cic2_clk_d4     (cic2_clk_d4),
+      .cic2_rst_n      (cic2_rst_n),
+      .halfband_clk_d4 (halfband_clk_d4),
+      .halfband_rst_n  (halfband_rst_n),
+      .stream_rst_n    (stream_rst_n),
+      .test_rst_n      (test_rst_n),
+      .clk_side_ready  (clk_side_ready)
   );
 
   // CONTROL
@@ -291,8 +299,8 @@ module cwbf_top (
   );
 
   cwbf_cic2 u_cic2 (
-      .clk         (core_clk_d4),
-      .rst_n       (core_rst_n),
+      .clk         (cic2_clk_d4),
+      .rst_n       (cic2_rst_n),
       .scan_en     (scan_en),
       .cic1_i      (cic1_i),
       .cic1_q      (cic1_q),
@@ -302,8 +310,8 @@ module cwbf_top (
   );
 
   cwbf_halfband u_halfband1 (
-      .clk      (core_clk_d4),
-      .rst_n    (core_rst_n),
+      .clk      (halfband_clk_d4),
+      .rst_n    (halfband_rst_n),
       .scan_en  (scan_en),
       .in_valid (cic2_valid),
       .in_i     (cic2_i),
@@ -314,8 +322,8 @@ module cwbf_top (
   );
 
   cwbf_halfband u_halfband2 (
-      .clk      (core_clk_d4),
-      .rst_n    (core_rst_n),
+      .clk      (halfband_clk_d4),
+      .rst_n    (halfband_rst_n),
       .scan_en  (scan_en),
       .in_valid (halfband1_valid),
       .in_i     (halfband1_i),

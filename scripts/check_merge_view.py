@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Check flow/cwbf_group/merge_view.py on a small grid of models written from
 tests/cases/merge_view_template.lib, whose figures are known functions of the
-grid's slews, and see it stop on four broken grids.
+grid's slews, and see it stop on six broken grids.
 
 Usage: check_merge_view.py WORK_DIR (MERGE_VIEW names another copy of the script)
 """
@@ -41,12 +41,19 @@ def arrival(clock, load, edge):
     return 1.5 + 0.4 * clock + 0.96 * load + (0.0 if edge == "rise" else -0.02)
 
 
-def write_model(path, clock, data, out_shift=0.0, drop_setup=False, other_template=False):
+def tree(clock, side, edge):
+    # the clock tree paths, linear in the clock-pin slew, so the base model's
+    # slew between two grid points reads back exactly
+    return (1.0 if side == "min" else 1.2) + (0.35 * clock if edge == "rise" else 0.04 + 0.3 * clock)
+
+
+def write_model(path, clock, data, out_shift=0.0, drop_setup=False, other_template=False, tree_shift=0.0):
     text = open(TEMPLATE).read()
     figures = {
         "SETUP_RISE": setup(clock, data), "SETUP_FALL": setup(clock, data) + 0.01,
         "HOLD_RISE": hold(clock, data), "HOLD_FALL": hold(clock, data) - 0.01,
-        "TREE_MIN": 1.0 + clock, "TREE_MAX": 1.2 + clock,
+        "TREE_MIN": tree(clock, "min", "rise") + tree_shift, "TREE_MIN_FALL": tree(clock, "min", "fall"),
+        "TREE_MAX": tree(clock, "max", "rise"), "TREE_MAX_FALL": tree(clock, "max", "fall"),
     }
     for name, value in figures.items():
         text = text.replace(f"@{name}@", f"{value:.5f}")
@@ -68,12 +75,14 @@ def write_grid(folder, fault=None):
     os.makedirs(folder)
     with open(os.path.join(folder, "grid.txt"), "w") as sink:
         sink.write(f"clock_slews {' '.join(CLOCK_SLEWS)}\ndata_slews {' '.join(DATA_SLEWS)}\nbase_slews clk 0.2 data 0.3\n")
-    write_model(os.path.join(folder, "base.lib"), 0.2, 0.3, other_template=fault == "template")
+    write_model(os.path.join(folder, "base.lib"), 0.2, 0.3, other_template=fault == "template",
+                tree_shift=0.01 if fault == "tree_base" else 0.0)
     for clock in CLOCK_SLEWS:
         for data in DATA_SLEWS:
             write_model(os.path.join(folder, f"c{clock}_d{data}.lib"), float(clock), float(data),
                         out_shift=0.01 if fault == "moving" and data == DATA_SLEWS[-1] else 0.0,
-                        drop_setup=fault == "arcs" and (clock, data) == (CLOCK_SLEWS[-1], DATA_SLEWS[0]))
+                        drop_setup=fault == "arcs" and (clock, data) == (CLOCK_SLEWS[-1], DATA_SLEWS[0]),
+                        tree_shift=0.001 if fault == "tree_moving" and data == DATA_SLEWS[0] else 0.0)
     with open(os.path.join(folder, "checks.tsv"), "w") as sink:
         sink.write("port\tclock\tclock_slew\tdata_slew\tcheck\tedge\tvalue_ns\n")
         for clock in CLOCK_SLEWS:
@@ -109,6 +118,15 @@ def table(text, pin, timing_type, name):
     return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
 
 
+def table_head(text, pin, timing_type, name):
+    """The template and the first index of one table in the merged view."""
+    block = text[text.index(f'pin("{pin}")'):]
+    block = block[block.index(f"timing_type : {timing_type};"):]
+    found = re.match(rf'{name}\((\w+)\) \{{\s*(?:index_1\("([^"]*)"\);)?', block[block.index(f"{name}("):])
+    index = [value.strip() for value in found.group(2).split(",")] if found.group(2) else None
+    return found.group(1), index
+
+
 def close(first, second):
     return abs(first - second) < 2e-5
 
@@ -142,8 +160,21 @@ def main():
     rows = table(text, "beam_sum[0]", "rising_edge", "rise_transition")
     if not all(close(a, 0.05 + load) for row in rows for a, load in zip(row, LOADS)):
         failures.append(f"rise_transition table {rows}")
-    if not close(table(text, "clk", "max_clock_tree_path", "cell_rise")[0][0], 1.4):
-        failures.append("the clock tree path is not the base model's")
+    for side in ("min", "max"):
+        for name, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+            kind = f"{side}_clock_tree_path"
+            template, index = table_head(text, "clk", kind, name)
+            rows = table(text, "clk", kind, name)
+            expected = [tree(float(clock), side, edge) for clock in CLOCK_SLEWS]
+            if template != "delay_1d" or index != CLOCK_SLEWS:
+                failures.append(f"{kind} {name} is not a table over the clock-pin slews ({template}, {index})")
+            elif len(rows) != 1 or not all(close(a, b) for a, b in zip(rows[0], expected)) \
+                    or len(rows[0]) != len(expected):
+                failures.append(f"{kind} {name} table {rows}, expected {expected}")
+    template = re.search(r"lu_table_template\(delay_1d\) \{\s*variable_1 : (\w+);\s*index_1\(\"([^\"]*)\"\);", text)
+    if not template or template.group(1) != "input_net_transition" \
+            or [value.strip() for value in template.group(2).split(",")] != CLOCK_SLEWS:
+        failures.append("no delay_1d template over the clock-pin slew (input_net_transition)")
     output_pin = text[text.index('pin("beam_sum[0]")'):]
     if not re.match(r'pin\("beam_sum\[0\]"\) \{\s*direction : output;\s*capacitance : 0\.0000;', output_pin):
         failures.append("the output pin keeps a capacitance")
@@ -153,7 +184,8 @@ def main():
 
     # BROKEN GRIDS
     for fault, says in (("arcs", "arcs differ"), ("moving", "moves"), ("unmeasured", "no measured"),
-                        ("template", "does not read")):
+                        ("template", "does not read"), ("tree_moving", "clock_tree_path cell_rise moves"),
+                        ("tree_base", "from the base model's path")):
         folder = os.path.join(work, fault)
         write_grid(folder, fault)
         result, _ = merge(folder)

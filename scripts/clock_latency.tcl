@@ -25,21 +25,22 @@ if {![info exists ::env(LATENCY_TABLE_IN)]} {
     }
   }
 
-  # A register also appears under the clocks that its own clock is generated from.
-  set sinks [lsort -unique $sinks]
+  # A register also appears under the clocks that its own clock is generated
+  # from. The table lists the pins by name, so that two runs compare line by line.
+  set sinks [lsort -unique [lmap sink $sinks {list [get_full_name [lindex $sink 0]] [lindex $sink 1] [lindex $sink 0]}]]
 
   set table_file $::env(LATENCY_TABLE)
   file mkdir [file dirname $table_file]
   set table [open $table_file w]
   puts $table $header
   foreach sink $sinks {
-    lassign $sink pin edge
+    lassign $sink name edge pin
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       error "[get_full_name $pin] is reached by [llength $clocks] clocks"
     }
     set latency [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [[lindex $clocks 0] time $edge]]}]
-    puts $table [join [list $corner [get_name [lindex $clocks 0]] [get_full_name $pin] [format %.4f $latency]] "\t"]
+    puts $table [join [list $corner [get_name [lindex $clocks 0]] $name [format %.4f $latency]] "\t"]
   }
   close $table
   puts "clock latency: [llength $sinks] register and macro clock pins; table in $table_file"

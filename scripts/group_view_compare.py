@@ -8,8 +8,10 @@ corner. Each row (instance, pin, clock, check, edge, quantity) must be in both
 tables, with its boundary point on the same top pin; where one has a path and
 the other none, the row fails. A value is the arrival at the top pin after a
 group output, or the arrival or the required time at the top pin before a
-group input. The difference is view minus flat. Exit status 1 on any failed
-row, on a table without rows, or on an instance without a compared row.
+group input, or (direction clock) the earliest or latest latency of the
+instance's registers on a clock. The difference is view minus flat. Exit
+status 1 on any failed row, on a table without rows, or on an instance
+without a compared pin row and a compared clock latency row.
 """
 import sys
 
@@ -51,6 +53,9 @@ def main():
     no_path = 0
     compared = {instance: 0 for instance in INSTANCES}
     worst = {instance: (0.0, "") for instance in INSTANCES}
+    tree_compared = {instance: 0 for instance in INSTANCES}
+    tree_worst = (0.0, "")
+    tree_failed = 0
     with open(out_file, "w") as sink:
         sink.write("\t".join(["label", "instance", "pin", "direction", "clock", "check", "edge", "quantity",
                                "view_point", "flat_point",
@@ -74,14 +79,21 @@ def main():
                 verdict = "ok" if abs(value) <= tolerance else "over"
                 if instance not in compared:
                     raise SystemExit(f"unexpected instance {instance}")
-                compared[instance] += 1
-                if abs(value) > abs(worst[instance][0]):
-                    worst[instance] = (value, f"{pin} {clock} {check} {edge} {quantity}")
+                if (view_row or flat_row)[0] == "clock":
+                    tree_compared[instance] += 1
+                    if abs(value) > abs(tree_worst[0]):
+                        tree_worst = (value, f"{instance} {clock} {check}")
+                else:
+                    compared[instance] += 1
+                    if abs(value) > abs(worst[instance][0]):
+                        worst[instance] = (value, f"{pin} {clock} {check} {edge} {quantity}")
             if verdict == "no path":
                 no_path += 1
+            direction = (view_row or flat_row)[0]
             if verdict not in ("ok", "no path"):
                 failed += 1
-            direction = (view_row or flat_row)[0]
+                if direction == "clock":
+                    tree_failed += 1
             sink.write("\t".join([label, instance, pin, direction, clock, check, edge, quantity,
                                   view_row[1] if view_row else "missing",
                                   flat_row[1] if flat_row else "missing",
@@ -94,7 +106,13 @@ def main():
               f"largest difference {value:+.4f} ns ({where or 'none'})")
         if compared[instance] == 0:
             failed += 1
-    largest = max(abs(value) for value, _ in worst.values())
+        if tree_compared[instance] == 0:
+            print(f"{label} {instance}: no clock latency row compared")
+            failed += 1
+            tree_failed += 1
+    print(f"{label} clock tree paths: {sum(tree_compared.values())} register latencies compared, "
+          f"largest difference {tree_worst[0]:+.4f} ns ({tree_worst[1] or 'none'}), {tree_failed} failed rows")
+    largest = max([abs(value) for value, _ in worst.values()] + [abs(tree_worst[0])])
     print(f"{label}: largest difference {largest:.4f} ns, tolerance {tolerance:.3f} ns, "
           f"{no_path} rows without a path in either session, {failed} failed rows")
     if failed:

@@ -19,9 +19,19 @@
 # another one when the groups' registers are hidden behind their views.
 # These points are leaf pins of the top's netlist in both sessions, so the two
 # tables compare the view's clock-to-output and setup/hold arcs and its pin
-# capacitances against the group's own cells and wires. The top's derates
-# stay as its SDC sets them, as in sign-off. The table is written to
-# BOUNDARY_TABLE.
+# capacitances against the group's own cells and wires.
+#
+# For each instance and each of the mode's clocks, the earliest and the
+# latest latency of the group's registers on that clock are read too:
+#   view session: the arrival at each group clock pin that the clock reaches,
+#                 early and late, plus the view's min and max clock tree path
+#                 at that pin's early and late slew (view_latency, as the
+#                 top's flow reads the view), times the top's early and late
+#                 derate;
+#   flat session: the earliest and latest arrival at the clock pins of the
+#                 instance's registers and SRAMs on that clock.
+# Both count from the clock's edge. The top's derates stay as its SDC sets
+# them, as in sign-off. The table is written to BOUNDARY_TABLE.
 
 suppress_msg 1010
 
@@ -181,8 +191,110 @@ foreach instance $group_instances {
     }
   }
 }
+
+# CLOCK TREE PATHS
+# The view's library is read by name as the top's flow reads it, from the
+# folder that GROUP_VIEWS names and the corner in the file's name.
+#
+# The view's clock tree paths are nominal: write_timing_model leaves the
+# derates out of them, and the top's flow adds them to the mean of its early
+# and late arrivals. Flat timing derates the group's own tree with the top's
+# factors, so the paths are scaled by those factors here. They are read from
+# the mode's SDC, and must be the same for cells and nets, because the tree
+# holds both.
+if {$session eq "view"} {
+  source flow/cwbf_top/reports.tcl
+  set ::env(GROUP_VIEWS) [file dirname $::env(GROUP_VIEW_LIB)]
+  if {![regexp {^cwbf_group_(\w+)\.lib$} [file tail $::env(GROUP_VIEW_LIB)] -> view_corner]} {
+    error "$::env(GROUP_VIEW_LIB) is not named cwbf_group_CORNER.lib"
+  }
+  set source [open constraints/cwbf_top/$mode.sdc]
+  set derates {}
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_timing_derate\M} $line]} continue
+    if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind factor]} {
+      error "constraints/cwbf_top/$mode.sdc: unread derate '$line'"
+    }
+    dict set derates $side $kind $factor
+  }
+  close $source
+  foreach side {early late} {
+    if {![dict exists $derates $side cell] || ![dict exists $derates $side net]
+        || [dict get $derates $side cell] != [dict get $derates $side net]} {
+      error "constraints/cwbf_top/$mode.sdc: no single $side derate for cells and nets"
+    }
+    set derate_$side [dict get $derates $side cell]
+  }
+} else {
+  set register_pins {}
+  foreach clock $capture_clocks {
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+      set clocks [lmap object [get_property $pin clocks] {get_name $object}]
+      if {$clocks ne [list $clock]} continue
+      set instance [lindex [split [get_full_name $pin] /] 0]
+      dict lappend register_pins [list $instance $clock] $pin
+    }
+  }
+}
+set tree_rows 0
+foreach instance $group_instances {
+  foreach clock $capture_clocks {
+    set edge_time [sta::time_sta_ui [[lindex [get_clocks $clock] 0] time rise]]
+    set early 1e9
+    set late -1e9
+    if {$session eq "view"} {
+      set pins {}
+      foreach port $clock_ports {
+        set pin [get_pins $instance/$port]
+        if {[lsearch -exact [lmap object [get_property $pin clocks] {get_name $object}] $clock] < 0} continue
+        lappend pins $port
+        set slews [list [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
+        lassign [view_latency $view_corner $port $slews] least most
+        set early [expr {min($early, [get_property $pin arrival_min_rise] - $edge_time + $derate_early * $least)}]
+        set late [expr {max($late, [get_property $pin arrival_max_rise] - $edge_time + $derate_late * $most)}]
+        puts [format "clock tree: %s/%s %s, slew %.4f/%.4f ns, arrival %.4f/%.4f ns, tree %.4f/%.4f ns, derated %.4f/%.4f ns" \
+          $instance $port $clock {*}$slews [get_property $pin arrival_min_rise] \
+          [get_property $pin arrival_max_rise] $least $most [expr {$derate_early * $least}] [expr {$derate_late * $most}]]
+      }
+      if {[llength $pins] == 0} {
+        error "$clock reaches no clock pin of $instance"
+      }
+    } else {
+      if {![dict exists $register_pins [list $instance $clock]]} {
+        error "no $clock register inside $instance"
+      }
+      set pins [dict get $register_pins [list $instance $clock]]
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_min_rise]
+        if {$arrival - $edge_time < $early} {
+          set early [expr {$arrival - $edge_time}]
+          set first [get_full_name $pin]
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival - $edge_time > $late} {
+          set late [expr {$arrival - $edge_time}]
+          set last [get_full_name $pin]
+        }
+      }
+      puts [format "clock tree: %s %s, %d register clock pins, earliest %.4f ns at %s, latest %.4f ns at %s" \
+        $instance $clock [llength $pins] $early $first $late $last]
+    }
+    foreach check {early late} value [list $early $late] {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "$instance $clock: unreadable $check clock latency '$value'"
+      }
+      puts $table [join [list $instance registers clock $clock $check rise latency "$instance/registers" \
+        [format %.4f $value]] "\t"]
+      incr rows
+      incr tree_rows
+    }
+  }
+}
 close $table
 if {$rows == 0} {
   error "no group pins found"
+}
+if {$tree_rows != 2 * [llength $group_instances] * [llength $capture_clocks]} {
+  error "expected two clock latency rows for each instance and clock, found $tree_rows"
 }
 puts "group boundary: $session $mode $corner, $rows rows in $table_file"

@@ -466,6 +466,19 @@ def tm2_table(path, top_run):
 
 
 # TIMING MODELS
+def clock_tree_path(body, kind, where):
+    """The rising-edge clock tree path of one kind in a pin's body: the slews
+    of its table (None for a scalar) and its values."""
+    found = search(rf'timing_type : {kind}_clock_tree_path;\s*cell_rise\((\w+)\) \{{\s*'
+                   r'(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\)', body, where)
+    template, index, row = found.groups()
+    values = [float(value) for value in row.split(",")]
+    slews = None if template == "scalar" else [float(value) for value in (index or "").split(",") if value.strip()]
+    if (slews is None and len(values) != 1) or (slews is not None and len(slews) != len(values)):
+        fail(f"{where}: unreadable {kind}_clock_tree_path table {found.group(0)!r}")
+    return slews, values
+
+
 def model_table(build, top_run):
     rows = {port: [f"``{port}``"] for port in ("clk", "hclk")}
     for corner in CORNERS:
@@ -473,12 +486,16 @@ def model_table(build, top_run):
         text = build.text(relative)
         for port in rows:
             body = search(rf'pin\("{port}"\) \{{(.*?)\n    pin\(', text, build.path(relative), re.S).group(1)
-            arcs = {}
-            for kind in ("min", "max"):
-                value = search(rf'timing_type : {kind}_clock_tree_path;\s*cell_rise\(scalar\) \{{\s*values\("([\d.]+)"\)',
-                               body, f"{build.path(relative)}, pin {port}").group(1)
-                arcs[kind] = float(value)
-            rows[port].append(f"{ns(arcs['min'])} / {ns(arcs['max'])}")
+            where = f"{build.path(relative)}, pin {port}"
+            (slews, least), (other, most) = (clock_tree_path(body, kind, where) for kind in ("min", "max"))
+            if slews != other:
+                fail(f"{where}: the min and max clock tree paths have other slews")
+            if slews is None:
+                rows[port].append(f"{ns(least[0])} / {ns(most[0])}")
+            else:
+                # A table over the port's slew is given at both ends of its axis.
+                rows[port].append(f"{ns(least[0])} / {ns(most[0])} at {slews[0]:g} ns to "
+                                  f"{ns(least[-1])} / {ns(most[-1])} at {slews[-1]:g} ns of slew")
     return block(f"Rising-edge clock-tree arcs from the timing views of top run {top_run}.",
                  ["port", "slow, min / max (ns)", "typical, min / max (ns)", "fast, min / max (ns)"],
                  list(rows.values()))

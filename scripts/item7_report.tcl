@@ -90,6 +90,12 @@ if {![info exists ::env(SKEW_TABLE_IN)]} {
     }
   }
 
+  # Rows in order of direction, check and the two pins' names, so that two
+  # runs compare line by line.
+  set records [lsort -index 0 [lsort -index 1 [lsort -index 2 [lsort -index 3 [lmap record $records {
+    list [lindex $record 0] [lindex $record 1] [get_full_name [lindex $record 3]] [lindex $record 7] $record}]]]]]
+  set records [lmap record $records {lindex $record 4}]
+
   set table_file $::env(SKEW_TABLE)
   file mkdir [file dirname $table_file]
   set table [open $table_file w]

@@ -214,6 +214,37 @@ proc clock_offset {arrivals corner} {
   expr {[lindex [dict get $arrivals CLK_D2 $corner] 0] - [lindex [dict get $arrivals CLK $corner] 0]}
 }
 
+# CLK_D2 AFTER CLK AT THE READ-SIDE CROSSING
+# The CLK_D2 registers that take the SRAMs' read data, against the CLK
+# registers that they feed. These pairs set the item 7 rows from CLK_D2 to
+# CLK, so their mean offset is the one that the tree is padded to.
+proc crossing_offset {corner} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![info exists ::crossing_captures]} {
+    set ::crossing_captures [dict create]
+    dict for {pin corners} [dict get $latencies CLK_D2] {
+      set register [get_full_name [$pin instance]]
+      foreach end [get_fanout -from [get_pins $register/Q] -endpoints_only -flat] {
+        dict set ::crossing_captures "[get_full_name [$end instance]]/CLK" 1
+      }
+    }
+  }
+  set launch {}
+  dict for {pin corners} [dict get $latencies CLK_D2] {
+    lappend launch [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  set capture {}
+  dict for {pin corners} [dict get $latencies CLK] {
+    if {[dict exists $::crossing_captures [get_full_name $pin]]} {
+      lappend capture [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  if {[llength $launch] == 0 || [llength $capture] == 0} {
+    error "no CLK_D2 to CLK crossing found"
+  }
+  expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - [tcl::mathop::+ {*}$capture] / [llength $capture]}
+}
+
 proc report_clock_arrivals {} {
   set arrivals [clock_arrivals]
   dict for {clock corners} $arrivals {
@@ -224,7 +255,8 @@ proc report_clock_arrivals {} {
     }
   }
   foreach corner {slow fast} {
-    puts [format "offset CLK_D2 after CLK %s: %.3f ns" $corner [clock_offset $arrivals $corner]]
+    puts [format "offset CLK_D2 after CLK %s: %.3f ns, at the read-side crossing %.3f ns" $corner \
+      [clock_offset $arrivals $corner] [crossing_offset $corner]]
   }
   foreach pin [get_pins -hierarchical */A_CLK] {
     set latency [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]

@@ -37,26 +37,30 @@ report_clock_arrivals
 
 # CLK_D2 ROOT PADDING
 # CLK_D2 reaches 64 registers and the two SRAMs, against some 2,100 registers
-# on CLK, so its tree arrives early. Cells go in at the port, ahead of both of
+# on CLK, so its tree arrives early. It is padded until the read-side
+# registers on CLK_D2 meet the CLK registers that they feed, so that the
+# setup and hold skews of those pairs sit on either side of zero. Cells go in at the port, ahead of both of
 # its trees, one at a time. Each step takes the cell that, alone or followed
 # by one more, leaves the most room to the window's edges at the worse corner,
 # and padding stops when no cell adds room. Delay cells and buffers scale
 # differently from fast to slow, so their mix sets both corners. The tree
 # builder ignores clock latency on pins, hence padding after the tree.
 # Placement estimates give CLK_D2's root wires more delay than extraction of
-# the routed group does, so the window is shifted by the difference seen there.
-lassign $clk_d2_offset offset_least offset_most
-set offset_least [expr {$offset_least + $clk_d2_estimate_bias}]
-set offset_most [expr {$offset_most + $clk_d2_estimate_bias}]
+# the routed group does, so the window is shifted at each corner by the
+# difference seen there.
+proc window {corner} {
+  lassign $::clk_d2_offset least most
+  set bias [dict get $::clk_d2_estimate_bias $corner]
+  return [list [expr {$least + $bias}] [expr {$most + $bias}]]
+}
 
 proc pad_margin {} {
-  global offset_least offset_most
   estimate_parasitics -placement
-  set arrivals [clock_arrivals]
   set margin 1.0
   foreach corner {slow fast} {
-    set offset [clock_offset $arrivals $corner]
-    set margin [expr {min($margin, $offset - $offset_least, $offset_most - $offset)}]
+    lassign [window $corner] least most
+    set offset [crossing_offset $corner]
+    set margin [expr {min($margin, $offset - $least, $most - $offset)}]
   }
   return $margin
 }
@@ -110,12 +114,12 @@ for {set step 0} {$step < $clk_d2_pad_limit} {incr step} {
 }
 detailed_placement
 estimate_parasitics -placement
-set arrivals [clock_arrivals]
 foreach corner {slow fast} {
-  set offset [clock_offset $arrivals $corner]
-  if {$offset < $offset_least || $offset > $offset_most} {
-    error [format "CLK_D2 arrives %.3f ns after CLK at the %s corner, outside %.2f to %.2f ns" \
-      $offset $corner $offset_least $offset_most]
+  lassign [window $corner] least most
+  set offset [crossing_offset $corner]
+  if {$offset < $least || $offset > $most} {
+    error [format "CLK_D2 arrives %.3f ns after CLK at the read-side crossing at the %s corner, outside %.3f to %.3f ns" \
+      $offset $corner $least $most]
   }
 }
 

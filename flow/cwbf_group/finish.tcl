@@ -36,12 +36,12 @@ foreach corner {slow fast} {
 }
 
 # CLK_D2 OFFSET
+# The window is a budget of the specification, so the stage stops outside it.
 lassign $clk_d2_offset offset_least offset_most
-set arrivals [clock_arrivals]
 foreach corner {slow fast} {
-  set offset [clock_offset $arrivals $corner]
+  set offset [crossing_offset $corner]
   if {$offset < $offset_least || $offset > $offset_most} {
-    puts [format "WARNING: CLK_D2 arrives %.3f ns after CLK at the %s corner, outside %.1f to %.1f ns" \
+    error [format "CLK_D2 arrives %.3f ns after CLK at the read-side crossing at the %s corner, outside %.2f to %.2f ns" \
       $offset $corner $offset_least $offset_most]
   }
 }

@@ -17,7 +17,11 @@ in the same order. The output is base.lib with:
     (constrained_pin_transition) and the clock-pin slew (related_pin_transition),
     from DIR/checks.tsv, the checks measured at each input with the group's
     derates;
-  - the clock tree paths as in base.lib.
+  - clock tree paths (min_clock_tree_path, max_clock_tree_path): tables over
+    the clock-pin slew (input_net_transition), from the models' scalar paths at
+    each clock-pin slew; the models must not move with the data-pin slew
+    (0.1 ps), and the table read at the base model's slew of that pin must
+    give the base model's path within 5 ps.
 Any other kind of arc stops the merge.
 """
 import argparse
@@ -36,7 +40,8 @@ TEMPLATE_END = re.compile(r"^\s*lu_table_template\(template_1\) \{\s*$")
 
 DELAY_TYPES = {"rising_edge"}
 CHECK_TYPES = {"setup_rising", "hold_rising"}
-KEPT_TYPES = {"min_clock_tree_path", "max_clock_tree_path"}
+TREE_TYPES = {"min_clock_tree_path", "max_clock_tree_path"}
+TREE_TOLERANCE = 0.005
 
 
 def parse(path):
@@ -111,6 +116,14 @@ def numbers(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
+def interpolate(axis, values, point):
+    """A one-axis table read as OpenSTA reads it: linear between the two
+    nearest points, and along the end segment outside the axis."""
+    lower = max(0, min(len(axis) - 2, sum(1 for value in axis if value <= point) - 1))
+    fraction = (point - axis[lower]) / (axis[lower + 1] - axis[lower])
+    return values[lower] + fraction * (values[lower + 1] - values[lower])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--grid", required=True)
@@ -128,6 +141,10 @@ def main():
     data_slews = axes["data_slews"]
     if len(clock_slews) < 2 or len(data_slews) < 2:
         raise SystemExit("at least two slews on each axis")
+    base_slews = axes["base_slews"]
+    if len(base_slews) % 2:
+        raise SystemExit("base_slews needs pairs of a name and a slew")
+    base_slews = dict(zip(base_slews[::2], (float(slew) for slew in base_slews[1::2])))
 
     base_lines, base_tables = parse(os.path.join(arguments.grid, "base.lib"))
     models = {}
@@ -157,15 +174,43 @@ def main():
             arguments.grid, "checks.tsv", ["port", "clock", "clock_slew", "data_slew", "check", "edge", "value_ns"]):
         checks.setdefault((port, clock, check, edge), {})[clock_slew, data_slew] = float(value)
     worst_check = (0.0, "")
+    worst_tree = (0.0, "")
+    trees = 0
 
     replacements = {}
     for place, table in enumerate(base_tables):
         kind = table["timing_type"]
         indent = table["indent"]
         inner = indent + "  "
-        if kind in KEPT_TYPES:
-            continue
-        if kind in DELAY_TYPES:
+        if kind in TREE_TYPES:
+            if table["template"] != "scalar":
+                raise SystemExit(f"{table['pin']}: {kind} {table['name']} is not scalar")
+            if table["pin"] not in base_slews:
+                raise SystemExit(f"{table['pin']}: no base slew in grid.txt for its clock tree path")
+            row = []
+            for clock_slew in clock_slews:
+                value = models[clock_slew, middle][place]["values"][0]
+                for data_slew in data_slews:
+                    other = models[clock_slew, data_slew][place]["values"][0]
+                    if abs(other - value) > 1e-4:
+                        raise SystemExit(f"{table['pin']}: {kind} {table['name']} moves {other - value:+.5f} ns "
+                                         f"with the data-pin slew")
+                row.append(value)
+            # The base model was written at a slew between the grid's points,
+            # so it shows how far the table's interpolation is off there.
+            base_slew = base_slews[table["pin"]]
+            error = interpolate([float(slew) for slew in clock_slews], row, base_slew) - table["values"][0]
+            if abs(error) > TREE_TOLERANCE:
+                raise SystemExit(f"{table['pin']}: {kind} {table['name']} read at {base_slew} ns is "
+                                 f"{error:+.5f} ns from the base model's path, over {TREE_TOLERANCE} ns")
+            if abs(error) >= abs(worst_tree[0]):
+                worst_tree = (error, f"{table['pin']} {kind} {table['name']} at {base_slew} ns")
+            trees += 1
+            text = [f"{indent}{table['name']}(delay_1d) {{",
+                    f'{inner}index_1("{", ".join(clock_slews)}");',
+                    f'{inner}values("{numbers(row)}");',
+                    f"{indent}}}"]
+        elif kind in DELAY_TYPES:
             if table["template"] != "template_1":
                 raise SystemExit(f"{table['pin']}: {kind} {table['name']} is not a table over the load")
             edge = "rise" if table["name"] in ("cell_rise", "rise_transition") else "fall"
@@ -263,6 +308,10 @@ def main():
                 number += 1
             output.append(base_lines[number])
             output.extend([
+                "  lu_table_template(delay_1d) {",
+                "    variable_1 : input_net_transition;",
+                f'    index_1("{", ".join(clock_slews)}");',
+                "  }",
                 "  lu_table_template(delay_2d) {",
                 "    variable_1 : input_net_transition;",
                 "    variable_2 : total_output_net_capacitance;",
@@ -281,19 +330,16 @@ def main():
     if not templates_added:
         raise SystemExit("base.lib has no template_1")
     if output[1].strip().startswith("comment"):
-        base = axes["base_slews"]
-        if len(base) % 2:
-            raise SystemExit("--base-slews needs pairs of a name and a slew")
-        base = ", ".join(f"{name} {slew} ns" for name, slew in zip(base[::2], base[1::2]))
         output[1] = ('  comment                        : "generated by flow/cwbf_group/views.tcl and '
                      'flow/cwbf_group/merge_view.py: write_timing_model at a grid of input slews, joined; '
-                     f'clock tree paths at the base slews {base}";')
+                     'clock tree paths over the clock-pin slew, without derates";')
     with open(arguments.out, "w") as sink:
         sink.write("\n".join(output))
     print(f"merge_view: {len(replacements)} tables over {len(clock_slews)} clock-pin and "
           f"{len(data_slews)} data-pin slews in {arguments.out}; measured clock to output differs from "
           f"the model by up to {worst_change[0]:+.4f} ns ({worst_change[1]}), measured setup and hold "
-          f"by up to {worst_check[0]:+.4f} ns ({worst_check[1]})")
+          f"by up to {worst_check[0]:+.4f} ns ({worst_check[1]}), {trees} clock tree path tables read at "
+          f"the base slews differ from the base model by up to {worst_tree[0]:+.4f} ns ({worst_tree[1]})")
 
 
 if __name__ == "__main__":

@@ -38,15 +38,16 @@ set cts_root_buffer sg13g2_buf_16
 # 50 um), which took 0.05 ns off CLK's latency and 5,700 um2 off cell area.
 set cts_cluster {8 100}               ;# sinks and diameter in um of a leaf cluster
 set cts_buffer_distance 100
-set clk_d2_offset {0.0 0.2}           ;# CLK_D2 after CLK at the registers: least, most (ns)
-set clk_d2_estimate_bias 0.05         ;# offset from placement estimates less the extracted one
-set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set clk_d2_offset {-0.05 0.05}        ;# CLK_D2 after CLK at the read-side crossing: least, most (ns)
+set clk_d2_estimate_bias {slow 0.055 fast 0.048}   ;# offset on placement estimates less the extracted one (run 23)
+set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6
 set clk_d2_root_driver sg13g2_buf_8
 # Extraction of the routed group brings CLK's launch nearer to CLK_D2's
-# capture at the fast corner than the estimates do, and a margin of 0.05 ns
-# left nothing at the SRAM address inputs.
-set hold_margin 0.10
+# capture at the fast corner than the estimates do. A margin of 0.05 ns left
+# nothing at the SRAM address inputs, and 0.10 ns left 0.048 ns at an SRAM
+# data input once CLK_D2 came earlier (run 23).
+set hold_margin 0.13
 
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -62,12 +62,16 @@ set_clock_latency -source 0 [all_clocks]
 # on run 18 the scalar view was off by up to 0.18 ns. The model is written
 # once for each pair of a clock-pin slew and a data-pin slew on the grid
 # below, the checks and the clock-to-output arcs are measured on it, and
-# merge_view.py joins them into tables over those slews. The base model gives
-# the clock tree path, which stays scalar, at the clock-pin slew that the top
-# gave in run 18 (the mean over the four instances at the group's first clock
-# buffers in flat timing: CLK 0.255 to 0.261 ns slow, 0.172 to 0.175 typical,
-# 0.116 to 0.118 fast; CLK_D2 0.038 to 0.044, 0.024 to 0.027, 0.016 to 0.018)
-# and at the data inputs' median slew there.
+# merge_view.py joins them into tables over those slews. The clock tree paths
+# are tables over the clock-pin slew too, taken from each model's own paths,
+# because the clock-pin slew moves with the top's tree (a clock buffer after
+# a group's clock gate, for one) and a path at one slew goes stale. The base
+# model is written at the slews that the top gave in run 18 (the mean over
+# the four instances at the group's first clock buffers in flat timing: CLK
+# 0.255 to 0.261 ns slow, 0.172 to 0.175 typical, 0.116 to 0.118 fast; CLK_D2
+# 0.038 to 0.044, 0.024 to 0.027, 0.016 to 0.018, and the data inputs' median
+# slew there). merge_view.py takes the view's structure from it and reads the
+# tree tables at its slews against its own paths.
 set clock_ports {clk clk_d2}
 set data_ports {}
 foreach port [all_inputs] {
@@ -163,8 +167,11 @@ foreach clock_slew $clock_slews {
 # clock-pin slew and each load of the models' load axis, and the view's
 # output pins carry no capacitance. The top derates these arcs as cell
 # delays, so they are measured without the group's derates; the setup and
-# hold arcs keep them, and so do the clock tree paths, as the top's tree was
-# balanced on them.
+# hold arcs keep them. The clock tree paths are nominal, because
+# write_timing_model leaves the derates out of them as it does out of its
+# checks. They are kept so, since the top's flow adds them to the mean of its
+# early and late arrivals (read back in run 22's top: nominal paths times the
+# top's 5% derates agree with flat timing within 2 ps, slow).
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set loads {0.00100 0.09360 0.15600 0.25920 0.43200 0.72000 1.20000}

@@ -27,9 +27,12 @@ proc clock_pins {insts} {
 
 # DIVIDER GATES
 # The gates on the clk port's net: at each group's tap a pair that drives that
-# group's clk and clk_d2 pins, and at the centre the top's own CLK and CLK_D4 gates.
+# group's clk and clk_d2 pins, at the taps of groups 0 and 3 also the pairs of
+# the second CIC and the half-bands (a CLK gate for the reset stage and a
+# CLK_D4 gate), and at the centre the top's own CLK and CLK_D4 gates.
 set clk_net [[$block findBTerm clk] getNet]
 set taps [dict create]
+set tap_pairs [dict create]
 set centre_gates {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
@@ -42,14 +45,20 @@ foreach iterm [$clk_net getITerms] {
       set group [[$sink getInst] getName]
     }
   }
+  foreach {prefix shared} $d4_taps {
+    if {[string match "*.${prefix}_*gate.*" [$inst getName]]} {
+      set group $shared
+      dict lappend tap_pairs $prefix $inst
+    }
+  }
   if {$group eq ""} {
     lappend centre_gates $inst
   } else {
     dict lappend taps $group $inst
   }
 }
-if {[dict size $taps] != 4 || [llength $centre_gates] != 2} {
-  error "expected four taps of two gates and two centre gates"
+if {[dict size $taps] != 4 || [llength $centre_gates] != 2 || [dict size $tap_pairs] != [llength $d4_taps] / 2} {
+  error "expected four group taps, a gate pair at each CLK_D4 tap and two centre gates"
 }
 foreach inst $centre_gates {
   if {[string match *d4_gate* [$inst getName]]} {
@@ -58,11 +67,27 @@ foreach inst $centre_gates {
     set top_clk_gate $inst
   }
 }
+set tap_d4_gates {}
+set tap_reset_gates {}
+dict for {prefix gates} $tap_pairs {
+  foreach inst $gates {
+    if {[string match *d4_gate* [$inst getName]]} {
+      lappend tap_d4_gates $inst
+    } else {
+      lappend tap_reset_gates $inst
+    }
+  }
+}
+set top_gates [concat $centre_gates $tap_d4_gates $tap_reset_gates]
 
 # TRUNK
 # A one-axis H-tree along the strip: the root at the centre, a branch buffer
 # midway between each side's two taps, and a buffer at each tap that drives
-# only that tap's pair of gates. The centre tap hangs on the root.
+# only that tap's gates. Where a top pair shares a group's tap, a second
+# buffer on the tap drives that pair alone. The centre tap hangs on the root.
+# The padding that balances the centre's trees, or a top pair's, goes in
+# ahead of its own buffer once the trees stand, where it is common to both
+# gates of the pair.
 set tap_x [dict create]
 dict for {group gates} $taps {
   dict set tap_x $group [lindex [centre_of $gates] 0]
@@ -83,6 +108,7 @@ proc trunk_buffer {net gates x y name} {
 lassign [trunk_buffer clk $all_gates $centre_x [expr {$centre_y + 8.0}] clk_trunk_root] root root_net
 lassign [trunk_buffer $root_net $centre_gates $centre_x [expr {$centre_y + 4.0}] clk_trunk_centre] centre_buffer
 set branches {}
+set pair_buffers [dict create]
 foreach side {west east} {
   set groups [set $side]
   set gates [concat {*}[lmap group $groups {dict get $taps $group}]]
@@ -90,15 +116,57 @@ foreach side {west east} {
   lassign [trunk_buffer $root_net $gates $branch_x $centre_y clk_trunk_$side] branch branch_net
   lappend branches $branch
   foreach group $groups {
-    trunk_buffer $branch_net [dict get $taps $group] [dict get $tap_x $group] $tap_y clk_tap_$group
+    lassign [trunk_buffer $branch_net [dict get $taps $group] [dict get $tap_x $group] $tap_y clk_tap_$group] \
+      - tap_net
     puts [format "tap %s at x %.1f um, branch %s at x %.1f um" $group [dict get $tap_x $group] $side $branch_x]
+    foreach {prefix shared} $d4_taps {
+      if {$shared ne $group} continue
+      set pair [dict get $tap_pairs $prefix]
+      lassign [centre_of $pair] pair_x
+      lassign [trunk_buffer $tap_net $pair $pair_x $tap_y clk_tap_$prefix] pair_buffer
+      dict set pair_buffers $prefix $pair_buffer
+    }
   }
 }
 puts [format "trunk root and centre tap at (%.1f, %.1f) um" $centre_x $centre_y]
 
+# GROUP CLOCK PINS
+# The gates are the kit's one size and drove each group's clk pin at 0.26 ns
+# of slew (run 22, slow corner), which slowed the group's own root buffers. A
+# buffer beside each gate now drives the pin. A reset stage clocked by the
+# gate stays on the gate's own net.
+set pin_buffers [dict create]
+foreach {group gates} $taps {
+  foreach inst $gates {
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![[[$sink getInst] getMaster] isBlock]} continue
+      set pin [[$sink getMTerm] getName]
+      lassign [centre_of [list $inst]] x y
+      set buffer [insert_buffer -buffer_cell $group_pin_buffer -net [[[$inst findITerm GCLK] getNet] getName] \
+        -load_pins [get_pins $group/$pin] -location [list $x [expr {$y + 4.0}]] \
+        -buffer_name clk_pin_${group}_$pin -net_name clk_pin_${group}_$pin]
+      dict set pin_buffers $group $pin [get_full_name $buffer]
+    }
+  }
+}
+
+# Each reset stage clocked at a tap goes beside its gate, so that the gate's
+# own net stays short: left where the placer put it in a trial, group 0's copy
+# hung 0.05 pF on its gate and slowed the group's clock by about 0.25 ns.
+foreach gate [concat {*}[dict values $taps]] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set register [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match u_clkgen.rst_stage3_* [$register getName]]} continue
+    lassign [[$gate findITerm GCLK] getAvgXY] ok x y
+    $register setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    $register setPlacementStatus PLACED
+    puts "[$register getName] beside [$gate getName]"
+  }
+}
+
 # LEAF TREES
 # The tree builder starts at every clock source and would buffer the trunk
-# again, so for this step alone the clocks are defined on the centre gates'
+# again, so for this step alone the clocks are defined on the top's gates'
 # outputs and on hclk. The trees then start below the gates, with the
 # functional clock gates balanced into them, and the group taps are left alone.
 # The out_clk port buffer on the CLK_D4 gate's net looks like a clock buffer,
@@ -120,7 +188,7 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   set from_centre [expr {$clock_net == $hclk_net}]
   foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getInst] in [list $top_clk_gate $top_d4_gate]} {
+    if {[$iterm isOutputSignal] && [$iterm getInst] in $top_gates} {
       set from_centre 1
     }
   }
@@ -139,8 +207,8 @@ foreach inst [$block getInsts] {
 }
 puts "functional clock gates moved to their registers: $moved"
 
-foreach {name inst} [list TREE_CLK $top_clk_gate TREE_CLK_D4 $top_d4_gate] {
-  create_clock -name $name -period 5.555 [get_pins "[$inst getName]/GCLK"]
+foreach inst $top_gates {
+  create_clock -name TREE_[$inst getName] -period 5.555 [get_pins "[$inst getName]/GCLK"]
 }
 create_clock -name TREE_HCLK -period 20.0 [get_ports hclk]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
@@ -205,17 +273,21 @@ proc split_wide_clock_nets {} {
 }
 puts "wide tree nets: [split_wide_clock_nets] buffers added"
 
-# The centre gates are the kit's one size. Driving the first wires of their
-# trees, the CLK_D4 gate reached 1.1 ns of slew, so each now drives only a
-# buffer beside it, which takes over those wires, and out_clk hangs on the
-# CLK_D4 gate's buffer. Every branch below a gate gains the same delay.
-foreach inst [list $top_clk_gate $top_d4_gate] {
+# The gates are the kit's one size. Driving the first wires of their trees,
+# the CLK_D4 gate reached 1.1 ns of slew, so each gate with a tree now drives
+# only a buffer beside it, which takes over those wires, and out_clk hangs on
+# the centre CLK_D4 gate's buffer. Every branch below a gate gains the same
+# delay.
+foreach inst [concat $centre_gates $tap_d4_gates] {
   set gclk_net [get_name [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]]]
   lassign [centre_of [list $inst]] x y
   set root [insert_buffer -buffer_cell $trunk_buffer -net $gclk_net -location [list $x [expr {$y + 4.0}]] \
     -buffer_name ${gclk_net}_root -net_name ${gclk_net}_root]
+  if {$inst eq $top_d4_gate} {
+    set stream_root $root
+  }
 }
-$out_input connect [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+$out_input connect [[[$block findInst [get_full_name $stream_root]] findITerm X] getNet]
 
 # CONSTRAINTS
 # The port budgets count from the mean arrival at the registers, so the SDC is
@@ -238,6 +310,21 @@ proc leaf_error {leaf clock mean} {
   return [expr {abs([pin_arrival [$leaf getName]/X $clock slow] - $mean)}]
 }
 
+# The trees of one clock below different divider gates are not balanced yet,
+# so a leaf is judged against the mean of its own gate's leaves.
+proc leaf_means {leaves} {
+  set arrivals [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst arrival divider
+    dict lappend arrivals $divider $arrival
+  }
+  set means [dict create]
+  dict for {divider values} $arrivals {
+    dict set means $divider [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
 foreach clock {CLK CLK_D4} {
   set leaves {}
   set parents {}
@@ -247,7 +334,7 @@ foreach clock {CLK CLK_D4} {
     if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
     if {[string match clkbuf_leaf_* [$inst getName]]} {
       if {[register_leaf $inst]} {
-        lappend leaves [list $inst $arrival]
+        lappend leaves [list $inst $arrival [divider_of $inst]]
       }
     } else {
       lappend parents [list $inst $arrival]
@@ -256,10 +343,11 @@ foreach clock {CLK CLK_D4} {
   if {[llength $leaves] == 0} {
     error "no leaf buffers found on $clock"
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set means [leaf_means $leaves]
   set moved 0
   foreach leaf $leaves {
-    lassign $leaf inst arrival
+    lassign $leaf inst arrival divider
+    set mean [dict get $means $divider]
     if {$arrival < $mean + $late_leaf_margin} continue
     set input [$inst findITerm A]
     set own_net [$input getNet]
@@ -303,7 +391,10 @@ foreach clock {CLK CLK_D4} {
     puts [format "leaf %s: %.3f ns after the mean, now %.3f off" [$inst getName] [expr {$arrival - $mean}] $best_error]
   }
   estimate_parasitics -placement
-  puts [format "late leaves on %s: %d moved, leaf mean %.3f ns" $clock $moved $mean]
+  puts [format "late leaves on %s: %d moved" $clock $moved]
+  dict for {divider mean} $means {
+    puts [format "leaf mean below %s: %.3f ns" $divider $mean]
+  }
 }
 
 # PADDING
@@ -348,36 +439,56 @@ proc pad {pins measure aim} {
   return $kept
 }
 
-# The earlier of the top's two trees is padded ahead of its gate, then both
-# together ahead of the centre tap, until the top's registers meet the groups'
-# at the slow corner.
+# BALANCE
+# Every tree of the top is brought to the groups' mean latency at the slow
+# corner. At the centre the earlier of the two trees is padded ahead of its
+# gate to meet the other, and the rest goes in ahead of the centre tap's
+# buffer, where it is common to both. Each CLK_D4 tap's tree is padded ahead
+# of its pair's buffer.
+proc tree_mean {gate corner} {
+  if {![dict exists [tree_latencies $corner] $gate]} {
+    error "no registers below $gate"
+  }
+  return [lindex [dict get [tree_latencies $corner] $gate] 0]
+}
+
+proc centre_mean {corner} {
+  return [expr {([tree_mean [$::top_clk_gate getName] $corner] + [tree_mean [$::top_d4_gate getName] $corner]) / 2}]
+}
+
+set group_latency [mean_latency GROUP_CLK slow]
+puts [format "groups: %.3f ns slow" $group_latency]
+foreach inst [concat $centre_gates $tap_d4_gates] {
+  puts [format "tree below %s: %.3f ns slow" [$inst getName] [tree_mean [$inst getName] slow]]
+}
 set core_pin [$top_clk_gate getName]/CLK
 set d4_pin [$top_d4_gate getName]/CLK
-set latencies [clock_latencies]
-dict for {clock figures} $latencies {
-  puts [format "tree %s: %.3f ns slow" $clock [lindex [dict get $figures slow] 0]]
-}
-set core_latency [lindex [dict get $latencies CLK slow] 0]
-set d4_latency [lindex [dict get $latencies CLK_D4 slow] 0]
+set core_latency [tree_mean [$top_clk_gate getName] slow]
+set d4_latency [tree_mean [$top_d4_gate getName] slow]
 if {$core_latency < $d4_latency} {
-  set own_pads [pad $core_pin {mean_latency CLK slow} $d4_latency]
+  set own_pads [pad $core_pin [list tree_mean [$top_clk_gate getName] slow] $d4_latency]
 } else {
-  set own_pads [pad $d4_pin {mean_latency CLK_D4 slow} $core_latency]
+  set own_pads [pad $d4_pin [list tree_mean [$top_d4_gate getName] slow] $core_latency]
 }
-set group_latency [mean_latency GROUP_CLK slow]
-set centre_pads [pad [list $core_pin $d4_pin] {expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}} \
-  $group_latency]
-puts "centre padding: [llength $own_pads] cells on one gate, [llength $centre_pads] on both"
+set centre_pads [pad $centre_buffer/A {centre_mean slow} $group_latency]
+puts "centre padding: [llength $own_pads] cells on one gate, [llength $centre_pads] ahead of the centre tap"
+dict for {prefix gates} $tap_pairs {
+  set gate [lsearch -inline -glob [lmap inst $gates {$inst getName}] *d4_gate*]
+  set tap_pads [pad [dict get $pair_buffers $prefix]/A [list tree_mean $gate slow] $group_latency]
+  puts [format "tree below %s: %d padding cells ahead of its tap, %.3f ns slow" $gate [llength $tap_pads] \
+    [tree_mean $gate slow]]
+}
 
-# If the top's trees came out later than the groups', the groups are padded
-# instead, at each branch buffer's input, so that each tap's pair stays common.
-# A pad ahead of both branches would drive the whole trunk: one buf_2 there
-# reached 0.75 ns of slew and left the groups 0.44 ns late once extracted.
+# If the top's centre trees came out later than the groups', the groups are
+# padded instead, at each branch buffer's input, so that each tap stays
+# common. A pad ahead of both branches would drive the whole trunk: one buf_2
+# there reached 0.75 ns of slew and left the groups 0.44 ns late once
+# extracted.
 proc side_latency {groups corner} {
   set times {}
   foreach {clock pin} {CLK clk} {
-    lassign [view_latency $corner $pin] least most
     foreach group $groups {
+      lassign [group_latency $corner $group/$pin] least most
       set arrival [pin_arrival $group/$pin $clock $corner]
       lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
     }
@@ -385,110 +496,126 @@ proc side_latency {groups corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
+set top_latency [centre_mean slow]
 foreach side {west east} branch $branches {
   set side_pads [pad $branch/A [list side_latency [set $side] slow] $top_latency]
   puts "group padding, $side branch: [llength $side_pads] cells"
 }
 
 # CLK_D2 AT THE TAPS
-# The group's clk pin loads its gate more than clk_d2 does, and its own tree is
-# longer, so CLK_D2 would reach the group's registers ahead of CLK. Delay cells
-# after each tap's CLK_D2 gate bring it to the aim after CLK.
+# The group's trees are balanced inside it for pins that see their edges
+# together, so delay cells between each tap's CLK_D2 gate and its pin buffer
+# bring the clk_d2 pin to the clk pin's arrival if it is earlier.
+proc pin_offset {group corner} {
+  return [expr {[pin_arrival $group/clk_d2 CLK_D2 $corner] - [pin_arrival $group/clk CLK $corner]}]
+}
+
 for {set g 0} {$g < 4} {incr g} {
-  set offset_pads [pad u_group$g/clk_d2 [list group_offset $g slow] $clk_d2_offset]
-  puts [format "u_group%d CLK_D2 padding: %d cells, offset %.3f ns" $g [llength $offset_pads] [group_offset $g slow]]
+  set offset_pads [pad [dict get $pin_buffers u_group$g clk_d2]/A [list pin_offset u_group$g slow] $clk_d2_offset]
+  puts [format "u_group%d CLK_D2 padding: %d cells, clk_d2 pin %.3f ns after the clk pin" $g \
+    [llength $offset_pads] [pin_offset u_group$g slow]]
 }
 
 # EARLY LEAVES
-# A register leaf of the top's two trees that reaches its registers well ahead
-# of its tree's mean takes delay cells at its input, up to near the mean.
+# A register leaf of the top's trees that reaches its registers well ahead
+# of its gate's mean takes delay cells at its input, up to near the mean.
 foreach clock {CLK CLK_D4} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]] || ![register_leaf $inst]} continue
     if {[catch {pin_arrival [$inst getName]/X $clock slow} arrival]} continue
-    lappend leaves [list [$inst getName] $arrival]
+    lappend leaves [list [$inst getName] $arrival [divider_of $inst]]
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set means [leaf_means $leaves]
   set padded 0
   foreach leaf $leaves {
-    lassign $leaf name arrival
+    lassign $leaf name arrival divider
+    set mean [dict get $means $divider]
     if {$arrival > $mean - $early_leaf_margin} continue
     set leaf_pads [pad $name/A [list pin_arrival $name/X $clock slow] [expr {$mean - $early_leaf_margin / 2}]]
     incr padded [expr {[llength $leaf_pads] > 0}]
   }
-  puts [format "early leaves on %s: %d padded, leaf mean %.3f ns" $clock $padded $mean]
+  puts [format "early leaves on %s: %d padded" $clock $padded]
 }
 
 # FORWARDED CLOCK
-# out_clk leaves from the CLK_D4 gate's root buffer, ahead of its tree, and is
-# brought to the mean of the CLK_D4 registers by hand: repair_timing can crash
-# where a clock is the data.
+# out_clk leaves from the centre CLK_D4 gate's root buffer, ahead of its
+# tree, and is brought to the mean of the CLK_D4 registers by hand:
+# repair_timing can crash where a clock is the data.
 set out_pin [$out_driver getName]/A
 set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow] [mean_latency CLK_D4 slow]]
 puts "out_clk padding: [llength $out_pads] cells"
 
 # RESET STAGES
 # The rst_stage3 copies are CLK registers whose recovery and removal paths
-# reach registers of another tree: CLK_D4 for rst_stage3_core and
-# rst_stage3_stream, a group's CLK and CLK_D2 registers for each group's copy.
-# These are launch-to-capture paths of the specification's limit. Each copy
-# moves to the leaf buffer of the ungated CLK tree within reach whose latency
-# is nearest the middle of its registers' range, with a load to spare, and a
-# delay cell makes up the rest, so that its recovery and removal sides have
-# the same room.
+# reach registers of a divided clock: the centre tap's CLK_D4 registers for
+# rst_stage3_core and rst_stage3_stream, the registers of their own tap for
+# rst_stage3_cic2 and rst_stage3_halfband, and a group's CLK and CLK_D2
+# registers for each group's copy, which that group's CLK gate clocks. These
+# are launch-to-capture paths of the specification's limit, and each copy
+# shares its tap with the registers that it resets. Each is brought to the
+# middle of their range, so that its recovery and removal sides have the
+# same room: the two centre copies move to the latest buffer of the centre
+# CLK tree within reach, with a load to spare, that is no later than that
+# middle, the others to their gates, and delay cells make up the rest.
+proc load_middle {pins clock corner} {
+  set times [lmap pin $pins {pin_arrival $pin $clock $corner}]
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
 proc group_range {group corner} {
   set times {}
   foreach {clock pin} {CLK clk CLK_D2 clk_d2} {
-    lassign [view_latency $corner $pin] least most
+    lassign [group_latency $corner $group/$pin] least most
     set arrival [pin_arrival $group/$pin $clock $corner]
     lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
-set reset_aims [list u_clkgen.rst_stage3_core [expr {($d4_least + $d4_most) / 2}] \
-  u_clkgen.rst_stage3_stream [expr {($d4_least + $d4_most) / 2}]]
+set reset_aims {}
+foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream u_clkgen.rst_stage3_cic2 u_clkgen.rst_stage3_halfband} {
+  set loads [reset_loads [reset_register $name] CLK_D4]
+  if {[llength $loads] == 0} {
+    error "$name resets no CLK_D4 register"
+  }
+  lappend reset_aims $name [load_middle $loads CLK_D4 slow]
+  puts [format "%s resets %d CLK_D4 registers" $name [llength $loads]]
+}
 for {set g 0} {$g < 4} {incr g} {
   lappend reset_aims u_clkgen.rst_stage3_group$g [group_range u_group$g slow]
 }
 foreach {name aim} $reset_aims {
-  set register ""
-  foreach inst [$block getInsts] {
-    if {[string match "$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set register $inst
-    }
-  }
-  if {$register eq ""} {
-    error "reset stage $name not found"
-  }
+  set register [reset_register $name]
   set clock_pin [$register findITerm CLK]
-  lassign [$clock_pin getAvgXY] ok x y
-  set best ""
-  set best_error 1e9
-  foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$leaf getName]] || [tree_source $leaf] ne [$top_clk_gate getName]} continue
-    set leaf_net [[$leaf findITerm X] getNet]
-    set loads [llength [lsearch -all -inline -not [lmap load [$leaf_net getITerms] {$load isInputSignal}] 0]]
-    lassign [[$leaf findITerm X] getAvgXY] ok leaf_x leaf_y
-    if {$loads >= $tree_cluster_size || abs($leaf_x - $x) + abs($leaf_y - $y) > $reset_leaf_reach * $dbu} continue
-    if {[catch {pin_arrival [$leaf getName]/X CLK slow} arrival]} continue
-    if {abs($arrival - $aim) < $best_error} {
-      set best $leaf_net
-      set best_error [expr {abs($arrival - $aim)}]
+  if {$name in {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream}} {
+    # any buffer of the centre CLK tree within reach that is no later than
+    # the aim, the latest first, since delay cells can only add
+    lassign [$clock_pin getAvgXY] ok x y
+    set best ""
+    set best_arrival -1e9
+    foreach buffer [$block getInsts] {
+      if {![regexp {^(clkbuf_|delaybuf_)} [$buffer getName]] || [tree_source $buffer] ne [$top_clk_gate getName]} continue
+      set buffer_net [[$buffer findITerm X] getNet]
+      set loads [llength [lsearch -all -inline -not [lmap load [$buffer_net getITerms] {$load isInputSignal}] 0]]
+      lassign [[$buffer findITerm X] getAvgXY] ok buffer_x buffer_y
+      if {$loads >= $tree_cluster_size || abs($buffer_x - $x) + abs($buffer_y - $y) > $reset_leaf_reach * $dbu} continue
+      if {[catch {pin_arrival [$buffer getName]/X CLK slow} arrival]} continue
+      if {$arrival <= $aim + 0.02 && $arrival > $best_arrival} {
+        set best $buffer_net
+        set best_arrival $arrival
+      }
     }
+    if {$best eq ""} {
+      error "no CLK tree buffer within reach of $name that is no later than its aim"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
   }
-  if {$best eq ""} {
-    error "no CLK leaf buffer within reach of $name"
-  }
-  $clock_pin disconnect
-  $clock_pin connect $best
   estimate_parasitics -placement
   pad [$register getName]/CLK [list pin_arrival [$register getName]/CLK CLK slow] $aim
   puts [format "%s clocked from %s, %.3f ns at the register against the middle of its registers, %.3f ns" \
-    [$register getName] [$best getName] [pin_arrival [$register getName]/CLK CLK slow] $aim]
+    [$register getName] [[$clock_pin getNet] getName] [pin_arrival [$register getName]/CLK CLK slow] $aim]
 }
 
 # LEGALIZE

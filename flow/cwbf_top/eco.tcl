@@ -25,8 +25,8 @@ set swap_cells [concat $pad_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_
 
 proc side_latency {groups corner} {
   set times {}
-  lassign [view_latency $corner clk] least most
   foreach group $groups {
+    lassign [group_latency $corner $group/clk] least most
     set arrival [pin_arrival $group/clk CLK $corner]
     lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
   }
@@ -103,28 +103,62 @@ proc balance_pads {label pads_command measure} {
   }
 }
 
-# The top's two trees first: the padded gate's own pads bring its registers
-# to the other tree's mean.
-set centre_gates [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  foreach {clock pattern} {CLK *u_core_gate* CLK_D4 *u_d4_gate*} {
-    if {[string match $pattern [$inst getName]]} {
-      dict set centre_gates $clock [$inst getName]
+# The centre's two trees first: the padded gate's own pads bring its
+# registers to the other tree's mean. Then the pads ahead of the centre tap
+# and ahead of each top pair's buffer bring those trees to the groups' mean,
+# and each branch's pads bring its groups to the centre's mean.
+proc gate_named {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
+      return [$inst getName]
     }
   }
+  error "no gate $pattern"
 }
-if {[dict size $centre_gates] != 2} {
-  error "expected the centre CLK and CLK_D4 gates, found [dict keys $centre_gates]"
+
+proc gate_mean {gate} {
+  return [lindex [dict get [tree_latencies slow] $gate] 0]
 }
-foreach {padded other} {CLK CLK_D4 CLK_D4 CLK} {
-  set gate [dict get $centre_gates $padded]
-  if {[llength [branch_pads $gate CLK]] > 0} {
-    balance_pads "$padded tree" [list branch_pads $gate CLK] \
-      [list expr "\[mean_latency $padded slow\] - \[mean_latency $other slow\]"]
+
+proc centre_mean {} {
+  return [expr {([gate_mean $::core_gate] + [gate_mean $::d4_gate]) / 2}]
+}
+
+proc groups_mean {} {
+  return [side_latency {u_group0 u_group1 u_group2 u_group3} slow]
+}
+
+set core_gate [gate_named *.u_core_gate.*]
+set d4_gate [gate_named *.u_d4_gate.*]
+foreach {padded other} [list $core_gate $d4_gate $d4_gate $core_gate] {
+  if {[llength [branch_pads $padded CLK]] > 0} {
+    balance_pads "$padded tree" [list branch_pads $padded CLK] \
+      [list expr "\[gate_mean $padded\] - \[gate_mean $other\]"]
   }
 }
-set top_latency [expr {([mean_latency CLK slow] + [mean_latency CLK_D4 slow]) / 2}]
+set centre_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_centre* [$inst getName]]} {
+    set centre_buffer [$inst getName]
+  }
+}
+if {[llength [branch_pads $centre_buffer]] > 0} {
+  balance_pads "centre tap" [list branch_pads $centre_buffer] {expr {[centre_mean] - [groups_mean]}}
+}
+foreach {prefix group} $d4_taps {
+  set gate [gate_named *.${prefix}_d4_gate.*]
+  set pair_buffer ""
+  foreach inst [$block getInsts] {
+    if {[string match clk_tap_${prefix}* [$inst getName]]} {
+      set pair_buffer [$inst getName]
+    }
+  }
+  if {$pair_buffer ne "" && [llength [branch_pads $pair_buffer]] > 0} {
+    balance_pads "$gate tree" [list branch_pads $pair_buffer] \
+      [list expr "\[gate_mean $gate\] - \[side_latency $group slow\]"]
+  }
+}
+set top_latency [centre_mean]
 
 dict for {branch groups} $sides {
   balance_pads "branch $branch ($groups)" [list branch_pads $branch] \
@@ -132,30 +166,36 @@ dict for {branch groups} $sides {
 }
 
 # RESET STAGES
-# The tree stage clocks rst_stage3_core and rst_stage3_stream, whose recovery
-# and removal paths reach the CLK_D4 registers, at the middle of those
-# registers' range on the placement estimate. On the extracted wiring of run
-# 16, rst_stage3_core ended 0.502 ns after the earliest of them (item 7, limit
-# 0.5 ns). Each moves to the leaf of its own CLK tree within reach, with a load
-# to spare, whose extracted arrival is nearest the middle of the CLK_D4
-# registers' range here, where that is nearer than where it is. A stage
-# that the tree stage padded may go back onto its own leaf, ahead of the
-# pads: in a trial on run 16's layout both stages sat behind a buf_2 pad 0.10
-# and 0.11 ns late, which no swap of that pad could mend. Pads left without
-# loads go below. A moved clock net is routed again, and the next round
-# measures it extracted.
-lassign [dict get [clock_latencies] CLK_D4 slow] d4_mean d4_least d4_most
-set reset_aim [expr {($d4_least + $d4_most) / 2}]
-foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
-  set register ""
-  foreach inst [$block getInsts] {
-    if {[string match "$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set register $inst
+# The tree stage clocks each rst_stage3 copy at the middle of the range of
+# the divided-clock registers that it resets, on the placement estimate. On
+# the extracted wiring of run 16, rst_stage3_core ended 0.502 ns after the
+# earliest of them (item 7, limit 0.5 ns). The two centre copies move to the
+# leaf of the centre CLK tree within reach, with a load to spare, whose
+# extracted arrival is nearest that middle here, where that is nearer than
+# where they are. A stage that the tree stage padded may go back onto its own
+# leaf, ahead of the pads: in a trial on run 16's layout both stages sat
+# behind a buf_2 pad 0.10 and 0.11 ns late, which no swap of that pad could
+# mend. Pads left without loads go below. A moved clock net is routed again,
+# and the next round measures it extracted. The pads of every copy that
+# stays are then swapped toward the middle.
+proc reset_middle {name} {
+  if {[regexp {rst_stage3_(group\d)$} $name -> group]} {
+    set times {}
+    foreach {clock pin} {CLK clk CLK_D2 clk_d2} {
+      lassign [group_latency slow u_$group/$pin] least most
+      set arrival [pin_arrival u_$group/$pin $clock slow]
+      lappend times [expr {$arrival + $least}] [expr {$arrival + $most}]
     }
+  } else {
+    set times [lmap pin [reset_loads [reset_register $name] CLK_D4] {pin_arrival $pin CLK_D4 slow}]
   }
-  if {$register eq ""} {
-    error "reset stage $name not found"
-  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+set moved_stages {}
+foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
+  set reset_aim [reset_middle $name]
+  set register [reset_register $name]
   set clock_pin [$register findITerm CLK]
   set own_net [$clock_pin getNet]
   # the leaf ahead of the tree stage's pads, if it padded the register
@@ -199,14 +239,24 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
     }
   }
   if {$best eq ""} {
-    puts [format "%s stays on %s: %.3f ns against the middle of the CLK_D4 registers, %.3f ns" \
+    puts [format "%s stays on %s: %.3f ns against the middle of its registers, %.3f ns" \
       [$register getName] [$own_net getName] $own $reset_aim]
     continue
   }
   $clock_pin disconnect
   $clock_pin connect $best
-  puts [format "%s moved from %s (%.3f ns) to %s, whose leaf is %.3f ns from the middle of the CLK_D4 registers, %.3f ns" \
+  lappend moved_stages $name
+  puts [format "%s moved from %s (%.3f ns) to %s, whose leaf is %.3f ns from the middle of its registers, %.3f ns" \
     [$register getName] [$own_net getName] $own [$best getName] $best_error $reset_aim]
+}
+foreach name {core stream cic2 halfband group0 group1 group2 group3} {
+  set name u_clkgen.rst_stage3_$name
+  if {$name in $moved_stages} continue
+  set register [reset_register $name]
+  if {[llength [branch_pads [$register getName] CLK]] > 0} {
+    balance_pads $name [list branch_pads [$register getName] CLK] \
+      [list expr "\[pin_arrival [$register getName]/CLK CLK slow\] - [reset_middle $name]"]
+  }
 }
 
 # CLOCK PINS ON UPPER TREE NETS

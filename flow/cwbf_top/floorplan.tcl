@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] settings.tcl]
+
 # NETLIST AND VIEWS
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(GROUP_VIEWS)
@@ -226,12 +228,15 @@ foreach bterm [$block getBTerms] {
 # CLOCK GATES AT THE TAPS
 # Each group's CLK and CLK_D2 gates sit in the first strip row over that
 # group's clock pins, and the top's own CLK and CLK_D4 gates at the centre.
-# The divider gates are the ones whose test enable is the test_mode port.
+# The gate pairs of the top's other CLK_D4 taps sit beside the gates of the
+# group whose trunk tap they share. The divider gates are the ones whose test
+# enable is the test_mode port.
 set strip_y [expr {$edge_y + $strip_row0 * $row_h}]
 set centre_y [expr {$edge_y + ($strip_row0 + $strip_rows / 2) * $row_h}]
 set centre_x [expr {$die_w / 2}]
 set tap_gates {}
 set centre_gates {}
+set shared_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] != "sg13g2_slgcp_1"} {
     continue
@@ -246,14 +251,25 @@ foreach inst [$block getInsts] {
       set sink $iterm
     }
   }
-  if {$sink == ""} {
-    lappend centre_gates $inst
-  } else {
+  set shared ""
+  foreach {tap group} $d4_taps {
+    if {[string match "*.${tap}_gate.*" [$inst getName]] || [string match "*.${tap}_d4_gate.*" [$inst getName]]} {
+      set shared $group
+    }
+  }
+  if {$sink != ""} {
     lappend tap_gates [list [iterm_x $sink] $inst [[$sink getInst] getName] [[$sink getMTerm] getName]]
+  } elseif {$shared != ""} {
+    dict lappend shared_gates $shared $inst
+  } else {
+    lappend centre_gates $inst
   }
 }
 if {[llength $tap_gates] != 8} {
   error "expected two divider gates per group, found [llength $tap_gates]"
+}
+if {[llength [concat {*}[dict values $shared_gates]]] != [llength $d4_taps] || [llength $centre_gates] != 2} {
+  error "expected a gate pair at each of the top's CLK_D4 taps and two centre gates"
 }
 
 # A fixed cell takes the orientation of the row it sits on, so that its rails match.
@@ -269,13 +285,25 @@ proc place_fixed {inst x y} {
 }
 
 set last_x -1e9
+set group_end [dict create]
 foreach tap [lsort -real -index 0 $tap_gates] {
   lassign $tap x inst group pin
   set width [um [[$inst getMaster] getWidth]]
   set x [expr {max($x - $width / 2, $last_x)}]
   place_fixed $inst $x $strip_y
   set last_x [expr {$x + $width}]
+  dict set group_end $group $last_x
   puts [format "tap gate %s for %s/%s at (%.2f, %.2f)" [$inst getName] $group $pin $x $strip_y]
+}
+dict for {group gates} $shared_gates {
+  set x [dict get $group_end $group]
+  foreach name [lsort [lmap inst $gates {$inst getName}]] {
+    set inst [$block findInst $name]
+    set x [expr {$x + 2 * $site_w}]
+    place_fixed $inst $x $strip_y
+    puts [format "tap gate %s beside %s at (%.2f, %.2f)" $name $group $x $strip_y]
+    set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
+  }
 }
 set x [expr {$centre_x - [llength $centre_gates] * 5.0}]
 foreach inst $centre_gates {

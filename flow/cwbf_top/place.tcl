@@ -79,28 +79,37 @@ create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core
   [expr {[$core xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]] -soft
 
 # DOMAIN FENCES
-# The CLK datapath is fenced around the sum register at the centre and the
-# HCLK logic beside the AHB-Lite pins. The CLK_D4 chain, most of the strip's
-# logic, takes the rest between them and the stream pins. The fences hold for
-# global placement only.
+# The CLK datapath is fenced around the sum register at the centre. The
+# second CIC and the two half-bands, each on the CLK_D4 gate of its own trunk
+# tap, are fenced at the two ends of the strip around those taps, and the
+# HCLK logic next to the CIC, toward the AHB-Lite pins. The rest of the CLK_D4
+# chain, on the centre tap's gate, takes the strip between the fences. The
+# fences hold for global placement only.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 set sources [dict create hclk HCLK]
-set domain_sources {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   set inst [$iterm getInst]
   set group_sink 0
   foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
     set group_sink [expr {$group_sink || [[[$sink getInst] getMaster] isBlock]}]
   }
-  if {!$group_sink} {
-    set domain [expr {[string match *d4_gate* [$inst getName]] ? "CLK_D4" : "CLK"}]
-    dict set sources [$inst getName] $domain
-    lappend domain_sources $inst
+  # a group's gates clock only that group's reset stage in the top, which
+  # joins no fence
+  if {$group_sink} {
+    dict set sources [$inst getName] GROUP
+    continue
   }
+  set domain [expr {[string match *d4_gate* [$inst getName]] ? "CLK_D4" : "CLK"}]
+  foreach {tap group} $d4_taps {
+    if {[string match "*.${tap}_*gate.*" [$inst getName]]} {
+      set domain [string toupper [string range $tap 2 end]]
+    }
+  }
+  dict set sources [$inst getName] $domain
 }
-if {[llength $domain_sources] != 2} {
-  error "expected the centre CLK and CLK_D4 gates on the clk port"
+if {[lsort [dict values $sources]] ne [lsort [list HCLK CLK CLK_D4 {*}[lrepeat 2 CIC2] {*}[lrepeat 2 HALFBAND] {*}[lrepeat 8 GROUP]]]} {
+  error "clock sources [dict values $sources], expected the centre CLK and CLK_D4 gates and a pair at each CLK_D4 tap"
 }
 set domains [register_domains $block $sources]
 set labels [label_logic $block $domains $domain_fanout_limit]
@@ -122,11 +131,17 @@ set strip_y0 [tcl::mathfunc::min {*}$strip_rows]
 set strip_y1 [$core yMax]
 set strip_h [expr {($strip_y1 - $strip_y0) / double($dbu)}]
 
+proc fence_width {area utilization} {
+  return [expr {round($area / double($::dbu) * $::domain_growth / ($utilization * $::strip_h))}]
+}
+
+proc on_site {x} {
+  return [expr {[$::core xMin] + (($x - [$::core xMin]) / $::site_w) * $::site_w}]
+}
+
 proc fence_box {centre_x area} {
-  set width [expr {$area / double($::dbu) / $::dbu * $::domain_growth / ($::fence_utilization * $::strip_h)}]
-  set half [expr {round($width * $::dbu / 2)}]
-  set x0 [expr {max([$::core xMin], round($centre_x) - $half)}]
-  set x0 [expr {[$::core xMin] + (($x0 - [$::core xMin]) / $::site_w) * $::site_w}]
+  set half [expr {[fence_width $area $::fence_utilization] / 2}]
+  set x0 [on_site [expr {max([$::core xMin], round($centre_x) - $half)}]]
   set x1 [expr {min([$::core xMax], $x0 + 2 * $half)}]
   return [list $x0 $::strip_y0 $x1 $::strip_y1]
 }
@@ -138,17 +153,20 @@ foreach inst [$block getInsts] {
   }
 }
 set clk_box [fence_box [expr {[tcl::mathop::+ {*}$sum_x] / double([llength $sum_x])}] [dict get $areas CLK]]
-set ahb_x {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(hsel|haddr|hwdata|hrdata|htrans|hwrite|hsize|hready|hresp)} [$bterm getName]]} {
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend ahb_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  }
+# The CIC's fence starts at the strip's west end and the half-bands' ends at
+# the east end. The HCLK fence follows the CIC's, some 200 um east of the
+# AHB-Lite pins, since the placer takes a fence as its bounding box only.
+set cic2_x1 [on_site [expr {[$core xMin] + [fence_width [dict get $areas CIC2] $d4_fence_utilization]}]]
+set cic2_box [list [$core xMin] $strip_y0 $cic2_x1 $strip_y1]
+set hclk_area [expr {max([dict get $areas HCLK], $hclk_fence_least * $dbu * $dbu)}]
+set hclk_box [list $cic2_x1 $strip_y0 [on_site [expr {$cic2_x1 + [fence_width $hclk_area $fence_utilization]}]] $strip_y1]
+set halfband_x0 [on_site [expr {[$core xMax] - [fence_width [dict get $areas HALFBAND] $d4_fence_utilization]}]]
+set halfband_box [list $halfband_x0 $strip_y0 [$core xMax] $strip_y1]
+if {[lindex $hclk_box 2] >= [lindex $clk_box 0] || $halfband_x0 <= [lindex $clk_box 2]} {
+  error "the CLK_D4 tap fences reach the CLK fence"
 }
-set hclk_box [fence_box [expr {[tcl::mathop::+ {*}$ahb_x] / double([llength $ahb_x])}] \
-  [expr {max([dict get $areas HCLK], $hclk_fence_least * $dbu * $dbu)}]]
 
-foreach {domain box} [list CLK $clk_box HCLK $hclk_box] {
+foreach {domain box} [list CLK $clk_box HCLK $hclk_box CIC2 $cic2_box HALFBAND $halfband_box] {
   set members {}
   dict for {name label} $labels {
     if {$label eq $domain} {

@@ -1,7 +1,6 @@
 # CLOCK DOMAINS
 # A register or a functional clock gate belongs to the clock source that its clock pin reaches through
-# buffers and clock gates: the centre CLK gate, the centre CLK_D4 gate or the
-# hclk port. Before the trees are built each clock pin sits on a gate's output
+# buffers and clock gates: a gate of the top's own taps or the hclk port. Before the trees are built each clock pin sits on a gate's output
 # or on the port's net, so the walk is short.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -1,19 +1,62 @@
 # CLOCK LATENCY
 # A group's registers sit behind its clk pin by the clock tree path of its
-# timing view, which spans its earliest to its latest register. The top's
-# registers come from the arrival at their clock pins, as the port budgets do.
-proc view_latency {corner pin} {
-  set source [open $::env(GROUP_VIEWS)/cwbf_group_$corner.lib]
+# timing view, which spans its earliest to its latest register. The view
+# gives the path as a table over the slew at the pin, and views written
+# before that as a scalar. slew is the pin's slew in ns, or a pair {early
+# late} for the two paths; it must be given for a table, which is read as
+# OpenSTA reads one: linear between two points, and along the end segment
+# outside the axis. The top's registers come from the arrival at their
+# clock pins, as the port budgets do.
+proc view_latency {corner pin {slew {}}} {
+  set file $::env(GROUP_VIEWS)/cwbf_group_$corner.lib
+  set source [open $file]
   set text [read $source]
   close $source
   set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$file has no pin $pin"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? [string length $text] : $end - 1}]]
+  if {[llength $slew] > 2} {
+    error "view_latency takes one slew or a pair {early late}, not {$slew}"
+  }
   set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first $type $text $start]
-    regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value
-    lappend values $value
+  foreach type {min_clock_tree_path max_clock_tree_path} point [list [lindex $slew 0] [lindex $slew end]] {
+    set pattern [string map [list TYPE $type] \
+      {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\);}]
+    if {![regexp $pattern $body -> template index row]} {
+      error "$file: no $type cell_rise at pin $pin"
+    }
+    set row [lmap value [split $row ,] {string trim $value}]
+    if {$template eq "scalar"} {
+      lappend values [lindex $row 0]
+      continue
+    }
+    set axis [lmap value [split $index ,] {string trim $value}]
+    if {[llength $axis] < 2 || [llength $axis] != [llength $row]} {
+      error "$file: the $type table at pin $pin has [llength $axis] slews and [llength $row] values"
+    }
+    if {![string is double -strict $point]} {
+      error "$file: the $type at pin $pin is a table over the pin's slew, and no slew was given"
+    }
+    set lower 0
+    while {$lower < [llength $axis] - 2 && $point >= [lindex $axis [expr {$lower + 1}]]} {
+      incr lower
+    }
+    lassign [lrange $axis $lower [expr {$lower + 1}]] x0 x1
+    lassign [lrange $row $lower [expr {$lower + 1}]] y0 y1
+    lappend values [expr {$y0 + ($point - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
   }
   return $values
+}
+
+# The view's two clock tree paths at a group instance's pin, at that pin's
+# early and late slew in this session's corner.
+proc group_latency {corner pin_name} {
+  set pin [get_pins $pin_name]
+  set slews [list [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
+  return [view_latency $corner [lindex [split $pin_name /] end] $slews]
 }
 
 proc pin_arrival {name clock corner} {
@@ -34,8 +77,8 @@ proc clock_latencies {} {
   }
   foreach corner $::corners {
     foreach {clock pin} {CLK clk CLK_D2 clk_d2} {
-      lassign [view_latency $corner $pin] least most
       for {set g 0} {$g < 4} {incr g} {
+        lassign [group_latency $corner u_group$g/$pin] least most
         set arrival [pin_arrival u_group$g/$pin $clock $corner]
         dict lappend times [list GROUP_$clock $corner] [expr {$arrival + $least}] [expr {$arrival + $most}]
       }
@@ -53,12 +96,38 @@ proc mean_latency {clock corner} {
   return [lindex [dict get [clock_latencies] $clock $corner] 0]
 }
 
+# {gate {mean least most}} in ns: the top's registers by the divider gate at
+# the root of their tree. Delay cells put in later leave each register below
+# the same gate.
+set divider_cache [dict create]
+proc tree_latencies {corner} {
+  set times [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![dict exists $::divider_cache [$inst getName]]} {
+        dict set ::divider_cache [$inst getName] [divider_of $inst]
+      }
+      set gate [dict get $::divider_cache [$inst getName]]
+      if {$gate ne ""} {
+        dict lappend times $gate [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+  }
+  set found [dict create]
+  dict for {gate values} $times {
+    dict set found $gate [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $found
+}
+
 # CLK_D2 after CLK at a group's latest registers, where the view's figures
 # are nearest its registers' mean.
 proc group_offset {group corner} {
   set offset 0.0
   foreach {clock pin sign} {CLK_D2 clk_d2 1 CLK clk -1} {
-    set late [lindex [view_latency $corner $pin] 1]
+    set late [lindex [group_latency $corner u_group$group/$pin] 1]
     set offset [expr {$offset + $sign * ([pin_arrival u_group$group/$pin $clock $corner] + $late)}]
   }
   return $offset
@@ -112,6 +181,65 @@ proc clock_slack {clock corner side} {
   return [list $wns $tns $failing]
 }
 
+# LAUNCH TO CAPTURE AT THE TOP'S REGISTERS
+# The worst path to each endpoint between CLK and CLK_D4, timed as the item 7
+# report times every register pair: uncertainty left out, and skew the launch
+# latency less the capture latency less the common-path credit. The groups'
+# pairs lie inside their views, so the full report needs flat timing.
+proc item7_top {corner} {
+  set_clock_uncertainty 0 [all_clocks]
+  set rows {}
+  foreach {from to} {CLK CLK_D4 CLK_D4 CLK} {
+    foreach side {max min} check {setup hold} {
+      # A path end lives only until the next search, so its figures are
+      # copied out before any arrival is read.
+      set records {}
+      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -corner $corner \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end is_output_delay]} continue
+        # a path's pins run from its end back to its start, the launching clock pin last
+        set path [$end path]
+        set pins [$path pins]
+        set start [lsearch -exact $pins [get_property $end startpoint]]
+        if {$start < 0 || $start + 1 >= [llength $pins] || [sta::Pin_is_top_level_port [lindex $pins $start]]} continue
+        set clock_pin [lindex $pins [expr {$start + 1}]]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$path start_path] tag] -> clock mark]} {
+          error "unreadable path tag at [get_full_name $clock_pin]"
+        }
+        set source_pin ""
+        if {[[sta::find_clock $clock] is_generated]} {
+          foreach pin [[sta::find_clock $clock] sources] {
+            if {[lsearch -exact $pins $pin] >= 0} {
+              set source_pin [get_full_name $pin]
+            }
+          }
+        }
+        lappend records [list [get_full_name $clock_pin] $clock [expr {$mark eq "^" ? "rise" : "fall"}] $source_pin \
+          [get_full_name [$end pin]] [sta::time_sta_ui [$end target_clk_delay]] [sta::time_sta_ui [$end clk_skew]]]
+      }
+      set worst -1e9
+      set worst_pair ""
+      foreach record $records {
+        lassign $record clock_pin clock edge source_pin end_pin capture clk_skew
+        set edge_time [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]
+        set launch [expr {[get_property [get_pins $clock_pin] arrival_${side}_$edge] - $edge_time}]
+        set insertion 0.0
+        if {$source_pin ne ""} {
+          set insertion [expr {[get_property [get_pins $source_pin] arrival_${side}_$edge] - $edge_time}]
+        }
+        set crpr [expr {$launch - $insertion - $capture - $clk_skew}]
+        set skew [expr {$check eq "setup" ? $launch - $capture - $crpr : $capture - $launch - $crpr}]
+        if {$skew > $worst} {
+          set worst $skew
+          set worst_pair "$clock_pin -> $end_pin"
+        }
+      }
+      lappend rows [list $from->$to $check [llength $records] $worst $worst_pair]
+    }
+  }
+  return $rows
+}
+
 proc report_stage {file} {
   set report [open $file w]
   set block [ord::get_db_block]
@@ -154,26 +282,64 @@ proc report_stage {file} {
     }
   }
 
-  # Non-common latency runs from the last cell that both clocks of a pair share.
+  # Non-common latency runs from the last cell that a divided clock's gate
+  # shares with the CLK source at its tap: each top tree's mean and latest
+  # register, each reset stage's register, and each group's registers through
+  # its view.
   set corner [lindex $::corners 0]
   puts $report "\nNON-COMMON LATENCY, [string toupper $corner] (ns)"
-  set core_gate [lindex [get_cells -hierarchical *u_core_gate*] 0]
-  set d4_gate [lindex [get_cells -hierarchical *u_d4_gate*] 0]
-  set common [last_common [get_full_name $core_gate]/CLK [get_full_name $d4_gate]/CLK]
-  set common_arrival [pin_arrival $common/X CLK $corner]
-  foreach clock {CLK CLK_D4} {
-    puts $report [format "top %-6s from %s: %.3f" $clock $common \
-      [expr {[lindex [dict get $latencies $clock $corner] 0] - $common_arrival}]]
+  set trees [tree_latencies $corner]
+  set core_gate [get_full_name [lindex [get_cells u_clkgen.u_core_gate.*] 0]]
+  set d4_gate [get_full_name [lindex [get_cells u_clkgen.u_d4_gate.*] 0]]
+  set pairs [list CLK $core_gate $d4_gate CLK_D4 $d4_gate $core_gate]
+  foreach {prefix group} $::d4_taps {
+    lappend pairs CLK_D4 [get_full_name [lindex [get_cells u_clkgen.${prefix}_d4_gate.*] 0]] \
+      [get_full_name [lindex [get_cells u_clkgen.${prefix}_gate.*] 0]]
+  }
+  foreach {clock gate partner} $pairs {
+    set common [last_common $gate/CLK $partner/CLK]
+    set common_arrival [pin_arrival $common/X CLK $corner]
+    lassign [dict get $trees $gate] mean least most
+    puts $report [format "top %-6s below %s from %s: mean %.3f, latest %.3f" $clock $gate $common \
+      [expr {$mean - $common_arrival}] [expr {$most - $common_arrival}]]
+  }
+  foreach name {core stream cic2 halfband group0 group1 group2 group3} {
+    set register ""
+    foreach inst [$block getInsts] {
+      if {[string match "u_clkgen.rst_stage3_$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set register [$inst getName]
+      }
+    }
+    if {$register eq ""} {
+      error "reset stage rst_stage3_$name not found"
+    }
+    if {[string match group* $name]} {
+      set common [last_common $register/CLK u_$name/clk_d2]
+    } elseif {$name in {core stream}} {
+      set common [last_common $register/CLK $d4_gate/CLK]
+    } else {
+      set common [last_common $register/CLK [get_full_name [lindex [get_cells u_clkgen.u_${name}_d4_gate.*] 0]]/CLK]
+    }
+    puts $report [format "reset rst_stage3_%-8s from %s: %.3f" $name $common \
+      [expr {[pin_arrival $register/CLK CLK $corner] - [pin_arrival $common/X CLK $corner]}]]
   }
   for {set g 0} {$g < 4} {incr g} {
     set common [last_common u_group$g/clk u_group$g/clk_d2]
     set common_arrival [pin_arrival $common/X CLK $corner]
     foreach {clock pin} {CLK clk CLK_D2 clk_d2} {
-      lassign [view_latency $corner $pin] least most
-      puts $report [format "u_group%d %-6s from %s: %.3f" $g $clock $common \
-        [expr {[pin_arrival u_group$g/$pin $clock $corner] + ($least + $most) / 2 - $common_arrival}]]
+      lassign [group_latency $corner u_group$g/$pin] least most
+      set arrival [pin_arrival u_group$g/$pin $clock $corner]
+      puts $report [format "u_group%d %-6s from %s: mean %.3f, latest %.3f" $g $clock $common \
+        [expr {$arrival + ($least + $most) / 2 - $common_arrival}] [expr {$arrival + $most - $common_arrival}]]
     }
   }
+
+  puts $report "\nLAUNCH TO CAPTURE AT THE TOP'S REGISTERS, [string toupper $corner] (ns, worst path per endpoint)"
+  foreach row [item7_top $corner] {
+    lassign $row direction check count worst pair
+    puts $report [format "%-12s %-5s %5d endpoints, skew %.3f: %s" $direction $check $count $worst $pair]
+  }
+  read_constraints
 
   set out_driver [[lindex [[[$block findBTerm out_clk] getNet] getITerms] 0] getInst]
   foreach corner $::corners {

@@ -85,3 +85,75 @@ proc register_leaf {inst} {
   }
   return 1
 }
+
+# The divider gate at the root of a cell's clock tree, traced through
+# buffers, delay cells and functional clock gates; empty for the hclk tree.
+# The divider gates are the clock gates of cwbf_clkgen.
+proc divider_of {inst} {
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [string match u_clkgen.* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst $driver
+  }
+}
+
+# RESET STAGES
+proc reset_register {name} {
+  foreach inst [$::block getInsts] {
+    if {[string match "$name\$*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      return $inst
+    }
+  }
+  error "reset stage $name not found"
+}
+
+# The clock pins of the registers on the clock given whose reset pins a
+# register reaches, through the test-mode bypass and buffers.
+proc reset_loads {register clock} {
+  set found {}
+  set seen [dict create]
+  set nets [list [[$register findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "RESET_B" &&
+            $clock in [lmap c [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $c}]} {
+          lappend found [$inst getName]/CLK
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}

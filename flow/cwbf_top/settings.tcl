@@ -7,12 +7,17 @@ set scan_density 0.55
 # DOMAIN FENCES
 set place_density 0.62                         ;# the strip outside the fences holds 58% of its area
 set fence_utilization 0.55                     ;# of a fence, for the logic labelled to it
+set d4_fence_utilization 0.68                  ;# the CLK_D4 tap fences, so that the centre keeps room
 set domain_growth 1.15                         ;# repair and tree cells still to come
 set domain_fanout_limit 16                     ;# nets wider than this carry no domain
 set hclk_fence_least 20000.0                   ;# um2, so the bus logic keeps some room
 
 # CLOCK TREE
+# The top's other CLK_D4 taps: the prefix of each gate pair in cwbf_clkgen and
+# the group whose trunk tap it shares, at either end of the strip.
+set d4_taps {u_cic2 u_group0 u_halfband u_group3}
 set trunk_buffer sg13g2_buf_16                ;# root, branch and tap nodes
+set group_pin_buffer sg13g2_buf_16            ;# after each group gate, at the group's pin
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8                       ;# the kit's fanout limit of 8
 set tree_cluster_diameter 60
@@ -27,7 +32,7 @@ set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# long
 set hold_margin 0.05
 set drv_margin 15                              ;# percent of slew and capacitance limits kept free
 set max_wire_length 300                        ;# um, longer wires get repeaters at the route stage
-set clk_d2_offset 0.1                          ;# CLK_D2 after CLK at the groups' registers, aim in ns
+set clk_d2_offset 0.0                          ;# a group's clk_d2 pin after its clk pin, aim in ns
 
 # ROUTING
 set signal_layers {Metal2 Metal5}

@@ -82,18 +82,21 @@ def lib_summary(path):
 
 
 def group_lib_axes(path):
-    """The clock-pin and data-pin slew axes of a group view and its base slews."""
+    """The clock-pin and data-pin slew axes of a group view; its clock tree
+    paths must be tables on the clock-pin axis."""
     text = open(need(path)).read()
     axes = {}
-    for template in ("delay_2d", "constraint_2d"):
+    for template in ("delay_1d", "delay_2d", "constraint_2d"):
         match = re.search(r"lu_table_template\(" + template + r"\) \{(.*?)\}", text, re.S)
         if not match:
             fail(f"{path} has no {template} table template")
         axes[template] = re.search(r'index_1\("([^"]*)"\)', match.group(1)).group(1).split(", ")
-    base = re.search(r'clock tree paths at the base slews ([^"]*)"', text)
-    if not base:
-        fail(f"{path} does not name its base slews")
-    return axes["delay_2d"], axes["constraint_2d"], base.group(1)
+    if axes["delay_1d"] != axes["delay_2d"]:
+        fail(f"{path}: the clock tree paths' slews are not the clock-pin slews of the other arcs")
+    trees = re.findall(r"timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\((\w+)\)", text)
+    if len(trees) != 4 or set(trees) != {"delay_1d"}:
+        fail(f"{path}: the clock tree paths at clk and clk_d2 are not tables over the clock-pin slew")
+    return axes["delay_2d"], axes["constraint_2d"]
 
 
 # NETLISTS
@@ -210,7 +213,9 @@ def main():
     for corner in CORNERS:
         lines.append(f"- {level}_{corner}.lib ({CORNER_TITLES[corner]}): {lib_summary(path(f'{level}_{corner}.lib'))}.")
     if level == "cwbf_group":
-        clock_axis, data_axis, base = group_lib_axes(path("cwbf_group_slow.lib"))
+        clock_axis, data_axis = group_lib_axes(path("cwbf_group_slow.lib"))
+        for corner in CORNERS[1:]:
+            group_lib_axes(path(f"cwbf_group_{corner}.lib"))
         lines += [
             "  Each was characterized in sessions of its own from the group's netlist, its extracted",
             "  parasitics and the SRAM's own Liberty at that corner, in functional mode, on a grid of",
@@ -223,13 +228,14 @@ def main():
             f"  The view is characterized for slews at clk and clk_d2 from {clock_axis[0]} to {clock_axis[-1]} ns and",
             f"  at the data pins from {data_axis[0]} to {data_axis[-1]} ns, the tables' axes; beyond them the view is",
             "  extrapolated. The clock tree paths at clk and clk_d2, which the top's tree balances against,",
-            "  stay scalar, at each corner's base slews:",
+            "  are tables over the clock-pin slew on the same axis, without the group's derates (as",
+            "  write_timing_model gives them), since the top's flow adds them to the mean of its early and",
+            "  late arrivals.",
         ]
-        for corner in CORNERS:
-            lines.append(f"  {corner}: {group_lib_axes(path(f'cwbf_group_{corner}.lib'))[2]}.")
         lines += [
             "  make check-group-views reads the views back inside the top against flat timing, for each",
-            "  instance at the slews that the top gives.",
+            "  instance at the slews that the top gives, and its registers' earliest and latest clock latency",
+            "  through the clock tree paths.",
         ]
     else:
         lines += [
