@@ -74,6 +74,50 @@ bench-bridge-faults:
 	    || { echo "fault $$name was not caught by the bridge bench"; exit 1; }; \
 	done
 
+# CLOCK GENERATOR UNIT BENCH
+# The four CLK_D4 gates are compared with each other and with the
+# specification's CLK_D4 edges at every CLK edge. The top bench cannot see the
+# gates of the second CIC and the half-bands, and it learns the output offset
+# that a shifted one would move. Same cell models and log filter as the bridge
+# bench.
+CLKGEN_BUILD := $(BUILD)/bench-clkgen
+
+.PHONY: bench-clkgen bench-clkgen-faults
+
+# $(1) is the folder, $(2) the clock generator source
+clkgen_bench = iverilog -g2012 -DFUNCTIONAL -I tb -s cwbf_clkgen_tb -o $(1)/clkgen.vvp tb/cwbf_clkgen_tb.sv \
+	  rtl/cwbf_sync.sv rtl/cwbf_clock_gate.sv $(2) \
+	  -l $(CELL_MODELS)/sg13g2_stdcell.v -l $(CELL_MODELS)/sg13g2_udp.v > $(1)/iverilog.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/iverilog.log; exit 1; }; \
+	vvp -n $(1)/clkgen.vvp > $(1)/clkgen.log 2>&1
+
+bench-clkgen:
+	@mkdir -p $(CLKGEN_BUILD)
+	@$(call clkgen_bench,$(CLKGEN_BUILD),rtl/cwbf_clkgen.sv); \
+	  grep -E '^(BENCH|fixed falls|random resets|test_mode|falls after|[0-9]+ CLK edges)' $(CLKGEN_BUILD)/clkgen.log; \
+	  grep -q '^BENCH PASS$$' $(CLKGEN_BUILD)/clkgen.log && ! grep -q '^BENCH FAIL' $(CLKGEN_BUILD)/clkgen.log
+
+# Broken copies of the clock generator, each of which must fail the bench: the
+# second CIC's enable copy one CLK edge early, the half-band gate's enable tied
+# high, and the second CIC's copy cleared one CLK edge after the others.
+bench-clkgen-faults:
+	@mkdir -p $(CLKGEN_BUILD)/early $(CLKGEN_BUILD)/tied $(CLKGEN_BUILD)/late
+	@sed "s/d4_enable_cic2 <= (d4_phase == 2'd2);/d4_enable_cic2 <= (d4_phase == 2'd1);/" rtl/cwbf_clkgen.sv \
+	  > $(CLKGEN_BUILD)/early/cwbf_clkgen.sv
+	@sed "s/\.enable     (d4_enable_halfband),/.enable     (1'b1),/" rtl/cwbf_clkgen.sv \
+	  > $(CLKGEN_BUILD)/tied/cwbf_clkgen.sv
+	@perl -0pe "s/(end else if \()!rst_stage3_divider(\) begin\n      d4_enable_cic2 <= 1'b0;)/\$$1!divider_late\$$2/; \
+	  s/(\n  logic       cic2_reset_clk;\n)/\n  logic       divider_late;\$$1/; \
+	  s/(\n  \/\/ CLK RESET STATE TO HCLK\n)/\n  always_ff \@(posedge core_clk or negedge test_rst_n) begin\n    if (!test_rst_n) divider_late <= 1'b0;\n    else divider_late <= rst_stage3_divider;\n  end\n\$$1/" \
+	  rtl/cwbf_clkgen.sv > $(CLKGEN_BUILD)/late/cwbf_clkgen.sv
+	@for name in early tied late; do \
+	  cmp -s rtl/cwbf_clkgen.sv $(CLKGEN_BUILD)/$$name/cwbf_clkgen.sv \
+	    && { echo "fault $$name: the edit did not apply"; exit 1; }; \
+	  $(call clkgen_bench,$(CLKGEN_BUILD)/$$name,$(CLKGEN_BUILD)/$$name/cwbf_clkgen.sv); \
+	  grep -m 1 -E '^BENCH FAIL' $(CLKGEN_BUILD)/$$name/clkgen.log \
+	    || { echo "fault $$name was not caught by the clock generator bench"; exit 1; }; \
+	done
+
 # REGISTER FILE UNIT BENCH
 # The register file with the design's clock generator, so CLK_D4 comes from
 # its own clock gate. Same cell models and log filter as the bridge bench.
@@ -245,12 +289,13 @@ prove-bank-ports-faults: bank-ports-source
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
+	$(MAKE) --no-print-directory bench-clkgen bench-clkgen-faults
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
 	$(MAKE) --no-print-directory check-merge-view check-merge-view-faults
 	$(MAKE) --no-print-directory prove-bank-ports-faults
@@ -290,7 +335,7 @@ signoff:
 	( $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/signoff/antenna-strict.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/antenna-strict.status ) & \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs || status=1; \
+	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs bench-clkgen || status=1; \
 	wait; cat $(BUILD)/signoff/antenna-strict.log; \
 	test "$$(cat $(BUILD)/signoff/antenna-strict.status)" = 0 || status=1; \
 	tail -n 3 $(BUILD)/signoff/bank-ports.log; \

@@ -15,7 +15,11 @@ writing, with each case run on the design or on a tree-stage database as
 stated. R25 to R28 come from a second reading of the group's new timing views
 and of their read-back inside the top, made apart from their writing, with
 each case run on run 18's build and on views rebuilt by the new view stage
-from run 18's group database. Test names are bench runs (``top:NAME`` for the top testbench,
+from run 18's group database. R29 to R32 come from a reading of the
+specification's clock and reset sections as changed for release 1.1 (CLK_D4
+gates at several taps, reset stages at their taps, CLK_D2 centred), made
+apart from their writing, and R33 from the tree-stage report of run 24, the
+first top built on them. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -57,14 +61,14 @@ item marked *open* does not exist or has not passed yet.
        latency, and 5% OCV on it adds 0.22 ns of skew
      - serious
      - One CLK trunk to a tap over each group with that group's CLK and CLK_D2
-       gates at the tap; non-common latency budgeted at 1.5 ns; CLK_D2 0 to
-       0.2 ns after CLK at the registers
+       gates at the tap; non-common latency budgeted at 1.5 ns. Release 1.1:
+       every divided clock's gate at the tap of its partner's CLK gate, the
+       balancing delay ahead of each tap, CLK_D2 within 0.05 ns of CLK at the
+       read-side crossing (R29, R30, R33)
      - item 7 report with OCV, ``make check-item7``; flat timing,
-       ``make check-flat-timing``; flat timing passes on run 21 (func slow
-       setup +0.105 ns). The non-common latency of run 21 is 1.88 ns at the
-       top and up to 1.62 ns in the groups' CLK_D2 against the 1.5 ns budget
-       (*open*, in ``signoff/pending``); the item 7 report, which judges the
-       skew that the budget bounds, passes
+       ``make check-flat-timing``; ``make check-noncommon``. Run 21 (release
+       1.0): 1.88 ns at the top and up to 1.62 ns in the groups' CLK_D2.
+       Run 25: XXX
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
@@ -174,7 +178,8 @@ item marked *open* does not exist or has not passed yet.
      - The CLK registers go into a fence at the centre of the strip, so the
        CLK tree is short and even, and the two reset stages are clocked from
        a CLK leaf buffer and a delay cell at the middle of the CLK_D4
-       registers' latency range
+       registers' latency range. Release 1.1: each reset stage is clocked at
+       the tap of the registers that it resets, at the middle of their range
      - item 7 report (top, CLK to CLK_D4, both corners); ``top:rst_phase``,
        ``top:stream_reset`` and the four-state check
    * - R18
@@ -228,7 +233,8 @@ item marked *open* does not exist or has not passed yet.
      - serious
      - Each group's copy is clocked from a CLK leaf and a delay cell at the
        middle of that group's CLK and CLK_D2 registers, as the CLK_D4 reset
-       stages are (R17)
+       stages are (R17). Release 1.1: each group's copy is clocked by that
+       group's CLK gate, so it shares the group's tap
      - item 7 report (each group instance, both corners); run 21: every group
        row at most 0.488 ns slow and 0.213 ns fast
    * - R24
@@ -306,7 +312,76 @@ item marked *open* does not exist or has not passed yet.
        under 0.02 pF the view's outputs are up to 0.026 ns late (slow), within
        the tolerance but on the side that flatters hold
      - minor
-     - *open* for the clock tree paths: not changed. A wrong clock tree path
-       shows in the flat latency, skew and item 7 checks, which time the
-       groups' own trees
-     - ``make check-clocks``, ``make check-item7``
+     - The paths are tables over the clock-pin slew (0.01 to 0.7 ns), taken
+       from the grid's models and kept nominal, as write_timing_model gives
+       them; the top's flow reads them at each instance's pin slew. The
+       read-back compares each instance's earliest and latest register
+       latency on CLK and CLK_D2 in flat timing with the pin arrival plus the
+       view's path at the pin's slew, times the top's 5% derates. On run
+       22's build the scalar paths read ``u_group0``'s CLK_D2 registers
+       0.025 ns early (slow), since the ``clk_d2`` slew had moved from 0.041
+       to 0.085 ns
+     - ``make check-group-views``: on run 22's build with views rebuilt by
+       the new stage, every latency row within 0.0014 ns slow, 0.0010 ns fast
+       and 0.0003 ns typical; run 25: XXX. ``make check-group-views-fault``:
+       a max path 0.1 ns later fails 4 rows. ``make check-merge-view``
+   * - R29
+     - The CLK_D2 window of -0.05 to +0.05 ns was held only on placement
+       estimates, shifted by one fixed bias, and the final stage only warned.
+       In run 22 the offset fell by 0.073 ns (slow) and 0.066 ns (fast) from
+       the tree stage to the routed group, so an estimate anywhere in the
+       window's lower part ends outside it. The top's pad step (about 0.1 ns)
+       is coarser than its 0.04 ns tolerance on the pin offset
+     - minor
+     - The bias is taken per corner from run 23 (0.055 and 0.048 ns), and
+       the group's final stage stops when the extracted offset leaves the
+       window. The top brings ``clk_d2`` to within 0.04 ns of ``clk`` at each
+       group's pins; what is left is judged by the item 7 rows of each
+       instance
+     - group final stage (run 25: XXX); item 7 report, each group instance
+   * - R30
+     - Counted to the latest register, every group row of run 22 is over
+       1.5 ns (CLK about 1.55 ns), and the second CIC's and the half-bands'
+       trees, padded ahead of their CLK_D4 gate alone, would reach over
+       1.5 ns while their reset stages took 1.2 ns of delay cells of their own
+     - minor
+     - A buffer at each shared tap drives the top's pair alone, with the
+       balancing pads ahead of it, where they are common to the pair. The
+       budget is the mean over each tree's registers, as it was first
+       measured; the latest register is reported beside it, and the item 7
+       report judges every pair
+     - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail):
+       run 25: XXX
+   * - R31
+     - The four CLK_D4 gates can pass different pulses at the first CLK edge
+       after ``rst_n`` falls, since each enable copy samples the
+       asynchronously cleared reset stage on its own; the specification said
+       they always agree. A copy of the clock generator whose second-CIC
+       enable runs one CLK edge early passes every top bench run, because the
+       bench learns the output offset and cannot see that gate
+     - minor
+     - The specification names the one edge where the gates may differ. A
+       unit bench of the clock generator compares the four gates with each
+       other and with the specified CLK_D4 edges at every CLK edge but that
+       one, over 420 resets at every phase and in ``test_mode``
+     - ``make bench-clkgen``; ``make bench-clkgen-faults`` (the early, the
+       tied-high and the late-cleared copies must fail)
+   * - R32
+     - R4's, R17's and R23's fixes, the README's targets and a scan comment
+       still described the old structure
+     - minor
+     - Those rows carry the release 1.1 fix beside the old one, and the
+       README and the flow's comments were brought up to date
+     - this table
+   * - R33
+     - With one CLK_D4 gate for every centre register with a CLK partner,
+       its ungated tree ran 1.2 mm, from the first CIC's combs west of the
+       CLK logic to the clutter filter and the output stream east of it, and
+       its east end reached its registers 0.35 ns after the tree's mean
+       (run 24, tree stage, slow): non-common latency 1.76 ns at its latest
+       register, CLK_D4 to CLK setup skew 0.486 ns
+     - serious
+     - A second CLK_D4 gate at the centre tap drives the clutter filter and
+       the output stream, whose CLK_D4 is forwarded on ``out_clk``; each
+       side has its own tree
+     - tree-stage report and item 7 report of run 25: XXX

@@ -350,8 +350,8 @@ Clocks
      - 11.11 ns
      - equal to CLK
    * - CLK_D4
-     - clock gates at the top's centre tap and at the taps of groups 0 and 3,
-       each passing one CLK pulse in four
+     - four clock gates, two at the top's centre tap and one at each of the
+       taps of groups 0 and 3, each passing one CLK pulse in four
      - 22.22 ns
      - equal to CLK
    * - OUT_CLK
@@ -370,7 +370,7 @@ with its enable tied high, so every clock sees the same cells at every corner.
 The enables come from CLK registers in ``cwbf_clkgen``: ``d2_enable`` is high in
 odd cycles and ``d4_enable`` in cycles with n mod 4 = 3. Each group tap has its
 own copy of ``d2_enable`` and each CLK_D4 gate its own copy of ``d4_enable``,
-so the three CLK_D4 gates pass the same CLK pulses. The one exception is
+so the four CLK_D4 gates pass the same CLK pulses. The one exception is
 the edge after ``rst_n`` falls: the copies sample the asynchronously cleared
 reset stage on their own, so one gate can pass a last pulse that another
 does not, while every register behind them is already in reset. Both enables are cleared synchronously while the
@@ -385,10 +385,13 @@ to a centre tap. A divided clock's gate always sits at the same tap as the
 CLK gate of the registers that it meets, so that everything up to the tap is
 common to the two clocks and 5% OCV acts only on the gates and the trees below
 them. Each group tap holds that group's CLK gate and CLK_D2 gate, and a buffer
-beside each of them drives the group's pin. The top's own CLK gate and its
-centre CLK_D4 gate sit at the centre tap, which serves every CLK_D4 register
-with a CLK partner: the first CIC's combs, the clutter filter, the output
-stream and ``SAMPLE_COUNT``. The second CIC and the two half-bands meet CLK
+beside each of them drives the group's pin. The top's own CLK gate and two
+CLK_D4 gates sit at the centre tap, which serves every CLK_D4 register with a
+CLK partner. One CLK_D4 gate drives the first CIC's combs and
+``SAMPLE_COUNT``, west of the CLK logic, and the other the clutter filter and
+the output stream, east of it, whose CLK_D4 is forwarded on ``out_clk``. A
+single tree over both sides ran 1.2 mm and reached its east end 0.35 ns
+after its mean (run 24). The second CIC and the two half-bands meet CLK
 only through their reset, so each takes CLK_D4 from a gate at the tap of group
 0 or group 3, beside a CLK gate of its own that clocks its reset stage. Every
 tree is balanced to the groups' clock latency at the slow corner. The delay
@@ -426,7 +429,7 @@ end around group 3's tap. The rest of the CLK_D4 chain, on the centre tap,
 takes the strip between the fences. A logic cell belongs to the domain of the
 nearest register that it feeds. The fences hold for global placement only.
 Each gate with a tree drives a single buffer beside it, which drives its
-tree, and ``out_clk`` leaves from the centre CLK_D4 gate's buffer. Each
+tree, and ``out_clk`` leaves from the output stream's CLK_D4 gate's buffer. Each
 functional clock gate stands at the centre of its registers. Each reset stage
 that resets registers of a divided clock is clocked at their tap and brought
 with delay cells to the middle of those registers' latency range (R17, R23):

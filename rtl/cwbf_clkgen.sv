@@ -10,6 +10,7 @@ module cwbf_clkgen (
     output logic [3:0] group_rst_n,
     output logic       core_clk,
     output logic       core_clk_d4,
+    output logic       stream_clk_d4,     // CLK_D4 for the clutter filter and the output stream
     output logic       core_rst_n,
     output logic       cic2_clk_d4,       // CLK_D4 at the second CIC's tap
     output logic       cic2_rst_n,
@@ -37,6 +38,7 @@ module cwbf_clkgen (
   (* keep *) logic d2_enable3;
   logic [1:0] d4_phase;   // n mod 4
   (* keep *) logic d4_enable;
+  (* keep *) logic d4_enable_stream;
   (* keep *) logic d4_enable_cic2;
   (* keep *) logic d4_enable_halfband;
   logic       cic2_reset_clk;
@@ -55,6 +57,15 @@ module cwbf_clkgen (
       .enable     (d4_enable),
       .test_enable(test_mode),
       .gated_clk  (core_clk_d4)
+  );
+
+  // The clutter filter and the output stream lie east of the CLK logic and
+  // the first CIC's combs west of it, so each side takes its own tree.
+  cwbf_clock_gate u_stream_d4_gate (
+      .clk        (clk),
+      .enable     (d4_enable_stream),
+      .test_enable(test_mode),
+      .gated_clk  (stream_clk_d4)
   );
 
   // CLK_D4 TAPS
@@ -335,6 +346,17 @@ module cwbf_clkgen (
       d4_enable <= 1'b0;
     end else begin
       d4_enable <= (d4_phase == 2'd2);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      d4_enable_stream <= 1'b0;
+    end else if (!rst_stage3_divider) begin
+      d4_enable_stream <= 1'b0;
+    end else begin
+      d4_enable_stream <= (d4_phase == 2'd2);
     end
   end
 

@@ -31,6 +31,7 @@ module cwbf_top (
   logic [3:0] group_rst_n;
   logic       core_clk;
   logic       core_clk_d4;
+  logic       stream_clk_d4;
   logic       core_rst_n;
   logic       cic2_clk_d4;
   logic       cic2_rst_n;
@@ -102,6 +103,7 @@ module cwbf_top (
       .group_rst_n     (group_rst_n),
       .core_clk        (core_clk),
       .core_clk_d4     (core_clk_d4),
+      .stream_clk_d4   (stream_clk_d4),
       .core_rst_n      (core_rst_n),
       .cic2_clk_d4     (cic2_clk_d4),
       .cic2_rst_n      (cic2_rst_n),
@@ -335,7 +337,7 @@ module cwbf_top (
 
   // CLUTTER FILTER AND OUTPUT
   cwbf_clutter u_clutter (
-      .clk               (core_clk_d4),
+      .clk               (stream_clk_d4),
       .rst_n             (core_rst_n),
       .scan_en           (scan_en),
       .coefficient_active(clutter_coefficient),
@@ -349,7 +351,7 @@ module cwbf_top (
   );
 
   cwbf_out_stream u_out_stream (
-      .clk       (core_clk_d4),
+      .clk       (stream_clk_d4),
       .rst_n     (stream_rst_n),
       .scan_en   (scan_en),
       .in_valid  (clutter_valid),
@@ -362,6 +364,6 @@ module cwbf_top (
       .drop_pulse(drop_pulse)
   );
 
-  assign out_clk = core_clk_d4;
+  assign out_clk = stream_clk_d4;
 
 endmodule

@@ -42,8 +42,8 @@ def main(path):
     groups = {label for label in labels if label.startswith("u_group")}
     resets = {label for label in labels if label.startswith("rst_stage3_")}
     missing = []
-    if len(tops) < 4:
-        missing.append(f"{4 - len(tops)} top trees")
+    if len(tops) < 5:
+        missing.append(f"{5 - len(tops)} top trees")
     if groups != {f"u_group{g} {clock}" for g in range(4) for clock in ("CLK", "CLK_D2")}:
         missing.append("group rows")
     if resets != RESETS:

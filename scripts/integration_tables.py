@@ -235,19 +235,35 @@ def reference_table(build, top_run, top):
 def noncommon_table(build, top_run):
     reports = flow_reports(build)
     rows = []
-    for label, pattern in (("top CLK", r"^top CLK\s+from \S+: ([\d.]+)"),
-                           ("top CLK_D4", r"^top CLK_D4\s+from \S+: ([\d.]+)"),
-                           ("group CLK", r"^u_group\d+ CLK\s+from \S+: ([\d.]+)"),
-                           ("group CLK_D2", r"^u_group\d+ CLK_D2\s+from \S+: ([\d.]+)")):
+    labels = (("top CLK, centre tap", r"^top CLK\s+below u_clkgen\.u_core_gate\S* from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("top CLK_D4, centre tap, west", r"^top CLK_D4 below u_clkgen\.u_d4_gate\S* from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("top CLK_D4, centre tap, east", r"^top CLK_D4 below u_clkgen\.u_stream_d4_gate\S* from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("top CLK_D4, second CIC's tap", r"^top CLK_D4 below u_clkgen\.u_cic2_d4_gate\S* from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("top CLK_D4, half-bands' tap", r"^top CLK_D4 below u_clkgen\.u_halfband_d4_gate\S* from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("group CLK", r"^u_group\d+ CLK\s+from \S+: mean ([\d.]+), latest ([\d.]+)$"),
+              ("group CLK_D2", r"^u_group\d+ CLK_D2\s+from \S+: mean ([\d.]+), latest ([\d.]+)$"))
+    for label, pattern in labels:
         row = [label]
         for corner, (text, path) in reports.items():
-            values = sorted(re.findall(pattern, section(text, "NON-COMMON LATENCY", path), re.M))
-            if not values:
+            found = re.findall(pattern, section(text, "NON-COMMON LATENCY", path), re.M)
+            if not found:
                 fail(f"{path} gives no non-common latency for {label}")
-            row.append(values[0] if values[0] == values[-1] else f"{values[0]} to {values[-1]}")
+            means = sorted(mean for mean, latest in found)
+            latest = max(float(latest) for mean, latest in found)
+            span = means[0] if means[0] == means[-1] else f"{means[0]} to {means[-1]}"
+            row.append(f"{span} ({latest:.3f})")
         rows.append(row)
-    return block(f"From the flow's final reports of top run {top_run}, counted from the top's centre trunk "
-                 "buffer or from each group's tap buffer, over the four groups.",
+    resets = ["reset stages"]
+    for corner, (text, path) in reports.items():
+        values = sorted(re.findall(r"^reset rst_stage3_\w+\s+from \S+: ([\d.]+)$",
+                                   section(text, "NON-COMMON LATENCY", path), re.M))
+        if len(values) != 8:
+            fail(f"{path} gives {len(values)} reset stages, expected 8")
+        resets.append(f"{values[0]} to {values[-1]}")
+    rows.append(resets)
+    return block(f"From the flow's final reports of top run {top_run}, counted from the last cell that each tree "
+                 "shares with the CLK gate of its tap: the mean over its registers, and in parentheses its "
+                 "latest register (over the four groups where a row covers them).",
                  ["tree", "slow (ns)", "fast (ns)"], rows)
 
 

@@ -3,8 +3,9 @@ create_clock -name CLK -period 5.555 [get_ports clk]
 create_clock -name HCLK -period 20.0 [get_ports hclk]
 
 # The dividers are clock gates in cwbf_clkgen: one CLK_D2 gate at each group's
-# tap, passing one CLK pulse in two, and CLK_D4 gates at the centre tap and
-# at the taps of the second CIC and the half-bands, passing one in four. Both
+# tap, passing one CLK pulse in two, and CLK_D4 gates, two at the centre tap
+# and one at each of the taps of the second CIC and the half-bands, passing
+# one in four. Both
 # divided clocks are high for one CLK high phase.
 # The gate's only arc to GCLK is from CLK, so the timer traces their latency
 # through the gate and never through the enable register: no -combinational
@@ -14,8 +15,8 @@ set d4_gates [get_pins -hierarchical *_d4_gate*/GCLK]
 create_generated_clock -name CLK_D2 -source [get_ports clk] -edges {1 2 5} $d2_gates
 create_generated_clock -name CLK_D4 -source [get_ports clk] -edges {1 2 9} $d4_gates
 
-# The centre tap's CLK_D4, forwarded with the output stream.
-set stream_gate [get_pins -hierarchical *u_d4_gate*/GCLK]
+# The output stream's CLK_D4, forwarded with the stream.
+set stream_gate [get_pins -hierarchical *u_stream_d4_gate*/GCLK]
 create_generated_clock -name OUT_CLK -source $stream_gate -master_clock CLK_D4 -combinational [get_ports out_clk]
 
 set_clock_uncertainty -setup 0.167 [get_clocks CLK]

@@ -6,7 +6,7 @@ create_clock -name HCLK -period 40.0 [get_ports hclk]
 
 # out_clk carries CLK in shift. The stream is not timed in this mode, but its
 # ports keep their 20% budget against the pin.
-set stream_gate [get_pins -hierarchical *u_d4_gate*/GCLK]
+set stream_gate [get_pins -hierarchical *u_stream_d4_gate*/GCLK]
 create_generated_clock -name OUT_CLK -source $stream_gate -master_clock CLK -combinational [get_ports out_clk]
 
 set_clock_uncertainty -setup 1.2 [all_clocks]

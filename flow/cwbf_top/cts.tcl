@@ -29,7 +29,9 @@ proc clock_pins {insts} {
 # The gates on the clk port's net: at each group's tap a pair that drives that
 # group's clk and clk_d2 pins, at the taps of groups 0 and 3 also the pairs of
 # the second CIC and the half-bands (a CLK gate for the reset stage and a
-# CLK_D4 gate), and at the centre the top's own CLK and CLK_D4 gates.
+# CLK_D4 gate), and at the centre the top's own CLK gate and its two CLK_D4
+# gates, the clutter filter's and output stream's east of the CLK logic and
+# the other west of it.
 set clk_net [[$block findBTerm clk] getNet]
 set taps [dict create]
 set tap_pairs [dict create]
@@ -57,11 +59,13 @@ foreach iterm [$clk_net getITerms] {
     dict lappend taps $group $inst
   }
 }
-if {[dict size $taps] != 4 || [llength $centre_gates] != 2 || [dict size $tap_pairs] != [llength $d4_taps] / 2} {
-  error "expected four group taps, a gate pair at each CLK_D4 tap and two centre gates"
+if {[dict size $taps] != 4 || [llength $centre_gates] != 3 || [dict size $tap_pairs] != [llength $d4_taps] / 2} {
+  error "expected four group taps, a gate pair at each CLK_D4 tap and three centre gates"
 }
 foreach inst $centre_gates {
-  if {[string match *d4_gate* [$inst getName]]} {
+  if {[string match *.u_stream_d4_gate.* [$inst getName]]} {
+    set top_stream_gate $inst
+  } elseif {[string match *d4_gate* [$inst getName]]} {
     set top_d4_gate $inst
   } else {
     set top_clk_gate $inst
@@ -283,7 +287,7 @@ foreach inst [concat $centre_gates $tap_d4_gates] {
   lassign [centre_of [list $inst]] x y
   set root [insert_buffer -buffer_cell $trunk_buffer -net $gclk_net -location [list $x [expr {$y + 4.0}]] \
     -buffer_name ${gclk_net}_root -net_name ${gclk_net}_root]
-  if {$inst eq $top_d4_gate} {
+  if {$inst eq $top_stream_gate} {
     set stream_root $root
   }
 }
@@ -441,9 +445,9 @@ proc pad {pins measure aim} {
 
 # BALANCE
 # Every tree of the top is brought to the groups' mean latency at the slow
-# corner. At the centre the earlier of the two trees is padded ahead of its
-# gate to meet the other, and the rest goes in ahead of the centre tap's
-# buffer, where it is common to both. Each CLK_D4 tap's tree is padded ahead
+# corner. At the centre the earlier trees are padded ahead of their gates to
+# meet the latest, and the rest goes in ahead of the centre tap's buffer,
+# where it is common to all three. Each CLK_D4 tap's tree is padded ahead
 # of its pair's buffer.
 proc tree_mean {gate corner} {
   if {![dict exists [tree_latencies $corner] $gate]} {
@@ -453,7 +457,8 @@ proc tree_mean {gate corner} {
 }
 
 proc centre_mean {corner} {
-  return [expr {([tree_mean [$::top_clk_gate getName] $corner] + [tree_mean [$::top_d4_gate getName] $corner]) / 2}]
+  set means [lmap inst $::centre_gates {tree_mean [$inst getName] $corner}]
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 }
 
 set group_latency [mean_latency GROUP_CLK slow]
@@ -461,17 +466,13 @@ puts [format "groups: %.3f ns slow" $group_latency]
 foreach inst [concat $centre_gates $tap_d4_gates] {
   puts [format "tree below %s: %.3f ns slow" [$inst getName] [tree_mean [$inst getName] slow]]
 }
-set core_pin [$top_clk_gate getName]/CLK
-set d4_pin [$top_d4_gate getName]/CLK
-set core_latency [tree_mean [$top_clk_gate getName] slow]
-set d4_latency [tree_mean [$top_d4_gate getName] slow]
-if {$core_latency < $d4_latency} {
-  set own_pads [pad $core_pin [list tree_mean [$top_clk_gate getName] slow] $d4_latency]
-} else {
-  set own_pads [pad $d4_pin [list tree_mean [$top_d4_gate getName] slow] $core_latency]
+set latest [tcl::mathfunc::max {*}[lmap inst $centre_gates {tree_mean [$inst getName] slow}]]
+set own_pads 0
+foreach inst $centre_gates {
+  incr own_pads [llength [pad [$inst getName]/CLK [list tree_mean [$inst getName] slow] $latest]]
 }
 set centre_pads [pad $centre_buffer/A {centre_mean slow} $group_latency]
-puts "centre padding: [llength $own_pads] cells on one gate, [llength $centre_pads] ahead of the centre tap"
+puts "centre padding: $own_pads cells ahead of the gates, [llength $centre_pads] ahead of the centre tap"
 dict for {prefix gates} $tap_pairs {
   set gate [lsearch -inline -glob [lmap inst $gates {$inst getName}] *d4_gate*]
   set tap_pads [pad [dict get $pair_buffers $prefix]/A [list tree_mean $gate slow] $group_latency]
@@ -539,11 +540,12 @@ foreach clock {CLK CLK_D4} {
 }
 
 # FORWARDED CLOCK
-# out_clk leaves from the centre CLK_D4 gate's root buffer, ahead of its
-# tree, and is brought to the mean of the CLK_D4 registers by hand:
+# out_clk leaves from the output stream's CLK_D4 gate's root buffer, ahead
+# of its tree, and is brought to the mean of that tree's registers by hand:
 # repair_timing can crash where a clock is the data.
 set out_pin [$out_driver getName]/A
-set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow] [mean_latency CLK_D4 slow]]
+set out_pads [pad $out_pin [list pin_arrival [$out_driver getName]/X CLK_D4 slow] \
+  [tree_mean [$top_stream_gate getName] slow]]
 puts "out_clk padding: [llength $out_pads] cells"
 
 # RESET STAGES

@@ -103,8 +103,8 @@ proc balance_pads {label pads_command measure} {
   }
 }
 
-# The centre's two trees first: the padded gate's own pads bring its
-# registers to the other tree's mean. Then the pads ahead of the centre tap
+# The centre's three trees first: each padded gate's own pads bring its
+# registers to the other two trees' mean. Then the pads ahead of the centre tap
 # and ahead of each top pair's buffer bring those trees to the groups' mean,
 # and each branch's pads bring its groups to the centre's mean.
 proc gate_named {pattern} {
@@ -121,19 +121,25 @@ proc gate_mean {gate} {
 }
 
 proc centre_mean {} {
-  return [expr {([gate_mean $::core_gate] + [gate_mean $::d4_gate]) / 2}]
+  return [expr {([gate_mean $::core_gate] + [gate_mean $::d4_gate] + [gate_mean $::stream_gate]) / 3}]
+}
+
+proc others_mean {gate} {
+  set others [lsearch -all -inline -not -exact [list $::core_gate $::d4_gate $::stream_gate] $gate]
+  return [expr {[tcl::mathop::+ {*}[lmap other $others {gate_mean $other}]] / [llength $others]}]
 }
 
 proc groups_mean {} {
   return [side_latency {u_group0 u_group1 u_group2 u_group3} slow]
 }
 
-set core_gate [gate_named *.u_core_gate.*]
-set d4_gate [gate_named *.u_d4_gate.*]
-foreach {padded other} [list $core_gate $d4_gate $d4_gate $core_gate] {
+set core_gate [gate_named u_clkgen.u_core_gate.*]
+set d4_gate [gate_named u_clkgen.u_d4_gate.*]
+set stream_gate [gate_named u_clkgen.u_stream_d4_gate.*]
+foreach padded [list $core_gate $d4_gate $stream_gate] {
   if {[llength [branch_pads $padded CLK]] > 0} {
     balance_pads "$padded tree" [list branch_pads $padded CLK] \
-      [list expr "\[gate_mean $padded\] - \[gate_mean $other\]"]
+      [list expr "\[gate_mean $padded\] - \[others_mean $padded\]"]
   }
 }
 set centre_buffer ""

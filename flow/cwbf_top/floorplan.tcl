@@ -227,8 +227,8 @@ foreach bterm [$block getBTerms] {
 
 # CLOCK GATES AT THE TAPS
 # Each group's CLK and CLK_D2 gates sit in the first strip row over that
-# group's clock pins, and the top's own CLK and CLK_D4 gates at the centre.
-# The gate pairs of the top's other CLK_D4 taps sit beside the gates of the
+# group's clock pins, and the top's own CLK gate and two CLK_D4 gates at the
+# centre. The gate pairs of the top's other CLK_D4 taps sit beside the gates of the
 # group whose trunk tap they share. The divider gates are the ones whose test
 # enable is the test_mode port.
 set strip_y [expr {$edge_y + $strip_row0 * $row_h}]
@@ -268,8 +268,8 @@ foreach inst [$block getInsts] {
 if {[llength $tap_gates] != 8} {
   error "expected two divider gates per group, found [llength $tap_gates]"
 }
-if {[llength [concat {*}[dict values $shared_gates]]] != [llength $d4_taps] || [llength $centre_gates] != 2} {
-  error "expected a gate pair at each of the top's CLK_D4 taps and two centre gates"
+if {[llength [concat {*}[dict values $shared_gates]]] != [llength $d4_taps] || [llength $centre_gates] != 3} {
+  error "expected a gate pair at each of the top's CLK_D4 taps and three centre gates"
 }
 
 # A fixed cell takes the orientation of the row it sits on, so that its rails match.

@@ -108,8 +108,8 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
   dict set sources [$inst getName] $domain
 }
-if {[lsort [dict values $sources]] ne [lsort [list HCLK CLK CLK_D4 {*}[lrepeat 2 CIC2] {*}[lrepeat 2 HALFBAND] {*}[lrepeat 8 GROUP]]]} {
-  error "clock sources [dict values $sources], expected the centre CLK and CLK_D4 gates and a pair at each CLK_D4 tap"
+if {[lsort [dict values $sources]] ne [lsort [list HCLK CLK CLK_D4 CLK_D4 {*}[lrepeat 2 CIC2] {*}[lrepeat 2 HALFBAND] {*}[lrepeat 8 GROUP]]]} {
+  error "clock sources [dict values $sources], expected the centre gates and a pair at each CLK_D4 tap"
 }
 set domains [register_domains $block $sources]
 set labels [label_logic $block $domains $domain_fanout_limit]

@@ -291,7 +291,8 @@ proc report_stage {file} {
   set trees [tree_latencies $corner]
   set core_gate [get_full_name [lindex [get_cells u_clkgen.u_core_gate.*] 0]]
   set d4_gate [get_full_name [lindex [get_cells u_clkgen.u_d4_gate.*] 0]]
-  set pairs [list CLK $core_gate $d4_gate CLK_D4 $d4_gate $core_gate]
+  set stream_gate [get_full_name [lindex [get_cells u_clkgen.u_stream_d4_gate.*] 0]]
+  set pairs [list CLK $core_gate $d4_gate CLK_D4 $d4_gate $core_gate CLK_D4 $stream_gate $core_gate]
   foreach {prefix group} $::d4_taps {
     lappend pairs CLK_D4 [get_full_name [lindex [get_cells u_clkgen.${prefix}_d4_gate.*] 0]] \
       [get_full_name [lindex [get_cells u_clkgen.${prefix}_gate.*] 0]]

@@ -1,6 +1,6 @@
 # SCAN
-# Chains of the top's own flops, by the clock that reaches them: the CLK and
-# CLK_D4 gates at the centre tap, or the hclk port.
+# Chains of the top's own flops, by the clock that reaches them: the top's
+# CLK gates, its CLK_D4 gates, or the hclk port.
 set scan_chains {16 CLK 17 CLK_D4 18 CLK_D4 19 HCLK}
 set scan_density 0.55
 
