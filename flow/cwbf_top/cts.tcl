@@ -466,10 +466,13 @@ puts [format "groups: %.3f ns slow" $group_latency]
 foreach inst [concat $centre_gates $tap_d4_gates] {
   puts [format "tree below %s: %.3f ns slow" [$inst getName] [tree_mean [$inst getName] slow]]
 }
+# The aim sits a little under the latest tree, so that a pad's step lands
+# around it rather than above it: in run 24's trial the CLK_D4 tree padded to
+# the latest ended 0.056 ns after it.
 set latest [tcl::mathfunc::max {*}[lmap inst $centre_gates {tree_mean [$inst getName] slow}]]
 set own_pads 0
 foreach inst $centre_gates {
-  incr own_pads [llength [pad [$inst getName]/CLK [list tree_mean [$inst getName] slow] $latest]]
+  incr own_pads [llength [pad [$inst getName]/CLK [list tree_mean [$inst getName] slow] [expr {$latest - 0.02}]]]
 }
 set centre_pads [pad $centre_buffer/A {centre_mean slow} $group_latency]
 puts "centre padding: $own_pads cells ahead of the gates, [llength $centre_pads] ahead of the centre tap"
