@@ -1142,10 +1142,10 @@ data pins see 0 to 0.8 ns. The views are therefore tables over those slews:
   with the group's 5% derates, because the top applies no derate to a check.
 - The tables span clock-pin slews of 0.01 to 0.7 ns and data-pin slews of
   0.01 to 1.0 ns. Beyond them the timer extrapolates.
-- The clock tree paths at ``clk`` and ``clk_d2``, which the top's tree
-  balances against, are tables over the clock-pin slew on the same axis.
-  They are nominal, as write_timing_model gives them, so a chip that
-  applies OCV to the block's latency applies it to these paths too.
+- The clock tree paths, which the top's tree balances against, stay scalar
+  at the slews that the top gave in run 18 (``clk`` 0.258, 0.173 and
+  0.117 ns at the slow, typical and fast corners, ``clk_d2`` 0.041, 0.025 and
+  0.016 ns).
 - Output pins carry no capacitance, because the tables hold the group's own
   wire behind each output: each load of a table is set on top of that wire
   when the table is measured, so a table rises from its first load on.

@@ -12,6 +12,14 @@ so release 1.0.1 is cut on run 22. Run 22 built release 1.0's databases
 file for file, so every figure of release 1.0 below holds for 1.0.1. The
 record is ``runs/014-release.rst``.
 
+Release 1.1 is in preparation and is not cut. It changes the clock
+structure (CLK_D4 gates at several trunk taps, reset stages at their
+registers' taps, CLK_D2 centred at the groups' read-side crossing, the
+group views' clock tree paths as tables over the clock-pin slew), and its
+work so far, judged at the tree stage and at global route, is recorded in
+``runs/016-clock-structure.rst``. Until it is cut, the views in ``views/``
+and every figure below are release 1.0.1's.
+
 Release 1.0.1
 -------------
 

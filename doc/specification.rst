@@ -410,8 +410,9 @@ take the SRAMs' read data reach their clock within 0.05 ns of the CLK
 registers that they feed, at both corners. The setup and hold skews of those
 pairs then lie on either side of zero. The SRAMs' own clock, on a short tree
 of its own, comes some 0.1 ns earlier, and the write side takes hold buffers.
-At the top, delay cells after each CLK_D2 gate bring the group's ``clk_d2`` pin
-to its ``clk`` pin's arrival if it is earlier.
+The group is balanced with both clock pins driven from a buf_16, as the top
+drives them. At the top, delay cells after each CLK_D2 gate bring the
+group's ``clk_d2`` pin to its ``clk`` pin's arrival if it is earlier.
 
 Functional clock gates (``cwbf_clock_gate`` with the enable from logic) take
 ``scan_en`` as their test enable, so they are open in shift. No functional

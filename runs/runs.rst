@@ -351,3 +351,57 @@ strip's rows, from the flow's placement report.
      - 0 (main rules; the kit's extra rules, on run 21's equal GDS: 0)
      - 557,184 um2 cells, 86.5% utilization
      - `release 1.0.1 <014-release.rst>`_
+   * - 23
+     - group
+     - GDS and views, CLK_D2 padded to the read-side crossing (flow
+       figures)
+     - +0.213
+     - 0
+     - +0.048 (fast, an SRAM data input)
+     - 0
+     - not run
+     - 195,453 um2 cells
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 24
+     - group
+     - GDS and views, hold margin 0.13 ns (flow figures)
+     - +0.195
+     - 0
+     - +0.085 (fast)
+     - 0
+     - not run
+     - 195,888 um2 cells
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 24
+     - top
+     - tree stage, one centre CLK_D4 gate (stage report); trial B with
+       the centre CLK_D4 split into two gates
+     - +0.092 (trial B +0.022, CLK_D4 -0.011)
+     - 0 (trial B -0.027)
+     - +0.060 (slow, stage report)
+     - not run
+     - not run
+     - not kept
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 25
+     - group
+     - the group of run 24 with table views; whole sign-off (SIGNOFF FAIL
+       on ``rebuilt`` alone, its views changed)
+     - +0.234
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 195,888 um2 cells, 60.2% utilization
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 25
+     - top
+     - tree stage; global route stopped, still iterating after 36 min
+     - +0.003
+     - 0
+     - +0.066 (fast, stage report)
+     - 545 (a global route of the tree database with five congestion
+       iterations)
+     - not run
+     - not kept
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_

@@ -36,6 +36,9 @@ set clk_d2_offset 0.0                          ;# a group's clk_d2 pin after its
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 at 0.5, as in the group, left 219 overflows on it and 298 on Metal5,
+# all across the CLK fence's west half, where the flows between the strip's
+# two ends meet (run 25, global route on the tree database).
+set layer_adjustment {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}  ;# no decap, to keep M1.b clean

@@ -1,0 +1,165 @@
+Release 1.1, first part: the clock structure at the tree stage
+==============================================================
+
+Release 1.0.1 signs off, but its clock figures leave almost nothing to
+spend (run 22, slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.0.1
+   * - item 7, top, CLK to CLK_D4 hold
+     - 0.5 ns
+     - 0.499 ns, ``rst_stage3_core`` into ``u_halfband2``; CLK_D4 capture
+       latency 2.302 to 2.846 ns
+   * - item 7, groups
+     - 0.5 ns
+     - 0.488 ns (``u_group0``, CLK to CLK_D2 hold), and CLK_D2 to CLK setup
+       0.419 ns at the opposite end
+   * - flat skew, CLK_D4
+     - 0.6 ns
+     - 0.544 ns
+   * - non-common latency (mean)
+     - 1.5 ns
+     - top CLK 1.879, CLK_D4 1.873 ns; groups CLK_D2 up to 1.624 ns
+
+Release 1.1 aims at item 7 within 0.45 ns at both corners, the group
+offset centred, flat skew within 0.5 ns and the non-common latency within
+1.5 ns, with nothing else given away. This record covers the design changes
+and runs 23 to 26, each judged at the tree stage and at global route
+before any detailed routing. No run of release 1.1 has been routed in
+detail yet, and release 1.1 is not cut.
+
+Causes in run 22
+----------------
+
+- The top's one CLK_D4 gate sat at the centre tap and its tree covered
+  2.4 mm of the 2.84 mm strip through 13 gated branches. The CLK tree was
+  padded 0.76 ns after the centre tap to match it, so both trees were
+  non-common for 1.88 ns.
+- ``rst_stage3_core`` reset every CLK_D4 register of the strip from the
+  centre CLK tree, so its removal path into ``u_halfband2`` (east end) had
+  only the root in common with its capture clock.
+- Each group's reset copy sat on the centre CLK tree too (common path up to
+  the root, 0.03 ns of credit), and the group's CLK_D2 was padded to land
+  0.1 ns after CLK at its latest registers: at the read-side crossing it
+  came 0.26 ns after CLK (flat, nominal), so the CLK_D2 to CLK setup row and
+  the CLK to CLK_D2 hold row sat at opposite ends.
+
+Changes
+-------
+
+- RTL (``rtl/cwbf_clkgen.sv``, ``rtl/cwbf_top.sv``): CLK_D4 gates for the
+  second CIC and the half-bands at the taps of groups 0 and 3, each beside a
+  CLK gate of its own for its reset stage; two CLK_D4 gates at the centre
+  tap, one for the first CIC's combs and ``SAMPLE_COUNT``, one for the
+  clutter filter and the output stream (and ``out_clk``); each group's reset
+  copy clocked by that group's CLK gate; one ``d4_enable`` copy a gate. Every
+  new gate passes the same CLK edges as before, so the cycle behaviour, the
+  model and the reset tests are unchanged: the top bench passes all its
+  runs (16 of 16 items), among them ``rst_alone``, ``resets_both``,
+  ``rst_phase`` and ``stream_reset``.
+- Top flow: fences for the second CIC and the half-bands at the strip's
+  ends, the HCLK fence beside the CIC's; a pair buffer at each shared tap; a
+  buf_16 after each group gate at the group's pin; the balancing delay ahead
+  of each tap's buffer, where it is common to the tap's gates; each reset
+  stage clocked at its registers' tap, at the middle of their range.
+- Group flow: CLK_D2 padded until the read-side CLK_D2 registers meet the
+  CLK registers that they feed within 0.05 ns, with the estimate bias per
+  corner; the final stage stops outside that window.
+- Group views: clock tree paths as tables over the clock-pin slew
+  (design review R28), read back by ``make check-group-views``.
+- Reports: the stage reports give the non-common latency of every tap's
+  gates and reset stages, and the launch-to-capture skew of the top's
+  registers (worst path per endpoint, as the item 7 report times every
+  pair). ``make check-noncommon`` judges the final report.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - 23
+     - group to views, CLK_D2 to the crossing, hold margin 0.10 ns
+     - crossing +0.042 ns slow, +0.021 fast (extracted); SRAM data hold
+       +0.048 ns fast, so the hold margin went to 0.13 ns
+   * - 24
+     - group again; top to the tree stage with one centre CLK_D4 gate
+       (scalar group views)
+     - group crossing +0.020 / +0.009 ns, hold +0.085 ns; top: the centre
+       CLK_D4 tree ran 1.2 mm from the first CIC's combs to the output
+       stream, its east end 0.35 ns after its mean; item 7 of the top's
+       registers up to 0.486 ns (CLK_D4 to CLK setup, ``drop_pulse``)
+   * - 24, trial B
+     - the same group, the centre CLK_D4 split into two gates
+     - item 7 of the top's registers at most 0.306 ns slow, 0.250 ns fast;
+       flat CLK_D4 spread 0.392 ns
+   * - 25
+     - group with table views; whole ``make signoff``, stopped at global
+       route
+     - see below
+   * - 26
+     - the group's clock pins driven as the top drives them; Metal3 global
+       route adjustment 0.35
+     - see below
+
+Run 25, tree stage (slow corner, from ``5_1_cts_slow_report.txt``):
+
+.. code-block:: text
+
+   NON-COMMON LATENCY, SLOW (ns)
+   top CLK    below u_clkgen.u_core_gate.u_gate from clk_trunk_centre9375: mean 1.414, latest 1.459
+   top CLK_D4 below u_clkgen.u_d4_gate.u_gate from clk_trunk_centre9375: mean 1.402, latest 1.465
+   top CLK_D4 below u_clkgen.u_stream_d4_gate.u_gate from clk_trunk_centre9375: mean 1.452, latest 1.587
+   top CLK_D4 below u_clkgen.u_cic2_d4_gate.u_gate from clk_tap_u_cic29378: mean 1.427, latest 1.521
+   top CLK_D4 below u_clkgen.u_halfband_d4_gate.u_gate from clk_tap_u_halfband9383: mean 1.391, latest 1.453
+   u_group0 CLK    from clk_tap_u_group09377: mean 1.436, latest 1.558
+   u_group0 CLK_D2 from clk_tap_u_group09377: mean 1.557, latest 1.600
+
+   LAUNCH TO CAPTURE AT THE TOP'S REGISTERS, SLOW (ns, worst path per endpoint)
+   CLK->CLK_D4  setup  2729 endpoints, skew 0.333
+   CLK->CLK_D4  hold   2729 endpoints, skew 0.303
+   CLK_D4->CLK  setup    49 endpoints, skew 0.157
+   CLK_D4->CLK  hold     49 endpoints, skew 0.160
+
+Every top tree and reset stage is within the 1.5 ns budget and the top's
+item 7 rows within 0.45 ns, at both corners (fast at most 0.252 ns). Flat
+CLK_D4 spread 0.366 ns slow. Two misses:
+
+- The groups' CLK_D2 sat 0.11 ns after their CLK through the views (mean
+  1.53 to 1.56 ns non-common). The group's constraints drive every input
+  from a buf_2, clock pins too, and its clk pin loads its driver ten times as
+  much as clk_d2 does, so CLK reached the group's registers 0.1 ns later
+  than CLK_D2 when the group's tree was balanced; the top drives both pins
+  from a buf_16 at the same time. The group's constraints now drive
+  ``clk`` and ``clk_d2`` from a buf_16.
+- The global route (the same settings on the tree database, five
+  congestion iterations) left 545 overflows, 219 on Metal3 and 298 on
+  Metal5, all across the CLK fence's west half (x 1,200 to 1,400 um), where
+  the flows between the strip's two ends meet; the whole run's global route
+  was still iterating after 36 minutes and the run was stopped. On the same
+  database, a Metal3 adjustment of 0.35 in place of 0.5 leaves 3 overflows
+  on Metal5. Denser tap fences were no way out: at 0.75 the second CIC's
+  fence came to 110% (GPL-0301).
+
+The group of run 25 signs off but for ``rebuilt`` (its views changed):
+setup +0.234 ns, hold +0.085 ns, 36.3 mW. ``make prove-bank-ports`` passed
+beside it (abc pdr, 11 min).
+
+Run 26
+------
+
+(figures of run 26 follow)
+
+Not run
+-------
+
+Detailed routing, the routed ECO, the final layout, the top's sign-off,
+the hand-off views and the own checks on any release 1.1 layout; the
+release run; the kit's extra DRC rules on a release 1.1 GDS.

@@ -11,67 +11,79 @@ cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
 ![Routed top of run 21, the release run: four groups along the south edge, the top strip along the north](runs/top_final.png)
 
-Release 1.0.1 is cut ([record](runs/014-release.rst), [release
-note](doc/release.rst)). Its release commit is 2663bca and its release run is
-run 22: one `make signoff` from a clean checkout of 2663bca with an empty
-build folder (3 h 33 min, exit status 0). Both levels end it in SIGNOFF PASS (group 30
-checks, top 31), each sign-off run found the committed hand-off views equal
-to the ones it rebuilt (4 items at the group, 19 at the top), and
-`signoff run --release` on run 22's build passes at the group (31 checks)
-and the top (32 checks). The project's own checks pass (OWN CHECKS PASS),
-and so do the scan shift simulations of all twenty chains, the four-state
-check, the two unit benches and the stricter antenna deck. Run 22 repeats
-run 21 exactly: the same final DEF, netlists and reports at both levels, top
-GDS equal by KLayout's `strmcmp`, and the same sign-off figures, so the
-figures below that name run 21 are run 22's as well. The kit's extra DRC
-rules, which the sign-off command leaves out of a top this size, ran to
-their end in a configuration of their own on run 21's top GDS, which equals
-run 22's: no marker in 862 rules (4 h 0 min).
+Release 1.0.1 is the current hand-off ([record](runs/014-release.rst),
+[release note](doc/release.rst)). Its release commit is 2663bca and its
+release run is run 22: one `make signoff` from a clean checkout of 2663bca
+with an empty build folder (3 h 33 min, exit status 0). Both levels end it
+in SIGNOFF PASS (group 30 checks, top 31), each sign-off run found the
+committed hand-off views equal to the ones it rebuilt, `signoff run
+--release` on run 22's build passes at the group (31 checks) and the top
+(32 checks), and the project's own checks, the scan shift simulations, the
+four-state check, the unit benches and the stricter antenna deck pass. The
+kit's extra DRC rules, which the sign-off command leaves out of a top this
+size, find no marker in 862 rules on its top GDS (4 h 0 min). To rebuild
+release 1.0.1:
 
-Release 1.0.1 differs from release 1.0 only in the order in which the hand-off
-timing views list a pin's timing groups. In release 1.0 the group's view
-stage wrote them in an order that changes from one session to the next, so a
-clean rebuild of release 1.0 can fail `[[rebuilt]]` at the group (it did in
-one `make signoff` of b830273 on another machine); the views now go through
-`flow/views/liberty_order.py`, which puts them in one fixed order.
-Release 1.0.1 is the one to rebuild. Release 1.0's record is
-[runs/013-release.rst](runs/013-release.rst).
+    git checkout 2663bca
+    make signoff
 
-The group's timing views, through which the top's flow, its routed ECO and
-its sign-off run time the four groups, are tables over the slew at the
-group's pins (design review R24, R25), with each output's tables measured
-on top of the group's own wire behind the port. The top drives each group's
-clk pin at about 0.26 ns of slew at the slow corner and its data pins at 0
-to 0.8 ns (run 18), and the old scalar view was up to 0.44 ns off there (read back on
-run 18's build). `make check-group-views` reads the views back inside the
-top against flat timing at every group pin: on run 21 every row of the four
-instances lies within 0.028 ns at the slow corner, 0.012 ns at the fast
-one and 0.017 ns at the typical one.
+The figures in the table below are release 1.0.1's (runs 21 and 22, which
+are identical).
 
-Still open:
+Release 1.1 is in preparation on main and is not cut. It changes the clock
+structure, so that the block meets the clock limits with room ([record of
+the work so far](runs/016-clock-structure.rst)):
 
-- The non-common clock latency, over its 1.5 ns budget at the top (1.88 ns)
-  and in the groups' CLK_D2 (up to 1.62 ns), in `signoff/pending`. The item 7
-  report, which judges the skew that the budget bounds, passes every row, but
-  its worst top row is 0.499 ns against 0.5 ns and its worst group row
-  0.488 ns (run 21, slow).
+- Every divided clock's gate sits at the same trunk tap as the CLK gate of
+  the registers that it meets, and the delay that balances a tap's trees
+  goes in ahead of the tap's buffer, where it is common to them. The top has
+  four CLK_D4 gates: two at the centre tap (the first CIC's combs and the
+  sample counter west of the CLK logic, the clutter filter and the output
+  stream east of it), one at group 0's tap for the second CIC and one at
+  group 3's tap for the half-bands, each of the last two beside a CLK gate
+  of its own for its reset stage. Each group's reset stage is clocked by that
+  group's CLK gate, and a buffer after each group gate drives the group's
+  pin.
+- Inside a group, CLK_D2 is padded until the read-side CLK_D2 registers meet
+  the CLK registers that they feed within 0.05 ns at both corners.
+- The group views' clock tree paths are tables over the clock-pin slew,
+  and `make check-group-views` reads them back (design review R28).
+- Control mutant 93 (`rtl/cwbf_bank.sv:56`) is proved equivalent at the
+  SRAM pins by `make prove-bank-ports` ([record](runs/015-mutant93-proof.rst)).
+
+At the tree stage of run 25, every top tree and reset stage is within the
+1.5 ns non-common budget and the top's own launch-to-capture rows within
+0.45 ns at both corners, but the groups' CLK_D2 sat 0.11 ns after their CLK
+(non-common 1.53 to 1.56 ns) and global routing did not converge (545
+overflows on Metal3 and Metal5 across the CLK fence's west half). The
+causes and fixes are in the record; run 26 carries them.
+
+Until release 1.1's views are committed, the committed views are release
+1.0.1's, so a `make signoff` of main ends in SIGNOFF FAIL on `rebuilt` at
+both levels.
+
+Still open on main:
+
+- Release 1.1's routed layout, its sign-off, its views and its release run,
+  and the kit's extra DRC rules on its GDS.
+- The non-common clock latency of release 1.0.1, over its 1.5 ns budget at
+  the top (1.88 ns) and in the groups' CLK_D2 (up to 1.62 ns), stays in
+  `signoff/pending` until release 1.1 signs off within it.
 - The block carries no metal or Activ fill. The kit's density deck, run on
   run 21's hand-off GDS of the top, finds every layer with a minimum under it
   but GatPoly (Metal2 12.6% against 35%, for one), so the chip's fill step
   must fill over the block. The integration notes give the figures.
 - Design review R27 (the top's port budgets launch `mod_bit` 0.08 ns earlier
-  through the views than in flat timing) and R28 (the views' clock tree
-  paths are not read back).
-- Control mutant 93 of the top's draw (`rtl/cwbf_bank.sv:56`, the SRAM port
-  registers loading at odd phases too) survives in runs 19 and 22 and was
-  set aside by the command's rule in run 21; the mutants check passes
-  (19 of 20 control mutants caught), and no bench has been written for it
-  ([release 1.0.1 record](runs/014-release.rst)).
+  through the views than in flat timing).
+- Control mutant 93 still counts as a survivor in the sign-off command's
+  mutants check, which does not read the proof; the check passes (19 of 20
+  control mutants caught).
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test: the bridge payload and the output FIFO's reset
-(design review R13 and R15), and the sample counter, which now counts on a
-CLK_D4 gate (R16, R21).
+(design review R13 and R15), the sample counter, which counts on a CLK_D4
+gate (R16, R21), and for release 1.1 the clock generator's gates and reset
+stages, whose reason is the item 7 report (R33 and the record above).
 
 ## Targets and results
 
@@ -133,6 +145,19 @@ configurations compare them with the views that each run builds. The
 integration notes (`doc/integration.rst`) and the release note
 (`doc/release.rst`) go with them.
 
+The group's timing views, through which the top's flow, its routed ECO and
+its sign-off run time the four groups, are tables over the slew at the
+group's pins (design review R24, R25), with each output's tables measured
+on top of the group's own wire behind the port. `make check-group-views`
+reads the views back inside the top against flat timing at every group pin:
+on run 21 every row of the four instances lies within 0.028 ns at the slow
+corner, 0.012 ns at the fast one and 0.017 ns at the typical one. On main
+the views' clock tree paths are tables over the clock-pin slew too, and the
+read-back compares each instance's earliest and latest register latency
+with them: on run 22's build, with views rebuilt from run 22's group
+database by the new view stage, every such row lies within 0.0014 ns at the
+slow corner (0.025 ns with the release's scalar paths).
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only its
@@ -159,8 +184,13 @@ bench (`make bench-regs`) with the five broken copies that it must reject
 (`make bench-regs-faults`), the equivalence proof of the top's cut carry
 map (`make check-lcu-cut`) with the three broken maps that it must reject
 (`make check-lcu-cut-faults`), and the group view merge on a grid of known
-figures (`make check-merge-view`) with the five broken copies of the merge
-that it must reject (`make check-merge-view-faults`). The top bench's two runs
+figures (`make check-merge-view`) with the seven broken copies of the merge
+that it must reject (`make check-merge-view-faults`), the clock generator's
+unit bench (`make bench-clkgen`) with the three broken copies that it must
+reject (`make bench-clkgen-faults`), and the two broken inputs that the bank
+port proof must reject (`make prove-bank-ports-faults`; the proof itself,
+`make prove-bank-ports`, takes 10 to 20 minutes and runs in `make signoff`).
+The top bench's two runs
 beyond the sign-off command's twelve (`hrst_first`, `stream_reset`) run under
 its coverage and mutant checks.
 
