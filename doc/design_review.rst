@@ -1,25 +1,25 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked only from the requirements and the plan. Each row is a fault they showed
-with a concrete case, the fix now in the specification, and the test or run
-that covers it. R13 to R15 come from a second reading of the plan's reset
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each row is a fault they
+showed with a concrete case, the fix now in the specification, and the test or
+run that covers it. R13 to R15 come from a second reading of the plan's reset
 rules, made after the RTL existed; each was run on the design as it then stood
-(R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7 report
-of the first closed top layout, where both rows failed at the slow corner, and
-R23 from the same report of run 8, and R24 from the flat timing check of run
-17. R18 to R22 come from a second reading of the
-specification's changed clock and reset sections, made apart from their
-writing, with each case run on the design or on a tree-stage database as
-stated. R25 to R28 come from a second reading of the group's new timing views
-and of their read-back inside the top, made apart from their writing, with
-each case run on run 18's build and on views rebuilt by the new view stage
-from run 18's group database. R29 to R32 come from a reading of the
-specification's clock and reset sections as changed for release 1.1 (CLK_D4
-gates at several taps, reset stages at their taps, CLK_D2 centred), made
-apart from their writing, and R33 from the tree-stage report of run 24, the
-first top built on them. Test names are bench runs (``top:NAME`` for the top testbench,
+(R13 and R15 failed there, R14 passed). R16 and R17 come from the item 7
+report of the first closed top layout, where both rows failed at the slow
+corner, and R23 from the same report of run 8, and R24 from the flat timing
+check of run 17. R18 to R22 come from a second reading of the specification's
+changed clock and reset sections, made apart from their writing, with each
+case run on the design or on a tree-stage database as stated. R25 to R28 come
+from a second reading of the group's new timing views and of their read-back
+inside the top, made apart from their writing, with each case run on run 18's
+build and on views rebuilt by the new view stage from run 18's group database.
+R29 to R32 come from a reading of the specification's clock and reset sections
+as changed for release 1.1 (CLK_D4 gates at several taps, reset stages at
+their taps, CLK_D2 centred), made apart from their writing, R33 from the
+tree-stage report of run 24, the first top built on them, and R34 from that of run
+25. Test names are bench runs (``top:NAME`` for the top testbench,
 ``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
 item marked *open* does not exist or has not passed yet.
 
@@ -68,7 +68,9 @@ item marked *open* does not exist or has not passed yet.
      - item 7 report with OCV, ``make check-item7``; flat timing,
        ``make check-flat-timing``; ``make check-noncommon``. Run 21 (release
        1.0): 1.88 ns at the top and up to 1.62 ns in the groups' CLK_D2.
-       Run 25: XXX
+       Release 1.1 at the tree stage of run 26: every top tree at most
+       1.461 ns (mean), the groups' CLK 1.411 to 1.426 ns and CLK_D2 1.383
+       to 1.430 ns; the routed layout is not built yet (*open*)
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
@@ -323,7 +325,8 @@ item marked *open* does not exist or has not passed yet.
        to 0.085 ns
      - ``make check-group-views``: on run 22's build with views rebuilt by
        the new stage, every latency row within 0.0014 ns slow, 0.0010 ns fast
-       and 0.0003 ns typical; run 25: XXX. ``make check-group-views-fault``:
+       and 0.0003 ns typical; not run yet on a release 1.1 layout.
+       ``make check-group-views-fault``:
        a max path 0.1 ns later fails 4 rows. ``make check-merge-view``
    * - R29
      - The CLK_D2 window of -0.05 to +0.05 ns was held only on placement
@@ -335,10 +338,12 @@ item marked *open* does not exist or has not passed yet.
      - minor
      - The bias is taken per corner from run 23 (0.055 and 0.048 ns), and
        the group's final stage stops when the extracted offset leaves the
-       window. The top brings ``clk_d2`` to within 0.04 ns of ``clk`` at each
-       group's pins; what is left is judged by the item 7 rows of each
-       instance
-     - group final stage (run 25: XXX); item 7 report, each group instance
+       window. Both stages judge it with the clock pins driven as the top
+       drives them (R34). The top brings ``clk_d2`` to within 0.04 ns of
+       ``clk`` at each group's pins; what is left is judged by the item 7
+       rows of each instance
+     - group final stage: run 26, +0.025 ns slow and +0.016 ns fast; item 7
+       report, each group instance (*open*: no routed top yet)
    * - R30
      - Counted to the latest register, every group row of run 22 is over
        1.5 ns (CLK about 1.55 ns), and the second CIC's and the half-bands'
@@ -350,8 +355,9 @@ item marked *open* does not exist or has not passed yet.
        budget is the mean over each tree's registers, as it was first
        measured; the latest register is reported beside it, and the item 7
        report judges every pair
-     - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail):
-       run 25: XXX
+     - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail);
+       run 26's tree stage: every tree within 1.461 ns, the reset stage
+       ``rst_stage3_core`` at 1.501 ns (*open* until the routed layout)
    * - R31
      - The four CLK_D4 gates can pass different pulses at the first CLK edge
        after ``rst_n`` falls, since each enable copy samples the
@@ -384,4 +390,22 @@ item marked *open* does not exist or has not passed yet.
      - A second CLK_D4 gate at the centre tap drives the clutter filter and
        the output stream, whose CLK_D4 is forwarded on ``out_clk``; each
        side has its own tree
-     - tree-stage report and item 7 report of run 25: XXX
+     - tree-stage reports of runs 24 and 26: the top's registers at most
+       0.312 ns slow and 0.240 ns fast, CLK_D4 spread 0.319 ns (run 26);
+       item 7 report on a routed layout *open*
+   * - R34
+     - The group's constraints drive every input from a buf_2, clock pins
+       too, and its clk pin loads that driver ten times as much as clk_d2
+       does, so CLK reached the group's registers some 0.1 ns after CLK_D2
+       when the group's CLK_D2 was balanced. The top drives both pins from a
+       buf_16 at the same time, so the groups' CLK_D2 sat 0.11 ns after
+       their CLK there (run 25, tree stage: non-common CLK_D2 1.53 to
+       1.56 ns)
+     - serious
+     - The group's tree stage and final check drive the two clock pins from
+       a buf_16 in their own sessions. The constraints keep the buf_2, which
+       the sign-off command holds every input to: with a buf_16 in them
+       (run 26) the group's ``sdc`` check failed
+     - run 26's tree stage with the buf_16 in the constraints: groups' CLK_D2
+       1.383 to 1.430 ns non-common; the final flow *open* (no top built on
+       it yet)

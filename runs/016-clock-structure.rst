@@ -155,11 +155,80 @@ beside it (abc pdr, 11 min).
 Run 26
 ------
 
-(figures of run 26 follow)
+The group was rebuilt with its clock pins driven from a buf_16 in its
+constraints, and the top built on it with a Metal3 adjustment of 0.35 (one
+``make top-route`` at 10 threads). The group came out with the read-side
+crossing at +0.025 ns slow and +0.016 ns fast (extracted), hold +0.089 ns
+and setup +0.250 ns in a sign-off run of its own. That run failed ``sdc``
+as well as ``rebuilt``: the command holds every input's driver to the
+configuration's buf_2, clock pins too, and a tighter entry cannot loosen
+it. The constraints are therefore back to a buf_2 everywhere, and the
+group's tree stage and final check drive the two clock pins from a buf_16
+in their own sessions instead (``clock_pin_driver``), as the top does. That
+flow was not yet run to a top at this landing, so run 26's databases are
+not the flow's.
 
-Not run
--------
+Tree stage of run 26 (slow; fast in parentheses where it binds):
 
-Detailed routing, the routed ECO, the final layout, the top's sign-off,
-the hand-off views and the own checks on any release 1.1 layout; the
-release run; the kit's extra DRC rules on a release 1.1 GDS.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 (run 22, final)
+     - run 26, tree stage
+   * - non-common latency, mean (worst row)
+     - 1.879 ns (top CLK)
+     - 1.461 ns (top CLK); reset ``rst_stage3_core`` 1.501 ns; groups CLK
+       1.411 to 1.426, CLK_D2 1.383 to 1.430
+   * - launch to capture, top registers (worst path per endpoint)
+     - 0.499 ns (item 7, final)
+     - CLK to CLK_D4 setup 0.309, hold 0.312; CLK_D4 to CLK setup 0.136,
+       hold 0.276 (fast at most 0.240)
+   * - flat skew, CLK over top and groups
+     - 0.27 ns
+     - 0.273 ns
+   * - CLK_D4 spread
+     - 0.544 ns
+     - 0.319 ns
+   * - setup, hold (stage report)
+     - 
+     - CLK +0.001 ns slow, hold +0.051 ns fast
+
+Global route of run 26: no overflow on any layer (Metal3 51.8%, Metal2
+47.9%), 2.89 M um of wire. Its stage report read CLK setup -15.4 ns on 28
+endpoints, which we have not explained: a global route of the saved
+database in a session of our own reads -0.289 ns
+(``u_nco.phase_high[14]`` to ``u_mixer.msin_held[0]``), in line with the
+0.6 ns that global route reads worse than extraction. At global route the
+clock estimates also read later than at the tree stage (top CLK non-common
+1.555 ns), as the routed ECO's note on the placement estimate says; the ECO
+balances the trees on the extracted wiring. Detailed routing of run 26 was
+started and had not ended at this landing.
+
+Also in this part
+-----------------
+
+- Control mutant 93 is proved equivalent at the SRAM pins
+  (`control mutant 93: the SRAM pins proved unchanged
+  <015-mutant93-proof.rst>`_); the proof passed again on the new clock
+  generator in run 25 (abc pdr, 11 min).
+- The own checks' clock latency table lists its pins by name: two runs of
+  ``scripts/clock_latency.tcl`` on run 22's build at 1 and 2 threads wrote
+  identical tables, with the same rows as run 22's own table in another
+  order. The item 7 table is sorted by direction, check and pin names: two
+  runs of ``scripts/item7_report.tcl`` on run 22's build (fast corner, 1 and
+  2 threads, with release 1.0.1's constraints, which that build's netlist
+  needs) wrote identical tables of 10,852 rows, the same rows as run 22's.
+
+Open
+----
+
+- A top built on the group of the final flow (clock pins driven from a
+  buf_16 in the group's sessions), routed in detail, with the routed ECO,
+  the final layout and its sign-off; the hand-off views and the item 7
+  report of release 1.1; the own checks on it (flat timing, group views'
+  read-back with its clock rows, item 7, clock skew, non-common latency).
+- The reset stage ``rst_stage3_core`` sits 1 ps over the 1.5 ns budget at
+  run 26's tree stage; the routed ECO balances the reset stages again on the
+  extracted wiring.
+- The release run and the kit's extra DRC rules on a release 1.1 GDS.

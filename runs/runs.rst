@@ -4,7 +4,9 @@ Runs
 One row per flow run that decided something; the mutation runs on the top
 bench are recorded in `top bench against mutation survivors
 <005-top-mutants.rst>`_ and `top bench against the seed 1 draw
-<009-top-mutants-seed1.rst>`_. Slack is at the slow corner with 5%
+<009-top-mutants-seed1.rst>`_, and control mutant 93 and its proof at the
+SRAM pins in `control mutant 93: the SRAM pins proved unchanged
+<015-mutant93-proof.rst>`_. Slack is at the slow corner with 5%
 OCV and the specification's uncertainty; placement rows use ideal clocks and
 estimated wires, so hold, overflow and DRC are not yet measured there.
 Utilization is as the sign-off command reports it: standard cells and
@@ -404,4 +406,26 @@ strip's rows, from the flow's placement report.
        iterations)
      - not run
      - not kept
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 26
+     - group
+     - GDS and views with both clock pins on a buf_16 in its constraints;
+       whole sign-off (SIGNOFF FAIL on ``sdc``, the driver, and ``rebuilt``)
+     - +0.250
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 195,790 um2 cells
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 26
+     - top
+     - global route, Metal3 adjustment 0.35; detailed route started
+     - +0.001 at the tree stage; -0.289 at global route in a session of our
+       own (the stage report's -15.4 ns on 28 endpoints is not explained)
+     - 0 at the tree stage
+     - +0.051 (fast, tree stage)
+     - 0
+     - not run
+     - 574,717 um2 cells at global route
      - `release 1.1, the clock structure <016-clock-structure.rst>`_

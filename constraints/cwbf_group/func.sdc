@@ -19,11 +19,6 @@ set_timing_derate -late -net_delay 1.05
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-# The top drives each clock pin from a buf_16 beside the pin's gate. A buf_2
-# on the clk pin, which loads it ten times as much as clk_d2, put CLK some
-# 0.1 ns later than CLK_D2 at the registers, so that a tree balanced here
-# left CLK_D2 0.1 ns late at the top (run 25, tree stage).
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk clk_d2}]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

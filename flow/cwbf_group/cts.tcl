@@ -35,6 +35,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals
 
+# CLOCK PIN DRIVERS
+# The constraints drive every input from a buf_2, clock pins too, but the top
+# drives both clock pins from a buf_16 beside their gates. The clk pin loads
+# its driver ten times as much as clk_d2 does, so a tree balanced behind a
+# buf_2 left the groups' CLK_D2 0.11 ns after their CLK at the top (run 25,
+# tree stage). The CLK_D2 padding below is judged with the top's drivers;
+# the constraints are read again once it is done.
+set_driving_cell -lib_cell $clock_pin_driver -pin X [get_ports {clk clk_d2}]
+
 # CLK_D2 ROOT PADDING
 # CLK_D2 reaches 64 registers and the two SRAMs, against some 2,100 registers
 # on CLK, so its tree arrives early. It is padded until the read-side

@@ -36,15 +36,21 @@ foreach corner {slow fast} {
 }
 
 # CLK_D2 OFFSET
-# The window is a budget of the specification, so the stage stops outside it.
+# With the clock pins driven as the top drives them. The window is a budget
+# of the specification, so the stage stops outside it.
+set_driving_cell -lib_cell $clock_pin_driver -pin X [get_ports {clk clk_d2}]
 lassign $clk_d2_offset offset_least offset_most
 foreach corner {slow fast} {
   set offset [crossing_offset $corner]
+  puts [format "CLK_D2 after CLK at the read-side crossing, %s, clock pins on %s: %.3f ns" $corner \
+    $clock_pin_driver $offset]
   if {$offset < $offset_least || $offset > $offset_most} {
     error [format "CLK_D2 arrives %.3f ns after CLK at the read-side crossing at the %s corner, outside %.2f to %.2f ns" \
       $offset $corner $offset_least $offset_most]
   }
 }
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_cells

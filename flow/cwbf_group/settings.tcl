@@ -39,6 +39,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster {8 100}               ;# sinks and diameter in um of a leaf cluster
 set cts_buffer_distance 100
 set clk_d2_offset {-0.05 0.05}        ;# CLK_D2 after CLK at the read-side crossing: least, most (ns)
+set clock_pin_driver sg13g2_buf_16    ;# the top's buffer at each group clock pin
 set clk_d2_estimate_bias {slow 0.055 fast 0.048}   ;# offset on placement estimates less the extracted one (run 23)
 set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6

@@ -51,12 +51,16 @@ the work so far](runs/016-clock-structure.rst)):
 - Control mutant 93 (`rtl/cwbf_bank.sv:56`) is proved equivalent at the
   SRAM pins by `make prove-bank-ports` ([record](runs/015-mutant93-proof.rst)).
 
-At the tree stage of run 25, every top tree and reset stage is within the
-1.5 ns non-common budget and the top's own launch-to-capture rows within
-0.45 ns at both corners, but the groups' CLK_D2 sat 0.11 ns after their CLK
-(non-common 1.53 to 1.56 ns) and global routing did not converge (545
-overflows on Metal3 and Metal5 across the CLK fence's west half). The
-causes and fixes are in the record; run 26 carries them.
+At the tree stage of run 26 every top tree is within the 1.5 ns
+non-common budget (at most 1.461 ns, mean over its registers), and so are
+the groups' trees (CLK 1.411 to 1.426 ns, CLK_D2 1.383 to 1.430 ns); one
+reset stage sits at 1.501 ns. The top's own launch-to-capture rows are at
+most 0.312 ns slow and 0.240 ns fast, against 0.499 ns in release 1.0.1's
+item 7 report, and the CLK_D4 spread is 0.319 ns against 0.544 ns. Its global
+route has no overflow. No release 1.1 layout has been routed in detail,
+signed off or read by the own checks yet, and run 26's group was built with
+constraints that the sign-off command refuses (the record says why and what
+replaced them).
 
 Until release 1.1's views are committed, the committed views are release
 1.0.1's, so a `make signoff` of main ends in SIGNOFF FAIL on `rebuilt` at
