@@ -407,5 +407,6 @@ item marked *open* does not exist or has not passed yet.
        the sign-off command holds every input to: with a buf_16 in them
        (run 26) the group's ``sdc`` check failed
      - run 26's tree stage with the buf_16 in the constraints: groups' CLK_D2
-       1.383 to 1.430 ns non-common; the final flow *open* (no top built on
-       it yet)
+       1.383 to 1.430 ns non-common; run 27's group on the final flow:
+       read-side crossing +0.023 ns slow, +0.013 ns fast; a top on it
+       *open*

@@ -105,8 +105,12 @@ Runs
        route
      - see below
    * - 26
-     - the group's clock pins driven as the top drives them; Metal3 global
-       route adjustment 0.35
+     - the group's clock pins driven from a buf_16 in its constraints;
+       Metal3 global route adjustment 0.35
+     - see below
+   * - 27
+     - the group with the buf_2 constraints and its clock pins on a buf_16
+       in the flow's own sessions
      - see below
 
 Run 25, tree stage (slow corner, from ``5_1_cts_slow_report.txt``):
@@ -164,9 +168,12 @@ as well as ``rebuilt``: the command holds every input's driver to the
 configuration's buf_2, clock pins too, and a tighter entry cannot loosen
 it. The constraints are therefore back to a buf_2 everywhere, and the
 group's tree stage and final check drive the two clock pins from a buf_16
-in their own sessions instead (``clock_pin_driver``), as the top does. That
-flow was not yet run to a top at this landing, so run 26's databases are
-not the flow's.
+in their own sessions instead (``clock_pin_driver``), as the top does. Run
+27 built the group on that flow: read-side crossing +0.023 ns slow and
++0.013 ns fast with the clock pins on a buf_16, hold +0.086 ns and setup
++0.235 ns in the flow's final report, 200 hold buffers (1.67% of cell
+area). Run 26's databases are therefore not the flow's, and its top shows
+the structure rather than the release.
 
 Tree stage of run 26 (slow; fast in parentheses where it binds):
 

@@ -429,3 +429,14 @@ strip's rows, from the flow's placement report.
      - not run
      - 574,717 um2 cells at global route
      - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 27
+     - group
+     - GDS and views, clock pins on a buf_16 in the flow's own sessions
+       (flow figures)
+     - +0.235
+     - 0
+     - +0.086 (fast)
+     - 0
+     - not run
+     - 195,757 um2 cells
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_

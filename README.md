@@ -58,9 +58,11 @@ reset stage sits at 1.501 ns. The top's own launch-to-capture rows are at
 most 0.312 ns slow and 0.240 ns fast, against 0.499 ns in release 1.0.1's
 item 7 report, and the CLK_D4 spread is 0.319 ns against 0.544 ns. Its global
 route has no overflow. No release 1.1 layout has been routed in detail,
-signed off or read by the own checks yet, and run 26's group was built with
-constraints that the sign-off command refuses (the record says why and what
-replaced them).
+signed off or read by the own checks yet. Run 26's group was built with
+constraints that the sign-off command refuses; run 27 rebuilt the group on
+the flow that replaced them (read-side crossing +0.023 ns slow, +0.013 ns
+fast), and no top has been built on it yet (the record says why and what
+changed).
 
 Until release 1.1's views are committed, the committed views are release
 1.0.1's, so a `make signoff` of main ends in SIGNOFF FAIL on `rebuilt` at
