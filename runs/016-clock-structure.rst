@@ -201,6 +201,11 @@ Tree stage of run 26 (slow; fast in parentheses where it binds):
      - 
      - CLK +0.001 ns slow, hold +0.051 ns fast
 
+.. image:: top_domains_run26_tree.png
+   :alt: Registers of run 26's tree stage by clock domain: the second CIC at the west end, the half-bands at the east end, the CLK logic at the centre between the two centre CLK_D4 halves
+
+The picture is ``make top-domains-picture`` on run 26's tree database.
+
 Global route of run 26: no overflow on any layer (Metal3 51.8%, Metal2
 47.9%), 2.89 M um of wire. Its stage report read CLK setup -15.4 ns on 28
 endpoints, which we have not explained: a global route of the saved

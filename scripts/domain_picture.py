@@ -126,7 +126,7 @@ drawing = setting("DOMAIN_DRAWING")
 source_list = [item.split("=", 1) for item in setting("DOMAIN_SOURCES").split()]
 if any(len(item) != 2 for item in source_list):
     fail("DOMAIN_SOURCES takes DOMAIN=INSTANCE or DOMAIN=PORT items")
-domains = [domain for domain, _ in source_list]
+domains = list(dict.fromkeys(domain for domain, _ in source_list))
 block = read_block(layout)
 
 gate_sources = {}
@@ -277,10 +277,13 @@ commands.append("fill white")
 commands += [triangle(*centre(name)) for name in sorted(trunk_gates)]
 
 # SOURCE LABELS
-# The source gates stand side by side, so their labels are stacked.
+# The source gates of one tap stand side by side, so their labels are stacked.
 commands += ["stroke none", "fill black", "font-size 11"]
-for index, (name, domain) in enumerate(sorted(gate_sources.items(), key=lambda item: item[1])):
+stacked = {}
+for name, domain in sorted(gate_sources.items(), key=lambda item: (item[1], item[0])):
     x, y = centre(name)
+    index = stacked.setdefault(round(x / 40), 0)
+    stacked[round(x / 40)] += 1
     commands.append(f"text {x + 9:.1f},{y - 4 + 12 * index:.1f} '{domain} gate'")
 for name, domain in port_sources.items():
     box = block.findBTerm(name).getBBox()
