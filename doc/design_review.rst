@@ -68,9 +68,9 @@ item marked *open* does not exist or has not passed yet.
      - item 7 report with OCV, ``make check-item7``; flat timing,
        ``make check-flat-timing``; ``make check-noncommon``. Run 21 (release
        1.0): 1.88 ns at the top and up to 1.62 ns in the groups' CLK_D2.
-       Release 1.1 at the tree stage of run 26: every top tree at most
-       1.461 ns (mean), the groups' CLK 1.411 to 1.426 ns and CLK_D2 1.383
-       to 1.430 ns; the routed layout is not built yet (*open*)
+       Release 1.1 at the tree stage of run 27: every tree and reset stage
+       of the top and the groups at most 1.476 ns (mean); the routed layout
+       is not built yet (*open*)
    * - R5
      - With every group at R0, group 3's ``beam_sum`` runs about 1.6 mm
      - minor
@@ -342,7 +342,7 @@ item marked *open* does not exist or has not passed yet.
        drives them (R34). The top brings ``clk_d2`` to within 0.04 ns of
        ``clk`` at each group's pins; what is left is judged by the item 7
        rows of each instance
-     - group final stage: run 26, +0.025 ns slow and +0.016 ns fast; item 7
+     - group final stage: run 27, +0.023 ns slow and +0.013 ns fast; item 7
        report, each group instance (*open*: no routed top yet)
    * - R30
      - Counted to the latest register, every group row of run 22 is over
@@ -356,8 +356,8 @@ item marked *open* does not exist or has not passed yet.
        measured; the latest register is reported beside it, and the item 7
        report judges every pair
      - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail);
-       run 26's tree stage: every tree within 1.461 ns, the reset stage
-       ``rst_stage3_core`` at 1.501 ns (*open* until the routed layout)
+       its script passes on run 27's tree-stage report (worst 1.476 ns);
+       *open* until the routed layout
    * - R31
      - The four CLK_D4 gates can pass different pulses at the first CLK edge
        after ``rst_n`` falls, since each enable copy samples the
@@ -390,9 +390,9 @@ item marked *open* does not exist or has not passed yet.
      - A second CLK_D4 gate at the centre tap drives the clutter filter and
        the output stream, whose CLK_D4 is forwarded on ``out_clk``; each
        side has its own tree
-     - tree-stage reports of runs 24 and 26: the top's registers at most
-       0.312 ns slow and 0.240 ns fast, CLK_D4 spread 0.319 ns (run 26);
-       item 7 report on a routed layout *open*
+     - tree-stage reports of runs 24, 26 and 27: the top's registers at
+       most 0.338 ns slow and 0.254 ns fast, CLK_D4 spread 0.367 ns (run
+       27); item 7 report on a routed layout *open*
    * - R34
      - The group's constraints drive every input from a buf_2, clock pins
        too, and its clk pin loads that driver ten times as much as clk_d2
@@ -407,6 +407,6 @@ item marked *open* does not exist or has not passed yet.
        the sign-off command holds every input to: with a buf_16 in them
        (run 26) the group's ``sdc`` check failed
      - run 26's tree stage with the buf_16 in the constraints: groups' CLK_D2
-       1.383 to 1.430 ns non-common; run 27's group on the final flow:
-       read-side crossing +0.023 ns slow, +0.013 ns fast; a top on it
-       *open*
+       1.383 to 1.430 ns non-common; run 27 on the final flow: read-side
+       crossing +0.023 ns slow, +0.013 ns fast, and at the top's tree stage
+       the groups' CLK_D2 1.384 to 1.440 ns; routed *open*

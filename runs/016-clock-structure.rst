@@ -28,7 +28,7 @@ spend (run 22, slow corner unless named):
 Release 1.1 aims at item 7 within 0.45 ns at both corners, the group
 offset centred, flat skew within 0.5 ns and the non-common latency within
 1.5 ns, with nothing else given away. This record covers the design changes
-and runs 23 to 26, each judged at the tree stage and at global route
+and runs 23 to 27, each judged at the tree stage and at global route
 before any detailed routing. No run of release 1.1 has been routed in
 detail yet, and release 1.1 is not cut.
 
@@ -201,6 +201,59 @@ Tree stage of run 26 (slow; fast in parentheses where it binds):
      - 
      - CLK +0.001 ns slow, hold +0.051 ns fast
 
+Run 27
+------
+
+Run 27 built the group on the final flow (above) and the top on it to the
+tree stage (``make top-cts`` at 12 threads), with every setting of this
+landing. Its tree-stage reports:
+
+.. code-block:: text
+
+   NON-COMMON LATENCY, SLOW (ns)
+   top CLK    below u_clkgen.u_core_gate.u_gate from clk_trunk_centre9434: mean 1.473, latest 1.524
+   top CLK_D4 below u_clkgen.u_d4_gate.u_gate from clk_trunk_centre9434: mean 1.417, latest 1.481
+   top CLK_D4 below u_clkgen.u_stream_d4_gate.u_gate from clk_trunk_centre9434: mean 1.465, latest 1.570
+   top CLK_D4 below u_clkgen.u_cic2_d4_gate.u_gate from clk_tap_u_cic29437: mean 1.470, latest 1.540
+   top CLK_D4 below u_clkgen.u_halfband_d4_gate.u_gate from clk_tap_u_halfband9442: mean 1.391, latest 1.430
+   reset rst_stage3_core     from clk_trunk_centre9434: 1.380
+   reset rst_stage3_stream   from clk_trunk_centre9434: 1.476
+   u_group0 CLK    from clk_tap_u_group09436: mean 1.436, latest 1.557
+   u_group0 CLK_D2 from clk_tap_u_group09436: mean 1.386, latest 1.429
+
+   LAUNCH TO CAPTURE AT THE TOP'S REGISTERS, SLOW (ns, worst path per endpoint)
+   CLK->CLK_D4  setup  2729 endpoints, skew 0.261
+   CLK->CLK_D4  hold   2729 endpoints, skew 0.338
+   CLK_D4->CLK  setup    49 endpoints, skew 0.141
+   CLK_D4->CLK  hold     49 endpoints, skew 0.268
+
+``scripts/check_noncommon.py`` on that report: ``NON-COMMON LATENCY PASS``,
+21 rows, worst mean 1.476 ns (``rst_stage3_stream``); the latest register
+of any tree reaches 1.570 ns. The fast corner's rows are at most 0.254 ns.
+Flat CLK skew 0.271 ns, CLK_D4 spread 0.367 ns (slow). Setup at the tree
+stage +0.032 ns (CLK, slow), hold +0.053 ns (CLK, fast). These are tree-stage
+figures on placement estimates; the routed and extracted layout judges
+them. Global routing of run 27 was started at this landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 (run 22, final)
+     - run 27, tree stage
+   * - non-common latency, worst row (mean)
+     - 1.879 ns
+     - 1.476 ns
+   * - launch to capture, top registers
+     - 0.499 ns
+     - 0.338 ns slow, 0.254 ns fast
+   * - flat skew, CLK; CLK_D4 spread
+     - 0.27; 0.544 ns
+     - 0.271; 0.367 ns
+   * - groups' read-side crossing
+     - +0.26 ns at the top (flat, nominal)
+     - +0.023 ns slow, +0.013 ns fast (group, extracted)
+
 .. image:: top_domains_run26_tree.png
    :alt: Registers of run 26's tree stage by clock domain: the second CIC at the west end, the half-bands at the east end, the CLK logic at the centre between the two centre CLK_D4 halves
 
@@ -235,12 +288,9 @@ Also in this part
 Open
 ----
 
-- A top built on the group of the final flow (clock pins driven from a
-  buf_16 in the group's sessions), routed in detail, with the routed ECO,
-  the final layout and its sign-off; the hand-off views and the item 7
-  report of release 1.1; the own checks on it (flat timing, group views'
-  read-back with its clock rows, item 7, clock skew, non-common latency).
-- The reset stage ``rst_stage3_core`` sits 1 ps over the 1.5 ns budget at
-  run 26's tree stage; the routed ECO balances the reset stages again on the
-  extracted wiring.
+- Run 27's top routed in detail, with the routed ECO, the final layout and
+  its sign-off; the hand-off views and the item 7 report of release 1.1; the
+  own checks on it (flat timing, the group views' read-back with its clock
+  rows, item 7, clock skew, non-common latency).
+- The unexplained -15.4 ns in run 26's global-route stage report.
 - The release run and the kit's extra DRC rules on a release 1.1 GDS.

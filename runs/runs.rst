@@ -440,3 +440,13 @@ strip's rows, from the flow's placement report.
      - not run
      - 195,757 um2 cells
      - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 27
+     - top
+     - tree stage on run 27's group; global route started
+     - +0.032 (tree stage)
+     - 0
+     - +0.053 (fast, tree stage)
+     - not run
+     - not run
+     - not kept
+     - `release 1.1, the clock structure <016-clock-structure.rst>`_

@@ -51,18 +51,16 @@ the work so far](runs/016-clock-structure.rst)):
 - Control mutant 93 (`rtl/cwbf_bank.sv:56`) is proved equivalent at the
   SRAM pins by `make prove-bank-ports` ([record](runs/015-mutant93-proof.rst)).
 
-At the tree stage of run 26 every top tree is within the 1.5 ns
-non-common budget (at most 1.461 ns, mean over its registers), and so are
-the groups' trees (CLK 1.411 to 1.426 ns, CLK_D2 1.383 to 1.430 ns); one
-reset stage sits at 1.501 ns. The top's own launch-to-capture rows are at
-most 0.312 ns slow and 0.240 ns fast, against 0.499 ns in release 1.0.1's
-item 7 report, and the CLK_D4 spread is 0.319 ns against 0.544 ns. Its global
-route has no overflow. No release 1.1 layout has been routed in detail,
-signed off or read by the own checks yet. Run 26's group was built with
-constraints that the sign-off command refuses; run 27 rebuilt the group on
-the flow that replaced them (read-side crossing +0.023 ns slow, +0.013 ns
-fast), and no top has been built on it yet (the record says why and what
-changed).
+Run 27 built both levels on the flow as it stands here, the top to its
+tree stage. There every tree and reset stage of the top and the groups is
+within the 1.5 ns non-common budget (worst 1.476 ns, mean over its
+registers; `scripts/check_noncommon.py` passes on the stage report), the
+top's own launch-to-capture rows are at most 0.338 ns slow and 0.254 ns
+fast against 0.499 ns in release 1.0.1's item 7 report, the CLK_D4 spread
+is 0.367 ns against 0.544 ns, and the groups' read-side crossing is within
+0.023 ns. These are tree-stage figures on placement estimates. No release
+1.1 layout has been routed in detail, signed off or read by the own checks
+yet (runs 25 to 27 in the record say what was run and what was not).
 
 Until release 1.1's views are committed, the committed views are release
 1.0.1's, so a `make signoff` of main ends in SIGNOFF FAIL on `rebuilt` at
