@@ -233,7 +233,16 @@ of any tree reaches 1.570 ns. The fast corner's rows are at most 0.254 ns.
 Flat CLK skew 0.271 ns, CLK_D4 spread 0.367 ns (slow). Setup at the tree
 stage +0.032 ns (CLK, slow), hold +0.053 ns (CLK, fast). These are tree-stage
 figures on placement estimates; the routed and extracted layout judges
-them. Global routing of run 27 was started at this landing.
+them.
+
+Global route of run 27 (``make top-route`` at 12 threads,
+``5_2_grt_report.txt``): no overflow on any layer (Metal3 51.4%, Metal2
+47.2%), 2.80 M um of wire; CLK setup -0.465 ns on 28 endpoints (TNS
+-4.145 ns), the global-route pessimism that the routed ECO has closed in
+earlier runs (run 22: +0.105 ns on the extracted layout); the top's
+launch-to-capture rows at most 0.347 ns. The clock estimates at global
+route read the trees later again (non-common 1.459 to 1.588 ns), as in run
+26. Detailed routing of run 27 was running at this landing.
 
 .. list-table::
    :header-rows: 1

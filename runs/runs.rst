@@ -442,11 +442,11 @@ strip's rows, from the flow's placement report.
      - `release 1.1, the clock structure <016-clock-structure.rst>`_
    * - 27
      - top
-     - tree stage on run 27's group; global route started
-     - +0.032 (tree stage)
-     - 0
+     - global route on run 27's group; detailed route started
+     - +0.032 at the tree stage; -0.465 at global route
+     - 0 at the tree stage; -4.145 at global route
      - +0.053 (fast, tree stage)
-     - not run
+     - 0
      - not run
      - not kept
      - `release 1.1, the clock structure <016-clock-structure.rst>`_
