@@ -52,26 +52,47 @@ proc branch_pads {branch {pin A}} {
   return $pads
 }
 
-set sides {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_trunk_(west|east)} [$inst getName]]} {
-    set groups {}
-    foreach tap [[[$inst findITerm X] getNet] getITerms] {
-      if {![$tap isInputSignal]} continue
-      foreach gate [[[[$tap getInst] findITerm X] getNet] getITerms] {
-        if {![$gate isInputSignal]} continue
-        foreach sink [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
-          if {[[[$sink getInst] getMaster] isBlock]} {
-            lappend groups [[$sink getInst] getName]
-          }
+# The groups below each trunk branch. A tap's buffer drives the group's
+# gates and, at a shared tap, a top pair's buffer; each gate drives a buffer
+# at the group's pin, with delay cells between them on CLK_D2. The walk
+# follows buffers, delay cells and gates down to the blocks, and stops at
+# registers.
+proc blocks_below {net depth} {
+  set blocks {}
+  if {$depth == 0 || $net eq "NULL"} {
+    return $blocks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend blocks [$inst getName]
+    } elseif {![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend blocks {*}[blocks_below [$out getNet] [expr {$depth - 1}]]
         }
       }
     }
-    dict set sides [$inst getName] [lsort -unique $groups]
+  }
+  return [lsort -unique $blocks]
+}
+
+set sides {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_trunk_(west|east)} [$inst getName]]} {
+    dict set sides [$inst getName] [blocks_below [[$inst findITerm X] getNet] 12]
   }
 }
 if {[dict size $sides] != 2} {
   error "expected two trunk branches, found [dict keys $sides]"
+}
+dict for {branch groups} $sides {
+  if {[llength $groups] != 2} {
+    error "expected two groups below $branch, found $groups"
+  }
+  puts "branch $branch: $groups"
 }
 
 # Swaps one pad cell at a time among the pads given, keeping each swap that
