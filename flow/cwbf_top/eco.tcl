@@ -95,6 +95,19 @@ dict for {branch groups} $sides {
   puts "branch $branch: $groups"
 }
 
+# A swap leaves the divided clocks' latency where it was: the timer keeps a
+# generated clock's source latency until the arrivals are invalidated. In a
+# trial on run 28's routed layout, a buf_2 ahead of u_d4_gate swapped for a
+# dlygate4sd3_1 moved the CLK arrival at the gate by 0.476 ns, and the mean
+# latency of its CLK_D4 registers by 0.0001 ns until sta::arrivals_invalid
+# (or sta::delays_invalid, at twice the time), then by 0.494 ns. Run 28's
+# first round, without this, swapped that pad so, seeing 0.086 ns off before
+# and after. Each swap is measured on arrivals searched again.
+proc swap_cell {name cell} {
+  replace_cell $name $cell
+  sta::arrivals_invalid
+}
+
 # Swaps one pad cell at a time among the pads given, keeping each swap that
 # brings the measure nearer zero.
 proc balance_pads {label pads_command measure} {
@@ -108,9 +121,9 @@ proc balance_pads {label pads_command measure} {
       set master [[$pad getMaster] getName]
       foreach cell $::swap_cells {
         if {$cell eq $master} continue
-        replace_cell [$pad getName] $cell
+        swap_cell [$pad getName] $cell
         set trial [eval $measure]
-        replace_cell [$pad getName] $master
+        swap_cell [$pad getName] $master
         if {abs($trial) < abs($best_error)} {
           set best [list [$pad getName] $cell]
           set best_error $trial
@@ -118,7 +131,7 @@ proc balance_pads {label pads_command measure} {
       }
     }
     if {$best eq ""} break
-    replace_cell {*}$best
+    swap_cell {*}$best
     puts [format "%s: %s now %s, %.3f ns off" $label {*}$best $best_error]
     set error $best_error
   }
