@@ -289,13 +289,18 @@ foreach name {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream} {
   puts [format "%s moved from %s (%.3f ns) to %s, whose leaf is %.3f ns from the middle of its registers, %.3f ns" \
     [$register getName] [$own_net getName] $own [$best getName] $best_error $reset_aim]
 }
+# A register's name holds a '$' (rst_stage3_core$_DFF_PN0_), so the
+# measure is a command of its own rather than an expression built as text.
+proc reset_error {register middle} {
+  return [expr {[pin_arrival $register/CLK CLK slow] - $middle}]
+}
 foreach name {core stream cic2 halfband group0 group1 group2 group3} {
   set name u_clkgen.rst_stage3_$name
   if {$name in $moved_stages} continue
   set register [reset_register $name]
   if {[llength [branch_pads [$register getName] CLK]] > 0} {
     balance_pads $name [list branch_pads [$register getName] CLK] \
-      [list expr "\[pin_arrival [$register getName]/CLK CLK slow\] - [reset_middle $name]"]
+      [list reset_error [$register getName] [reset_middle $name]]
   }
 }
 
