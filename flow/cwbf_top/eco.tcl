@@ -318,6 +318,12 @@ foreach inst [$block getInsts] {
     dict lappend tree_leaves [tree_source $inst] $inst
   }
 }
+# The reset stages are left where the reset stage balance above set them:
+# the tree stage hangs them on an upper net on purpose, and in run 28 this
+# move took rst_stage3_core off the net that the balance had kept (0.101 ns
+# of clock-pin slew there, slow corner).
+set reset_stages [lmap name {core stream cic2 halfband group0 group1 group2 group3} {
+  [reset_register u_clkgen.rst_stage3_$name] getName}]
 set moved_sinks 0
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf_[0-9]|wire[0-9])} [$inst getName]]} continue
@@ -327,7 +333,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
     if {[[$sink getMaster] isSequential] && ![string match sg13g2_*lgcp* [[$sink getMaster] getName]]
-        && [[$iterm getMTerm] getName] eq "CLK"} {
+        && [[$iterm getMTerm] getName] eq "CLK" && [$sink getName] ni $reset_stages} {
       lappend registers $iterm
     }
   }
@@ -418,7 +424,11 @@ set weak_net_cap 0.04                     ;# pF
 set weak_slew 0.3                         ;# ns at the driver, slow corner
 set weak_buffers 0
 set scene [sta::cmd_scene]
-set weak_nets {}
+# The nets are kept with their driver pins: a load's name written out, such
+# as u_mixer.msin_held\[7\]$_DFF_PN0_/D, reads back as a pattern that finds
+# no pin (run 28, whose insert_buffer then had no loads and stopped the
+# round), so the loads are taken from the net itself.
+set weak_nets [dict create]
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
   foreach pin [[$end path] pins] {
     if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
@@ -430,28 +440,23 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     if {[llength $larger] > 0} continue
     set net [get_nets -of_objects $pin]
     if {[$net capacitance $scene max] < $weak_net_cap * 1e-12} continue
-    if {[get_full_name $net] ni $weak_nets} {
-      lappend weak_nets [get_full_name $net]
+    if {![dict exists $weak_nets [get_full_name $net]]} {
+      dict set weak_nets [get_full_name $net] $pin
     }
   }
 }
-foreach name $weak_nets {
-  set net [$block findNet $name]
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    } elseif {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
+dict for {name driver} $weak_nets {
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "weak driver [get_full_name $driver]: no loads found on $name"
   }
-  lassign [$driver getAvgXY] ok x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [get_pins $loads] \
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
     -buffer_name eco_weak$::env(ECO_ROUND)_$weak_buffers -net_name eco_weak$::env(ECO_ROUND)_$weak_buffers \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   puts [format "weak driver %s on %s: %d loads moved to %s" \
-    [[$driver getInst] getName] $name [llength $loads] [get_full_name $buffer]]
+    [get_full_name $driver] $name [llength $loads] [get_full_name $buffer]]
   incr weak_buffers
 }
 puts "weak drivers buffered: $weak_buffers"
