@@ -24,9 +24,16 @@ proc source_latency {clock side} {
   if {![get_property [get_clocks $clock] is_generated]} {
     return 0.0
   }
+  # With several gates on one clock (CLK_D4 has four), the timer counts the
+  # first of its source pins into a port delay: on run 28's layout an input
+  # delay of 0 on scan_in[17] at CLK_D4 launched at u_cic2_d4_gate's GCLK
+  # arrival (1.2296 ns, slow), the first of the four, and an output delay on
+  # scan_out[17] was required at that gate's early arrival. The read-back of
+  # each hand-off SDC against the level's own, port by port, fails if the
+  # timer counted another gate.
   set sources [get_property [get_clocks $clock] sources]
-  if {[llength $sources] != 1} {
-    error "$clock has [llength $sources] source pins, so its gate delay is not one figure"
+  if {[llength $sources] == 0} {
+    error "$clock has no source pin"
   }
   return [get_property [lindex $sources 0] arrival_${side}_rise]
 }
