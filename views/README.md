@@ -1,22 +1,17 @@
-# Hand-off views of release 1.0.1
+# Hand-off views of release 1.1
 
-These files are generated. `make views item7` wrote them in run 20, which
-built both levels from a clean checkout of commit ed64a59 with an empty build
-folder (`make group-final group-views GROUP_THREADS=5`, `make top-final
-TOP_THREADS=10`, `make views item7`), and they were committed as it wrote
-them, from `build/views/`, for release 1.0. For release 1.0.1 the group's
-three timing views (`cwbf_group/cwbf_group_{slow,typical,fast}.lib`) were
-written again by the group's view stage, which now puts each pin's timing
-groups in one fixed order (`flow/views/liberty_order.py`), on run 21's group
-database, which is run 20's byte for byte. They hold the same timing groups
-as release 1.0's, with those of pins `rst_n` and `scan_en` in another order;
-every other file here is release 1.0's, and the stage gives the top's timing
-views unchanged. The release run, one `make signoff` of the release commit,
-builds them again from committed files alone, and its sign-off runs compare
-the two (`[[rebuilt]]` in `signoff/cwbf_group.toml` and
-`signoff/cwbf_top.toml`), so a change that moves a view fails sign-off until
-the views here are released again. The runs are recorded in
-`runs/013-release.rst` and `runs/014-release.rst`.
+These files are generated. `make views item7` wrote them in run 28, on the
+top that run 28 built from an empty folder (`make signoff`, top at
+`TOP_THREADS=10`) and on the group database of run 27 (`make group-final
+group-views GROUP_THREADS=5` on the same group flow, whose stages run 28
+found unchanged by content), and they were committed as it wrote them, from
+`build/views/`, for release 1.1. The release run, one `make signoff` of the
+release commit from a clean checkout with an empty build folder, builds them
+again from committed files alone, and its sign-off runs compare the two
+(`[[rebuilt]]` in `signoff/cwbf_group.toml` and `signoff/cwbf_top.toml`), so
+a change that moves a view fails sign-off until the views here are released
+again. Release 1.0.1's views are those of commit 2663bca. The runs are
+recorded in `runs/017-release-1.1.rst`.
 
 | file | contents |
 |---|---|
