@@ -12,13 +12,98 @@ so release 1.0.1 is cut on run 22. Run 22 built release 1.0's databases
 file for file, so every figure of release 1.0 below holds for 1.0.1. The
 record is ``runs/014-release.rst``.
 
-Release 1.1 is in preparation and is not cut. It changes the clock
-structure (CLK_D4 gates at several trunk taps, reset stages at their
-registers' taps, CLK_D2 centred at the groups' read-side crossing, the
-group views' clock tree paths as tables over the clock-pin slew), and its
-work so far, judged at the tree stage and at global route, is recorded in
-``runs/016-clock-structure.rst``. Until it is cut, the views in ``views/``
-and every figure below are release 1.0.1's.
+Release 1.1 changes the clock structure so that the block meets its clock
+limits with room. Its views and item 7 report in ``views/`` are run 28's,
+committed in 8e9934d. Its release run is run 29, one ``make signoff`` from a
+clean checkout of 8e9934d with an empty build folder; the record
+(``runs/017-release-1.1.rst``) says how it ended. Release 1.0.1 stays
+buildable from 2663bca (below).
+
+Release 1.1
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+- Clock generator (``rtl/cwbf_clkgen.sv``): four CLK_D4 gates, each with
+  its own enable copy, at the trunk taps of the logic that they clock (two
+  at the centre tap, one at group 0's tap for the second CIC, one at group
+  3's tap for the half-bands), and the reset stages of the second CIC, the
+  half-bands and each group on CLK gates at their own taps. The gates see
+  the same CLK edges as before, so the cycle behaviour, the model and the
+  reset tests are unchanged (design review R29 to R34).
+- Top flow: fences for the second CIC and the half-bands at the strip's
+  ends, a pair buffer at each shared tap, a buf_16 after each group gate, the
+  balancing delay ahead of each tap's buffer, each reset stage at the middle
+  of its registers' range, and the routed ECO's balance on all of it, with
+  each pad swap measured on arrivals searched again.
+- Group flow: CLK_D2 padded until the read-side CLK_D2 registers meet the
+  CLK registers that they feed within 0.05 ns at both corners.
+- Views: the group views' clock tree paths are tables over the clock-pin
+  slew, read back by ``make check-group-views`` (R28). The hand-off SDC
+  counts a clock's first gate where it has several.
+- Control mutant 93 is proved equivalent at the SRAM pins
+  (``make prove-bank-ports``).
+- The non-common latency row is off ``signoff/pending``, which is gone.
+
+Figures of run 28
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow unless named)
+     - limit
+     - release 1.0.1 (runs 21, 22)
+     - release 1.1 (run 28)
+   * - non-common latency, worst row
+     - 1.5 ns
+     - 1.879 (top CLK)
+     - 1.454 (``u_group0`` CLK, ``u_group3`` CLK_D2)
+   * - item 7, worst row, slow / fast
+     - 0.5 ns
+     - 0.499 / 0.307
+     - 0.318 / 0.169
+   * - flat skew within a domain
+     - 0.6 ns
+     - 0.54 (CLK_D4)
+     - 0.378 (CLK, flat over the top and the groups)
+   * - setup, group / top
+     - >= 0
+     - +0.250 / +0.105 ns
+     - +0.237 / +0.113 ns
+   * - hold, group / top
+     - >= 0
+     - +0.054 / +0.051 ns
+     - +0.086 / +0.058 ns
+   * - power on the workload, group / top
+     - 
+     - 36.3 / 163.7 mW
+     - 36.3 / 163.9 mW
+   * - static IR drop, group / top
+     - 1.5%
+     - 0.15 / 0.91%
+     - 0.15 / 0.91%
+   * - outline, group / top
+     - 610,000 / 3,650,000 um2
+     - 603,738 / 3,614,285 um2
+     - unchanged
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules on the release GDS (started on run 28's, which
+  the release run's must equal).
+- Flat timing's hold inside the groups at the top's clock arrival is
+  +0.034 ns (fast, an SRAM data pin of ``u_group3``): over zero, under the
+  +0.05 ns that release 1.1 asks of each level's own sign-off figure
+  (+0.086 ns group, +0.058 ns top).
+- The hand-off SDC's CLK_D4 output budgets (``scan_out[17]``,
+  ``scan_out[18]``) time up to 0.012 ns apart from the top's own SDC; the
+  view check allows those outputs 0.02 ns.
+- Top mutant 31 of run 28's draw (``rst_stage3_group1`` never reset)
+  survives without a test; the mutants check passes (28 of 30).
+- Fill, R27, dynamic IR, ATPG and a chip-level router, as in release 1.0.1.
 
 Release 1.0.1
 -------------

@@ -146,8 +146,9 @@ Figures
    * - flat skew within a domain
      - 0.6 ns (target 0.5)
      - CLK 0.27, CLK_D4 0.54
-     - CLK 0.360, CLK_D4 0.271 (flow report)
-     - final flow report; ``make check-clocks``
+     - CLK 0.378, CLK_D2 0.162, CLK_D4 0.284, HCLK 0.121 (flat over the
+       top and the groups); 0.196, 0.100, 0.182, 0.057 fast
+     - ``make check-clocks``
    * - setup slack, group / top
      - >= 0 (target +0.05)
      - +0.250 / +0.105
@@ -167,6 +168,26 @@ Figures
      - 
      - 195,572 / 557,184 um2
      - 195,757 / 575,774 um2
+     - sign-off command
+   * - insertion delay, latest register (slow)
+     - 6.0 / 6.5 / 2.7 ns
+     - CLK 2.58, CLK_D2 2.72, CLK_D4 2.85, HCLK 1.01
+     - CLK 2.551, CLK_D2 2.414, CLK_D4 2.592, HCLK 1.064
+     - ``make check-clocks``
+   * - hold buffers, group / top
+     - 8% of cell area
+     - 1.59 / 0.44%
+     - 1.67 / 0.11%
+     - ``make check-areas``
+   * - static IR drop, group / top
+     - 1.5%
+     - 0.15 / 0.91%
+     - 0.149 / 0.905%
+     - sign-off command
+   * - clock-pin slew, group / top (typical)
+     - 150 ps
+     - 76.9 / 126.5 ps
+     - 78.1 / 116.1 ps
      - sign-off command
    * - outline, group / top
      - 610,000 / 3,650,000 um2

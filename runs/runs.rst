@@ -450,3 +450,23 @@ strip's rows, from the flow's placement report.
      - not run
      - not kept
      - `release 1.1, the clock structure <016-clock-structure.rst>`_
+   * - 28
+     - group
+     - run 27's database kept (no stage changed); sign-off
+     - +0.237
+     - 0
+     - +0.086 (fast)
+     - 0
+     - clean
+     - 195,757 um2 cells, 60.2%
+     - `release 1.1 <017-release-1.1.rst>`_
+   * - 28
+     - top
+     - GDS, views and item 7 report of release 1.1; sign-off
+     - +0.113
+     - 0
+     - +0.058 (fast)
+     - 0
+     - clean
+     - 575,774 um2 cells, 87.1%
+     - `release 1.1 <017-release-1.1.rst>`_

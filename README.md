@@ -9,30 +9,11 @@ by 1,024 through two CICs and two half-bands, removes clutter with a
 first-order high-pass, and delivers one complex 24-bit sample per 1,024 CLK
 cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 
-![Routed top of run 21, the release run: four groups along the south edge, the top strip along the north](runs/top_final.png)
+![Routed top of run 28, release 1.1's views: four groups along the south edge, the top strip along the north](runs/top_final_run28.png)
 
-Release 1.0.1 is the current hand-off ([record](runs/014-release.rst),
-[release note](doc/release.rst)). Its release commit is 2663bca and its
-release run is run 22: one `make signoff` from a clean checkout of 2663bca
-with an empty build folder (3 h 33 min, exit status 0). Both levels end it
-in SIGNOFF PASS (group 30 checks, top 31), each sign-off run found the
-committed hand-off views equal to the ones it rebuilt, `signoff run
---release` on run 22's build passes at the group (31 checks) and the top
-(32 checks), and the project's own checks, the scan shift simulations, the
-four-state check, the unit benches and the stricter antenna deck pass. The
-kit's extra DRC rules, which the sign-off command leaves out of a top this
-size, find no marker in 862 rules on its top GDS (4 h 0 min). To rebuild
-release 1.0.1:
-
-    git checkout 2663bca
-    make signoff
-
-The figures in the table below are release 1.0.1's (runs 21 and 22, which
-are identical).
-
-Release 1.1 is in preparation on main and is not cut. It changes the clock
-structure, so that the block meets the clock limits with room ([record of
-the work so far](runs/016-clock-structure.rst)):
+Release 1.1 changes the clock structure, so that the block meets its clock
+limits with room ([record](runs/017-release-1.1.rst), [the work that
+led to it](runs/016-clock-structure.rst)):
 
 - Every divided clock's gate sits at the same trunk tap as the CLK gate of
   the registers that it meets, and the delay that balances a tap's trees
@@ -51,28 +32,33 @@ the work so far](runs/016-clock-structure.rst)):
 - Control mutant 93 (`rtl/cwbf_bank.sv:56`) is proved equivalent at the
   SRAM pins by `make prove-bank-ports` ([record](runs/015-mutant93-proof.rst)).
 
-Run 27 built both levels on the flow as it stands here, the top to its
-tree stage. There every tree and reset stage of the top and the groups is
-within the 1.5 ns non-common budget (worst 1.476 ns, mean over its
-registers; `scripts/check_noncommon.py` passes on the stage report), the
-top's own launch-to-capture rows are at most 0.338 ns slow and 0.254 ns
-fast against 0.499 ns in release 1.0.1's item 7 report, the CLK_D4 spread
-is 0.367 ns against 0.544 ns, and the groups' read-side crossing is within
-0.023 ns. These are tree-stage figures on placement estimates. No release
-1.1 layout has been routed in detail, signed off or read by the own checks
-yet (runs 25 to 27 in the record say what was run and what was not).
+Run 28 routed the new structure in detail, closed it with the routed ECO
+and wrote the hand-off views and the item 7 report that `views/` holds for
+release 1.1 (commit 8e9934d). On it every tree and reset stage is within
+the 1.5 ns non-common budget (worst 1.454 ns), every item 7 row is at most
+0.318 ns slow and 0.169 ns fast, the flat skew is at most 0.378 ns in any
+domain, and the sign-off figures are setup +0.237 / +0.113 ns and hold
++0.086 / +0.058 ns (group / top). Both levels of run 28 end in SIGNOFF
+FAIL, on `rebuilt` (and `levels` at the top, which reads the group's
+verdict) alone, since the committed views were release 1.0.1's when they
+ran. Run 29, the release run of 1.1 (one `make signoff` from a clean
+checkout of 8e9934d with an empty build folder), was started after it; the
+record says how it ended.
 
-Until release 1.1's views are committed, the committed views are release
-1.0.1's, so a `make signoff` of main ends in SIGNOFF FAIL on `rebuilt` at
-both levels.
+Release 1.0.1 ([record](runs/014-release.rst), [release
+note](doc/release.rst)) stays buildable. Its release commit is 2663bca and
+its release run is run 22 (3 h 33 min, both levels SIGNOFF PASS, with and
+without `--release`; the kit's extra DRC rules find no marker in 862 rules
+on its top GDS). To rebuild release 1.0.1:
 
-Still open on main:
+    git checkout 2663bca
+    make signoff
 
-- Release 1.1's routed layout, its sign-off, its views and its release run,
-  and the kit's extra DRC rules on its GDS.
-- The non-common clock latency of release 1.0.1, over its 1.5 ns budget at
-  the top (1.88 ns) and in the groups' CLK_D2 (up to 1.62 ns), stays in
-  `signoff/pending` until release 1.1 signs off within it.
+Still open:
+
+- The release run of 1.1 and `signoff run --release` on its build, and the
+  kit's extra DRC rules on its top GDS (started on run 28's GDS; the release
+  run's GDS must equal it for the result to stand).
 - The block carries no metal or Activ fill. The kit's density deck, run on
   run 21's hand-off GDS of the top, finds every layer with a minimum under it
   but GatPoly (Metal2 12.6% against 35%, for one), so the chip's fill step
@@ -81,7 +67,15 @@ Still open on main:
   through the views than in flat timing).
 - Control mutant 93 still counts as a survivor in the sign-off command's
   mutants check, which does not read the proof; the check passes (19 of 20
-  control mutants caught).
+  control mutants caught). Top mutant 31 of run 28's draw
+  (`rtl/cwbf_clkgen.sv:186`, `rst_stage3_group1` never reset) survives too
+  and has no test yet; the check passes (28 of 30).
+- The hand-off SDC's two CLK_D4 output budgets (`scan_out[17]`,
+  `scan_out[18]`) time 0.012 ns apart from the level's own SDC, which the
+  view check allows them (0.02 ns; every other port 0.001 ns).
+- Flat timing's hold slack inside the groups at the top's clock arrival is
+  +0.034 ns (fast, an SRAM data pin of `u_group3`), under the +0.05 ns that
+  release 1.1 asks of each level's own sign-off figure.
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test: the bridge payload and the output FIFO's reset
@@ -91,48 +85,48 @@ stages, whose reason is the item 7 report (R33 and the record above).
 
 ## Targets and results
 
-Figures come from run 21, the release run of release 1.0, which run 22, the
-release run of 1.0.1, repeats figure for figure, unless another source is named:
-the sign-off command's whole runs at each level, at the slow corner (1.08 V,
-125 C) with 5% OCV and the specification's uncertainty for setup, and at the
-fast corner for hold. Run 21's group is identical, database for database, to
-runs 17 and 19 ([group grid and tree](runs/007-group-grid.rst)).
+Figures come from run 28, whose views release 1.1 carries, unless another
+source is named: the sign-off command's whole runs at each level, at the
+slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty
+for setup, and at the fast corner for hold. Run 28's group is run 27's
+database (the same group flow; no stage was redone). Release 1.0.1's
+figures stand beside them in the record (`runs/017-release-1.1.rst`).
 
 | target | limit | group | top | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | PASS (31 checks; 32 with `--release`) | run 21 |
-| setup at 180 MHz | slack >= 0 | +0.250 ns | +0.105 ns (typical +1.915, fast +2.249) | run 21 |
-| hold | slack >= 0 | +0.054 ns | +0.051 ns (func and shift) | run 21 |
-| slew, capacitance, fanout | the kit's limits | pass | pass | run 21 |
-| clock-pin slew | 150 ps (typical) | pass (76.9 ps) | pass (126.5 ps) | run 21 |
+| sign-off | SIGNOFF PASS | every check but `rebuilt` passes (29); `rebuilt` failed against release 1.0.1's views | every check but `rebuilt` and `levels` passes (29) | run 28; the release run decides |
+| setup at 180 MHz | slack >= 0 (release 1.1: +0.05) | +0.237 ns | +0.113 ns (typical +1.893, fast +2.246) | run 28 |
+| hold | slack >= 0 (release 1.1: +0.05) | +0.086 ns | +0.058 ns (func and shift) | run 28 |
+| slew, capacitance, fanout | the kit's limits | pass | pass | run 28 |
+| clock-pin slew | 150 ps (typical) | pass (78.1 ps) | pass (116.1 ps) | run 28 |
 | throughput | 1,024 CLK per sample | | 1,024 | top bench, workload run |
-| CLK_D2 after CLK at the registers | 0 to 0.2 ns | +0.118 slow, +0.043 fast | 0.092 to 0.113 slow, 0.017 to 0.024 fast | group flow report, top flow report (run 21) |
-| skew within a domain, flat | 0.6 ns | 0.24 (CLK, alone) | CLK 0.27, CLK_D2 0.13, CLK_D4 0.54, HCLK 0.12 (slow) | `make check-clocks` on run 21 |
-| CLK to divided clock, launch to capture (item 7) | 0.5 ns | groups at most 0.488 slow, 0.213 fast | CLK to CLK_D4 0.499, CLK_D4 to CLK 0.295 (slow); 0.307, 0.138 (fast) | `make item7` on run 21 |
-| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.58, CLK_D2 2.72, CLK_D4 2.85, HCLK 1.01 (latest register, slow) | `make check-clocks` on run 21 |
-| non-common clock latency | 1.5 ns | CLK 1.43 to 1.44, CLK_D2 1.61 to 1.62 (over) | CLK 1.88, CLK_D4 1.87 (over) | top flow report, run 21 |
-| hold buffers | under 8% of cell area | 1.59% | 0.44% | `make check-areas` on run 21 |
-| static IR drop | 1.5% per level | 0.15% | 0.91% | run 21 |
-| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules, which the command leaves out over 10,000 cells, run on their own on the release GDS: no marker in 862 rules) | runs 21 and 22 |
-| antennas at the groups' edges | no marker | | no marker with the stricter deck (no marker in 31 rule checks, 20.3 min at 4 threads) | `make check-antenna-strict` on run 21 |
-| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% (the design's own bench alone) | run 21 |
-| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 20 (seed 1: 26, 19) | run 21; [seed 1](runs/009-top-mutants-seed1.rst) |
-| power on the workload | | 36.3 mW | 163.7 mW | run 21 |
-| outline | 610,000 / 3,650,000 um2 | 603,738 um2 | 3,614,285 um2 | run 21 |
-| group views inside the top | 0.03 ns | | 0.028 ns slow, 0.012 ns fast, 0.017 ns typical | `make check-group-views` on run 21 |
+| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 slow, +0.013 fast | | group flow report (run 27's group) |
+| skew within a domain, flat | 0.6 ns (release 1.1: 0.5) | | CLK 0.378, CLK_D2 0.162, CLK_D4 0.284, HCLK 0.121 (slow) | `make check-clocks` on run 28 |
+| CLK to divided clock, launch to capture (item 7) | 0.5 ns (release 1.1: 0.45) | groups at most 0.298 slow, 0.129 fast | CLK to CLK_D4 0.318, CLK_D4 to CLK 0.210 (slow); 0.169, 0.106 (fast) | `make item7` on run 28 |
+| insertion delay | 6.0 / 6.5 / 2.7 ns | 1.18 / 1.30 ns (mean, group alone) | CLK 2.55, CLK_D2 2.41, CLK_D4 2.59, HCLK 1.06 (latest register, slow) | `make check-clocks` on run 28; group from run 21 |
+| non-common clock latency | 1.5 ns | CLK 1.426 to 1.454, CLK_D2 1.398 to 1.454 | trees 1.376 to 1.443, reset stages 1.308 to 1.453 | `make check-noncommon` on run 28 |
+| hold buffers | under 8% of cell area | 1.67% | 0.11% | `make check-areas` on run 28 |
+| static IR drop | 1.5% per level | 0.15% | 0.91% | run 28 |
+| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS) | run 28 |
+| antennas at the groups' edges | no marker | | see the record | `make check-antenna-strict` on run 28 |
+| coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% (the design's own bench alone) | run 28 |
+| mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | run 28 |
+| power on the workload | | 36.3 mW | 163.9 mW | run 28 |
+| outline | 610,000 / 3,650,000 um2 | 603,738 um2 | 3,614,285 um2 | run 28 |
+| group views inside the top | 0.03 ns | | 0.028 ns slow, 0.012 ns fast, 0.018 ns typical; clock tree paths within 0.0014 ns | `make check-group-views` on run 28 |
 
 Utilization counts standard cells and macros over the core: 60.2% for the
-group (with its SRAMs) and 86.5% for the top (with its four groups). The
-project's own checks ran on run 21 (`make own-checks`) and pass: flat timing
+group (with its SRAMs) and 87.1% for the top (with its four groups). The
+project's own checks ran on run 28 (`make own-checks`) and pass: flat timing
 in both modes at the slow and fast corners, the group views' read-back, the
-item 7 report, clock skew and insertion delay, hold-buffer area, utilization
-and TopMetal2 spacing. The SDCs set no clock-path slew limit, so that own
-check reports nothing to measure, and the sign-off command's clock slew check
-is the one that binds. The non-common clock latency stays over its 1.5 ns
-budget, listed in `signoff/pending`. Its group figures are those of the top's
-flow report, which reads the groups' trees through their views.
+item 7 report, clock skew and insertion delay, non-common latency,
+hold-buffer area, utilization and TopMetal2 spacing. The SDCs set no
+clock-path slew limit, so that own check reports nothing to measure, and the
+sign-off command's clock slew check is the one that binds. The non-common
+latency's group figures are those of the top's flow report, which reads the
+groups' trees through their views.
 
-![Registers of run 21 by clock domain](runs/top_domains.png)
+![Registers of run 28 by clock domain: the second CIC at the west end, the half-bands at the east end, the CLK logic at the centre between the two centre CLK_D4 halves](runs/top_domains_run28.png)
 
 ## Hand-off
 
@@ -140,27 +134,27 @@ flow report, which reads the groups' trees through their views.
 typical and fast corners, netlists with and without supply pins, SPEF per
 corner and a stand-alone SDC per mode and corner into `build/views/`, each
 level with a `views.txt` that says what each view rests on, and reads the
-top back as a macro against the flat timing (run 21: 462 port checks a corner,
-largest difference 0.027 ns). `make item7` writes the item 7 report
-(`build/views/item7.txt`). The small views of release 1.0.1 are committed in
-`views/`, written by run 20 and, for the group's timing views, again in one
-fixed order, and rebuilt equal by run 22 (see `views/README.md`); the sign-off
-configurations compare them with the views that each run builds. The
-integration notes (`doc/integration.rst`) and the release note
-(`doc/release.rst`) go with them.
+top back as a macro against the flat timing (run 28: 462 port checks a corner,
+largest difference 0.027 ns slow, 0.017 typical, 0.011 fast). Each
+hand-off SDC is read back alone against the level's own SDC, port by port,
+within 0.001 ns; the two CLK_D4 output budgets and the four CLK_D2 ones,
+whose clocks have several gates, are held to 0.02 ns (run 28: 0.012 ns at
+most). `make item7` writes the item 7 report (`build/views/item7.txt`). The
+small views of release 1.1 are committed in `views/`, written by run 28
+(see `views/README.md`); the sign-off configurations compare them with the
+views that each run builds. The integration notes (`doc/integration.rst`)
+and the release note (`doc/release.rst`) go with them.
 
 The group's timing views, through which the top's flow, its routed ECO and
 its sign-off run time the four groups, are tables over the slew at the
-group's pins (design review R24, R25), with each output's tables measured
-on top of the group's own wire behind the port. `make check-group-views`
-reads the views back inside the top against flat timing at every group pin:
-on run 21 every row of the four instances lies within 0.028 ns at the slow
-corner, 0.012 ns at the fast one and 0.017 ns at the typical one. On main
-the views' clock tree paths are tables over the clock-pin slew too, and the
-read-back compares each instance's earliest and latest register latency
-with them: on run 22's build, with views rebuilt from run 22's group
-database by the new view stage, every such row lies within 0.0014 ns at the
-slow corner (0.025 ns with the release's scalar paths).
+group's data pins and its clock pins (design review R24, R25, R28), with
+each output's tables measured on top of the group's own wire behind the
+port. `make check-group-views` reads the views back inside the top against
+flat timing at every group pin, and compares each instance's earliest and
+latest register latency with the views' clock tree paths: on run 28 every
+pin row of the four instances lies within 0.028 ns at the slow corner,
+0.012 ns at the fast one and 0.018 ns at the typical one, and every clock
+row within 0.0014 ns.
 
 ## Tools
 
