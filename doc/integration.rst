@@ -25,12 +25,12 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 21
-     - SIGNOFF PASS
+     - 28
+     - SIGNOFF FAIL
      - none
    * - top
-     - 21
-     - SIGNOFF PASS
+     - 28
+     - SIGNOFF FAIL
      - none
 
 .. END RUNS TABLE
@@ -69,16 +69,11 @@ file is read from the final databases as they stand.
      - launch and capture latency of every path between CLK and a divided
        clock, at both sign-off corners
 
-The small views of release 1.0.1 (both levels' LEF, Liberty, stand-alone
+The small views of release 1.1 (both levels' LEF, Liberty, stand-alone
 SDCs and ``views.txt``, and ``item7.txt``) are committed in ``views/``: run
-20 wrote them, and the group's three Liberty views were written again with
-each pin's timing groups in one fixed order (``flow/views/liberty_order.py``);
-run 22, the release run, built them all again equal, and every sign-off run
-compares them with the views it builds. Only the order of the timing
-groups moved: the top's flow in run 22, which reads the group views, built
-on release 1.0.1's the same database, file for file, as run 21 built on
-release 1.0's. GDS, SPEF and netlists are rebuilt from the release commit by
-``make views``.
+28 wrote them, and the release run builds them again and every sign-off run
+compares them with the views it builds. GDS, SPEF and netlists are rebuilt
+from the release commit by ``make views``. The tables below are run 28's.
 
 Pins
 ----
@@ -87,7 +82,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 21, and from the
+at the slow corner, as ``make views`` wrote them from run 28, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -519,7 +514,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 21 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 28 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -529,23 +524,23 @@ From the flow's final reports of top run 21 (``6_final_slow_report.txt`` and
      - slow: earliest / mean / latest (ns)
      - fast: earliest / mean / latest (ns)
    * - CLK, top
-     - 2.278 / 2.319 / 2.430
-     - 0.950 / 0.968 / 1.016
+     - 2.153 / 2.241 / 2.376
+     - 0.901 / 0.940 / 1.046
    * - CLK, groups
-     - 2.197 / - / 2.453
-     - 0.930 / - / 1.056
+     - 2.070 / - / 2.430
+     - 0.896 / - / 1.083
    * - CLK_D2, groups
-     - 2.454 / - / 2.563
-     - 1.022 / - / 1.079
+     - 2.145 / - / 2.299
+     - 0.924 / - / 1.020
    * - CLK_D4, top
-     - 2.192 / 2.313 / 2.710
-     - 0.935 / 0.994 / 1.221
+     - 2.198 / 2.306 / 2.469
+     - 0.925 / 1.013 / 1.098
    * - HCLK, top
-     - 0.851 / 0.934 / 0.966
-     - 0.365 / 0.396 / 0.409
+     - 0.898 / 0.980 / 1.014
+     - 0.379 / 0.413 / 0.433
    * - CLK_D4 at the ``out_clk`` port buffer
-     - 2.313
-     - 0.984
+     - 2.251
+     - 0.930
 
 .. END LATENCY TABLE
 
@@ -555,7 +550,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 21
+From the tables of ``make check-clocks`` on top run 28
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -568,24 +563,24 @@ pin of both levels.
      - latest, fast (ns)
      - limit (ns)
    * - CLK
-     - 9,072
-     - 2.579
-     - 1.108
+     - 9,077
+     - 2.551
+     - 1.137
      - 6.0
    * - CLK_D2
      - 264
-     - 2.716
-     - 1.139
+     - 2.414
+     - 1.071
      - 6.5
    * - CLK_D4
      - 2,660
-     - 2.846
-     - 1.282
+     - 2.592
+     - 1.153
      - 6.5
    * - HCLK
      - 91
-     - 1.014
-     - 0.430
+     - 1.064
+     - 0.455
      - 2.7
 
 .. END INSERTION TABLE
@@ -598,7 +593,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-21, whose means agree with the sign-off report's.
+28, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -609,19 +604,19 @@ From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
      - fast, mean (reference) (ns)
      - register clock pins
    * - CLK
-     - 2.319 (2.2042 to 2.4362)
-     - 1.459 (1.3871 to 1.5332)
-     - 0.968 (0.9195 to 1.0163)
-     - 680
+     - 2.241 (2.1289 to 2.3530)
+     - 1.417 (1.3463 to 1.4880)
+     - 0.940 (0.8928 to 0.9867)
+     - 685
    * - CLK_D4
-     - 2.313 (2.1974 to 2.4287)
-     - 1.475 (1.4008 to 1.5483)
-     - 0.995 (0.9448 to 1.0442)
+     - 2.306 (2.1905 to 2.4211)
+     - 1.492 (1.4125 to 1.5612)
+     - 1.013 (0.9581 to 1.0589)
      - 2,660
    * - HCLK
-     - 0.934 (0.8942 to 0.9883)
-     - 0.595 (0.5685 to 0.6283)
-     - 0.396 (0.3759 to 0.4155)
+     - 0.980 (0.9433 to 1.0426)
+     - 0.622 (0.5967 to 0.6595)
+     - 0.413 (0.3922 to 0.4335)
      - 91
 
 .. END REFERENCE TABLE
@@ -731,29 +726,29 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 21, scan stage
+     - group run 28, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 21, scan stage
+     - group run 28, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 21, scan stage
+     - group run 28, scan stage
    * - 16
      - CLK
-     - 680
-     - top run 21, scan stage
+     - 685
+     - top run 28, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 21, scan stage
+     - top run 28, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 21, scan stage
+     - top run 28, scan stage
 
-The chains hold 12,079 flip-flops, the sign-off reports' register counts. The
+The chains hold 12,084 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
 
 .. END CHAIN TABLE
@@ -778,7 +773,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 21, the outermost supply line on each side.
+From the abstract of top run 28, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +803,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 21
+From the feed points of the top's power grid stage of run 28
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -845,18 +840,18 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 21
-     - 0.112% (1.34 mV)
+     - 28
+     - 0.112% (1.35 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 21
-     - 0.906% (10.9 mV)
+     - 28
+     - 0.905% (10.9 mV)
      - 0.829% (9.95 mV)
      - 1.5%
    * - both levels
      -
-     - 1.017%
+     - 1.018%
      - 0.978%
      - 3%
 
@@ -881,14 +876,14 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 21
+     - 28
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 21
-     - 163.7
+     - 28
+     - 163.9
      - test=workload, func mode
      - typ_1p20V_25C
      - 36.3 mW each
@@ -933,8 +928,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 21 (one instance)
-and top run 21.
+From the routing check of the sign-off reports of group run 28 (one instance)
+and top run 28.
 
 .. list-table::
    :header-rows: 1
@@ -946,17 +941,17 @@ and top run 21.
      - 0
      - 0
    * - Metal2
-     - 143,167
-     - 393,882
+     - 143,162
+     - 395,550
    * - Metal3
-     - 143,546
-     - 723,306
+     - 143,571
+     - 928,350
    * - Metal4
-     - 67,429
-     - 218,547
+     - 67,232
+     - 224,504
    * - Metal5
-     - 7,174
-     - 583,448
+     - 7,302
+     - 615,962
    * - TopMetal1
      - 0
      - 0
@@ -980,7 +975,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 21, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 28, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -1016,7 +1011,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 21.
+Rising-edge clock-tree arcs from the timing views of top run 28.
 
 .. list-table::
    :header-rows: 1
@@ -1026,13 +1021,13 @@ Rising-edge clock-tree arcs from the timing views of top run 21.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 2.016 / 2.534
-     - 1.282 / 1.654
-     - 0.870 / 1.162
+     - 1.877 / 2.277
+     - 1.209 / 1.494
+     - 0.832 / 1.034
    * - ``hclk``
-     - 0.610 / 0.727
-     - 0.393 / 0.472
-     - 0.278 / 0.323
+     - 0.615 / 0.734
+     - 0.396 / 0.482
+     - 0.280 / 0.336
 
 .. END MODEL TABLE
 
@@ -1084,7 +1079,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 21 and group run 21.
+of top run 28 and group run 28.
 
 .. list-table::
    :header-rows: 1
@@ -1096,25 +1091,25 @@ of top run 21 and group run 21.
      - ports not compared
    * - model read-back, slow
      - 462
-     - 0.0274
+     - 0.0267
      - 0
      - 12
    * - model read-back, typical
      - 462
-     - 0.0175
+     - 0.0171
      - 0
      - 12
    * - model read-back, fast
      - 462
-     - 0.0114
+     - 0.0112
      - 0
      - 12
-   * - hand-off SDCs alone, top run 21
+   * - hand-off SDCs alone, top run 28
      - 2,916
-     - 0.0001
+     - 0.0117
      - 0
      - -
-   * - hand-off SDCs alone, group run 21
+   * - hand-off SDCs alone, group run 28
      - 780
      - 0.0001
      - 0
@@ -1157,10 +1152,10 @@ the view and in flat timing with the top's derates. It compares the arrival
 after each output, and the delay to the top's driver and the required time
 there before each input. The tolerance is 0.03 ns.
 
-From the tables of ``make check-group-views`` on run 21, the release run, the
+From the tables of ``make check-group-views`` on run 28, the
 largest difference at each instance in ns (view less flat), over 420 compared
 rows each in functional mode and 416 in shift mode. Both modes give the same
-figures:
+figures within 0.0001 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1173,39 +1168,42 @@ figures:
    * - slow
      - +0.017
      - +0.028
+     - +0.027
      - +0.019
-     - +0.022
    * - fast
      - +0.009
      - +0.012
-     - +0.009
-     - +0.010
-   * - typical
-     - +0.010
-     - +0.017
      - +0.012
-     - +0.014
+     - +0.009
+   * - typical
+     - +0.012
+     - +0.018
+     - +0.017
+     - +0.013
+
+The same run compares each instance's earliest and latest register latency
+on each clock with the views' clock tree paths: every such row lies within
+0.0014 ns (slow), 0.0010 ns (fast) and 0.0012 ns (typical).
 
 Every row lies within the 0.03 ns tolerance, and the largest are late through
 the view (``beam_sum[5]`` and ``cfg_rdata[12]``), which is the side that
 does not flatter setup. The thinnest margin is 0.002 ns at ``u_group1``'s
-``beam_sum[5]``, slow. Run 19's view, whose output tables were flat below the
+``beam_sum[5]``, slow (0.0281 ns). Run 19's view, whose output tables were flat below the
 group's own wire behind an output, read ``u_group2/scan_out[3]`` 0.043 ns
 early; the view stage now sets each table's load on top of that wire.
 
 The views hold for clock-pin slews of 0.01 to 0.7 ns and data-pin slews of
-0.01 to 1.0 ns (each group ``views.txt``). The top's group clock gates
-drove the ``clk`` pins at 0.255 to 0.261 ns at the slow corner in run 18 (flat
-timing at the groups' first clock buffers), inside that range; the slew at
-the pins of run 21 was not measured on its own, but the read-back above
-times the views at the slews that run 21's top gives.
+0.01 to 1.0 ns (each group ``views.txt``). In release 1.1 a buf_16 after
+each group gate drives the group's clock pins; the read-back above times
+the views at the slews that run 28's top gives.
 
 Fill, density and antennas
 --------------------------
 
 The block's GDS carries no metal fill and no Activ or GatPoly fill; its
 rows hold only the kit's filler cells. The kit's density deck (``density.drc``),
-run on the hand-off GDS of top run 21, gives:
+run on the hand-off GDS of top run 21 (release 1.0.1; it has not been run
+on release 1.1's GDS), gives:
 
 .. list-table::
    :header-rows: 1
@@ -1263,18 +1261,28 @@ antenna diode (``sg13g2_antennanp``) beside each group input and beside each
 gate that a group drives. The kit's antenna deck counts a diode anywhere on a
 net, even one that only a higher metal joins; ``make check-antenna-strict``
 runs a copy that counts a diode only at the metal steps that already join it,
-on the GDS that the top's sign-off run checked. On run 21 it finds no marker
-(no marker in 31 rule checks, 20.3 min at 4 threads). Without the diodes (``make check-antenna-strict-fault``, on run
-19's GDS) it finds 22 (Ant.b on Metal4 to TopMetal2). The chip's own nets
-that reach the block's pins are the chip's to check.
+on the GDS that the top's sign-off run checked. On run 21 (release 1.0.1)
+it found no marker (31 rule checks, 20.3 min at 4 threads). On run 28 it
+finds one net over the limit: ``net7198``, a two-pin net from the route
+stage's repeater ``wire7202`` (buf_8) to the repeater ``wire9732`` (buf_2)
+at (1636.7, 1226.9) um, routed mostly on Metal3, without a diode, at a
+cumulative ratio of 200.39 against 200, reported under Ant.b from Metal3
+to TopMetal2 (10 markers, two gate shapes each). The flow's own antenna
+check passed that net, so its repair, which runs only when that check finds
+a net, added no diode. It is open. Without the edge diodes (``make
+check-antenna-strict-fault``, on run 19's GDS) the check finds 22 (Ant.b on
+Metal4 to TopMetal2). The chip's own nets that reach the block's pins are
+the chip's to check.
 
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict: both levels of run 21
-pass the sign-off command, and the project's own checks pass on it. Two
-figures of the project's own stand beside the verdicts, and the second is
-open in ``signoff/pending``:
+The runs table gives each level's sign-off verdict. Both levels of run 28
+fail the sign-off command on ``rebuilt`` alone (and the top on ``levels``,
+which reads the group's verdict), since the views committed when it ran
+were release 1.0.1's; run 28's views are now the committed ones, and the
+release run judges them. The project's own checks pass on run 28. Two of
+their figures stand beside the verdicts:
 
 - The item 7 report judges the launch and capture latency between CLK and
   each divided clock against 0.5 ns. The table gives its worst rows. The
@@ -1282,7 +1290,7 @@ open in ``signoff/pending``:
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 21, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 28, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
   every launch-to-capture skew within 0.5 ns``.
 
@@ -1297,43 +1305,43 @@ open in ``signoff/pending``:
      * - top
        - CLK->CLK_D4
        - hold
-       - 0.499
-       - 0.307
+       - 0.318
+       - 0.169
      * - top
        - CLK->CLK_D4
        - setup
-       - 0.417
-       - 0.154
+       - 0.217
+       - 0.092
      * - top
        - CLK_D4->CLK
        - hold
-       - 0.295
+       - 0.104
+       - 0.044
+     * - top
+       - CLK_D4->CLK
+       - setup
+       - 0.210
        - 0.106
-     * - top
-       - CLK_D4->CLK
-       - setup
-       - 0.262
-       - 0.138
      * - groups
        - CLK->CLK_D2
        - hold
-       - 0.488
-       - 0.213
+       - 0.192
+       - 0.084
      * - groups
        - CLK->CLK_D2
        - setup
-       - 0.112
-       - 0.049
+       - 0.298
+       - 0.129
      * - groups
        - CLK_D2->CLK
        - hold
-       - -0.016
-       - -0.003
+       - 0.207
+       - 0.077
      * - groups
        - CLK_D2->CLK
        - setup
-       - 0.419
-       - 0.166
+       - 0.216
+       - 0.097
 
   .. END ITEM 7 TABLE
 
@@ -1342,8 +1350,10 @@ open in ``signoff/pending``:
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 21, counted from the top's centre
-  trunk buffer or from each group's tap buffer, over the four groups.
+  From the flow's final reports of top run 28, counted from the last cell that
+  each tree shares with the CLK gate of its tap: the mean over its registers,
+  and in parentheses its latest register (over the four groups where a row
+  covers them).
 
   .. list-table::
      :header-rows: 1
@@ -1351,18 +1361,30 @@ open in ``signoff/pending``:
      * - tree
        - slow (ns)
        - fast (ns)
-     * - top CLK
-       - 1.879
-       - 0.804
-     * - top CLK_D4
-       - 1.873
-       - 0.830
+     * - top CLK, centre tap
+       - 1.395 (1.453)
+       - 0.605 (0.644)
+     * - top CLK_D4, centre tap, west
+       - 1.437 (1.473)
+       - 0.654 (0.674)
+     * - top CLK_D4, centre tap, east
+       - 1.427 (1.486)
+       - 0.617 (0.657)
+     * - top CLK_D4, second CIC's tap
+       - 1.443 (1.510)
+       - 0.634 (0.656)
+     * - top CLK_D4, half-bands' tap
+       - 1.376 (1.419)
+       - 0.603 (0.625)
      * - group CLK
-       - 1.431 to 1.440
-       - 0.621 to 0.623
+       - 1.426 to 1.454 (1.576)
+       - 0.617 to 0.629 (0.688)
      * - group CLK_D2
-       - 1.609 to 1.624
-       - 0.676 to 0.681
+       - 1.398 to 1.454 (1.497)
+       - 0.600 to 0.620 (0.643)
+     * - reset stages
+       - 1.308 to 1.453
+       - 0.567 to 0.623
 
   .. END NON-COMMON TABLE
 

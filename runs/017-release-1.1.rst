@@ -213,14 +213,44 @@ clock arrival. That is under the +0.05 ns that release 1.1 asks of each
 level's sign-off figure, which the group (+0.086 ns) and the top
 (+0.058 ns) meet; it is listed here as found.
 
-Sign-off of run 28
-------------------
+Sign-off and own checks of run 28
+---------------------------------
 
 - Group: SIGNOFF FAIL on ``rebuilt`` alone (29 passed), since the
   committed views were release 1.0.1's when it ran.
 - Top: SIGNOFF FAIL on ``rebuilt`` (the view stage had stopped on the SDC
   writer) and ``levels`` (the group's report said FAIL); every other check
   passed (29).
+- ``make own-checks``: OWN CHECKS PASS (flat timing in both modes at both
+  corners, the group views' read-back at three corners with its clock rows,
+  item 7, clock skew and insertion delay, non-common latency, areas,
+  TopMetal2).
+- The scan shift simulations (group, 4 chains; top, 20 chains, no
+  mismatch), the four-state check (``XCHECK PASS``), the bridge, register
+  file and clock generator benches and the bank port proof (abc pdr, PASS)
+  pass.
+- ``make check-antenna-strict`` fails: one net, ``net7198``, from the
+  route stage's repeater ``wire7202`` (buf_8) to the repeater ``wire9732``
+  (buf_2) at (1636.7, 1226.9) um, mostly on Metal3 (ratio 184.5 there),
+  without a diode, at a cumulative ratio of 200.39 against 200; the deck
+  reports it under Ant.b from Metal3 to TopMetal2, two gate shapes each (10
+  markers). The flow's own antenna check passed the net, and the flow
+  repairs antennas only when that check finds one, so no diode went in.
+  Release 1.0.1's GDS had no marker. It is open; the fix that suggests
+  itself is to run the repair with its 10% margin after every detailed
+  route, whatever the flow's own check says, which needs a new run.
+- ``make signoff`` itself ended with status 2, from the view stage's first
+  stop and the stricter antenna deck.
+- Top mutants: 28 of 30 caught, 19 of 20 control. The survivors are
+  control mutant 93 (proved equivalent at the SRAM pins, which the command
+  does not read), mutant 1 (``request_cancel``, known since the first
+  mutation record) and mutant 31 (``rtl/cwbf_clkgen.sv:186``,
+  ``rst_stage3_group1`` never reset). With mutant 31 that copy of the reset
+  stage clears one CLK edge after ``rst_n`` falls, from the stage before it,
+  rather than at once, while the top's own reset stages hold the registers
+  that read group 1's outputs; read from the RTL, no port differs within
+  the reset's specified 16-cycle minimum. No bench or proof has been
+  written for it.
 
 Open
 ----

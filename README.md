@@ -73,6 +73,10 @@ Still open:
 - The hand-off SDC's two CLK_D4 output budgets (`scan_out[17]`,
   `scan_out[18]`) time 0.012 ns apart from the level's own SDC, which the
   view check allows them (0.02 ns; every other port 0.001 ns).
+- The stricter antenna deck (`make check-antenna-strict`) fails on run 28
+  on one net (`net7198`, cumulative ratio 200.39 against 200): the flow's
+  own antenna check passed it, so no diode went in. Release 1.0.1's GDS
+  had no marker.
 - Flat timing's hold slack inside the groups at the top's clock arrival is
   +0.034 ns (fast, an SRAM data pin of `u_group3`), under the +0.05 ns that
   release 1.1 asks of each level's own sign-off figure.
@@ -108,7 +112,7 @@ figures stand beside them in the record (`runs/017-release-1.1.rst`).
 | hold buffers | under 8% of cell area | 1.67% | 0.11% | `make check-areas` on run 28 |
 | static IR drop | 1.5% per level | 0.15% | 0.91% | run 28 |
 | DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS) | run 28 |
-| antennas at the groups' edges | no marker | | see the record | `make check-antenna-strict` on run 28 |
+| antennas, stricter deck | no marker | | 1 net over: `net7198` (a route-stage repeater's input, mostly Metal3, no diode) at 200.39 against 200, 10 markers under Ant.b Metal3 to TopMetal2; open | `make check-antenna-strict` on run 28 |
 | coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% (the design's own bench alone) | run 28 |
 | mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | run 28 |
 | power on the workload | | 36.3 mW | 163.9 mW | run 28 |
