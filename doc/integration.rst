@@ -25,12 +25,12 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 28
-     - SIGNOFF FAIL
+     - 29
+     - SIGNOFF PASS
      - none
    * - top
-     - 28
-     - SIGNOFF FAIL
+     - 29
+     - SIGNOFF PASS
      - none
 
 .. END RUNS TABLE
@@ -72,8 +72,9 @@ file is read from the final databases as they stand.
 The small views of release 1.1 (both levels' LEF, Liberty, stand-alone
 SDCs and ``views.txt``, and ``item7.txt``) are committed in ``views/``: run
 28 wrote them, and the release run builds them again and every sign-off run
-compares them with the views it builds. GDS, SPEF and netlists are rebuilt
-from the release commit by ``make views``. The tables below are run 28's.
+compares them with the views it builds; run 29, the release run, built them
+again equal. GDS, SPEF and netlists are rebuilt from the release commit by
+``make views``. The tables below are written from run 29's build.
 
 Pins
 ----
@@ -82,7 +83,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 28, and from the
+at the slow corner, as ``make views`` wrote them from run 29, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -514,7 +515,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 28 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 29 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -550,7 +551,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 28
+From the tables of ``make check-clocks`` on top run 29
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -593,7 +594,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-28, whose means agree with the sign-off report's.
+29, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -726,27 +727,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 28, scan stage
+     - group run 29, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 28, scan stage
+     - group run 29, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 28, scan stage
+     - group run 29, scan stage
    * - 16
      - CLK
      - 685
-     - top run 28, scan stage
+     - top run 29, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 28, scan stage
+     - top run 29, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 28, scan stage
+     - top run 29, scan stage
 
 The chains hold 12,084 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -773,7 +774,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 28, the outermost supply line on each side.
+From the abstract of top run 29, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +804,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 28
+From the feed points of the top's power grid stage of run 29
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -840,12 +841,12 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 28
+     - 29
      - 0.112% (1.35 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 28
+     - 29
      - 0.905% (10.9 mV)
      - 0.829% (9.95 mV)
      - 1.5%
@@ -876,13 +877,13 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 28
+     - 29
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 28
+     - 29
      - 163.9
      - test=workload, func mode
      - typ_1p20V_25C
@@ -928,8 +929,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 28 (one instance)
-and top run 28.
+From the routing check of the sign-off reports of group run 29 (one instance)
+and top run 29.
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +976,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 28, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 29, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -1011,7 +1012,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 28.
+Rising-edge clock-tree arcs from the timing views of top run 29.
 
 .. list-table::
    :header-rows: 1
@@ -1079,7 +1080,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 28 and group run 28.
+of top run 29 and group run 29.
 
 .. list-table::
    :header-rows: 1
@@ -1104,12 +1105,12 @@ of top run 28 and group run 28.
      - 0.0112
      - 0
      - 12
-   * - hand-off SDCs alone, top run 28
+   * - hand-off SDCs alone, top run 29
      - 2,916
      - 0.0117
      - 0
      - -
-   * - hand-off SDCs alone, group run 28
+   * - hand-off SDCs alone, group run 29
      - 780
      - 0.0001
      - 0
@@ -1152,7 +1153,7 @@ the view and in flat timing with the top's derates. It compares the arrival
 after each output, and the delay to the top's driver and the required time
 there before each input. The tolerance is 0.03 ns.
 
-From the tables of ``make check-group-views`` on run 28, the
+From the tables of ``make check-group-views`` on run 28 (run 29 gives the same), the
 largest difference at each instance in ns (view less flat), over 420 compared
 rows each in functional mode and 416 in shift mode. Both modes give the same
 figures within 0.0001 ns:
@@ -1181,7 +1182,7 @@ figures within 0.0001 ns:
      - +0.017
      - +0.013
 
-The same run compares each instance's earliest and latest register latency
+The same check compares each instance's earliest and latest register latency
 on each clock with the views' clock tree paths: every such row lies within
 0.0014 ns (slow), 0.0010 ns (fast) and 0.0012 ns (typical).
 
@@ -1277,12 +1278,11 @@ the chip's to check.
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict. Both levels of run 28
-fail the sign-off command on ``rebuilt`` alone (and the top on ``levels``,
-which reads the group's verdict), since the views committed when it ran
-were release 1.0.1's; run 28's views are now the committed ones, and the
-release run judges them. The project's own checks pass on run 28. Two of
-their figures stand beside the verdicts:
+The runs table gives each level's sign-off verdict: both levels of run 29,
+the release run of 1.1, pass the sign-off command, and the project's own
+checks pass on it. Run 29 built run 28's databases and views, so the
+figures below hold for both. Two figures of the project's own stand beside
+the verdicts:
 
 - The item 7 report judges the launch and capture latency between CLK and
   each divided clock against 0.5 ns. The table gives its worst rows. The
@@ -1290,7 +1290,7 @@ their figures stand beside the verdicts:
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 28, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 29, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
   every launch-to-capture skew within 0.5 ns``.
 
@@ -1350,7 +1350,7 @@ their figures stand beside the verdicts:
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 28, counted from the last cell that
+  From the flow's final reports of top run 29, counted from the last cell that
   each tree shares with the CLK gate of its tap: the mean over its registers,
   and in parentheses its latest register (over the four groups where a row
   covers them).

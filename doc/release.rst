@@ -1,23 +1,20 @@
 Release note
 ============
 
-Release 1.0.1 is the hand-off that the chip team takes at its floorplan
-freeze, in place of release 1.0. Its release commit is 2663bca, and its
-release run is run 22: one ``make signoff`` from a clean checkout of 2663bca
-with an empty build folder. Both levels pass the sign-off command in run 22 and with
-``signoff run --release`` on its build, the committed views equal the ones
-run 22 built, and the project's own checks, the scan shift simulations, the
-four-state check, the unit benches and the stricter antenna deck pass on it,
-so release 1.0.1 is cut on run 22. Run 22 built release 1.0's databases
-file for file, so every figure of release 1.0 below holds for 1.0.1. The
-record is ``runs/014-release.rst``.
+Release 1.1 is the hand-off that the chip team takes, in place of release
+1.0.1. It changes the clock structure so that the block meets its clock
+limits with room. Its release commit is 8e9934d, and its release run is run
+29: one ``make signoff`` from a clean checkout of 8e9934d with an empty
+build folder. Both levels pass the sign-off command in run 29 and with
+``signoff run --release`` on its build, the committed views (run 28's)
+equal the ones run 29 built, and the project's own checks, the scan shift
+simulations, the four-state check, the unit benches and the bank port proof
+pass on it, so release 1.1 is cut on run 29. The stricter antenna deck
+finds one net over its limit on its GDS, which is open (below). The record
+is ``runs/017-release-1.1.rst``.
 
-Release 1.1 changes the clock structure so that the block meets its clock
-limits with room. Its views and item 7 report in ``views/`` are run 28's,
-committed in 8e9934d. Its release run is run 29, one ``make signoff`` from a
-clean checkout of 8e9934d with an empty build folder; the record
-(``runs/017-release-1.1.rst``) says how it ended. Release 1.0.1 stays
-buildable from 2663bca (below).
+Release 1.0.1, commit 2663bca (run 22), stays buildable with ``git checkout
+2663bca`` and ``make signoff``; its sections follow.
 
 Release 1.1
 -----------
@@ -46,8 +43,21 @@ What changed
   (``make prove-bank-ports``).
 - The non-common latency row is off ``signoff/pending``, which is gone.
 
-Figures of run 28
-~~~~~~~~~~~~~~~~~
+Sign-off state of run 29
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``cwbf_group``: SIGNOFF PASS, 30 checks, ``rebuilt`` 4 of 4; with
+  ``--release`` SIGNOFF PASS, 31 checks.
+- ``cwbf_top``: SIGNOFF PASS, 31 checks, ``rebuilt`` 19 of 19; with
+  ``--release`` SIGNOFF PASS, 32 checks.
+- Own checks: OWN CHECKS PASS; the scan shift simulations, the four-state check,
+  the unit benches and the bank port proof pass; the stricter antenna deck
+  finds one net (below).
+
+Figures of runs 28 and 29
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 29 repeats run 28 figure for figure.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +65,7 @@ Figures of run 28
    * - figure (slow unless named)
      - limit
      - release 1.0.1 (runs 21, 22)
-     - release 1.1 (run 28)
+     - release 1.1 (runs 28, 29)
    * - non-common latency, worst row
      - 1.5 ns
      - 1.879 (top CLK)
@@ -92,8 +102,14 @@ Figures of run 28
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-- The kit's extra DRC rules on the release GDS (started on run 28's, which
-  the release run's must equal).
+- The kit's extra DRC rules on the release GDS: started at 15:32 in their
+  own configuration and ``--out`` on run 28's GDS, which equals run 29's
+  by ``strmcmp``, and still running when this landed (4 h 0 min on release
+  1.0.1's).
+- The stricter antenna deck finds one net over the limit: ``net7198``, a
+  two-pin net between two of the route stage's repeaters, mostly on Metal3,
+  without a diode, at a cumulative ratio of 200.39 against 200 (OpenROAD's
+  check reads 199.71, so the flow added no diode). The kit's own antenna deck, unchanged, finds no marker on run 29's checked GDS (18 min at 4 threads); the stricter copy differs from it only in counting a diffusion at the metal steps that already join it to the gate. The sign-off command's notes on closing say that a ratio of up to 220 against 200 in such a stricter copy may stand; the project's check allows none, so it stays failed and listed.
 - Flat timing's hold inside the groups at the top's clock arrival is
   +0.034 ns (fast, an SRAM data pin of ``u_group3``): over zero, under the
   +0.05 ns that release 1.1 asks of each level's own sign-off figure

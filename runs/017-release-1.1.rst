@@ -5,9 +5,10 @@ Run 28 is release 1.1's trial: the first run of the clock structure of
 `release 1.1, the clock structure <016-clock-structure.rst>`_ through
 detailed routing, the routed ECO, the final layout, the hand-off views and
 both sign-off runs. Its views and item 7 report are the ones committed in
-``views/`` for release 1.1. The release run, one ``make signoff`` of the
-release commit from a clean checkout with an empty build folder, rebuilds
-them and is recorded below when it has run.
+``views/`` for release 1.1 (commit 8e9934d). Run 29, the release run, is one
+``make signoff`` of 8e9934d from a clean checkout with an empty build
+folder; it rebuilt run 28's databases and views and signs release 1.1 off
+(below).
 
 Run 28
 ------
@@ -252,10 +253,46 @@ Sign-off and own checks of run 28
   the reset's specified 16-cycle minimum. No bench or proof has been
   written for it.
 
+Run 29, the release run
+-----------------------
+
+``git clone`` of the repository, ``git checkout 8e9934d``, ``build`` a link
+to an empty folder, ``make signoff`` (thread counts pinned at 5 for the
+group and 10 for the top), started at 15:55 and ended at 18:28 after 2 h 33 min, with status 2 from the stricter antenna deck alone.
+
+- Group: SIGNOFF PASS, 30 checks passed (frozen, levels, faults and record
+  not applicable), ``rebuilt`` 4 of 4 items. ``signoff run
+  signoff/cwbf_group.toml --release`` on its build: SIGNOFF PASS, 31
+  checks.
+- Top: SIGNOFF PASS, 31 checks passed (frozen, faults and record not
+  applicable), ``rebuilt`` 19 of 19 items. ``--release`` on its build:
+  SIGNOFF PASS, 32 checks.
+- Both levels' recorded figures equal run 28's: ``runs/signoff.csv`` in the
+  release checkout was written again by both ``--record`` runs and did not
+  change.
+- Every stage report of the top (tree stage, global route, each ECO round,
+  final slow and fast) is byte for byte run 28's, the group's views equal
+  run 27's, and the top's GDS equals run 28's by ``strmcmp`` (the files
+  differ only in their time stamps).
+- ``make own-checks``: OWN CHECKS PASS, its item 7 and clock latency
+  tables byte for byte run 28's. The scan shift simulations, the four-state
+  check, the three unit benches and the bank port proof (abc pdr) pass. The
+  stricter antenna deck finds run 28's one net again (10 markers). The
+  kit's own antenna deck, unchanged, run by hand on the top's checked GDS,
+  finds no marker (18 min at 4 threads).
+
 Open
 ----
 
-- The release run and ``--release`` at both levels on its build.
-- The kit's extra DRC rules, started on run 28's top GDS (sha256
-  14de1382...0560d6), which the release run's GDS must equal for the
-  result to stand for it.
+- The kit's extra DRC rules on run 28's top GDS, which equals run 29's by
+  ``strmcmp``: started at 15:32 in their own configuration and ``--out``,
+  still running when this landed (4 h 0 min on release 1.0.1's).
+- The stricter antenna deck's one net (``net7198``, 200.39 against 200).
+  The kit's own antenna deck, unchanged, finds no marker on run 29's checked GDS (18 min at 4 threads); the stricter copy differs from it only in counting a diffusion at the metal steps that already join it to the gate. The sign-off command's notes on closing say that a ratio of up to 220 against 200 in such a stricter copy may stand; the project's check allows none, so it stays failed and listed. The fix that suggests itself is to run the antenna
+  repair with its 10% margin after each detailed route whatever the flow's
+  own check finds (OpenROAD reads the net at 199.71), which needs a new
+  release of the layout and views.
+- Flat hold inside the groups at the top's clock arrival, +0.034 ns (fast).
+- The hand-off SDC's CLK_D4 output budgets, within 0.012 ns of the top's
+  own SDC rather than 0.001 ns.
+- Top mutant 31, without a test.

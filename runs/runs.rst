@@ -470,3 +470,24 @@ strip's rows, from the flow's placement report.
      - clean
      - 575,774 um2 cells, 87.1%
      - `release 1.1 <017-release-1.1.rst>`_
+   * - 29
+     - group
+     - release run of 1.1 from a clean checkout of 8e9934d; sign-off, with
+       and without ``--release``
+     - +0.237
+     - 0
+     - +0.086 (fast)
+     - 0
+     - clean
+     - 195,757 um2 cells, 60.2% (run 27's views, file for file)
+     - `release 1.1 <017-release-1.1.rst>`_
+   * - 29
+     - top
+     - release run of 1.1; sign-off, with and without ``--release``
+     - +0.113
+     - 0
+     - +0.058 (fast)
+     - 0
+     - clean
+     - 575,774 um2 cells, 87.1% (run 28's reports and views, file for file)
+     - `release 1.1 <017-release-1.1.rst>`_

@@ -32,33 +32,41 @@ led to it](runs/016-clock-structure.rst)):
 - Control mutant 93 (`rtl/cwbf_bank.sv:56`) is proved equivalent at the
   SRAM pins by `make prove-bank-ports` ([record](runs/015-mutant93-proof.rst)).
 
-Run 28 routed the new structure in detail, closed it with the routed ECO
-and wrote the hand-off views and the item 7 report that `views/` holds for
-release 1.1 (commit 8e9934d). On it every tree and reset stage is within
-the 1.5 ns non-common budget (worst 1.454 ns), every item 7 row is at most
-0.318 ns slow and 0.169 ns fast, the flat skew is at most 0.378 ns in any
-domain, and the sign-off figures are setup +0.237 / +0.113 ns and hold
-+0.086 / +0.058 ns (group / top). Both levels of run 28 end in SIGNOFF
-FAIL, on `rebuilt` (and `levels` at the top, which reads the group's
-verdict) alone, since the committed views were release 1.0.1's when they
-ran. Run 29, the release run of 1.1 (one `make signoff` from a clean
-checkout of 8e9934d with an empty build folder), was started after it; the
-record says how it ended.
+Release 1.1 is the current hand-off ([record](runs/017-release-1.1.rst),
+[release note](doc/release.rst)). Its release commit is 8e9934d and its
+release run is run 29: one `make signoff` from a clean checkout of 8e9934d
+with an empty build folder (2 h 33 min). Both levels end it in SIGNOFF PASS
+(group 30 checks, top 31), each sign-off run found the committed hand-off
+views equal to the ones it rebuilt, and `signoff run --release` on run 29's
+build passes at the group (31 checks) and the top (32 checks). The
+project's own checks, the scan shift simulations, the four-state check, the
+unit benches and the bank port proof pass on it; the stricter antenna deck
+finds one net over its limit (below), so `make signoff` ended with status 2.
+Run 29 built run 28's databases: every stage report of the top is byte for
+byte run 28's, the group's views are run 27's, the hand-off views equal the
+committed ones (run 28's), and the top GDS equals run 28's by `strmcmp`. On it every tree and reset stage is within the 1.5 ns
+non-common budget (worst 1.454 ns), every item 7 row is at most 0.318 ns
+slow and 0.169 ns fast, the flat skew is at most 0.378 ns in any domain, and
+the sign-off figures are setup +0.237 / +0.113 ns and hold +0.086 / +0.058 ns
+(group / top). To rebuild release 1.1:
 
-Release 1.0.1 ([record](runs/014-release.rst), [release
-note](doc/release.rst)) stays buildable. Its release commit is 2663bca and
-its release run is run 22 (3 h 33 min, both levels SIGNOFF PASS, with and
-without `--release`; the kit's extra DRC rules find no marker in 862 rules
-on its top GDS). To rebuild release 1.0.1:
+    git checkout 8e9934d
+    make signoff
+
+Release 1.0.1 ([record](runs/014-release.rst)) stays buildable. Its release
+commit is 2663bca and its release run is run 22 (3 h 33 min, both levels
+SIGNOFF PASS, with and without `--release`; the kit's extra DRC rules find
+no marker in 862 rules on its top GDS). To rebuild release 1.0.1:
 
     git checkout 2663bca
     make signoff
 
 Still open:
 
-- The release run of 1.1 and `signoff run --release` on its build, and the
-  kit's extra DRC rules on its top GDS (started on run 28's GDS; the release
-  run's GDS must equal it for the result to stand).
+- The kit's extra DRC rules on release 1.1's top GDS: started at 15:32 in
+  their own configuration and `--out` on run 28's GDS, which equals run
+  29's by `strmcmp`, and still running when this landed (4 h 0 min on
+  release 1.0.1's).
 - The block carries no metal or Activ fill. The kit's density deck, run on
   run 21's hand-off GDS of the top, finds every layer with a minimum under it
   but GatPoly (Metal2 12.6% against 35%, for one), so the chip's fill step
@@ -73,10 +81,11 @@ Still open:
 - The hand-off SDC's two CLK_D4 output budgets (`scan_out[17]`,
   `scan_out[18]`) time 0.012 ns apart from the level's own SDC, which the
   view check allows them (0.02 ns; every other port 0.001 ns).
-- The stricter antenna deck (`make check-antenna-strict`) fails on run 28
-  on one net (`net7198`, cumulative ratio 200.39 against 200): the flow's
-  own antenna check passed it, so no diode went in. Release 1.0.1's GDS
-  had no marker.
+- The stricter antenna deck (`make check-antenna-strict`) fails on runs 28
+  and 29 on one net (`net7198`, cumulative ratio 200.39 against 200, no
+  diode): the flow's own antenna check reads 199.71 there, so the flow's
+  repair added no diode. The kit's own antenna deck, unchanged, finds no marker on run 29's checked GDS (18 min at 4 threads); the stricter copy differs from it only in counting a diffusion at the metal steps that already join it to the gate. Release 1.0.1's GDS had no
+  marker.
 - Flat timing's hold slack inside the groups at the top's clock arrival is
   +0.034 ns (fast, an SRAM data pin of `u_group3`), under the +0.05 ns that
   release 1.1 asks of each level's own sign-off figure.
@@ -89,8 +98,9 @@ stages, whose reason is the item 7 report (R33 and the record above).
 
 ## Targets and results
 
-Figures come from run 28, whose views release 1.1 carries, unless another
-source is named: the sign-off command's whole runs at each level, at the
+Figures come from run 28, whose views release 1.1 carries, and which run
+29, the release run, repeats figure for figure, unless another source is
+named: the sign-off command's whole runs at each level, at the
 slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty
 for setup, and at the fast corner for hold. Run 28's group is run 27's
 database (the same group flow; no stage was redone). Release 1.0.1's
@@ -98,7 +108,7 @@ figures stand beside them in the record (`runs/017-release-1.1.rst`).
 
 | target | limit | group | top | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | every check but `rebuilt` passes (29); `rebuilt` failed against release 1.0.1's views | every check but `rebuilt` and `levels` passes (29) | run 28; the release run decides |
+| sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | PASS (31 checks; 32 with `--release`) | run 29 (run 28 failed `rebuilt` alone, against release 1.0.1's views) |
 | setup at 180 MHz | slack >= 0 (release 1.1: +0.05) | +0.237 ns | +0.113 ns (typical +1.893, fast +2.246) | run 28 |
 | hold | slack >= 0 (release 1.1: +0.05) | +0.086 ns | +0.058 ns (func and shift) | run 28 |
 | slew, capacitance, fanout | the kit's limits | pass | pass | run 28 |
@@ -111,8 +121,8 @@ figures stand beside them in the record (`runs/017-release-1.1.rst`).
 | non-common clock latency | 1.5 ns | CLK 1.426 to 1.454, CLK_D2 1.398 to 1.454 | trees 1.376 to 1.443, reset stages 1.308 to 1.453 | `make check-noncommon` on run 28 |
 | hold buffers | under 8% of cell area | 1.67% | 0.11% | `make check-areas` on run 28 |
 | static IR drop | 1.5% per level | 0.15% | 0.91% | run 28 |
-| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS) | run 28 |
-| antennas, stricter deck | no marker | | 1 net over: `net7198` (a route-stage repeater's input, mostly Metal3, no diode) at 200.39 against 200, 10 markers under Ant.b Metal3 to TopMetal2; open | `make check-antenna-strict` on run 28 |
+| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS: running at this landing) | runs 28 and 29 |
+| antennas, stricter deck | no marker | | 1 net over: `net7198` (a route-stage repeater's input, mostly Metal3, no diode) at 200.39 against 200, 10 markers under Ant.b Metal3 to TopMetal2; open | `make check-antenna-strict` on runs 28 and 29 |
 | coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% (the design's own bench alone) | run 28 |
 | mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | run 28 |
 | power on the workload | | 36.3 mW | 163.9 mW | run 28 |
