@@ -9,8 +9,11 @@ build folder. Both levels pass the sign-off command in run 29 and with
 ``signoff run --release`` on its build, the committed views (run 28's)
 equal the ones run 29 built, and the project's own checks, the scan shift
 simulations, the four-state check, the unit benches and the bank port proof
-pass on it, so release 1.1 is cut on run 29. The stricter antenna deck
-finds one net over its limit on its GDS, which is open (below). The record
+pass on it, so release 1.1 is cut on run 29. The kit's extra DRC rules, in
+their own configuration (``signoff/cwbf_top_extra_rules.toml``, ``--only
+drc``), find no marker in 862 rules on run 28's top GDS, which equals run
+29's by ``strmcmp`` (1 h 15 min). The stricter antenna deck finds one net
+over its limit on its GDS, which is open (below). The record
 is ``runs/017-release-1.1.rst``.
 
 Release 1.0.1, commit 2663bca (run 22), stays buildable with ``git checkout
@@ -102,10 +105,6 @@ Run 29 repeats run 28 figure for figure.
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-- The kit's extra DRC rules on the release GDS: started at 15:32 in their
-  own configuration and ``--out`` on run 28's GDS, which equals run 29's
-  by ``strmcmp``, and still running when this landed (4 h 0 min on release
-  1.0.1's).
 - The stricter antenna deck finds one net over the limit: ``net7198``, a
   two-pin net between two of the route stage's repeaters, mostly on Metal3,
   without a diode, at a cumulative ratio of 200.39 against 200 (OpenROAD's

@@ -281,12 +281,20 @@ group and 10 for the top), started at 15:55 and ended at 18:28 after 2 h 33 min,
   kit's own antenna deck, unchanged, run by hand on the top's checked GDS,
   finds no marker (18 min at 4 threads).
 
+The kit's extra DRC rules
+-------------------------
+
+``signoff run signoff/cwbf_top_extra_rules.toml --only drc --out
+build/signoff/extra-rules-run28`` on run 28's top GDS (sha256
+14de1382...0560d6), started at 15:32: ``PASS drc, 3 of 3 items passed,
+4528 s``; the GDS holds every shape and cell of the database, and 862
+KLayout rules ran with no marker. The groups are black boxes there, judged
+by the group's own sign-off. Run 29's GDS equals run 28's by ``strmcmp``,
+so the result stands for it.
+
 Open
 ----
 
-- The kit's extra DRC rules on run 28's top GDS, which equals run 29's by
-  ``strmcmp``: started at 15:32 in their own configuration and ``--out``,
-  still running when this landed (4 h 0 min on release 1.0.1's).
 - The stricter antenna deck's one net (``net7198``, 200.39 against 200).
   The kit's own antenna deck, unchanged, finds no marker on run 29's checked GDS (18 min at 4 threads); the stricter copy differs from it only in counting a diffusion at the metal steps that already join it to the gate. The sign-off command's notes on closing say that a ratio of up to 220 against 200 in such a stricter copy may stand; the project's check allows none, so it stays failed and listed. The fix that suggests itself is to run the antenna
   repair with its 10% margin after each detailed route whatever the flow's

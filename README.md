@@ -42,6 +42,9 @@ build passes at the group (31 checks) and the top (32 checks). The
 project's own checks, the scan shift simulations, the four-state check, the
 unit benches and the bank port proof pass on it; the stricter antenna deck
 finds one net over its limit (below), so `make signoff` ended with status 2.
+The kit's extra DRC rules, which the sign-off command leaves out of a top
+this size, find no marker in 862 rules on run 28's top GDS, which equals run
+29's by `strmcmp` (1 h 15 min).
 Run 29 built run 28's databases: every stage report of the top is byte for
 byte run 28's, the group's views are run 27's, the hand-off views equal the
 committed ones (run 28's), and the top GDS equals run 28's by `strmcmp`. On it every tree and reset stage is within the 1.5 ns
@@ -63,10 +66,6 @@ no marker in 862 rules on its top GDS). To rebuild release 1.0.1:
 
 Still open:
 
-- The kit's extra DRC rules on release 1.1's top GDS: started at 15:32 in
-  their own configuration and `--out` on run 28's GDS, which equals run
-  29's by `strmcmp`, and still running when this landed (4 h 0 min on
-  release 1.0.1's).
 - The block carries no metal or Activ fill. The kit's density deck, run on
   run 21's hand-off GDS of the top, finds every layer with a minimum under it
   but GatPoly (Metal2 12.6% against 35%, for one), so the chip's fill step
@@ -121,7 +120,7 @@ figures stand beside them in the record (`runs/017-release-1.1.rst`).
 | non-common clock latency | 1.5 ns | CLK 1.426 to 1.454, CLK_D2 1.398 to 1.454 | trees 1.376 to 1.443, reset stages 1.308 to 1.453 | `make check-noncommon` on run 28 |
 | hold buffers | under 8% of cell area | 1.67% | 0.11% | `make check-areas` on run 28 |
 | static IR drop | 1.5% per level | 0.15% | 0.91% | run 28 |
-| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS: running at this landing) | runs 28 and 29 |
+| DRC, LVS | clean | clean | clean (main rules; the kit's extra rules run on their own on the release GDS: no marker in 862 rules) | runs 28 and 29 |
 | antennas, stricter deck | no marker | | 1 net over: `net7198` (a route-stage repeater's input, mostly Metal3, no diode) at 200.39 against 200, 10 markers under Ant.b Metal3 to TopMetal2; open | `make check-antenna-strict` on runs 28 and 29 |
 | coverage | 90% lines and branches | 100%, 100% | 99.8%, 99.3% (the design's own bench alone) | run 28 |
 | mutants | 26 of 30, 14 of 20 | 30, 19 | 28, 19 | run 28 |
