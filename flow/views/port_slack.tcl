@@ -61,9 +61,7 @@ proc read_slack_table {file} {
   return $rows
 }
 
-# wider: port -> tolerance, for ports whose own reason allows more (named by
-# the caller); the summary counts them.
-proc compare_port_slacks {first_file second_file tolerance table_file label columns {uncompared {}} {wider {}}} {
+proc compare_port_slacks {first_file second_file tolerance table_file label columns {uncompared {}}} {
   set first [read_slack_table $first_file]
   set second [read_slack_table $second_file]
   set table [open $table_file w]
@@ -84,8 +82,7 @@ proc compare_port_slacks {first_file second_file tolerance table_file label colu
       set difference [format %.4f [expr {$first_slack - $second_slack}]]
       set worst [expr {max($worst, abs($difference))}]
       incr compared
-      set allowed [expr {[dict exists $wider $port] ? [dict get $wider $port] : $tolerance}]
-      set verdict [expr {abs($difference) <= $allowed ? "ok" : "over"}]
+      set verdict [expr {abs($difference) <= $tolerance ? "ok" : "over"}]
     } else {
       set verdict "path in one only"
     }
@@ -98,10 +95,6 @@ proc compare_port_slacks {first_file second_file tolerance table_file label colu
   if {$compared == 0} {
     incr failed
   }
-  set wider_note ""
-  if {[dict size $wider] > 0} {
-    set wider_note [format " (%d ports at %.3f ns)" [dict size $wider] [tcl::mathfunc::max {*}[dict values $wider]]]
-  }
-  return [format "%d port checks compared, %d ports not compared, largest difference %.4f ns, tolerance %.3f ns%s, %d failed" \
-    $compared [dict size $uncompared] $worst $tolerance $wider_note $failed]
+  return [format "%d port checks compared, %d ports not compared, largest difference %.4f ns, tolerance %.3f ns, %d failed" \
+    $compared [dict size $uncompared] $worst $tolerance $failed]
 }

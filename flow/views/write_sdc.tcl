@@ -20,22 +20,55 @@ set_propagated_clock [all_clocks]
 # arrival off. The timer already counts a generated clock's delay from
 # the clk port to its gate into a port delay on that clock, so that part is
 # left out of the figure.
-proc source_latency {clock side} {
+proc source_latency {clock direction side reference} {
   if {![get_property [get_clocks $clock] is_generated]} {
     return 0.0
   }
   # With several gates on one clock (CLK_D4 has four), the timer counts the
-  # first of its source pins into a port delay: on run 28's layout an input
-  # delay of 0 on scan_in[17] at CLK_D4 launched at u_cic2_d4_gate's GCLK
-  # arrival (1.2296 ns, slow), the first of the four, and an output delay on
-  # scan_out[17] was required at that gate's early arrival. The read-back of
-  # each hand-off SDC against the level's own, port by port, fails if the
-  # timer counted another gate.
+  # first of its source pins into a port delay, and for an output it takes
+  # that gate's arrival on the capture side (early for -max). An output
+  # delay with a reference pin is required at the register's arrival on the
+  # path's own side, but with its own gate's arrival moved to the capture
+  # side. An output figure therefore takes off the first gate's arrival on
+  # the capture side and the reference gate's spread between late and
+  # early. On run 29's layout the first gate alone left scan_out[17] and
+  # scan_out[18] 0.0117 ns (slow) off the level's own SDC, whose reference
+  # register hangs on u_stream_d4_gate.
   set sources [get_property [get_clocks $clock] sources]
   if {[llength $sources] == 0} {
     error "$clock has no source pin"
   }
-  return [get_property [lindex $sources 0] arrival_${side}_rise]
+  set first [lindex $sources 0]
+  if {$direction eq "input"} {
+    return [get_property $first arrival_${side}_rise]
+  }
+  set capture [dict get {max min min max} $side]
+  set gate [clock_gate $sources $reference]
+  return [expr {[get_property $gate arrival_${side}_rise] - [get_property $gate arrival_${capture}_rise]
+                + [get_property $first arrival_${capture}_rise]}]
+}
+
+# The source pin whose tree reaches the register clock pin, found back
+# through the cells that carry the clock.
+proc clock_gate {sources pin} {
+  set names [lmap source $sources {get_full_name $source}]
+  set start [get_full_name $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "no source pin of the clock drives $start"
+    }
+    if {[get_full_name $driver] in $names} {
+      return $driver
+    }
+    set clocked [lmap input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      expr {[llength [get_property $input clocks]] ? $input : [continue]}
+    }]
+    if {[llength $clocked] != 1} {
+      error "[get_full_name $driver] above $start has [llength $clocked] clock inputs"
+    }
+    set pin [lindex $clocked 0]
+  }
 }
 
 set means {}
@@ -58,7 +91,7 @@ set kept {}
 foreach line $lines {
   if {[regexp {^set_(input|output)_delay ([-0-9.]+) (-clock \[get_clocks \{(\S+)\}\]) -(min|max) (.*?)-reference_pin \[get_pins \{([^\}]*)\}\](.*)$} \
          $line -> direction value clock_words clock side middle pin tail]} {
-    set arrival [expr {[get_property [get_pins $pin] arrival_${side}_rise] - [source_latency $clock $side]}]
+    set arrival [expr {[get_property [get_pins $pin] arrival_${side}_rise] - [source_latency $clock $direction $side [get_pins $pin]]}]
     set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
     set line [format "set_%s_delay %.4f %s -%s %s%s" $direction $value $clock_words $side $middle [string trimleft $tail]]
     dict set references $clock $pin 1
