@@ -94,14 +94,19 @@ clkgen_bench = iverilog -g2012 -DFUNCTIONAL -I tb -s cwbf_clkgen_tb -o $(1)/clkg
 bench-clkgen:
 	@mkdir -p $(CLKGEN_BUILD)
 	@$(call clkgen_bench,$(CLKGEN_BUILD),rtl/cwbf_clkgen.sv); \
-	  grep -E '^(BENCH|fixed falls|random resets|test_mode|falls after|[0-9]+ CLK edges)' $(CLKGEN_BUILD)/clkgen.log; \
+	  grep -E '^(BENCH|fixed falls|random resets|stopped CLK|test_mode|falls after|reset falls|[0-9]+ CLK edges)' $(CLKGEN_BUILD)/clkgen.log; \
 	  grep -q '^BENCH PASS$$' $(CLKGEN_BUILD)/clkgen.log && ! grep -q '^BENCH FAIL' $(CLKGEN_BUILD)/clkgen.log
 
 # Broken copies of the clock generator, each of which must fail the bench: the
 # second CIC's enable copy one CLK edge early, the half-band gate's enable tied
-# high, and the second CIC's copy cleared one CLK edge after the others.
+# high, the second CIC's copy cleared one CLK edge after the others, each
+# rst_stage3 copy without its asynchronous reset, and the two synchronizers
+# (rst_stage1 and rst_stage2, and the stream's) without theirs.
+CLKGEN_STAGES := group0 group1 group2 group3 core cic2 halfband divider stream
+CLKGEN_FAULTS := early tied late $(CLKGEN_STAGES) synchronizer stream_sync
+
 bench-clkgen-faults:
-	@mkdir -p $(CLKGEN_BUILD)/early $(CLKGEN_BUILD)/tied $(CLKGEN_BUILD)/late
+	@for name in $(CLKGEN_FAULTS); do mkdir -p $(CLKGEN_BUILD)/$$name; done
 	@sed "s/d4_enable_cic2 <= (d4_phase == 2'd2);/d4_enable_cic2 <= (d4_phase == 2'd1);/" rtl/cwbf_clkgen.sv \
 	  > $(CLKGEN_BUILD)/early/cwbf_clkgen.sv
 	@sed "s/\.enable     (d4_enable_halfband),/.enable     (1'b1),/" rtl/cwbf_clkgen.sv \
@@ -110,12 +115,19 @@ bench-clkgen-faults:
 	  s/(\n  logic       cic2_reset_clk;\n)/\n  logic       divider_late;\$$1/; \
 	  s/(\n  \/\/ CLK RESET STATE TO HCLK\n)/\n  always_ff \@(posedge core_clk or negedge test_rst_n) begin\n    if (!test_rst_n) divider_late <= 1'b0;\n    else divider_late <= rst_stage3_divider;\n  end\n\$$1/" \
 	  rtl/cwbf_clkgen.sv > $(CLKGEN_BUILD)/late/cwbf_clkgen.sv
-	@for name in early tied late; do \
+	@for stage in $(CLKGEN_STAGES); do \
+	  perl -0pe "s/always_ff \@\(posedge (\S+) or negedge \w+\) begin\n    if \(!\w+\) begin\n      rst_stage3_$$stage <= 1'b0;\n    end else begin\n      (rst_stage3_$$stage <= [^;]+;)\n    end\n/always_ff \@(posedge \$$1) begin\n    \$$2\n/" \
+	    rtl/cwbf_clkgen.sv > $(CLKGEN_BUILD)/$$stage/cwbf_clkgen.sv; \
+	done
+	@sed "s/\.rst_n   (rst_n),/.rst_n   (1'b1),/" rtl/cwbf_clkgen.sv > $(CLKGEN_BUILD)/synchronizer/cwbf_clkgen.sv
+	@sed "s/\.rst_n   (test_rst_n),/.rst_n   (1'b1),/" rtl/cwbf_clkgen.sv > $(CLKGEN_BUILD)/stream_sync/cwbf_clkgen.sv
+	@for name in $(CLKGEN_FAULTS); do \
 	  cmp -s rtl/cwbf_clkgen.sv $(CLKGEN_BUILD)/$$name/cwbf_clkgen.sv \
 	    && { echo "fault $$name: the edit did not apply"; exit 1; }; \
 	  $(call clkgen_bench,$(CLKGEN_BUILD)/$$name,$(CLKGEN_BUILD)/$$name/cwbf_clkgen.sv); \
-	  grep -m 1 -E '^BENCH FAIL' $(CLKGEN_BUILD)/$$name/clkgen.log \
+	  caught=$$(grep -m 1 -E '^BENCH FAIL' $(CLKGEN_BUILD)/$$name/clkgen.log) \
 	    || { echo "fault $$name was not caught by the clock generator bench"; exit 1; }; \
+	  echo "fault $$name: $$caught"; \
 	done
 
 # REGISTER FILE UNIT BENCH
@@ -294,6 +306,7 @@ ci:
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
+	$(SIGNOFF) signoff/cwbf_top_eco.toml --only lock,design -j 2 --out $(BUILD)/signoff/ci-top-eco
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
 	$(MAKE) --no-print-directory bench-clkgen bench-clkgen-faults
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
@@ -307,31 +320,39 @@ ci-flow:
 	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, the
-# project's own checks, the stricter antenna deck on the top (beside the own
-# checks), the bank port proof (beside the flows) and the hand-off views. The
-# group's sign-off runs beside the top's flow, which needs only the group's
-# views; the top's sign-off reads the group's report and compares the
-# hand-off views with the committed ones, so it waits for both. Runs repeat
-# exactly only at a fixed thread count, so the flows' counts are pinned here.
-# Each sign-off run writes its figures to runs/signoff.csv (--record), to be
-# committed with the run's record. Every step runs, and the target fails at
-# the end if one failed.
+# Both levels from a clean checkout to GDS, the top's antenna ECO, the
+# sign-off command on each level and on the ECO, the project's own checks,
+# the stricter antenna deck on the ECO's GDS (beside the own checks), the bank
+# port proof (beside the flows) and the hand-off views, which are written from
+# the ECO's database. The group's sign-off runs beside the top's flow, which
+# needs only the group's views, and the top's beside the ECO. The ECO's
+# sign-off compares the hand-off views with the committed ones, so it waits
+# for them. Runs repeat exactly only at a fixed thread count, so the flows'
+# counts are pinned here. Each sign-off run writes its figures to
+# runs/signoff.csv (--record), to be committed with the run's record, and no
+# two of them run at once. Every step runs, and the target fails at the end if
+# one failed.
 RELEASE_GROUP_THREADS := 5
 RELEASE_TOP_THREADS := 10
+RELEASE_ECO_THREADS := 6
+
+# $(1) is the configuration's name, run in the background
+background_signoff = ( $(SIGNOFF) signoff/$(1).toml --record -j $(THREADS) --out $(BUILD)/signoff/$(1) \
+	    > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status ) &
+background_status = cat $(BUILD)/signoff/$(1).log; test "$$(cat $(BUILD)/signoff/$(1).status)" = 0 || status=1
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	( $(MAKE) --no-print-directory prove-bank-ports > $(BUILD)/signoff/bank-ports.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/bank-ports.status ) & \
 	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
-	( $(SIGNOFF) signoff/cwbf_group.toml --record -j 4 --out $(BUILD)/signoff/cwbf_group \
-	    > $(BUILD)/signoff/cwbf_group.log 2>&1; echo $$? > $(BUILD)/signoff/cwbf_group.status ) & \
+	$(call background_signoff,cwbf_group) \
 	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
-	wait; cat $(BUILD)/signoff/cwbf_group.log; \
-	test "$$(cat $(BUILD)/signoff/cwbf_group.status)" = 0 || status=1; \
+	$(call background_signoff,cwbf_top) \
+	$(MAKE) --no-print-directory eco ECO_THREADS=$(RELEASE_ECO_THREADS) || status=1; \
+	wait; $(call background_status,cwbf_group); $(call background_status,cwbf_top); \
 	$(MAKE) --no-print-directory views item7 || status=1; \
-	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
+	$(SIGNOFF) signoff/cwbf_top_eco.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top_eco || status=1; \
 	( $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/signoff/antenna-strict.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/antenna-strict.status ) & \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -345,6 +366,7 @@ signoff:
 # PHYSICAL FLOW
 -include flow/Makefile.group
 -include flow/Makefile.top
+-include flow/Makefile.eco
 -include flow/Makefile.dft
 -include flow/Makefile.checks
 -include flow/Makefile.views

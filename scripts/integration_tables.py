@@ -26,9 +26,11 @@ def fail(text):
 
 # INPUTS
 class Build:
-    def __init__(self, folder, instead):
+    def __init__(self, folder, instead, signoff, final):
         self.folder = folder
         self.instead = instead
+        self.signoff = signoff
+        self.final = final
 
     def path(self, relative):
         return self.instead.get(relative, os.path.join(self.folder, relative))
@@ -37,7 +39,7 @@ class Build:
         return pin_table.read_text(self.path(relative))
 
     def report(self, level):
-        relative = f"signoff/{level}/report.json"
+        relative = f"signoff/{self.signoff.get(level, level)}/report.json"
         try:
             report = json.loads(self.text(relative))
         except json.JSONDecodeError as error:
@@ -116,7 +118,8 @@ def runs_table(build, runs):
             fail(f"{report['path']} has no verdict")
         skipped = ", ".join(report.get("not_run") or []) or "none"
         rows.append([level.removeprefix("cwbf_"), run, f"SIGNOFF {report['verdict']}", skipped])
-    return block("From each level's sign-off report (``build/signoff/LEVEL/report.json``).",
+    return block("From each level's sign-off report (``build/signoff/NAME/report.json``, the top's from "
+                 "the antenna ECO's configuration).",
                  ["level", "run", "sign-off", "checks not run"], rows)
 
 
@@ -124,7 +127,7 @@ def runs_table(build, runs):
 def flow_reports(build):
     reports = {}
     for corner in ("slow", "fast"):
-        relative = f"cwbf_top/6_final_{corner}_report.txt"
+        relative = f"{build.final}/6_final_{corner}_report.txt"
         reports[corner] = (build.text(relative), build.path(relative))
     return reports
 
@@ -591,12 +594,14 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--clock-limits", required=True)
     parser.add_argument("--tm2", required=True)
+    parser.add_argument("--top-signoff", default="cwbf_top_eco", help="the top's sign-off folder")
+    parser.add_argument("--top-final", default="eco/cwbf_top", help="the shipped top's final reports")
     parser.add_argument("--instead", action="append", default=[], metavar="RELATIVE=PATH")
     parser.add_argument("document")
     arguments = parser.parse_args()
 
     instead = dict(entry.split("=", 1) for entry in arguments.instead)
-    build = Build(arguments.build, instead)
+    build = Build(arguments.build, instead, {"cwbf_top": arguments.top_signoff}, arguments.top_final)
     runs = {"cwbf_group": arguments.group_run, "cwbf_top": arguments.top_run}
     top_run = arguments.top_run
 

@@ -3,9 +3,9 @@
 # Budgets that count from a clock's mean arrival at the registers hold the arrival at the register
 # nearest that mean, early for -min and late for -max, from the clock port with clocks propagated
 # (less the gate's own arrival for a generated clock, which the timer adds itself):
-#   HCLK    mean 0.9802 ns over 91 register clock pins, reference u_ahb_slave.hrdata[31]$_DFF_PN0_/CLK at 0.9433 to 1.0426 ns
+#   HCLK    mean 0.9803 ns over 91 register clock pins, reference u_ahb_slave.hrdata[31]$_DFF_PN0_/CLK at 0.9433 to 1.0426 ns
 #   CLK     mean 2.2410 ns over 685 register clock pins, reference u_mixer.cos_low[8]$_DFF_PN0_/CLK at 2.1289 to 2.3530 ns
-#   CLK_D4  mean 2.3059 ns over 2660 register clock pins, reference u_clutter.previous[2]$_DFFE_PN0N_/CLK at 2.1905 to 2.4211 ns
+#   CLK_D4  mean 2.3060 ns over 2660 register clock pins, reference u_clutter.previous[2]$_DFFE_PN0N_/CLK at 2.1905 to 2.4211 ns
 current_design cwbf_top
 create_clock -name CLK -period 5.5550 [get_ports {clk}]
 set_clock_uncertainty -setup 0.1670 CLK
@@ -499,10 +499,10 @@ set_output_delay 0.0000 -clock [get_clocks {CLK_D2}] -min -add_delay [get_ports 
 set_output_delay 2.2220 -clock [get_clocks {CLK_D2}] -max -add_delay [get_ports {scan_out[15]}]
 set_output_delay -2.1289 -clock [get_clocks {CLK}] -min -add_delay [get_ports {scan_out[16]}]
 set_output_delay -1.2420 -clock [get_clocks {CLK}] -max -add_delay [get_ports {scan_out[16]}]
-set_output_delay -1.0781 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[17]}]
-set_output_delay 3.2525 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[17]}]
-set_output_delay -1.0781 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[18]}]
-set_output_delay 3.2525 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[18]}]
+set_output_delay -1.0664 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[17]}]
+set_output_delay 3.2408 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[17]}]
+set_output_delay -1.0664 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[18]}]
+set_output_delay 3.2408 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[18]}]
 set_output_delay -0.9433 -clock [get_clocks {HCLK}] -min -add_delay [get_ports {scan_out[19]}]
 set_output_delay 2.9574 -clock [get_clocks {HCLK}] -max -add_delay [get_ports {scan_out[19]}]
 set_output_delay -2.1289 -clock [get_clocks {CLK}] -min -add_delay [get_ports {scan_out[1]}]

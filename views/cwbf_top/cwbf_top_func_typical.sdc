@@ -4,7 +4,7 @@
 # nearest that mean, early for -min and late for -max, from the clock port with clocks propagated
 # (less the gate's own arrival for a generated clock, which the timer adds itself):
 #   HCLK    mean 0.6220 ns over 91 register clock pins, reference u_cdc_bridge.request_wdata[9]$_DFF_P_/CLK at 0.5967 to 0.6595 ns
-#   CLK     mean 1.4171 ns over 685 register clock pins, reference u_nco.phase_high[0]$_DFF_PN0_/CLK at 1.3463 to 1.4880 ns
+#   CLK     mean 1.4171 ns over 685 register clock pins, reference u_mixer.cos_held[8]$_DFF_PN0_/CLK at 1.3463 to 1.4880 ns
 #   CLK_D4  mean 1.4919 ns over 2660 register clock pins, reference u_cic1.delay[90]$_DFF_PN0_/CLK at 1.4125 to 1.5612 ns
 current_design cwbf_top
 create_clock -name CLK -period 5.5550 [get_ports {clk}]
@@ -499,10 +499,10 @@ set_output_delay 0.0000 -clock [get_clocks {CLK_D2}] -min -add_delay [get_ports 
 set_output_delay 2.2220 -clock [get_clocks {CLK_D2}] -max -add_delay [get_ports {scan_out[15]}]
 set_output_delay -1.3463 -clock [get_clocks {CLK}] -min -add_delay [get_ports {scan_out[16]}]
 set_output_delay -0.3770 -clock [get_clocks {CLK}] -max -add_delay [get_ports {scan_out[16]}]
-set_output_delay -0.6784 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[17]}]
-set_output_delay 3.6942 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[17]}]
-set_output_delay -0.6784 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[18]}]
-set_output_delay 3.6942 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[18]}]
+set_output_delay -0.6819 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[17]}]
+set_output_delay 3.6977 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[17]}]
+set_output_delay -0.6819 -clock [get_clocks {CLK_D4}] -min -add_delay [get_ports {scan_out[18]}]
+set_output_delay 3.6977 -clock [get_clocks {CLK_D4}] -max -add_delay [get_ports {scan_out[18]}]
 set_output_delay -0.5967 -clock [get_clocks {HCLK}] -min -add_delay [get_ports {scan_out[19]}]
 set_output_delay 3.3405 -clock [get_clocks {HCLK}] -max -add_delay [get_ports {scan_out[19]}]
 set_output_delay -1.3463 -clock [get_clocks {CLK}] -min -add_delay [get_ports {scan_out[1]}]

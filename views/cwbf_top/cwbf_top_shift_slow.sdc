@@ -3,8 +3,8 @@
 # Budgets that count from a clock's mean arrival at the registers hold the arrival at the register
 # nearest that mean, early for -min and late for -max, from the clock port with clocks propagated
 # (less the gate's own arrival for a generated clock, which the timer adds itself):
-#   HCLK    mean 0.9802 ns over 91 register clock pins, reference u_ahb_slave.hrdata[31]$_DFF_PN0_/CLK at 0.9433 to 1.0426 ns
-#   CLK     mean 2.2926 ns over 3345 register clock pins, reference u_regs.sample_count[18]$_DFF_PN0_/CLK at 2.1777 to 2.4070 ns
+#   HCLK    mean 0.9803 ns over 91 register clock pins, reference u_ahb_slave.hrdata[31]$_DFF_PN0_/CLK at 0.9433 to 1.0426 ns
+#   CLK     mean 2.2927 ns over 3345 register clock pins, reference u_regs.sample_count[18]$_DFF_PN0_/CLK at 2.1777 to 2.4070 ns
 current_design cwbf_top
 create_clock -name CLK -period 40.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 1.2000 CLK
