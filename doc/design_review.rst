@@ -325,8 +325,9 @@ item marked *open* does not exist or has not passed yet.
        to 0.085 ns
      - ``make check-group-views``: on run 22's build with views rebuilt by
        the new stage, every latency row within 0.0014 ns slow, 0.0010 ns fast
-       and 0.0003 ns typical; not run yet on a release 1.1 layout.
-       ``make check-group-views-fault``:
+       and 0.0003 ns typical; on release 1.1's layout (runs 28 and 29), pins
+       within 0.028 ns slow and 0.012 ns fast, latency rows within 0.0014 ns
+       slow and 0.0010 ns fast. ``make check-group-views-fault``:
        a max path 0.1 ns later fails 4 rows. ``make check-merge-view``
    * - R29
      - The CLK_D2 window of -0.05 to +0.05 ns was held only on placement
@@ -342,8 +343,10 @@ item marked *open* does not exist or has not passed yet.
        drives them (R34). The top brings ``clk_d2`` to within 0.04 ns of
        ``clk`` at each group's pins; what is left is judged by the item 7
        rows of each instance
-     - group final stage: run 27, +0.023 ns slow and +0.013 ns fast; item 7
-       report, each group instance (*open*: no routed top yet)
+     - group final stage: run 27 (the group of release 1.1), +0.023 ns slow
+       and +0.013 ns fast; item 7 report of runs 28 and 29, every group
+       instance within 0.298 ns slow (``u_group0``, CLK to CLK_D2 setup) and
+       0.129 ns fast
    * - R30
      - Counted to the latest register, every group row of run 22 is over
        1.5 ns (CLK about 1.55 ns), and the second CIC's and the half-bands'
@@ -355,9 +358,10 @@ item marked *open* does not exist or has not passed yet.
        budget is the mean over each tree's registers, as it was first
        measured; the latest register is reported beside it, and the item 7
        report judges every pair
-     - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail);
-       its script passes on run 27's tree-stage report (worst 1.476 ns);
-       *open* until the routed layout
+     - ``make check-noncommon`` (its fault, a row over 1.5 ns, must fail):
+       passes on the final report of runs 28 and 29, worst row 1.454 ns
+       (``u_group0`` CLK), the top's trees 1.376 to 1.443 ns and its reset
+       stages 1.308 to 1.453 ns
    * - R31
      - The four CLK_D4 gates can pass different pulses at the first CLK edge
        after ``rst_n`` falls, since each enable copy samples the
@@ -392,7 +396,9 @@ item marked *open* does not exist or has not passed yet.
        side has its own tree
      - tree-stage reports of runs 24, 26 and 27: the top's registers at
        most 0.338 ns slow and 0.254 ns fast, CLK_D4 spread 0.367 ns (run
-       27); item 7 report on a routed layout *open*
+       27); item 7 report of runs 28 and 29, the top's rows within 0.318 ns
+       slow and 0.169 ns fast; ``make check-clocks`` on run 28, flat CLK_D4
+       skew 0.284 ns slow
    * - R34
      - The group's constraints drive every input from a buf_2, clock pins
        too, and its clk pin loads that driver ten times as much as clk_d2
@@ -409,4 +415,5 @@ item marked *open* does not exist or has not passed yet.
      - run 26's tree stage with the buf_16 in the constraints: groups' CLK_D2
        1.383 to 1.430 ns non-common; run 27 on the final flow: read-side
        crossing +0.023 ns slow, +0.013 ns fast, and at the top's tree stage
-       the groups' CLK_D2 1.384 to 1.440 ns; routed *open*
+       the groups' CLK_D2 1.384 to 1.440 ns; final report of runs 28 and 29,
+       the groups' CLK_D2 1.398 to 1.454 ns non-common
