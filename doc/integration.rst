@@ -15,7 +15,8 @@ integration-tables`` from the build folder, with the run numbers given as
 
 .. BEGIN RUNS TABLE
 
-From each level's sign-off report (``build/signoff/LEVEL/report.json``).
+From each level's sign-off report (``build/signoff/NAME/report.json``, the
+top's from the antenna ECO's configuration).
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +26,11 @@ From each level's sign-off report (``build/signoff/LEVEL/report.json``).
      - sign-off
      - checks not run
    * - group
-     - 29
+     - 31
      - SIGNOFF PASS
      - none
    * - top
-     - 29
+     - 31
      - SIGNOFF PASS
      - none
 
@@ -69,12 +70,17 @@ file is read from the final databases as they stand.
      - launch and capture latency of every path between CLK and a divided
        clock, at both sign-off corners
 
-The small views of release 1.1 (both levels' LEF, Liberty, stand-alone
-SDCs and ``views.txt``, and ``item7.txt``) are committed in ``views/``: run
-28 wrote them, and the release run builds them again and every sign-off run
-compares them with the views it builds; run 29, the release run, built them
-again equal. GDS, SPEF and netlists are rebuilt from the release commit by
-``make views``. The tables below are written from run 29's build.
+The top ships as the antenna ECO leaves release 1.1's top (``make eco``,
+``build/eco/cwbf_top``): the same cells, pins and places, with one net's
+riser moved from Metal2 to Metal4 and the pin access of 18 other nets
+reworked. Every top view is written from that layout. The small views of
+release 1.1.1 (both levels' LEF, Liberty, stand-alone SDCs and
+``views.txt``, and ``item7.txt``) are committed in ``views/``: run 30 wrote
+them, the release run builds them again, and the ECO's sign-off run
+compares them with the views it builds; run 31, the release run, built
+them again equal. GDS, SPEF and netlists are rebuilt from the release
+commit by ``make views``. The tables below are written from run 31's
+build.
 
 Pins
 ----
@@ -83,7 +89,7 @@ Pins
 
 The table below is written by ``scripts/pin_table.py`` (``make
 integration-tables``) from the top's abstract and its functional constraints
-at the slow corner, as ``make views`` wrote them from run 29, and from the
+at the slow corner, as ``make views`` wrote them from run 31, and from the
 functional port budgets of the top's limits. The outline is 2880.00 x 1254.96
 um, with 247 signal pins: 183 on the north edge on Metal4 and 64 on the south
 edge on Metal2. Each pin is a 0.20 x 1.00 um rectangle on the outline.
@@ -515,7 +521,7 @@ last row is the CLK_D4 edge at the ``out_clk`` port buffer.
 
 .. BEGIN LATENCY TABLE
 
-From the flow's final reports of top run 29 (``6_final_slow_report.txt`` and
+From the flow's final reports of top run 31 (``6_final_slow_report.txt`` and
 ``6_final_fast_report.txt``).
 
 .. list-table::
@@ -551,7 +557,7 @@ limits:
 
 .. BEGIN INSERTION TABLE
 
-From the tables of ``make check-clocks`` on top run 29
+From the tables of ``make check-clocks`` on top run 31
 (``build/own-checks/latency_CORNER.tsv``), over every register and SRAM clock
 pin of both levels.
 
@@ -594,7 +600,7 @@ arrival with the 5% derate is given in parentheses:
 .. BEGIN REFERENCE TABLE
 
 From the headers of the hand-off SDCs ``cwbf_top_func_CORNER.sdc`` of top run
-29, whose means agree with the sign-off report's.
+31, whose means agree with the sign-off report's.
 
 .. list-table::
    :header-rows: 1
@@ -727,27 +733,27 @@ check-clocks``.
    * - 4g, 4g + 1 (group g)
      - CLK
      - 700 each
-     - group run 29, scan stage
+     - group run 31, scan stage
    * - 4g + 2
      - CLK
      - 698
-     - group run 29, scan stage
+     - group run 31, scan stage
    * - 4g + 3
      - CLK_D2
      - 64
-     - group run 29, scan stage
+     - group run 31, scan stage
    * - 16
      - CLK
      - 685
-     - top run 29, scan stage
+     - top run 31, scan stage
    * - 17, 18
      - CLK_D4
      - 1,330 each
-     - top run 29, scan stage
+     - top run 31, scan stage
    * - 19
      - HCLK
      - 91
-     - top run 29, scan stage
+     - top run 31, scan stage
 
 The chains hold 12,084 flip-flops, the sign-off reports' register counts. The
 longest takes 1,330 shift cycles (53.2 us at the shift SDC's 40 ns period).
@@ -774,7 +780,7 @@ TopMetal1 supply pins. The ring lies in the abstract as follows:
 
 .. BEGIN RING TABLE
 
-From the abstract of top run 29, the outermost supply line on each side.
+From the abstract of top run 31, the outermost supply line on each side.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +810,7 @@ there.
 
 .. BEGIN FEED TABLE
 
-From the feed points of the top's power grid stage of run 29
+From the feed points of the top's power grid stage of run 31
 (``feed_points.toml``), which the sign-off IR-drop check fed: 14 points, 4 on
 each TopMetal2 side and 3 on each TopMetal1 side for each net.
 
@@ -841,12 +847,12 @@ From the IR-drop check of each level's sign-off report.
      - VSS
      - share
    * - group
-     - 29
+     - 31
      - 0.112% (1.35 mV)
      - 0.149% (1.79 mV)
      - 1.5%
    * - top
-     - 29
+     - 31
      - 0.905% (10.9 mV)
      - 0.829% (9.95 mV)
      - 1.5%
@@ -877,13 +883,13 @@ From the power check of each level's sign-off report.
      - corner
      - groups counted at
    * - group
-     - 29
+     - 31
      - 36.3
      - test=workload, func mode
      - typ_1p20V_25C
      - -
    * - top
-     - 29
+     - 31
      - 163.9
      - test=workload, func mode
      - typ_1p20V_25C
@@ -929,8 +935,8 @@ Signal wire length per layer, per group instance for the group:
 
 .. BEGIN WIRE TABLE
 
-From the routing check of the sign-off reports of group run 29 (one instance)
-and top run 29.
+From the routing check of the sign-off reports of group run 31 (one instance)
+and top run 31.
 
 .. list-table::
    :header-rows: 1
@@ -943,13 +949,13 @@ and top run 29.
      - 0
    * - Metal2
      - 143,162
-     - 395,550
+     - 395,554
    * - Metal3
      - 143,571
-     - 928,350
+     - 928,352
    * - Metal4
      - 67,232
-     - 224,504
+     - 224,503
    * - Metal5
      - 7,302
      - 615,962
@@ -976,7 +982,7 @@ block is wider than 5.0 um, so the rule never binds inside it. The check of
 
 .. BEGIN TM2 TABLE
 
-From ``scripts/check_tm2.py`` on the hand-off GDS of top run 29, run by ``make
+From ``scripts/check_tm2.py`` on the hand-off GDS of top run 31, run by ``make
 integration-tables``.
 
 .. list-table::
@@ -1012,7 +1018,7 @@ tree can be balanced:
 
 .. BEGIN MODEL TABLE
 
-Rising-edge clock-tree arcs from the timing views of top run 29.
+Rising-edge clock-tree arcs from the timing views of top run 31.
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1028,7 @@ Rising-edge clock-tree arcs from the timing views of top run 29.
      - typical, min / max (ns)
      - fast, min / max (ns)
    * - ``clk``
-     - 1.877 / 2.277
+     - 1.877 / 2.278
      - 1.209 / 1.494
      - 0.832 / 1.034
    * - ``hclk``
@@ -1080,7 +1086,7 @@ slack with that of the level's own constraints.
 .. BEGIN READ-BACK TABLE
 
 From the descriptions that ``make views`` wrote with the views (``views.txt``)
-of top run 29 and group run 29.
+of top run 31 and group run 31.
 
 .. list-table::
    :header-rows: 1
@@ -1105,12 +1111,12 @@ of top run 29 and group run 29.
      - 0.0112
      - 0
      - 12
-   * - hand-off SDCs alone, top run 29
+   * - hand-off SDCs alone, top run 31
      - 2,916
-     - 0.0117
+     - 0.0001
      - 0
      - -
-   * - hand-off SDCs alone, group run 29
+   * - hand-off SDCs alone, group run 31
      - 780
      - 0.0001
      - 0
@@ -1153,7 +1159,7 @@ the view and in flat timing with the top's derates. It compares the arrival
 after each output, and the delay to the top's driver and the required time
 there before each input. The tolerance is 0.03 ns.
 
-From the tables of ``make check-group-views`` on run 28 (run 29 gives the same), the
+From the tables of ``make check-group-views`` on run 31 (runs 28 to 30 give the same), the
 largest difference at each instance in ns (view less flat), over 420 compared
 rows each in functional mode and 416 in shift mode. Both modes give the same
 figures within 0.0001 ns:
@@ -1196,7 +1202,7 @@ early; the view stage now sets each table's load on top of that wire.
 The views hold for clock-pin slews of 0.01 to 0.7 ns and data-pin slews of
 0.01 to 1.0 ns (each group ``views.txt``). In release 1.1 a buf_16 after
 each group gate drives the group's clock pins; the read-back above times
-the views at the slews that run 28's top gives.
+the views at the slews that run 31's top gives.
 
 Fill, density and antennas
 --------------------------
@@ -1262,15 +1268,15 @@ antenna diode (``sg13g2_antennanp``) beside each group input and beside each
 gate that a group drives. The kit's antenna deck counts a diode anywhere on a
 net, even one that only a higher metal joins; ``make check-antenna-strict``
 runs a copy that counts a diode only at the metal steps that already join it,
-on the GDS that the top's sign-off run checked. On run 21 (release 1.0.1)
-it found no marker (31 rule checks, 20.3 min at 4 threads). On run 28 it
-finds one net over the limit: ``net7198``, a two-pin net from the route
-stage's repeater ``wire7202`` (buf_8) to the repeater ``wire9732`` (buf_2)
-at (1636.7, 1226.9) um, routed mostly on Metal3, without a diode, at a
-cumulative ratio of 200.39 against 200, reported under Ant.b from Metal3
-to TopMetal2 (10 markers, two gate shapes each). The flow's own antenna
-check passed that net, so its repair, which runs only when that check finds
-a net, added no diode. It is open. Without the edge diodes (``make
+on the GDS that the ECO's sign-off run checked. On run 21 (release 1.0.1)
+it found no marker (31 rule checks, 20.3 min at 4 threads). On release
+1.1's top (runs 28 and 29) it found one net over the limit: ``net7198``, a
+two-pin net from the route stage's repeater ``wire7202`` (buf_8) to the
+repeater ``wire9732`` (buf_2) at (1636.7, 1226.9) um, whose 196 um Metal3
+run reached the gate through a Metal2 riser, at a cumulative ratio of
+200.39 against 200 (10 markers, Ant.b from Metal3 to TopMetal2). The
+antenna ECO moves that riser to Metal4, and on the ECO's GDS the check
+finds no marker (runs 30 and 31). Without the edge diodes (``make
 check-antenna-strict-fault``, on run 19's GDS) the check finds 22 (Ant.b on
 Metal4 to TopMetal2). The chip's own nets that reach the block's pins are
 the chip's to check.
@@ -1278,10 +1284,10 @@ the chip's to check.
 Open items
 ----------
 
-The runs table gives each level's sign-off verdict: both levels of run 29,
-the release run of 1.1, pass the sign-off command, and the project's own
-checks pass on it. Run 29 built run 28's databases and views, so the
-figures below hold for both. Two figures of the project's own stand beside
+The runs table gives each level's sign-off verdict: the group and the
+ECO's layout in run 31, the release run of 1.1.1, pass the sign-off
+command, and the project's own checks pass on it. Run 31 built run 30's
+layout and views, so the figures below hold for both. Two figures of the project's own stand beside
 the verdicts:
 
 - The item 7 report judges the launch and capture latency between CLK and
@@ -1290,7 +1296,7 @@ the verdicts:
 
   .. BEGIN ITEM 7 TABLE
 
-  From ``item7.txt`` of top run 29, the worst row of each kind, over the four
+  From ``item7.txt`` of top run 31, the worst row of each kind, over the four
   groups for the group rows, against 0.5 ns. The report ends with ``ITEM 7 PASS:
   every launch-to-capture skew within 0.5 ns``.
 
@@ -1350,7 +1356,7 @@ the verdicts:
 
   .. BEGIN NON-COMMON TABLE
 
-  From the flow's final reports of top run 29, counted from the last cell that
+  From the flow's final reports of top run 31, counted from the last cell that
   each tree shares with the CLK gate of its tap: the mean over its registers,
   and in parentheses its latest register (over the four groups where a row
   covers them).
@@ -1368,8 +1374,8 @@ the verdicts:
        - 1.437 (1.473)
        - 0.654 (0.674)
      * - top CLK_D4, centre tap, east
-       - 1.427 (1.486)
-       - 0.617 (0.657)
+       - 1.426 (1.486)
+       - 0.616 (0.657)
      * - top CLK_D4, second CIC's tap
        - 1.443 (1.510)
        - 0.634 (0.656)

@@ -1,23 +1,87 @@
 Release note
 ============
 
-Release 1.1 is the hand-off that the chip team takes, in place of release
-1.0.1. It changes the clock structure so that the block meets its clock
-limits with room. Its release commit is 8e9934d, and its release run is run
-29: one ``make signoff`` from a clean checkout of 8e9934d with an empty
-build folder. Both levels pass the sign-off command in run 29 and with
-``signoff run --release`` on its build, the committed views (run 28's)
-equal the ones run 29 built, and the project's own checks, the scan shift
-simulations, the four-state check, the unit benches and the bank port proof
-pass on it, so release 1.1 is cut on run 29. The kit's extra DRC rules, in
-their own configuration (``signoff/cwbf_top_extra_rules.toml``, ``--only
-drc``), find no marker in 862 rules on run 28's top GDS, which equals run
-29's by ``strmcmp`` (1 h 15 min). The stricter antenna deck finds one net
-over its limit on its GDS, which is open (below). The record
-is ``runs/017-release-1.1.rst``.
+Release 1.1.1 is the hand-off that the chip team takes, in place of release
+1.1. It is release 1.1's layout with one change made by an ECO on its
+routed top: a metal jumper on the one net that the stricter antenna deck
+found over its cumulative ratio. The RTL and the flow's stage scripts are
+release 1.1's, make rebuilds release 1.1's final top database, and
+``eco/antenna.tcl`` changes only wires on it. Its release commit is
+52948d1, and its release run is run 31: one ``make signoff`` from a
+clean checkout of 52948d1 with an empty build folder, the ECO
+included. The record is ``runs/018-release-1.1.1.rst``.
 
-Release 1.0.1, commit 2663bca (run 22), stays buildable with ``git checkout
-2663bca`` and ``make signoff``; its sections follow.
+Release 1.1, commit 8e9934d (run 29), stays buildable with ``git checkout
+8e9934d`` and ``make signoff``, and so does release 1.0.1 (commit 2663bca,
+run 22); their sections follow.
+
+Release 1.1.1
+-------------
+
+What changed
+~~~~~~~~~~~~
+
+- Antenna ECO (``eco/antenna.tcl``, ``make eco``): every gate at 99% or more
+  of a cumulative antenna limit by check_antennas, which reads 0.34% below
+  the deck on this net, gets its riser moved from the layer below the
+  violating one to the layer above. On release 1.1's top that is
+  ``wire9732/A`` on ``net7198``: Metal3 cumulative ratio 199.71 before and
+  4.91 after (the deck: 200.39 before, no marker after). No cell was added,
+  moved or resized. The router reworks the pin access of 18 other nets as
+  well; the record names all 19.
+- The ECO's layout ships. Its sign-off configuration
+  (``signoff/cwbf_top_eco.toml``) has the top's locked limits and a
+  ``[frozen]`` table against release 1.1's final database, and compares
+  the hand-off views. ``signoff/cwbf_top.toml`` still signs release 1.1's
+  database, which the ECO starts from.
+- Hand-off views: written from the ECO's layout. The top's LEF and the item
+  7 report are release 1.1's; the Liberty views move within rounding. The
+  hand-off SDC now counts a CLK_D4 output's reference register's gate, so
+  ``scan_out[17]`` and ``scan_out[18]`` time as the top's own SDC does
+  (0.0001 ns, against 0.0117 ns in release 1.1), and the check holds every
+  port to 0.001 ns.
+- Top mutant 31 (``rst_stage3_group1`` without its asynchronous reset) is
+  caught by the clock generator's unit bench, which now reads every reset
+  output just after ``rst_n`` falls; the ECO's sign-off plants it as a
+  fault case. The sign-off command's mutants check still counts it as a
+  survivor.
+
+Sign-off state of run 31
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``cwbf_group``: SIGNOFF PASS, 30 checks, ``rebuilt`` 4 of 4; with
+  ``--release`` SIGNOFF PASS, 31 checks.
+- ``cwbf_top`` (release 1.1's database, which the ECO starts from): SIGNOFF
+  PASS, 30 checks; with ``--release`` SIGNOFF PASS, 31 checks.
+- ``cwbf_top-eco`` (the layout that ships): SIGNOFF PASS, 33 checks,
+  ``frozen`` 15 of 15, ``rebuilt`` 19 of 19, ``faults`` 1 of 1; with
+  ``--release`` SIGNOFF PASS, 34 checks.
+- Own checks: OWN CHECKS PASS; the stricter antenna deck finds no marker in
+  31 rule checks; the scan shift simulations, the four-state check, the unit
+  benches and the bank port proof pass. ``make signoff`` exits with status
+  0.
+- The kit's extra DRC rules, in their own configuration
+  (``signoff/cwbf_top_extra_rules.toml``, ``--only drc``), find no marker in
+  862 rules on the ECO's GDS (run 30's, equal to run 31's by ``strmcmp``;
+  1 h 4 min).
+
+Every figure of release 1.1 is kept: item 7 at most 0.318 ns slow and
+0.169 ns fast, non-common latency at most 1.454 ns, flat skew at most
+0.378 ns (CLK), setup +0.237 / +0.113 ns and hold +0.086 / +0.058 ns
+(group / top), the group views read back within 0.028 ns, power 36.3 /
+163.9 mW. The record sets them beside release 1.1's.
+
+Open in release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Flat timing's hold inside the groups at the top's clock arrival is
+  +0.034 ns (fast, an SRAM data pin of ``u_group3``): over zero, under the
+  +0.05 ns asked of each level's own sign-off figure, which both levels
+  meet.
+- The next full layout should lower the cumulative antenna limits by 1% in
+  the flow's own check after each detailed route (the record says why).
+  This release does not change the frozen flow.
+- Fill, R27, dynamic IR, ATPG and a chip-level router, as in release 1.1.
 
 Release 1.1
 -----------
@@ -104,6 +168,8 @@ Run 29 repeats run 28 figure for figure.
 
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
+
+Release 1.1.1 closes the first, third and fourth of these.
 
 - The stricter antenna deck finds one net over the limit: ``net7198``, a
   two-pin net between two of the route stage's repeaters, mostly on Metal3,

@@ -491,3 +491,39 @@ strip's rows, from the flow's placement report.
      - clean
      - 575,774 um2 cells, 87.1% (run 28's reports and views, file for file)
      - `release 1.1 <017-release-1.1.rst>`_
+   * - 30
+     - top
+     - antenna ECO on copies of run 29's databases (``make eco``), views
+       and item 7 report from its layout; sign-off in the ECO's
+       configuration (no ``--record``), stricter antenna deck, own checks
+     - +0.113
+     - 0
+     - +0.058 (fast)
+     - 0
+     - clean
+     - 575,774 um2 cells, 87.1% (run 29's cells; 19 nets rerouted)
+     - `release 1.1.1 <018-release-1.1.1.rst>`_
+   * - 31
+     - group
+     - release run of 1.1.1 from a clean checkout of 52948d1; sign-off,
+       with and without ``--release``
+     - +0.237
+     - 0
+     - +0.086 (fast)
+     - 0
+     - clean
+     - 195,757 um2 cells, 60.2% (run 29's database, file for file)
+     - `release 1.1.1 <018-release-1.1.1.rst>`_
+   * - 31
+     - top
+     - release run of 1.1.1: release 1.1's top (run 29's reports, file for
+       file), the antenna ECO (run 30's GDS by ``strmcmp``), views, item 7;
+       sign-off of both, with and without ``--release``; stricter antenna
+       deck and own checks
+     - +0.113
+     - 0
+     - +0.058 (fast)
+     - 0
+     - clean
+     - 575,774 um2 cells, 87.1%; 19 nets rerouted by the ECO
+     - `release 1.1.1 <018-release-1.1.1.rst>`_

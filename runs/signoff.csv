@@ -25,3 +25,17 @@ cwbf_top,setup_slack_ns,0.113412
 cwbf_top,synth_cells,42961
 cwbf_top,timed_endpoints,21083
 cwbf_top,wire_length_um,2.16437e+06
+cwbf_top-eco,bench_clk_per_sample,1024
+cwbf_top-eco,cell_area_um2,575774
+cwbf_top-eco,core_area_um2,3.43488e+06
+cwbf_top-eco,die_area_um2,3.61428e+06
+cwbf_top-eco,excepted_endpoints,300
+cwbf_top-eco,exceptions,12
+cwbf_top-eco,hold_slack_ns,0.057982
+cwbf_top-eco,max_delays_ns,5.555
+cwbf_top-eco,period_ns,5.555
+cwbf_top-eco,power_mw,163.855
+cwbf_top-eco,setup_slack_ns,0.113412
+cwbf_top-eco,synth_cells,42961
+cwbf_top-eco,timed_endpoints,21083
+cwbf_top-eco,wire_length_um,2.16437e+06

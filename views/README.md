@@ -1,17 +1,18 @@
-# Hand-off views of release 1.1
+# Hand-off views of release 1.1.1
 
-These files are generated. `make views item7` wrote them in run 28, on the
-top that run 28 built from an empty folder (`make signoff`, top at
-`TOP_THREADS=10`) and on the group database of run 27 (`make group-final
-group-views GROUP_THREADS=5` on the same group flow, whose stages run 28
-found unchanged by content), and they were committed as it wrote them, from
-`build/views/`, for release 1.1. The release run, one `make signoff` of the
-release commit from a clean checkout with an empty build folder, builds them
-again from committed files alone, and its sign-off runs compare the two
-(`[[rebuilt]]` in `signoff/cwbf_group.toml` and `signoff/cwbf_top.toml`), so
-a change that moves a view fails sign-off until the views here are released
-again. Release 1.0.1's views are those of commit 2663bca. The runs are
-recorded in `runs/017-release-1.1.rst`.
+These files are generated. `make views item7` wrote them in run 30, from
+the antenna ECO's top database (`make eco` on release 1.1's final top
+database, that of runs 28 and 29) and from release 1.1's group database
+(run 27's), and they were committed as it wrote them, from `build/views/`,
+for release 1.1.1. The release run, one `make signoff` of the release
+commit from a clean checkout with an empty build folder, builds them again
+from committed files alone, and the ECO's sign-off run compares the two
+(`[[rebuilt]]` in `signoff/cwbf_top_eco.toml`), so a change that moves a
+view fails sign-off until the views here are released again. The group's
+own abstract and timing views are compared in the group's sign-off run
+(`signoff/cwbf_group.toml`). Release 1.1's views are those of commit
+8e9934d, and release 1.0.1's those of commit 2663bca. The runs are recorded
+in `runs/018-release-1.1.1.rst`.
 
 | file | contents |
 |---|---|
@@ -30,10 +31,10 @@ and the netlists with and without supply pins. They are built from committed
 files only, into `build/views/`:
 
     make signoff
-    make group-final group-views GROUP_THREADS=5 && make top-final TOP_THREADS=10 && make views item7
+    make group-final group-views GROUP_THREADS=5 && make top-final TOP_THREADS=10 && make eco ECO_THREADS=6 && make views item7
 
-The first also runs both sign-off runs and the project's own checks; the
-second builds the flows and views alone. The flows repeat exactly at those
+The first also runs the three sign-off runs and the project's own checks;
+the second builds the flows, the ECO and the views alone. The flows repeat exactly at those
 pinned thread counts, so the rebuilt files equal the release run's. The integration notes
 (`doc/integration.rst`) describe how the chip uses these views, and the
 release note (`doc/release.rst`) lists what is closed and what is open.
