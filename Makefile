@@ -295,46 +295,89 @@ prove-bank-ports-faults: bank-ports-source
 	  echo "fault $$task: caught, $$(grep -m 1 -o 'failed assertion.*' $(BANK_PORTS_BUILD)/$$task.log)"; \
 	done
 
+# WINDOW PROOF
+# formal/window.sby proves one channel's packer, phase gates and window
+# against release 1.1.1's packer, serializer and fine delay by k-induction,
+# at slots 0 and 7 and at slot 3 with 20 fine taps. Two faults must fail: a
+# window that drops bit 0 of every word, and packer gates decoded one edge
+# late. Each task runs on one thread, about 2 minutes in all.
+WINDOW_BUILD  := $(BUILD)/formal/window
+WINDOW_SOURCE := $(WINDOW_BUILD)/source
+
+.PHONY: window-source prove-window prove-window-faults
+
+window-source:
+	@mkdir -p $(WINDOW_SOURCE)/r35 $(WINDOW_SOURCE)/r38
+	@sed -e "s/window <= {window\[31:0\], load_word};/window <= {window[31:1], 1'b0, load_word[31:1], 1'b0};/" \
+	  rtl/cwbf_serializer.sv > $(WINDOW_SOURCE)/r35/cwbf_serializer.sv
+	@sed -e 's/(4 \* SLOT + 32 - p) % 32;/(4 * SLOT + 33 - p) % 32;/' \
+	  rtl/cwbf_packer.sv > $(WINDOW_SOURCE)/r38/cwbf_packer.sv
+	@for copy in serializer:r35:1 packer:r38:1; do \
+	  name=$${copy%%:*}; fault=$${copy#*:}; fault=$${fault%:*}; \
+	  test "$$(diff rtl/cwbf_$$name.sv $(WINDOW_SOURCE)/$$fault/cwbf_$$name.sv | grep -c '^>')" = $${copy##*:} \
+	    || { echo "$$fault/cwbf_$$name.sv: the edits did not apply"; exit 1; }; \
+	done
+
+# $(1) is the task
+window = rm -rf $(WINDOW_BUILD)/window_$(1); \
+	  WINDOW_SOURCE=$(WINDOW_SOURCE) sby -j 1 -f --prefix $(WINDOW_BUILD)/window formal/window.sby $(1) \
+	  > $(WINDOW_BUILD)/$(1).log 2>&1
+
+prove-window:
+	@mkdir -p $(WINDOW_BUILD)
+	@failed=""; \
+	for task in slot0 slot7 taps20; do \
+	  $(call window,$$task); \
+	  grep -E 'summary: (engine|successful|  failed|Elapsed clock)|DONE' $(WINDOW_BUILD)/$$task.log; \
+	  grep -q '^PASS' $(WINDOW_BUILD)/window_$$task/status 2>/dev/null || failed="$$failed $$task"; \
+	done; \
+	test -z "$$failed" || { echo "window proof not passed:$$failed"; exit 1; }
+
+prove-window-faults: window-source
+	@for task in r35 r38; do \
+	  $(call window,$$task); \
+	  grep -q '^FAIL' $(WINDOW_BUILD)/window_$$task/status 2>/dev/null \
+	    || { echo "fault $$task was not caught by the window proof"; exit 1; }; \
+	  echo "fault $$task: caught, $$(grep -m 1 -o 'failed assertion.*' $(WINDOW_BUILD)/$$task.log)"; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Function at both levels runs beside the group's flow; the top is synthesized
 # once the group's views exist.
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 18 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) signoff/cwbf_group.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci-group
 	$(SIGNOFF) signoff/cwbf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-top
-	$(SIGNOFF) signoff/cwbf_top_eco.toml --only lock,design -j 2 --out $(BUILD)/signoff/ci-top-eco
 	$(MAKE) --no-print-directory bench-bridge bench-bridge-faults bench-regs bench-regs-faults
 	$(MAKE) --no-print-directory bench-clkgen bench-clkgen-faults
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
 	$(MAKE) --no-print-directory check-merge-view check-merge-view-faults
 	$(MAKE) --no-print-directory prove-bank-ports-faults
+	$(MAKE) --no-print-directory prove-window prove-window-faults
 
 ci-flow:
-	$(MAKE) --no-print-directory group-place group-check group-constraint-faults THREADS=6
+	$(MAKE) --no-print-directory group-place group-check group-check-faults group-constraint-faults THREADS=6
 	$(SIGNOFF) signoff/cwbf_group.toml --early $(BUILD)/cwbf_group/5_place.odb -j 4 --out $(BUILD)/signoff/early-group
 	$(MAKE) --no-print-directory top-synth TOP_THREADS=6
 	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the top's antenna ECO, the
-# sign-off command on each level and on the ECO, the project's own checks,
-# the stricter antenna deck on the ECO's GDS (beside the own checks), the bank
-# port proof (beside the flows) and the hand-off views, which are written from
-# the ECO's database. The group's sign-off runs beside the top's flow, which
-# needs only the group's views, and the top's beside the ECO. The ECO's
-# sign-off compares the hand-off views with the committed ones, so it waits
-# for them. Runs repeat exactly only at a fixed thread count, so the flows'
-# counts are pinned here. Each sign-off run writes its figures to
-# runs/signoff.csv (--record), to be committed with the run's record, and no
-# two of them run at once. Every step runs, and the target fails at the end if
-# one failed.
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# level, the project's own checks, the stricter antenna deck on the top's GDS
+# (beside the own checks), the proofs (beside the flows) and the hand-off
+# views. The group's sign-off runs beside the top's flow, which needs only the
+# group's views. The top's sign-off compares the hand-off views with the
+# committed ones, so it waits for them. Runs repeat exactly only at a fixed
+# thread count, so the flows' counts are pinned here. Each sign-off run writes
+# its figures to runs/signoff.csv (--record), to be committed with the run's
+# record, and no two of them run at once. Every step runs, and the target
+# fails at the end if one failed.
 RELEASE_GROUP_THREADS := 5
 RELEASE_TOP_THREADS := 10
-RELEASE_ECO_THREADS := 6
 
 # $(1) is the configuration's name, run in the background
 background_signoff = ( $(SIGNOFF) signoff/$(1).toml --record -j $(THREADS) --out $(BUILD)/signoff/$(1) \
@@ -343,35 +386,34 @@ background_status = cat $(BUILD)/signoff/$(1).log; test "$$(cat $(BUILD)/signoff
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	( $(MAKE) --no-print-directory prove-bank-ports > $(BUILD)/signoff/bank-ports.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/bank-ports.status ) & \
+	( $(MAKE) --no-print-directory prove-bank-ports prove-window > $(BUILD)/signoff/proofs.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/proofs.status ) & \
 	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
 	$(call background_signoff,cwbf_group) \
 	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
-	$(call background_signoff,cwbf_top) \
-	$(MAKE) --no-print-directory eco ECO_THREADS=$(RELEASE_ECO_THREADS) || status=1; \
-	wait; $(call background_status,cwbf_group); $(call background_status,cwbf_top); \
+	wait; $(call background_status,cwbf_group); \
 	$(MAKE) --no-print-directory views item7 || status=1; \
-	$(SIGNOFF) signoff/cwbf_top_eco.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top_eco || status=1; \
+	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	( $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/signoff/antenna-strict.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/antenna-strict.status ) & \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-by-unit power-by-unit-faults POWER_REPORT=$(BUILD)/signoff/cwbf_group/report.json || status=1; \
 	$(MAKE) --no-print-directory scan-sim-group scan-sim-top xcheck bench-bridge bench-regs bench-clkgen || status=1; \
 	wait; cat $(BUILD)/signoff/antenna-strict.log; \
 	test "$$(cat $(BUILD)/signoff/antenna-strict.status)" = 0 || status=1; \
-	tail -n 3 $(BUILD)/signoff/bank-ports.log; \
-	test "$$(cat $(BUILD)/signoff/bank-ports.status)" = 0 || status=1; \
+	tail -n 6 $(BUILD)/signoff/proofs.log; \
+	test "$$(cat $(BUILD)/signoff/proofs.status)" = 0 || status=1; \
 	exit $$status
 
 # PHYSICAL FLOW
 -include flow/Makefile.group
 -include flow/Makefile.top
--include flow/Makefile.eco
 -include flow/Makefile.dft
 -include flow/Makefile.checks
 -include flow/Makefile.views
 -include flow/Makefile.pictures
 -include flow/Makefile.docs
+-include flow/Makefile.power
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,6 +4,7 @@
     "rtl/cwbf_sync.sv",
     "rtl/cwbf_clock_gate.sv",
     "rtl/cwbf_sram_512x32.sv",
+    "rtl/cwbf_phase_gates.sv",
     "rtl/cwbf_packer.sv",
     "rtl/cwbf_bank.sv",
     "rtl/cwbf_serializer.sv",

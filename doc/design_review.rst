@@ -19,9 +19,13 @@ R29 to R32 come from a reading of the specification's clock and reset sections
 as changed for release 1.1 (CLK_D4 gates at several taps, reset stages at
 their taps, CLK_D2 centred), made apart from their writing, R33 from the
 tree-stage report of run 24, the first top built on them, and R34 from that of run
-25. Test names are bench runs (``top:NAME`` for the top testbench,
-``group:NAME`` for the group testbench) or flow and sign-off steps. A covering
-item marked *open* does not exist or has not passed yet.
+25. R35 to R38 come from a reading of the plan for release 1.2 (packer storage
+written by index, a 64-bit window in place of the serializer and fine delay,
+and their clock gates) against the specification's group equations and the
+group's RTL, made apart from their writing. Test names are bench runs
+(``top:NAME`` for the top testbench, ``group:NAME`` for the group testbench)
+or flow and sign-off steps. A covering item marked *open* does not exist or
+has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +421,61 @@ item marked *open* does not exist or has not passed yet.
        crossing +0.023 ns slow, +0.013 ns fast, and at the top's tree stage
        the groups' CLK_D2 1.384 to 1.440 ns; final report of runs 28 and 29,
        the groups' CLK_D2 1.398 to 1.454 ns non-common
+   * - R35
+     - A 63-bit window left out bit 0 of the new word, because the select never
+       takes it while that word is new. After the next load it is bit 32,
+       which the select takes at d = fine + 1. With coarse 0, fine 0, weight 3
+       and ``mod_bit[0]`` high only at edge 32, the shift-register form gives
+       ``T_0(72)`` = 1 and ``beam_sum(74)`` = 3, and the 63-bit window gives 0.
+       Channel 7 fails the same way at ``T_7(68)``
+     - serious
+     - ``W_c`` keeps all 64 bits and the tap select covers bits 63 to 1, so a
+       channel keeps 97 registers, as in release 1.1.1
+     - ``make prove-window``: one channel's input register, storage and window
+       against release 1.1.1's packer, serializer and fine delay by
+       induction, with a fault case on a 63-bit window that must fail;
+       ``group:delays`` and ``group:delays_mixed``. *open*: none of these has
+       a recorded run on release 1.2 yet
+   * - R36
+     - 1,520 of a group's CLK registers (counted from the RTL) move behind a
+       gate of about 0.2 ns at the slow corner, while the non-common latency
+       has 46 ps of its 1.5 ns budget left (1.454 ns, ``u_group0`` CLK,
+       run 31)
+     - minor
+     - The phase and window gates take the place of one level of the group's
+       CLK tree, each with at most one buffer behind it, and the ungated CLK
+       registers are balanced to them. CLK_D2's padding is set again against
+       the CLK registers that it meets, the windows included, and the top's
+       tree stage is built again on the group's new views
+     - ``make check-noncommon``; the item 7 report, ``make check-item7``,
+       for all four group instances and the top at both corners; the CLK_D2
+       offset at the read-side crossing in the group's final stage. *open*:
+       no group or top has been built on release 1.2, so none of these
+       figures is in yet
+   * - R37
+     - The size estimate counted only the added tap selects and index adds,
+       about 1,300 cells or 2% of utilization. At 18.1 um2 a ``mux2_1`` they
+       alone are about 4% of the group core, and the 32-to-1 tap selects and
+       the serializers' load multiplexers that go away were not taken off
+     - minor
+     - The size is given net, about 300 to 500 cells a group or about 1% of
+       utilization in the same outline (specification, section Size)
+     - the cell count of release 1.2's first synthesis; the group floorplan
+       check on the placed group (``make group-check``, utilization) and
+       ``make check-areas``. *open*: release 1.2 is not synthesized yet, so
+       there is no figure
+   * - R38
+     - Decoding each packer gate's enable from the edge that it clocks,
+       (4j - p + 1) mod 32, writes every storage position one edge late,
+       because the phase register holds the count before the edge (the bank
+       decodes ``LOAD_PHASE`` = 4j + 6 for the load at edge 4j + 7). At the
+       write edge every position from 2 up then holds the bit of the
+       position below it, and position 1, written at the write edge itself,
+       still holds bit 0 of the previous word
+     - minor
+     - Position p's gate decodes ``ph`` = (4j - p) mod 32, the phase before
+       the edge that it clocks
+     - ``make prove-window``, with a fault case on gates one edge late that
+       must fail; every group testbench run (``group:delays`` to
+       ``group:workload``). *open*: none of these has a recorded run on
+       release 1.2 yet

@@ -121,12 +121,28 @@ Channel c of a group (0 to 15) is served by bank b = c / 8 as local channel
 j = c mod 8. The group keeps a phase count ``ph`` equal to n mod 32. Settings
 ``coarse_c`` (6 bits), ``fine_c`` (5 bits) and ``weight_c`` (2 bits) are the
 active copies of the channel registers. Where an equation uses a setting "in
-cycle n-1", it means the value held between edges n-1 and n.
+cycle n-1", it means the value held between edges n-1 and n. A decode of
+``ph`` = k acts at the next edge, which we call the edge after phase k
+(n mod 32 = (k + 1) mod 32).
 
-Packer. Each channel shifts its modulator bit into a 32-bit register at every
-edge, newest bit at bit 0:
+The equations below define the function with shift registers, which is how
+the group built it up to release 1.1.1. Since release 1.2 the group builds the
+same values from registers that take one edge in 32, to save clock and
+register power.
+
+Packer. The word of channel c is a 32-bit shift of its modulator bits, newest
+bit at bit 0:
 
 ``P_c(n) = {P_c(n-1)[30:0], mod_bit[c] sampled at edge n}``
+
+The group keeps bit 0 in an input register ``I_c``, which takes
+``mod_bit[c]`` at every edge. Bits 1 to 31 are a storage ``S_c`` that is
+written by index and never shifts. Position p of local channel j takes
+``I_c`` at the edge after phase (4j - p) mod 32, through the phase gate of
+that phase. At channel j's write edge (below) position p therefore holds the
+bit sampled p edges before the one in ``I_c``, and ``{S_c[31:1], I_c}`` is
+``P_c(n-1)`` bit for bit. No position of a channel is written at its own
+write edge, because position 0 has no storage.
 
 Bank write. At every edge n with n mod 32 = 4j + 1 the bank's write holding
 register takes ``P_c(n-1)``, the 32 bits sampled at edges n-32 to n-1, with
@@ -167,10 +183,10 @@ channel j:
      - read register takes channel j's word
    * - 4j + 7
      - no
-     - serializer j loads from the read register
+     - serializer j (its window) loads from the read register
 
 Every CLK register that feeds the SRAM or the CLK_D2 read register changes only
-at odd edges, and the serializers load from the read register only at odd edges.
+at odd edges, and the windows load from the read register only at odd edges.
 Channel 7's read at n mod 32 = 0 and its load at n mod 32 = 3 fall in the next
 period, with the address of period m.
 
@@ -186,9 +202,10 @@ serializer loads the idle word ``32'hAAAA_AAAA`` (alternating ones and zeros,
 zero mean) in place of the read register. The SRAMs are never cleared, so this
 rule is what keeps unwritten or stale words out of the sum after a reset.
 
-Serializer. At its load edge the serializer takes the word (or the idle word).
-At every other edge it shifts left by one, so its bit 31 presents one bit per
-cycle, oldest first. With settings held constant:
+Serializer. The serializer is a 32-bit register, reset to 0, that takes the
+word (or the idle word) at its load edge and shifts left by one, filling with
+0, at every other edge. ``ser_c(n)`` is its bit 31 at n, so it presents one
+bit per cycle, oldest first. With settings held constant:
 
 ``ser_c(n) = mod_bit[c] sampled at edge n - 38 - 32 * coarse_c``
 
@@ -196,7 +213,65 @@ Fine delay. A 32-stage shift register ``D_c`` follows the serializer,
 ``D_c(n)[0] = ser_c(n-1)`` and ``D_c(n)[i] = D_c(n-1)[i-1]``. The tap register
 takes ``T_c(n) = D_c(n-1)[fine_c]``, with ``fine_c`` in cycle n-1. All 32 values
 of fine are reachable, so every delay from 0 to 2,047 bits can be set
-(``FINE_TAPS`` = 32).
+(``FINE_TAPS`` = 32). ``D_c`` resets to 0.
+
+The group builds neither the serializer nor ``D_c``. Both are read from a
+64-bit window ``W_c``, which is clocked only at channel j's load edge L
+(n mod 32 = (4j + 7) mod 32) through the channel's window gate. At L the
+window moves its low half into its high half and takes the word (or the idle
+word) in its low half, so ``W_c[63:32]`` holds the previous word and
+``W_c[31:0]`` the new one. Let L be the last load edge before n and d = n - L
+(1 to 32). The tap register then takes
+
+``T_c(n) = W_c[33 + fine_c - d]``
+
+with ``fine_c`` in cycle n-1. This selects one of bits 63 (fine 31, d = 1) to
+1 (fine 0, d = 32). The select reads d from the phase as
+(ph(n-1) - 4j - 6) mod 32, with 0 read as 32. After L the window holds the
+serializer's output from L - 32 to L + 31 (``ser_c(m) = W_c[31 - (m - L)]``),
+so the select gives ``D_c(n-1)[fine_c]`` for every fine value at every phase,
+and a new fine value acts at the next edge, as on the shift registers. Bit 0
+of a word is never selected while the word is new. After the next load it is
+bit 32, which the select takes at d = fine + 1, so the window keeps all 64 bits
+(R35). The window resets to 0, as the serializer and ``D_c`` do.
+
+``FINE_TAPS`` is the sizing parameter of the fine delay (16 to 32). With a
+smaller value ``D_c`` has ``FINE_TAPS`` stages and a fine value of
+``FINE_TAPS`` or more takes the last stage, ``D_c(n-1)[FINE_TAPS - 1]``, so
+delays of 32c + ``FINE_TAPS`` to 32c + 31 cannot be set (R2). The tap select
+clamps fine to ``FINE_TAPS`` - 1 in the same way.
+
+Registers of channel c (local channel j), all reset to 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - written at edges with n mod 32 =
+   * - input register ``I_c``
+     - 1
+     - CLK
+     - every edge
+   * - storage ``S_c[p]``, p = 1 to 31
+     - 31
+     - phase gate (4j - p) mod 32
+     - (4j - p + 1) mod 32
+   * - window ``W_c``
+     - 64
+     - window gate of channel c
+     - (4j + 7) mod 32
+   * - tap register ``T_c``
+     - 1
+     - CLK
+     - every edge
+
+A channel keeps 97 registers, as the shift-register form did (32 + 32 + 32 +
+1). The two forms give the same holding-register word at every write edge and
+the same ``T_c`` at every edge, cycle for cycle, for any ``mod_bit``, load word,
+validity and fine sequence. ``make prove-window`` proves this by induction for
+one channel against the shift-register form. That proof has not been run yet.
 
 Weighted popcount. Two half sums and the group output register:
 
@@ -405,11 +480,67 @@ most 1.5 ns at the slow corner. That leaves 0.5 - 0.05 x (1.5 + 1.5) =
 trees and the spread within them. The latest register of each tree is
 reported beside the mean, and the item 7 report judges every pair.
 
+Clock gates of a group. A group holds 65 clock gates, all on CLK, and the
+gates that make its CLK and CLK_D2 stand at its tap in the top. Every one is a
+``cwbf_clock_gate`` with ``scan_en`` on its test enable. The phase and window
+gates decode the phase register, and the configuration gates decode the
+configuration bus, which comes straight from the top's registers. The gate's
+latch holds the enable while CLK is high, so a glitch of the decode cannot
+reach the gated clock, and the gate's own setup check times the decode within
+one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - a group
+     - enable
+     - registers behind each
+   * - shadow gate, channel c
+     - 16
+     - ``cfg_valid``, ``cfg_write`` and ``cfg_addr`` = c
+     - 13, the channel's shadow register
+   * - apply gate
+     - 1
+     - ``cfg_apply``
+     - 208, the active copies
+   * - phase gate k, k = 0 to 31
+     - 32
+     - ``ph`` = k
+     - one storage position of each channel, (4j - k) mod 32, and none where
+       that is 0, so 14 when k mod 4 = 0 and 16 otherwise
+   * - window gate, channel c
+     - 16
+     - ``ph`` = (4j + 6) mod 32, the bank's load decode
+     - 64, the window ``W_c``
+
+Of the group's 2,102 CLK registers, counted from the RTL, 1,520 sit behind
+the phase and window gates and 416 behind the configuration gates. The other
+166 take every CLK edge: the phase register, the banks' port, holding, period
+and validity registers, ``I_c``, ``T_c``, ``cfg_rdata`` and the popcount.
+The 64 read registers take every CLK_D2 edge.
+
+CLK inside a group. A gate adds its own delay to the clock of every register
+behind it, and in release 1.1.1 the non-common latency had 46 ps of its
+1.5 ns left (1.454 ns, ``u_group0`` CLK, run 31). The phase and window gates
+therefore take the place of one level of the group's CLK tree. Each drives
+its registers through at most one buffer, and the ungated CLK registers are
+balanced to them without padding the whole tree. The top balances its trees
+to the group's latency, so its tree stage is built again on the group's new
+views. Each ``I_c`` feeds its 31 storage positions directly, and the holding
+register takes the storage and ``I_c`` through its 8-to-1 slot select. These
+paths run between ungated and gated CLK registers and are checked for hold at
+the fast corner, where they may take hold buffers within the 8% limit. No
+group or top tree has been built on release 1.2 yet (R36).
+
 CLK_D2 inside a group. Its root is padded until the CLK_D2 registers that
 take the SRAMs' read data reach their clock within 0.05 ns of the CLK
-registers that they feed, at both corners. The setup and hold skews of those
-pairs then lie on either side of zero. The SRAMs' own clock, on a short tree
-of its own, comes some 0.1 ns earlier, and the write side takes hold buffers.
+registers that they feed, at both corners, so that the setup and hold skews
+of those pairs lie on either side of zero. The CLK registers are the windows'
+low halves behind the window gates, so the padding is set against the gated
+clock. The crossing still launches at edge 4j + 6 and captures at 4j + 7.
+The SRAMs' own clock, on a short tree of its own, comes some 0.1 ns earlier,
+and the write side takes hold buffers.
 The group is balanced with both clock pins driven from a buf_16, as the top
 drives them. At the top, delay cells after each CLK_D2 gate bring the
 group's ``clk_d2`` pin to its ``clk`` pin's arrival if it is earlier.
@@ -574,6 +705,15 @@ placement with scan, port buffers and repair) in place of 14,000. The
 difference is in the estimate, which counted the flip-flops at 63.5 um2 each
 and about four logic cells per flip-flop, where the group's shift registers
 need almost none.
+
+Release 1.2 keeps the flip-flops (97 a channel) and adds the 48 phase and
+window gates, 65 clock gates in all. Each channel exchanges the 32-to-1 tap
+select and the serializer's load multiplexer for a 63-to-1 select and a 6-bit
+index add. We estimate this at about 75 cells added and 63 removed a channel,
+so that with the gates and their decodes a group grows by about 300 to 500
+cells, about 1% of utilization in the same outline (R37). Release 1.2 has not
+been synthesized yet. The figures above are those of the shift-register RTL,
+and the growth is not yet measured.
 
 The top's logic without the groups came to about 19,000 cells in a generic
 mapping, against its estimate of 17,000. The CIC2 (907 flip-flops), the

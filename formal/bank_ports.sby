@@ -25,6 +25,7 @@ prep -top bank_ports_miter
 cwbf_sync.sv
 cwbf_clock_gate.sv
 cwbf_clkgen.sv
+cwbf_phase_gates.sv
 cwbf_packer.sv
 cwbf_bank.sv
 cwbf_sram_512x32.sv
@@ -42,6 +43,7 @@ bank_ports_miter.sv
 rtl/cwbf_sync.sv
 rtl/cwbf_clock_gate.sv
 rtl/cwbf_clkgen.sv
+rtl/cwbf_phase_gates.sv
 rtl/cwbf_packer.sv
 rtl/cwbf_bank.sv
 rtl/cwbf_sram_512x32.sv

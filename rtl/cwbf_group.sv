@@ -27,6 +27,7 @@ module cwbf_group #(
   logic [15:0]       serial_load;
   logic [ 1:0][31:0] load_word;
   logic [15:0]       tap;
+  logic [31:0]       phase_clk;    // CLK at the edge after each phase, one in 32
 
   // Chains are stitched after placement.
   assign scan_out = '0;
@@ -57,13 +58,24 @@ module cwbf_group #(
       .weight   (weight)
   );
 
+  // PHASE GATES
+  cwbf_phase_gates u_phase_gates (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .phase    (phase),
+      .phase_clk(phase_clk)
+  );
+
   // PACKERS
   for (genvar c = 0; c < 16; c++) begin : g_packer
-    cwbf_packer u_packer (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .mod_bit(mod_bit[c]),
-        .word   (packed_word[c])
+    cwbf_packer #(
+        .SLOT(c % 8)
+    ) u_packer (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .phase_clk(phase_clk),
+        .mod_bit  (mod_bit[c]),
+        .word     (packed_word[c])
     );
   end
 
@@ -81,13 +93,16 @@ module cwbf_group #(
     );
   end
 
-  // SERIALIZERS AND FINE DELAY
+  // WINDOWS, TAP SELECTS AND TAP REGISTERS
   for (genvar c = 0; c < 16; c++) begin : g_serializer
     cwbf_serializer #(
-        .FINE_TAPS(FINE_TAPS)
+        .FINE_TAPS(FINE_TAPS),
+        .SLOT     (c % 8)
     ) u_serializer (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .phase    (phase),
         .load     (serial_load[c]),
         .load_word(load_word[c/8]),
         .fine     (fine[c]),

@@ -10,8 +10,8 @@ proc verdict {name ok text} {
 }
 
 # TARGETS
+set target_core {672.96 876.96}
 set target_utilization 56.0
-set target_aspect 1.3
 set target_orientation {0 MX 1 R0}
 set target_chains {0 clk 1 clk 2 clk 3 clk_d2}
 set metals {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -21,10 +21,9 @@ set sram RM_IHPSG13_1P_512x32_c2_bm_bist
 source $::env(CHECK_SETTINGS)
 
 # SETTINGS
-verdict settings/utilization [expr {abs($core_utilization - $target_utilization) <= 1.0}] \
-  "core_utilization $core_utilization, target $target_utilization"
-verdict settings/aspect [expr {abs($core_aspect - $target_aspect) <= 0.1}] \
-  "core_aspect $core_aspect, target about $target_aspect"
+verdict settings/outline [expr {$core_size eq $target_core}] "core_size $core_size, target $target_core"
+verdict settings/utilization [expr {$core_utilization_limit <= $target_utilization + 6.0}] \
+  "core_utilization_limit $core_utilization_limit, at most [expr {$target_utilization + 6.0}]"
 verdict settings/orientation [expr {$bank_orientation eq $target_orientation}] \
   "bank_orientation $bank_orientation, target $target_orientation"
 lassign $bank_halo halo_x halo_y
@@ -70,10 +69,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict layout/utilization [expr {$utilization >= $target_utilization - 2.0 && $utilization <= $target_utilization + 6.0}] \
-  [format "%.1f%% placed, from %.0f%% at the start with up to 6 points of repair" $utilization $target_utilization]
-set aspect [expr {double([$core dy]) / [$core dx]}]
-verdict layout/aspect [expr {abs($aspect - $target_aspect) <= 0.1}] [format "core %.1f x %.1f um, %.2f:1" \
-  [um [$core dx]] [um [$core dy]] $aspect]
+  [format "%.1f%% placed, the plan's %.0f%% with up to 6 points of growth and repair" $utilization $target_utilization]
+lassign $target_core target_width target_height
+verdict layout/outline [expr {abs([um [$core dx]] - $target_width) < 0.001 && abs([um [$core dy]] - $target_height) < 0.001}] \
+  [format "core %.2f x %.2f um, target %.2f x %.2f um" [um [$core dx]] [um [$core dy]] $target_width $target_height]
 
 # BANKS
 verdict layout/banks [expr {[lsort [dict keys $banks]] eq {0 1}}] "SRAMs found for banks [lsort [dict keys $banks]]"

@@ -1,10 +1,10 @@
 # THE TOP WITH THE KIT'S EXTRA DRC RULES
 # For `signoff run signoff/cwbf_top_extra_rules.toml --only drc` on the GDS
-# that ships, the antenna ECO's. The extra rules run on one core (7,185 s on
+# that ships. The extra rules run on one core (7,185 s on
 # the top of run 6), and above 10,000 cells the sign-off command leaves them
 # out at a release, as the top's other configurations do on every run; this
 # one runs them alone. It names the design and the macros as
-# signoff/cwbf_top_common.toml does and the layout as signoff/cwbf_top_eco.toml
+# signoff/cwbf_top_common.toml does and the layout as signoff/cwbf_top.toml
 # does, and nothing else, so it serves the drc check only. On run 18's top the
 # extra rules had not ended after the three hours that the default patience
 # gives them, so they get six.
@@ -27,5 +27,5 @@ extra_rules = true
 
 [files]
 synth = "build/cwbf_top/synth/1_2_yosys.v"
-odb = "build/eco/cwbf_top/6_final.odb"
-gds = "build/eco/cwbf_top/6_final.gds"
+odb = "build/cwbf_top/6_final.odb"
+gds = "build/cwbf_top/6_final.gds"

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root [file normalize $flow_dir/../..]
 source $flow_dir/settings.tcl
+source $flow_dir/../antenna_limits.tcl
 
 if {[info exists ::env(GROUP_BUILD)]} {
   set build $::env(GROUP_BUILD)

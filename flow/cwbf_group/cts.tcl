@@ -8,10 +8,152 @@ read_timing
 # on a short macro tree of their own, ahead of the CLK_D2 registers, which
 # only eases hold at their inputs and their read path.
 lassign $cts_cluster cluster_size cluster_diameter
+lassign $cts_gate_cluster gate_cluster_size gate_cluster_diameter
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# TREES BEHIND THE NEW CLOCK GATES
+# Below each phase and window gate the tree builder puts a root buffer and
+# leaves of four sinks or fewer, so the root buffer drives up to 16 leaves.
+# The leaves are built again with up to eight sinks each, split in halves
+# along the longer side until each part fits, and placed at their sinks'
+# centre, so that the root buffer drives half as many.
+proc sink_halves {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] [sink_halves [lrange $sorted $half end] $limit]
+}
+
+proc gate_kind {name} {
+  foreach {pattern kind} {u_phase_gates.* phase *.u_window_gate.* window *.u_shadow_gate.* shadow} {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  return ""
+}
+
+proc rebuild_leaves {gate} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "[$gate getName] drives [llength $loads] pins, not one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_net [[$root findITerm X] getNet]
+  set sinks {}
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        lappend nets $out
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        lappend ::dead_nets $out
+      } else {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+        dict set ::gated_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $::gated_leaf_buffer]
+  set count 0
+  set limit [dict get $::gated_leaf_sinks [gate_kind [$gate getName]]]
+  foreach part [sink_halves $sinks $limit] {
+    set name "[$root getName]_leaf$count"
+    set leaf [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach sink $part {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    $leaf setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $leaf setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+set block [ord::get_db_block]
+set ::dead_nets {}
+set ::gated_pins {}
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {[dict exists $::gated_leaf_sinks [gate_kind [$inst getName]]] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    incr leaf_count [rebuild_leaves $inst]
+  }
+}
+# The tree builder balanced the trees against each other with delay buffers,
+# for the trees that it had built below the new gates. Those ahead of the new
+# gates and of the ungated registers are taken out, and the ungated registers
+# are padded again below. Those ahead of the settings' gates stay: without
+# them the shadow registers came 0.19 ns before the active ones, and hold
+# repair took 30% more cells.
+proc reaches_settings {inst} {
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master] && [string match u_cfg.* [$load getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set delay_count 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]] || [reaches_settings $inst]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  lappend ::dead_nets $output
+  incr delay_count
+}
+puts "delay buffers of the tree builder taken out: $delay_count"
+foreach net [lsort -unique $::dead_nets] {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "leaves behind the phase and window gates: $leaf_count"
 
 # ROOT BUFFERS AT THE CLK PORT
 # The tree builder leaves each root buffer at the middle of its sinks, so the
@@ -44,6 +186,146 @@ report_clock_arrivals
 # the constraints are read again once it is done.
 set_driving_cell -lib_cell $clock_pin_driver -pin X [get_ports {clk clk_d2}]
 
+# CLOCK ROOT PADDING
+# Cells go in one at a time at a clock tree's root net.
+# A root is port:NAME or the pin INSTANCE/PIN that drives the tree, and the
+# pads are named after the tree
+proc root_net {root} {
+  set block [ord::get_db_block]
+  lassign [split $root :] kind name
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    lassign [split $name /] inst pin
+    set net [[[$block findInst $inst] findITerm $pin] getNet]
+  }
+  return [$net getName]
+}
+
+proc add_pad {tree root cell} {
+  set before [lmap inst [get_cells ${tree}_pad*] {get_full_name $inst}]
+  insert_buffer -net [root_net $root] -buffer_cell $cell -buffer_name ${tree}_pad -net_name ${tree}_pad
+  set added [lmap inst [get_cells ${tree}_pad*] {
+    expr {[get_full_name $inst] in $before ? [continue] : [get_full_name $inst]}
+  }]
+  if {[llength $added] != 1} {
+    error "padding $tree added $added, not one cell"
+  }
+  lappend ::pads($tree) [lindex $added 0]
+}
+
+# remove_buffers with no match strips every buffer, the trees too
+proc remove_pad {tree} {
+  set name [lindex $::pads($tree) end]
+  set ::pads($tree) [lrange $::pads($tree) 0 end-1]
+  if {[llength [get_cells $name]] != 1} {
+    error "no padding cell $name on $tree"
+  }
+  remove_buffers [get_cells $name]
+}
+
+proc try_pads {tree root cells margin_proc} {
+  foreach cell $cells {
+    add_pad $tree $root $cell
+  }
+  set margin [$margin_proc]
+  foreach cell $cells {
+    remove_pad $tree
+  }
+  return $margin
+}
+
+# Pads the tree until no cell, alone or followed by one more, adds 5 ps of room
+proc pad_tree {tree root cells limit margin_proc} {
+  set margin [$margin_proc]
+  for {set step 0} {$step < $limit} {incr step} {
+    set best_margin [expr {$margin + 0.005}]
+    set best_cell ""
+    foreach first $cells {
+      foreach second [concat {{}} $cells] {
+        set trial [try_pads $tree $root [concat $first $second] $margin_proc]
+        if {$trial > $best_margin} {
+          set best_margin $trial
+          set best_cell $first
+        }
+      }
+    }
+    if {$best_cell eq ""} break
+    add_pad $tree $root $best_cell
+    set margin [$margin_proc]
+    puts [format "%s pad %s: %.3f ns of room" $tree $best_cell $margin]
+  }
+}
+
+# UNGATED REGISTERS
+# The tree builder puts the CLK registers behind no gate on a tree of their
+# own (clk_regs), which arrives some 0.4 ns before the registers behind the
+# phase and window gates once the delay buffers are out. That tree is padded
+# at its root until the two means meet at both corners.
+proc ungated_pins {} {
+  set pins {}
+  set nets [list [[ord::get_db_block] findNet [root_net $::ungated_root]]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        dict set pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+      }
+    }
+  }
+  return $pins
+}
+
+proc ungated_offset {corner} {
+  set ungated [ungated_pins]
+  set early {}
+  set late {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] CLK] {
+    set time [sta::time_sta_ui [dict get $corners $corner]]
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[dict exists $ungated $name]} {
+      lappend early $time
+    } elseif {[dict exists $::gated_pins $name]} {
+      lappend late $time
+    }
+  }
+  if {[llength $early] == 0 || [llength $late] == 0} {
+    error "no ungated or no gated CLK registers found"
+  }
+  expr {[tcl::mathop::+ {*}$early] / [llength $early] - [tcl::mathop::+ {*}$late] / [llength $late]}
+}
+
+proc ungated_margin {} {
+  estimate_parasitics -placement
+  set margin 1.0
+  foreach corner {slow fast} {
+    set margin [expr {min($margin, -abs([ungated_offset $corner]))}]
+  }
+  return $margin
+}
+
+set ungated_net [$block findNet clk_regs]
+if {$ungated_net eq "NULL"} {
+  error "the tree builder left no clk_regs net"
+}
+set ungated_root ""
+foreach iterm [$ungated_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set ungated_root "pin:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+foreach corner {slow fast} {
+  puts [format "ungated CLK registers after the gated ones, %s: %.3f ns" $corner [ungated_offset $corner]]
+}
+pad_tree clk_regs $ungated_root $ungated_pad_cells $ungated_pad_limit ungated_margin
+foreach corner {slow fast} {
+  puts [format "ungated CLK registers after the gated ones, padded, %s: %.3f ns" $corner [ungated_offset $corner]]
+}
+
 # CLK_D2 ROOT PADDING
 # CLK_D2 reaches 64 registers and the two SRAMs, against some 2,100 registers
 # on CLK, so its tree arrives early. It is padded until the read-side
@@ -74,58 +356,18 @@ proc pad_margin {} {
   return $margin
 }
 
-proc add_pad {cell} {
-  set root [[[ord::get_db_block] findBTerm clk_d2] getNet]
-  insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name clk_d2_pad -net_name clk_d2_pad
-}
-
-# remove_buffers with no match strips every buffer, the trees too
-proc remove_pad {} {
-  set root [[[ord::get_db_block] findBTerm clk_d2] getNet]
-  set loads [lmap iterm [$root getITerms] {[$iterm getInst] getName}]
-  if {[llength $loads] != 1 || ![string match clk_d2_pad* [lindex $loads 0]]} {
-    error "the clk_d2 port drives $loads, not one padding cell"
-  }
-  remove_buffers [get_cells [lindex $loads 0]]
-}
-
-proc try_pads {cells} {
-  foreach cell $cells {
-    add_pad $cell
-  }
-  set margin [pad_margin]
-  foreach cell $cells {
-    remove_pad
-  }
-  return $margin
-}
 
 # A strong driver goes in first and stays next to the root buffers' wire, so
 # the padding cells ahead of it drive short wires only.
-add_pad $clk_d2_root_driver
-set margin [pad_margin]
-for {set step 0} {$step < $clk_d2_pad_limit} {incr step} {
-  set best_margin [expr {$margin + 0.005}]
-  set best_cell ""
-  foreach first $clk_d2_pad_cells {
-    foreach second [concat {{}} $clk_d2_pad_cells] {
-      set trial [try_pads [concat $first $second]]
-      if {$trial > $best_margin} {
-        set best_margin $trial
-        set best_cell $first
-      }
-    }
-  }
-  if {$best_cell eq ""} break
-  add_pad $best_cell
-  set margin [pad_margin]
-  puts [format "CLK_D2 pad %s: %.3f ns of room in the window" $best_cell $margin]
-}
+add_pad clk_d2 port:clk_d2 $clk_d2_root_driver
+pad_tree clk_d2 port:clk_d2 $clk_d2_pad_cells $clk_d2_pad_limit pad_margin
 detailed_placement
 estimate_parasitics -placement
 foreach corner {slow fast} {
   lassign [window $corner] least most
   set offset [crossing_offset $corner]
+  puts [format "CLK_D2 after CLK at the read-side crossing, %s, estimated: %.3f ns, window %.3f to %.3f ns" \
+    $corner $offset $least $most]
   if {$offset < $least || $offset > $most} {
     error [format "CLK_D2 arrives %.3f ns after CLK at the read-side crossing at the %s corner, outside %.3f to %.3f ns" \
       $offset $corner $least $most]

@@ -34,10 +34,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-lassign $site_pitch site_width row_height
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $core_utilization_limit} {
+  error [format "the cells fill %.1f%% of the core, over %.1f%%" $utilization $core_utilization_limit]
+}
 lassign $core_margin margin_x margin_y
 set core_llx $margin_x
 set core_lly $margin_y

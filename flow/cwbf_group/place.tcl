@@ -10,6 +10,36 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # GLOBAL PLACEMENT
 global_placement -density $place_density -routability_driven -timing_driven
 
+# SRAM READ DATA
+# Each read data pin drives the read register and its wire toward the
+# windows. Release 1.2's first layout left three of them over the SRAM's
+# 64 fF limit after extraction (80 fF at the slow corner), so each gets a
+# buffer at the pin. insert_buffer stops with a crash on a macro's output.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $sram_output_buffer]
+foreach inst [dict values [bank_macros]] {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match A_DOUT* $pin] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set name "[$inst getName]_[string map {[ _ ] {}} $pin]_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $out
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [$iterm getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -44,6 +44,7 @@ detailed_route {*}$route_args -output_drc $build/reports/6_2_route_drc.rpt
 # ANTENNAS
 # Diodes need free sites beside the gates, so the fill is taken out for the
 # repair and put back before the touched nets are routed again.
+lower_antenna_limits $antenna_margin
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $build/reports/6_2_antenna_$round.rpt]
   puts "antenna round $round: $violations nets"
@@ -56,6 +57,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route {*}$route_args -output_drc $build/reports/6_2_route_drc.rpt
 }
 check_antennas -report_file $build/reports/6_2_antenna.rpt
+restore_antenna_limits
 global_connect
 
 # REPORTS

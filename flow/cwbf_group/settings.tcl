@@ -1,6 +1,6 @@
 # FLOORPLAN
-set core_utilization 56.0             ;# percent of the core, macros and scan flops included
-set core_aspect 1.3                   ;# core height over width
+set core_size {672.96 876.96}         ;# the outline of release 1.1, kept for the top's floorplan
+set core_utilization_limit 60.0       ;# percent of the core, macros and scan flops included
 set core_margin {4.80 3.78}           ;# die edge to core, x and y
 set site_pitch {0.48 3.78}
 set bank_halo {12.0 20.0}             ;# x, then y (the pin channel toward the central band)
@@ -27,6 +27,7 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk_d2}   ;# chain and the clock port of it
 
 # PLACEMENT
 set place_density 0.60
+set sram_output_buffer sg13g2_buf_4
 set setup_margin 0.05
 
 # CLOCK TREES
@@ -37,10 +38,28 @@ set cts_root_buffer sg13g2_buf_16
 # At 100 um the leaf clusters fill up (216 for CLK's registers against 269 at
 # 50 um), which took 0.05 ns off CLK's latency and 5,700 um2 off cell area.
 set cts_cluster {8 100}               ;# sinks and diameter in um of a leaf cluster
-set cts_buffer_distance 100
+# Root buffers 200 um apart took 0.06 ns off the clock gates' arrival and
+# 0.08 ns off the ungated registers' against 100 um, on the placed group of
+# release 1.2. A gate's own tree keeps its root buffer: the gate driving its
+# leaf buffers directly came out 1.3 ns later.
+set cts_buffer_distance 200
+# Clock gates count as macros to the tree builder. Eight a cluster within
+# 200 um took 0.06 ns off the gated registers' latency against the default of
+# four within the whole group.
+set cts_gate_cluster {8 200}
+set gated_leaf_buffer sg13g2_buf_8
+# A phase gate's registers lie one in each channel, over some 230 x 200 um,
+# and a window gate's over some 200 x 150 um
+set gated_leaf_sinks {phase 4 window 8}  ;# sinks a leaf, by gate
+set ungated_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
+set ungated_pad_limit 6
 set clk_d2_offset {-0.05 0.05}        ;# CLK_D2 after CLK at the read-side crossing: least, most (ns)
 set clock_pin_driver sg13g2_buf_16    ;# the top's buffer at each group clock pin
-set clk_d2_estimate_bias {slow 0.055 fast 0.048}   ;# offset on placement estimates less the extracted one (run 23)
+# Offset on placement estimates less the extracted one. Release 1.1's group
+# read 0.055 and 0.048 (run 23). With the read-side crossing's captures in
+# the windows, behind their gates, the extracted offset came 0.026 ns later
+# than the estimate at the slow corner and about 0.01 ns earlier at the fast.
+set clk_d2_estimate_bias {slow -0.03 fast 0.01}
 set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6
 set clk_d2_root_driver sg13g2_buf_8
@@ -48,10 +67,13 @@ set clk_d2_root_driver sg13g2_buf_8
 # capture at the fast corner than the estimates do. A margin of 0.05 ns left
 # nothing at the SRAM address inputs, and 0.10 ns left 0.048 ns at an SRAM
 # data input once CLK_D2 came earlier (run 23).
-set hold_margin 0.13
+# Release 1.1's group, flat inside the top, kept +0.034 ns of hold at an SRAM
+# data input with this margin at 0.13 ns (run 31), so it is 0.15 ns.
+set hold_margin 0.15
 
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 3                  ;# repair and detailed route again, at most
+set antenna_margin 1.0                ;# percent off the cumulative limits for the check and repair

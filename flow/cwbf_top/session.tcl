@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. antenna_limits.tcl]
 
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(GROUP_VIEWS)
@@ -42,6 +43,7 @@ proc repair_hold {margin} {
 # Antenna diodes added after the first pass take one more pass of the router.
 proc route_and_fill {drc_report antenna_report} {
   detailed_route -output_drc $drc_report -verbose 1
+  lower_antenna_limits $::antenna_margin
   set violations [check_antennas -report_file $antenna_report]
   if {$violations > 0} {
     repair_antennas $::antenna_cell -iterations 3 -ratio_margin 10
@@ -49,6 +51,7 @@ proc route_and_fill {drc_report antenna_report} {
     detailed_route -output_drc $drc_report -verbose 1
     check_antennas -report_file $antenna_report
   }
+  restore_antenna_limits
   filler_placement $::fill_cells
   global_connect
   check_placement

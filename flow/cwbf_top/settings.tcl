@@ -41,4 +41,5 @@ set signal_layers {Metal2 Metal5}
 # two ends meet (run 25, global route on the tree database).
 set layer_adjustment {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+set antenna_margin 1.0                         ;# percent off the cumulative limits for the check and repair
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}  ;# no decap, to keep M1.b clean

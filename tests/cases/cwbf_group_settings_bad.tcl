@@ -1,6 +1,6 @@
 # FLOORPLAN
-set core_utilization 56.0             ;# percent of the core, macros and scan flops included
-set core_aspect 1.3                   ;# core height over width
+set core_size {680.16 884.52}         ;# grown with the cells
+set core_utilization_limit 70.0       ;# percent of the core, macros and scan flops included
 set core_margin {4.80 3.78}           ;# die edge to core, x and y
 set site_pitch {0.48 3.78}
 set bank_halo {40.0 40.0}             ;# wider than the rows that the floorplan cut
