@@ -434,8 +434,9 @@ has not passed yet.
      - ``make prove-window``: one channel's input register, storage and window
        against release 1.1.1's packer, serializer and fine delay by
        induction, with a fault case on a 63-bit window that must fail;
-       ``group:delays`` and ``group:delays_mixed``. *open*: none of these has
-       a recorded run on release 1.2 yet
+       ``group:delays`` and ``group:delays_mixed``. The proof passes at
+       slots 0 and 7 and with 20 fine taps, its fault case fails at
+       ``tap_equal``, and the group bench passes in run 32's sign-off
    * - R36
      - 1,520 of a group's CLK registers (counted from the RTL) move behind a
        gate of about 0.2 ns at the slow corner, while the non-common latency
@@ -449,9 +450,13 @@ has not passed yet.
        tree stage is built again on the group's new views
      - ``make check-noncommon``; the item 7 report, ``make check-item7``,
        for all four group instances and the top at both corners; the CLK_D2
-       offset at the read-side crossing in the group's final stage. *open*:
-       no group or top has been built on release 1.2, so none of these
-       figures is in yet
+       offset at the read-side crossing in the group's final stage. Run 32's
+       group gives -0.040 ns slow and -0.016 ns fast at the crossing, and a
+       CLK clock tree path of 1.118 to 1.170 ns in its view (release 1.1.1:
+       1.134 to 1.186). Each gate drives its leaves through one root buffer,
+       not directly as the fix asked: driving the leaves itself, the kit's
+       size 1 gate put them 1.3 ns later. The top's figures are those of run
+       33 (record of release 1.2's layout)
    * - R37
      - The size estimate counted only the added tap selects and index adds,
        about 1,300 cells or 2% of utilization. At 18.1 um2 a ``mux2_1`` they
@@ -462,8 +467,9 @@ has not passed yet.
        utilization in the same outline (specification, section Size)
      - the cell count of release 1.2's first synthesis; the group floorplan
        check on the placed group (``make group-check``, utilization) and
-       ``make check-areas``. *open*: release 1.2 is not synthesized yet, so
-       there is no figure
+       ``make check-areas``. The first synthesis gave 6,699 cells against
+       5,771 (928 more, over the estimate), and the placed group fills 59.3%
+       of release 1.1's core (run 32)
    * - R38
      - Decoding each packer gate's enable from the edge that it clocks,
        (4j - p + 1) mod 32, writes every storage position one edge late,
@@ -477,5 +483,5 @@ has not passed yet.
        the edge that it clocks
      - ``make prove-window``, with a fault case on gates one edge late that
        must fail; every group testbench run (``group:delays`` to
-       ``group:workload``). *open*: none of these has a recorded run on
-       release 1.2 yet
+       ``group:workload``). The fault case fails at ``word_equal``, and every
+       group bench run passes in run 32's sign-off

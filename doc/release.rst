@@ -6,7 +6,7 @@ Release 1.1.1 is the hand-off that the chip team takes, in place of release
 routed top: a metal jumper on the one net that the stricter antenna deck
 found over its cumulative ratio. The RTL and the flow's stage scripts are
 release 1.1's, make rebuilds release 1.1's final top database, and
-``eco/antenna.tcl`` changes only wires on it. Its release commit is
+``eco/antenna.tcl`` (in commit 52948d1) changes only wires on it. Its release commit is
 52948d1, and its release run is run 31: one ``make signoff`` from a
 clean checkout of 52948d1 with an empty build folder, the ECO
 included. The record is ``runs/018-release-1.1.1.rst``.
@@ -14,6 +14,21 @@ included. The record is ``runs/018-release-1.1.1.rst``.
 Release 1.1, commit 8e9934d (run 29), stays buildable with ``git checkout
 8e9934d`` and ``make signoff``, and so does release 1.0.1 (commit 2663bca,
 run 22); their sections follow.
+
+Release 1.2, not cut
+--------------------
+
+Release 1.2 is on main and has no release run yet, so release 1.1.1 stays
+the hand-off. It puts each group's packer storage, serializer and fine
+delay on gated clocks: 32 phase gates a group write the packers' storage by
+index, and one gate a channel loads a 64-bit window once in 32 edges, from
+which the tap select takes the specification's tap. The function at both
+levels' ports is unchanged cycle for cycle. On run 32's development build
+the group takes 17.1 mW on the sign-off command's workload runs, against
+36.3 mW in release 1.1.1. Both flows lower the cumulative antenna limits by
+1% for their post-route check and repair, so release 1.2's top needs no
+ECO, and the antenna ECO's script and configuration are gone from main.
+The record is ``runs/019-gated-channels.rst``.
 
 Release 1.1.1
 -------------

@@ -527,3 +527,38 @@ strip's rows, from the flow's placement report.
      - clean
      - 575,774 um2 cells, 87.1%; 19 nets rerouted by the ECO
      - `release 1.1.1 <018-release-1.1.1.rst>`_
+   * - 32
+     - group
+     - release 1.2's RTL (gated packers and windows) from synthesis on a
+       development build, 5 threads; sign-off without ``--record``: all
+       checks pass but ``rebuilt`` and ``record``
+     - +0.136
+     - 0
+     - +0.133 (fast)
+     - 0
+     - clean
+     - 213,225 um2 cells, 63.1%; 17.08 mW on the workload
+     - `release 1.2 layout <019-gated-channels.rst>`_
+   * - 33
+     - top
+     - from synthesis on run 32's group views, 10 threads; views, item 7,
+       sign-off without ``--record`` (FAIL: slack, electrical, rebuilt,
+       levels, record) and own checks
+     - -0.185
+     - -0.378
+     - +0.055 (fast)
+     - 0
+     - clean
+     - 576,308 um2 cells, 87.1%; 86.9 mW on the workload
+     - `release 1.2 layout <019-gated-channels.rst>`_
+   * - 34
+     - group
+     - run 32's flow with the output ports held during hold repair to the
+       group's margin; flow reports only
+     - +0.074 (flow)
+     - 0
+     - +0.130 (fast, flow)
+     - 0
+     - clean
+     - 213,000 um2 cells, 63.1%
+     - `release 1.2 layout <019-gated-channels.rst>`_

@@ -269,6 +269,39 @@ proc report_clock_arrivals {} {
   }
 }
 
+# HOLD REPAIR
+# The margin is for the group's own paths, whose hold the top's clock
+# arrival can eat into. At the output ports it would delay the top's paths:
+# with 0.15 ns, a delay cell on each beam_sum output took the top's four-way
+# add to -0.185 ns (run 33). The output ports' nets are held while the
+# margin is repaired, then repaired alone to the ports' own margin.
+proc repair_hold_margins {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend held [$input getNet]
+        }
+      }
+    }
+  }
+  set held [lsort -unique $held]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin $::port_hold_margin
+  puts "hold repair: [llength $held] output nets held for the margin of $::hold_margin ns, then $::port_hold_margin ns"
+}
+
 # HOLD BUFFERS
 # repair_timing names the cells that it adds for hold hold<N>.
 proc report_hold_buffers {} {

@@ -388,7 +388,7 @@ report_clock_slack slow
 report_clock_slack slow min
 report_clock_slack fast min
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_margins
 detailed_placement
 check_placement
 global_connect

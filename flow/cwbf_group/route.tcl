@@ -20,7 +20,7 @@ foreach corner {slow fast} {
 # repair adds or moves are legalized and their nets routed again.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion_repair.rpt

@@ -70,6 +70,7 @@ set clk_d2_root_driver sg13g2_buf_8
 # Release 1.1's group, flat inside the top, kept +0.034 ns of hold at an SRAM
 # data input with this margin at 0.13 ns (run 31), so it is 0.15 ns.
 set hold_margin 0.15
+set port_hold_margin 0.05              ;# at the output ports, after the rest
 
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -48,9 +48,37 @@ proc eco_global_route {} {
 # only those and their neighbours, and only their nets lose their wires.
 # Nets that keep their wires are left as they are by the router. The reports
 # are named after the round.
+# A pad swapped for a wider cell can overlap its neighbour, and the tree's
+# cells are FIRM, so the legalizer would leave it there (run 33's first ECO
+# round: clk_pad19455, swapped to a buf_16, over clk_pad09452). Such a pad
+# may move for legalization, and its nets are routed again.
+proc release_overlapping_pads {} {
+  set released {}
+  foreach pad [$::block getInsts] {
+    if {![string match clk_pad* [$pad getName]] || [$pad getPlacementStatus] ne "FIRM"} continue
+    set box [$pad getBBox]
+    foreach other [$::block getInsts] {
+      if {$other eq $pad || [[$other getMaster] isFiller]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        $pad setPlacementStatus PLACED
+        lappend released $pad
+        puts "pad [$pad getName] overlaps [$other getName] and may move"
+        break
+      }
+    }
+  }
+  return $released
+}
+
 proc eco_route_changes {before name} {
+  set released [release_overlapping_pads]
   detailed_placement
-  check_placement
+  foreach pad $released {
+    $pad setPlacementStatus FIRM
+  }
+  check_placement -verbose
   set after [net_signatures]
   set changed 0
   dict for {net_name pins} $after {

@@ -12,57 +12,46 @@ cycles on a valid/ready stream. Control is an AHB-Lite slave on its own clock.
 ![Routed top of run 28, release 1.1's layout, which release 1.1.1 changes in 19 nets' wires: four groups along the south edge, the top strip along the north](runs/top_final_run28.png)
 
 Release 1.1.1 is the current hand-off ([record](runs/018-release-1.1.1.rst),
-[release note](doc/release.rst)). It is release 1.1's layout with one net
-changed by an ECO on the routed top: the stricter antenna deck found
-`net7198` over its cumulative ratio (200.39 against 200), and
-`eco/antenna.tcl` moves that gate's riser from Metal2 to Metal4, so that
-the net's 196 um Metal3 run reaches the gate only once the driver is joined
-too. The RTL and the flow's stage scripts are release 1.1's, and make rebuilds
-release 1.1's final top database before the ECO runs on it.
-
-![net7198 before and after the antenna ECO: the riser at the gate (right) moves from Metal2 to Metal4](runs/eco_jumper_net7198.png)
-
-Release 1.1.1's release commit is 52948d1 and its release run is run 31:
-one `make signoff` from a clean checkout of 52948d1 with an empty build
-folder, the ECO included. It took 2 h 55 min and exited with status 0. The group, release
-1.1's top database and the ECO's layout end it in SIGNOFF PASS (group 30
-checks, top 30, ECO 33), and `signoff run --release` on its build passes in
-each (31, 31 and 34 checks). The ECO's sign-off found the committed
-hand-off views equal to the ones it rebuilt (19 of 19), no cell added,
-removed, resized or moved, and every layer from Via4 up unchanged. The
-stricter antenna deck finds no marker on the ECO's GDS, and the project's
-own checks, the scan shift simulations, the four-state check, the unit
-benches and the bank port proof pass. Run 31 rebuilt release 1.1's
-databases file for file before the ECO, and its ECO layout equals run 30's
-by `strmcmp`. The kit's extra DRC rules, in their own configuration, find
-no marker in 862 rules on that GDS (1 h 4 min). To rebuild release 1.1.1:
+[release note](doc/release.rst)). Its release commit is 52948d1 and its
+release run is run 31: one `make signoff` from a clean checkout with an
+empty build folder (2 h 55 min, exit status 0, SIGNOFF PASS for the group,
+release 1.1's top and the antenna ECO's layout, with and without
+`--release`). To rebuild it:
 
     git checkout 52948d1
     make signoff
 
-Release 1.1 ([record](runs/017-release-1.1.rst)) stays buildable. It
-changed the clock structure so that the block meets its clock limits with
-room: every divided clock's gate sits at the trunk tap of the CLK gate of
-the registers that it meets, with four CLK_D4 gates at the top, CLK_D2
-centred on CLK inside each group, and group views whose clock tree paths
-are tables over the clock-pin slew. Its release commit is 8e9934d and its
-release run is run 29 (2 h 33 min, both levels SIGNOFF PASS, with and
-without `--release`; its `make signoff` ended with status 2, on the
-stricter antenna deck alone). To rebuild release 1.1:
+Releases 1.1 ([record](runs/017-release-1.1.rst), commit 8e9934d, run 29)
+and 1.0.1 ([record](runs/014-release.rst), commit 2663bca, run 22) rebuild
+with `git checkout 8e9934d` or `git checkout 2663bca` and `make signoff`.
+Inside a checkout that holds the locked testbench, their `signoff run
+--only lock` fails on the file comparison alone, because their clock
+generator bench predates the locked one.
 
-    git checkout 8e9934d
-    make signoff
+Release 1.2 is under way on main and has not been cut. It puts each
+group's packer storage, serializer and fine delay on gated clocks, so that
+they load once in 32 CLK edges instead of shifting at every edge (the
+[record](runs/019-gated-channels.rst)). The function at the group's and
+the top's ports is unchanged cycle for cycle: the locked benches pass, and
+`make prove-window` proves one channel's new packer and window equal to
+release 1.1.1's packer, serializer and fine delay by induction. Runs 32
+(group) and 33 (top) laid both levels out again on a development build;
+the figures below name them. The release run, one `make signoff` of the
+release commit from a clean checkout, has not been made.
 
-Release 1.0.1 ([record](runs/014-release.rst)) stays buildable. Its release
-commit is 2663bca and its release run is run 22 (3 h 33 min, both levels
-SIGNOFF PASS, with and without `--release`; the kit's extra DRC rules find
-no marker in 862 rules on its top GDS). To rebuild release 1.0.1:
-
-    git checkout 2663bca
-    make signoff
+Release 1.2 needs no ECO. The top flow's antenna check and repair now
+lower the cumulative limits by 1% (`flow/antenna_limits.tcl`), which is
+what release 1.1.1's ECO found necessary, so `make signoff` signs off the
+top's own final database in `signoff/cwbf_top.toml`. The ECO's script
+(`eco/antenna.tcl`), its make file and its sign-off configuration
+(`signoff/cwbf_top_eco.toml`) belong to release 1.1's database and were
+removed from main; they stay in commit 52948d1.
 
 Still open:
 
+- The release run of 1.2 (above), and with it `--release` at both levels,
+  the kit's extra DRC rules on release 1.2's top GDS and the committed
+  hand-off views' equality with the release run's.
 - The block carries no metal or Activ fill. The kit's density deck, run on
   run 21's hand-off GDS of the top, finds every layer with a minimum under it
   but GatPoly (Metal2 12.6% against 35%, for one), so the chip's fill step
@@ -75,22 +64,49 @@ Still open:
   ([record](runs/015-mutant93-proof.rst)), and mutant 31
   (`rtl/cwbf_clkgen.sv:186`, `rst_stage3_group1` without its asynchronous
   reset) is caught by the clock generator's unit bench (`make
-  bench-clkgen`), which the ECO's sign-off runs on it as a fault case.
-- Flat timing's hold slack inside the groups at the top's clock arrival is
-  +0.034 ns (fast, an SRAM data pin of `u_group3`), under the +0.05 ns
-  asked of each level's own sign-off figure.
-- The top flow's own antenna repair acts only on nets over the limit
-  itself, since `-ratio_margin` does not act on routed wires; the next full
-  layout should lower the limits by 1% there, as the ECO does (see the
-  record).
+  bench-clkgen`), which the top's sign-off runs on it as a fault case.
+- Not done: dynamic IR drop, ATPG, a chip-level router.
 
 The RTL is frozen. After freeze an RTL change needs a reason from a report,
 a review or a failing test: the bridge payload and the output FIFO's reset
 (design review R13 and R15), the sample counter, which counts on a CLK_D4
-gate (R16, R21), and for release 1.1 the clock generator's gates and reset
-stages, whose reason is the item 7 report (R33 and the record above).
+gate (R16, R21), for release 1.1 the clock generator's gates and reset
+stages, whose reason is the item 7 report (R33), and for release 1.2 the
+groups' packers, serializers and fine delays, whose reason is release
+1.1.1's power report: of the block's 163.9 mW on the sign-off command's
+workload runs the four groups took 145.2, and in each group 1,552
+registers of the channels took every CLK edge (R35 to R38).
 
-## Targets and results
+## Release 1.2 on the development build
+
+Runs 32 to 34 laid out release 1.2's RTL on a development build of the
+working tree at the release thread counts: run 32 the group from synthesis
+with its sign-off, run 33 the top from synthesis on run 32's views with
+its sign-off and the project's own checks, and run 34 the group again with
+the hold repair changed after run 33 (its flow reports only). The record
+(`runs/019-gated-channels.rst`) gives the causes. Targets are those of
+release 1.2; a figure that misses is marked.
+
+| figure | target | release 1.1.1 (run 31) | release 1.2 development |
+|---|---|---|---|
+| group power on the workload | at most 22.0 mW | 36.3 mW | 17.08 mW (run 32) |
+| block power on the workload | at most 110 mW | 163.9 mW | 86.9 mW (run 33) |
+| group power by unit (`make power-by-unit`) | reported | not reported | packers 2.58, windows and taps 2.04, banks 1.61, SRAM 5.80, popcount 0.38, settings 1.31, gates and phase 0.28, clock tree 3.09 mW (run 32) |
+| sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (run 32); no release run |
+| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | **FAIL**: `slack`, `electrical`, and `rebuilt`, `levels`, `record` (run 33) |
+| setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.136 / +0.133 (run 32) |
+| setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | **-0.185** / +0.055 (run 33): delay cells on the groups' `beam_sum` outputs, taken out in run 34's group (clock to `beam_sum` 2.14 ns in run 32's view, 1.59 in run 34's) |
+| flat hold inside the groups at the top's clock arrival | at least +0.05 ns | +0.034 | +0.114 (`u_group2` SRAM `A_DIN[2]`, fast, run 33) |
+| item 7, every row | at most 0.45 ns | 0.318 / 0.169 | top 0.320 / 0.176; **groups' CLK to CLK_D2 setup 0.501 to 0.539 ns slow** (run 33) |
+| non-common latency | at most 1.5 ns | 1.454 | groups 1.391 to 1.417; **`rst_stage3_core` 1.528** (run 33) |
+| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.040 / -0.016 (runs 32 and 34) |
+| hold buffers, static IR drop | under 8%, 1.5% a level | met | group 3.46% and 0.087%, top 0.12% and 0.43% (runs 32, 33) |
+| slew and capacitance, top | the kit's limits | met | **9 pins over the slew limit (3.95 ns at `_76946_/B1`), one over 300 fF in shift mode** (run 33) |
+| group views read back | 0.03 ns | 0.028 | 0.025 slow (run 33) |
+| coverage and mutants | the locked bars | met | group 100% / 100%, mutants pass; top 99.8% / 99.3%, mutants pass (run 33) |
+| cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,699 (928 more) |
+
+## Targets and results of release 1.1.1
 
 Figures come from run 31, the release run of 1.1.1, unless another source
 is named: the sign-off command's whole runs at the group and in the ECO's
@@ -144,18 +160,18 @@ groups' trees through their views.
 typical and fast corners, netlists with and without supply pins, SPEF per
 corner and a stand-alone SDC per mode and corner into `build/views/`, each
 level with a `views.txt` that says what each view rests on, and reads the
-top back as a macro against the flat timing (run 31: 462 port checks a corner,
-largest difference 0.027 ns slow, 0.017 typical, 0.011 fast). Each
-hand-off SDC is read back alone against the level's own SDC, port by port,
-within 0.001 ns (run 31: 0.0001 ns at most). `make item7` writes the item 7 report (`build/views/item7.txt`). The
-small views of release 1.1.1 are committed in `views/`, written by run 30
-from the ECO's layout
-(see `views/README.md`); the ECO's sign-off configuration compares them
-with the views that each run builds. The integration notes (`doc/integration.rst`)
-and the release note (`doc/release.rst`) go with them.
+top back as a macro against the flat timing. Each hand-off SDC is read back
+alone against the level's own SDC, port by port, within 0.001 ns. `make
+item7` writes the item 7 report (`build/views/item7.txt`). The small views
+committed in `views/` (see `views/README.md`) are still release 1.1.1's;
+the sign-off configurations compare them with the views that each run
+builds, so on main their `rebuilt` items fail until release 1.2's release
+run writes its views and they are committed. The
+integration notes (`doc/integration.rst`) and the release note
+(`doc/release.rst`) go with them.
 
-The group's timing views, through which the top's flow, its routed ECO and
-its sign-off run time the four groups, are tables over the slew at the
+The group's timing views, through which the top's flow and its sign-off
+run time the four groups, are tables over the slew at the
 group's data pins and its clock pins (design review R24, R25, R28), with
 each output's tables measured on top of the group's own wire behind the
 port. `make check-group-views` reads the views back inside the top against
@@ -179,11 +195,11 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It runs `make ci`: the model's self-checks, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels and `--only lock,design`
-in the ECO's configuration, the group's flow from synthesis
+lock,design,bench,coverage,mutants` at both levels, the group's flow from synthesis
 through placement (which stops on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the
-floorplan and scan check on the placed group, the two faulty constraint files
+floorplan and scan check on the placed group with the bad settings that it
+must reject (`make group-check-faults`), the two faulty constraint files
 that the flow must reject, `signoff run --early` on the placed group and on
 the top's synthesized netlist, and the bridge unit bench (`make bench-bridge`,
 Icarus with the kit's clock-gate model) with the three broken bridge copies
@@ -198,7 +214,12 @@ unit bench (`make bench-clkgen`) with the 14 broken copies that it must
 reject (`make bench-clkgen-faults`: three of its CLK_D4 gates, each reset
 stage and both synchronizers without their asynchronous reset), and the two broken inputs that the bank
 port proof must reject (`make prove-bank-ports-faults`; the proof itself,
-`make prove-bank-ports`, takes 10 to 20 minutes and runs in `make signoff`).
+`make prove-bank-ports`, takes 10 to 20 minutes and runs in `make signoff`),
+and the window proof (`make prove-window`, one channel's packer and window
+against release 1.1.1's packer, serializer and fine delay by k-induction,
+about a minute) with the two broken copies that it must reject (`make
+prove-window-faults`: the 63-bit window of R35 and the gates decoded one
+edge late of R38).
 The top bench's two runs
 beyond the sign-off command's twelve (`hrst_first`, `stream_reset`) run under
 its coverage and mutant checks.
@@ -208,13 +229,13 @@ its coverage and mutant checks.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top and group testbenches, and the bridge and register-file unit benches |
+| `tb/` | the top and group testbenches, and the bridge, register-file and clock generator unit benches |
+| `formal/` | the bank port and window proofs |
 | `model/` | the bit-exact reference model, its self-checks, the vector and NCO table generators |
 | `tests/cases/` | vectors and faulty inputs written by the project |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the flow's Tcl stages by level |
-| `eco/` | the antenna ECO on the top's final database, and its list of rerouted nets |
-| `scripts/` | the project's own checks, the domain picture and the integration tables |
+| `scripts/` | the project's own checks, the power breakdown by unit, the domain picture and the integration tables |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -223,22 +244,21 @@ its coverage and mutant checks.
 
 `make group-final` and `make top-final` build each level to GDS in `build/`
 (a link to a cache folder, never committed), and `make group-views` writes
-the group's hand-off views. `make eco` runs the antenna ECO on the top's
-final database into `build/eco/cwbf_top`, the layout that ships.
-`make signoff` rebuilds both levels from a clean checkout and runs the
-group's sign-off beside the top's flow and the top's beside the ECO. It
-then writes the hand-off views and the item 7 report from the ECO's layout
-(`make views item7`), runs the ECO's sign-off
-(`signoff/cwbf_top_eco.toml`), which compares the views with the committed
-ones, and ends
-with the project's own checks (`make own-checks`: flat timing, the group
-views' read-back at the slow, fast and typical corners, the item 7 report,
-clock skew and insertion delay, hold-buffer area, utilization, TopMetal2
-spacing, clock-path slew), the stricter antenna deck beside them (`make
-check-antenna-strict`, with its fault `make check-antenna-strict-fault`) and
-the simulations (`make scan-sim-group scan-sim-top xcheck bench-bridge
-bench-regs bench-clkgen`). The thread counts are pinned (group 5, top 10, ECO 6), and the
-three sign-off runs record their figures in `runs/signoff.csv`. Each stage is
-redone only when the content of its inputs changes. The sign-off command is
-the only sign-off; where it cannot judge an item, the project's own check
-stands in and the pending list says so.
+the group's hand-off views. `make signoff` rebuilds both levels from a
+clean checkout, with the bank port and window proofs beside the flows, and
+runs the group's sign-off beside the top's flow. It then writes the
+hand-off views and the item 7 report (`make views item7`), runs the top's
+sign-off (`signoff/cwbf_top.toml`), which compares the views with the
+committed ones, and ends with the project's own checks (`make own-checks`:
+flat timing, the group views' read-back at the slow, fast and typical
+corners, the item 7 report, clock skew and insertion delay, hold-buffer
+area, utilization, TopMetal2 spacing, clock-path slew), the group's power
+by unit with its faults (`make power-by-unit power-by-unit-faults`), the
+stricter antenna deck beside them (`make check-antenna-strict`, with its
+fault `make check-antenna-strict-fault`) and the simulations (`make
+scan-sim-group scan-sim-top xcheck bench-bridge bench-regs bench-clkgen`).
+The thread counts are pinned (group 5, top 10), and the two sign-off runs
+record their figures in `runs/signoff.csv`. Each stage is redone only when
+the content of its inputs changes. The sign-off command is the only
+sign-off; where it cannot judge an item, the project's own check stands in
+and the pending list says so.

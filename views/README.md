@@ -4,15 +4,13 @@ These files are generated. `make views item7` wrote them in run 30, from
 the antenna ECO's top database (`make eco` on release 1.1's final top
 database, that of runs 28 and 29) and from release 1.1's group database
 (run 27's), and they were committed as it wrote them, from `build/views/`,
-for release 1.1.1. The release run, one `make signoff` of the release
-commit from a clean checkout with an empty build folder, builds them again
-from committed files alone, and the ECO's sign-off run compares the two
-(`[[rebuilt]]` in `signoff/cwbf_top_eco.toml`), so a change that moves a
-view fails sign-off until the views here are released again. The group's
-own abstract and timing views are compared in the group's sign-off run
-(`signoff/cwbf_group.toml`). Release 1.1's views are those of commit
-8e9934d, and release 1.0.1's those of commit 2663bca. The runs are recorded
-in `runs/018-release-1.1.1.rst`.
+for release 1.1.1; they rebuild from commit 52948d1 with its `make
+signoff`. Main now holds release 1.2's RTL and flows, whose views differ,
+so the `[[rebuilt]]` entries of `signoff/cwbf_group.toml` and
+`signoff/cwbf_top.toml` fail on main until release 1.2's views are
+written by its release run's build and committed here. Release 1.1's views
+are those of commit 8e9934d, and release 1.0.1's those of commit 2663bca.
+The runs are recorded in `runs/018-release-1.1.1.rst`.
 
 | file | contents |
 |---|---|
@@ -31,10 +29,10 @@ and the netlists with and without supply pins. They are built from committed
 files only, into `build/views/`:
 
     make signoff
-    make group-final group-views GROUP_THREADS=5 && make top-final TOP_THREADS=10 && make eco ECO_THREADS=6 && make views item7
+    make group-final group-views GROUP_THREADS=5 && make top-final TOP_THREADS=10 && make views item7
 
-The first also runs the three sign-off runs and the project's own checks;
-the second builds the flows, the ECO and the views alone. The flows repeat exactly at those
-pinned thread counts, so the rebuilt files equal the release run's. The integration notes
-(`doc/integration.rst`) describe how the chip uses these views, and the
-release note (`doc/release.rst`) lists what is closed and what is open.
+The first also runs the sign-off runs and the project's own checks; the
+second builds the flows and the views alone. The flows repeat exactly at
+those pinned thread counts. The integration notes (`doc/integration.rst`)
+describe how the chip uses these views, and the release note
+(`doc/release.rst`) lists what is closed and what is open.
