@@ -739,6 +739,10 @@ utilization of 56%:
   near the south pins and the popcount and ``beam_sum`` register near the
   north-east corner.
 
+Release 1.2 keeps this outline, pins and bank places, so its larger
+synthesis (6,699 cells, 177,256 um2 with scan flip-flops counted) starts at
+57.1% of the same core, one point over the figure that sized it.
+
 Top. The four groups stand in a row along the south edge, 29.76 um apart (the
 nearest spacing under 30 um that keeps every group pin on the 0.48 um track
 grid), groups 0 and 1 at R0 and groups 2 and 3 mirrored (MY), so that every

@@ -214,7 +214,18 @@ the workload (release 1.1.1: 163.85), hold +0.0545 ns, static IR drop
 0.43%, clock skew 0.364 ns, coverage 99.8% of lines and 99.3% of branches,
 mutants passing.
 
-The project's own checks on run 33 (``make own-checks``): flat timing fails
+The stricter antenna deck finds no marker in 31 rule checks on run 33's
+top GDS, which had no ECO (``make check-antenna-strict``):
+
+::
+
+    ANTENNA STRICT PASS: cwbf_top, no marker in 31 rule checks
+
+The project's own checks on run 33 (``make own-checks``) end in ``OWN
+CHECKS FAIL: check-flat-timing check-item7 check-noncommon check-areas``.
+``check-areas`` fails on the group's utilization at the start, 57.0% of
+release 1.1's outline against the 56% within one point that sized it;
+release 1.2 keeps the outline, so the check stands as a miss. Flat timing fails
 at the slow corner in functional mode on the same ``beam_sum`` paths, and
 passes at the fast corner and in shift mode. Flat hold inside the groups
 at the top's clock arrival is +0.114 ns at the fast corner (``u_group2``
@@ -247,6 +258,12 @@ What is still open
 - A top on run 34's views, to show the ``beam_sum`` paths closed.
 - The groups' item 7 rows from CLK to CLK_D2 (0.50 to 0.54 ns at the slow
   corner) and the top's ``rst_stage3_core`` non-common latency (1.528 ns).
+  Two ways to the first that we have not tried: delay the SRAMs' own
+  CLK_D2 tree apart from the read registers, or pad the ungated CLK tree,
+  which holds the banks' port registers, to the windows rather than to all
+  gated registers.
+- ``make check-areas``: the group starts at 57.0% of its core, against 56%
+  within one point.
 - The top's slew and capacitance misses of run 33.
 - The release run, ``--release`` at both levels, the stricter antenna deck
   and the kit's extra DRC rules on release 1.2's top GDS, and the views,

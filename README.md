@@ -101,6 +101,8 @@ release 1.2; a figure that misses is marked.
 | non-common latency | at most 1.5 ns | 1.454 | groups 1.391 to 1.417; **`rst_stage3_core` 1.528** (run 33) |
 | CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.040 / -0.016 (runs 32 and 34) |
 | hold buffers, static IR drop | under 8%, 1.5% a level | met | group 3.46% and 0.087%, top 0.12% and 0.43% (runs 32, 33) |
+| group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | **57.0%** in release 1.1's outline, which release 1.2 keeps (run 32) |
+| stricter antenna deck | no marker | no marker (after the ECO) | no marker in 31 rule checks on the top's own GDS, no ECO (run 33) |
 | slew and capacitance, top | the kit's limits | met | **9 pins over the slew limit (3.95 ns at `_76946_/B1`), one over 300 fF in shift mode** (run 33) |
 | group views read back | 0.03 ns | 0.028 | 0.025 slow (run 33) |
 | coverage and mutants | the locked bars | met | group 100% / 100%, mutants pass; top 99.8% / 99.3%, mutants pass (run 33) |
