@@ -221,6 +221,11 @@ top GDS, which had no ECO (``make check-antenna-strict``):
 
     ANTENNA STRICT PASS: cwbf_top, no marker in 31 rule checks
 
+The kit's extra DRC rules, in their own configuration and folder
+(``signoff run signoff/cwbf_top_extra_rules.toml --only drc``), find no
+marker on run 33's top GDS: ``ran 862 KLayout rules``, 0 violations,
+2,986 s, the group a black box passed by its own sign-off.
+
 The project's own checks on run 33 (``make own-checks``) end in ``OWN
 CHECKS FAIL: check-flat-timing check-item7 check-noncommon check-areas``.
 ``check-areas`` fails on the group's utilization at the start, 57.0% of
@@ -266,8 +271,9 @@ What is still open
   within one point.
 - The top's slew and capacitance misses of run 33.
 - The release run, ``--release`` at both levels, the stricter antenna deck
-  and the kit's extra DRC rules on release 1.2's top GDS, and the views,
-  item 7 report and integration notes of release 1.2.
+  and the kit's extra DRC rules on the release run's top GDS (both found no
+  marker on run 33's), and the views, item 7 report and integration notes
+  of release 1.2.
 - The plan's placement of ``S_c`` by its bank's holding register and of
   the window by its tap register was left to the placer, and was not
   measured.

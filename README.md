@@ -103,6 +103,7 @@ release 1.2; a figure that misses is marked.
 | hold buffers, static IR drop | under 8%, 1.5% a level | met | group 3.46% and 0.087%, top 0.12% and 0.43% (runs 32, 33) |
 | group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | **57.0%** in release 1.1's outline, which release 1.2 keeps (run 32) |
 | stricter antenna deck | no marker | no marker (after the ECO) | no marker in 31 rule checks on the top's own GDS, no ECO (run 33) |
+| DRC, the kit's extra rules | no marker | no marker in 862 rules | no marker in 862 rules on run 33's top GDS (2,986 s) |
 | slew and capacitance, top | the kit's limits | met | **9 pins over the slew limit (3.95 ns at `_76946_/B1`), one over 300 fF in shift mode** (run 33) |
 | group views read back | 0.03 ns | 0.028 | 0.025 slow (run 33) |
 | coverage and mutants | the locked bars | met | group 100% / 100%, mutants pass; top 99.8% / 99.3%, mutants pass (run 33) |
