@@ -22,7 +22,10 @@ tree-stage report of run 24, the first top built on them, and R34 from that of r
 25. R35 to R38 come from a reading of the plan for release 1.2 (packer storage
 written by index, a 64-bit window in place of the serializer and fine delay,
 and their clock gates) against the specification's group equations and the
-group's RTL, made apart from their writing. Test names are bench runs
+group's RTL, made apart from their writing. R39 and R40 come from the top's
+setup report and item 7 report on release 1.2's first layouts (runs 33 to
+35), R41 from the top's non-common latency report of run 38, and R42 from
+the group's final stage of runs 36 and 39, both stopped there. Test names are bench runs
 (``top:NAME`` for the top testbench, ``group:NAME`` for the group testbench)
 or flow and sign-off steps. A covering item marked *open* does not exist or
 has not passed yet.
@@ -485,3 +488,77 @@ has not passed yet.
        must fail; every group testbench run (``group:delays`` to
        ``group:workload``). The fault case fails at ``word_equal``, and every
        group bench run passes in run 32's sign-off
+   * - R39
+     - The six popcount registers behind the ``beam_sum`` ports sat on the
+       padded ungated CLK tree, at 1.17 ns (run 34, routed, slow), and the
+       top's four-way add that they launch, the top's tightest path, failed
+       setup by 0.185 ns (run 33) and by some 0.14 ns before the last ECO
+       round on run 34's views (run 35). The registers themselves have some
+       3 ns of setup slack at their inputs
+     - minor
+     - They hang on a leaf of their own, fed from the ungated tree's root
+       ahead of its padding and padded until their mean meets the earliest
+       register behind the phase and window gates at both corners
+       (specification, section Clocks). Padded against the earliest CLK
+       register of all, they followed the early shadow registers of run 40
+       and the output ports' hold repair put a 0.69 ns delay cell (slow) on
+       each ``beam_sum`` output, so that run 41's top missed setup by
+       0.091 ns on the same add. No scan chain starts on one of them, since
+       the hold repair did not see the scan input's path into one at its
+       early clock (+0.048 ns at the fast corner in run 37's sign-off)
+     - the top's sign-off, ``slack``; ``make check-flat-timing``. Run 38's
+       top met setup by +0.104 ns, run 41's missed it by 0.091 ns, and run 43's,
+       on run 42's group without the delay cells but with the registers
+       late (1.227 ns, slow), by 0.048 ns: *open*
+   * - R40
+     - The SRAMs' clock came from a short macro tree of its own while the
+       CLK registers that write them sat on the padded ungated tree, so
+       their launch came 0.62 ns after the SRAM's CLK_D2 edge on the routed
+       group, and the item 7 report at the top gave the write side 0.539 ns
+       after the common path's credit against 0.45 ns (run 34)
+     - minor
+     - The SRAMs' own tree is padded below the CLK_D2 root until the latest
+       writing register leads the SRAM's clock by a set aim at the tree stage
+       (specification, section Clocks)
+     - ``make item7`` and ``make check-item7`` at both corners for the four
+       group instances and the top. The group's write skew came to 0.168 ns
+       extracted at the slow corner in run 37 (run 34: 0.386). On run 43
+       the worst row is 0.343 ns at the slow corner (``u_group0`` and
+       ``u_group3``, CLK to CLK_D2 setup) and 0.186 ns at the fast
+   * - R41
+     - With every new gate at one level of the CLK tree, the settings'
+       active gate (208 registers, three buffer levels below it) and the
+       shadow gates (13 or 14 registers, two levels, kept behind the tree
+       builder's delay buffers to meet the active registers) made the
+       settings registers the group's latest CLK sinks, 1.17 ns against
+       1.04 ns behind the phase and window gates (run 37, extracted, slow).
+       The non-common latency takes a group's earliest and latest register,
+       and the four groups' CLK rows came to 1.507 to 1.524 ns at the top
+       against 1.5 ns (run 38)
+     - minor
+     - The active gate hangs one level higher in the tree, no delay buffer
+       stays ahead of a shadow gate, and the ungated registers are aimed
+       0.03 ns ahead of the gated ones at the tree stage, since extraction
+       puts them later (specification, section Clocks)
+     - ``make check-noncommon``. Run 40's group puts the active registers at
+       1.045 ns and the shadow registers at 0.997 ns (mean, extracted,
+       slow), with the latest CLK register at 1.089 ns (ungated), and keeps
+       the hold buffers at 3.73% of cell area (run 37: 3.73%). Run 41's top
+       puts the four groups' CLK rows at 1.354 to 1.387 ns, run 43's at
+       1.421 to 1.452 ns, with ``rst_stage3_group0`` at 1.518 ns: *open*
+   * - R42
+     - CLK_D2's padding is judged on placement estimates, and the extracted
+       offset at the read-side crossing came 0.043 ns (run 37) to 0.077 ns
+       (run 39) earlier than the estimate at the slow corner: runs 36 and 39
+       stopped at their final stage at -0.061 and -0.068 ns against
+       -0.05 ns. Estimates along the global routes read the same as on
+       placement within 0.006 ns, so the difference comes at extraction
+     - minor
+     - The padding aims 0.055 ns (slow) and 0.045 ns (fast) above the
+       window's centre, about the mean difference of those runs. The
+       difference's spread, about 0.035 ns between runs, is not explained,
+       so a run can still land outside the window; the final stage stops
+       there
+     - the CLK_D2 offset check in the group's final stage. Run 40:
+       +0.029 ns and +0.026 ns estimated, -0.020 ns and -0.011 ns extracted
+       (slow, fast); run 42: -0.016 ns and -0.007 ns extracted

@@ -530,8 +530,24 @@ to the group's latency, so its tree stage is built again on the group's new
 views. Each ``I_c`` feeds its 31 storage positions directly, and the holding
 register takes the storage and ``I_c`` through its 8-to-1 slot select. These
 paths run between ungated and gated CLK registers and are checked for hold at
-the fast corner, where they may take hold buffers within the 8% limit. No
-group or top tree has been built on release 1.2 yet (R36).
+the fast corner, where they may take hold buffers within the 8% limit (R36).
+The six popcount registers behind the ``beam_sum`` ports launch the top's
+four-way add, the top's tightest path, and have some 3 ns of setup slack at
+their own inputs. They hang on a leaf of their own, fed from the ungated
+tree's root ahead of its padding and padded until their mean latency meets
+the earliest register behind the phase and window gates at both corners, so
+that the group's CLK spread does not grow and the output ports' hold needs no
+delay cell. Their ports are left out of hold repair on placement and routing
+estimates, which read this short leaf early against the gated registers, and
+their hold is judged on the extracted group (R39).
+The settings' active gate clocks its 208 registers through three buffer
+levels and each shadow gate its 13 through two, so with all gates at one
+level the active and shadow registers were the group's latest CLK sinks,
+and the non-common latency, which takes the group's earliest and latest
+register, went over its budget at the top. The active gate therefore hangs
+one level higher in the CLK tree than the other gates, and the shadow gates
+take no delay buffers ahead of them. The shadow registers then launch into
+the active ones about 0.1 ns early; those paths take hold buffers (R41).
 
 CLK_D2 inside a group. Its root is padded until the CLK_D2 registers that
 take the SRAMs' read data reach their clock within 0.05 ns of the CLK
@@ -539,8 +555,12 @@ registers that they feed, at both corners, so that the setup and hold skews
 of those pairs lie on either side of zero. The CLK registers are the windows'
 low halves behind the window gates, so the padding is set against the gated
 clock. The crossing still launches at edge 4j + 6 and captures at 4j + 7.
-The SRAMs' own clock, on a short tree of its own, comes some 0.1 ns earlier,
-and the write side takes hold buffers.
+The SRAMs' own clock, on a short tree of its own below the padded root, is
+padded apart from the read registers until the latest CLK register that
+writes an SRAM (address, data and enables, on the padded ungated tree) leads
+the SRAM's clock edge by a set aim, so that the write side's setup skew in
+the item 7 report stays within its limit (R40). The SRAMs' read path has
+some 3.7 ns of setup slack, and the write side takes hold buffers.
 The group is balanced with both clock pins driven from a buf_16, as the top
 drives them. At the top, delay cells after each CLK_D2 gate bring the
 group's ``clk_d2`` pin to its ``clk`` pin's arrival if it is earlier.
@@ -711,9 +731,9 @@ window gates, 65 clock gates in all. Each channel exchanges the 32-to-1 tap
 select and the serializer's load multiplexer for a 63-to-1 select and a 6-bit
 index add. We estimate this at about 75 cells added and 63 removed a channel,
 so that with the gates and their decodes a group grows by about 300 to 500
-cells, about 1% of utilization in the same outline (R37). Release 1.2 has not
-been synthesized yet. The figures above are those of the shift-register RTL,
-and the growth is not yet measured.
+cells, about 1% of utilization in the same outline (R37). Its first
+synthesis gave 6,699 cells, 928 more than the shift-register RTL's 5,771
+above, so the estimate was short by about half (run 32).
 
 The top's logic without the groups came to about 19,000 cells in a generic
 mapping, against its estimate of 17,000. The CIC2 (907 flip-flops), the
@@ -740,8 +760,11 @@ utilization of 56%:
   north-east corner.
 
 Release 1.2 keeps this outline, pins and bank places, so its larger
-synthesis (6,699 cells, 177,256 um2 with scan flip-flops counted) starts at
-57.1% of the same core, one point over the figure that sized it.
+synthesis (6,699 cells, 177,256 um2 with scan flip-flops counted) started at
+57.1% of the same core, one point over the figure that sized it. The
+floorplan now lets neighbouring constant pins of an SRAM share one tie cell,
+up to eight pins a cell, where each pin had its own: 194 of the group's
+some 300 tie cells go, and the group starts at 56.8% (runs 36 and on).
 
 Top. The four groups stand in a row along the south edge, 29.76 um apart (the
 nearest spacing under 30 um that keeps every group pin on the 0.48 um track

@@ -562,3 +562,93 @@ strip's rows, from the flow's placement report.
      - clean
      - 213,000 um2 cells, 63.1%
      - `release 1.2 layout <019-gated-channels.rst>`_
+   * - 35
+     - top
+     - from synthesis on run 34's views, 10 threads; stopped in its third setup ECO round
+     - -0.038 (ECO estimate)
+     - not read
+     - not run
+     - not read
+     - not run
+     - not read
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 36
+     - group
+     - shared ties at the SRAMs, early output registers, SRAM clock padding; stopped at the final stage (CLK_D2 -0.061 ns, slow)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 37
+     - group
+     - run 36 with the CLK_D2 bias changed; views; sign-off without ``--record`` (every check but ``rebuilt`` and ``record``)
+     - +0.163
+     - 0
+     - +0.048 (fast)
+     - 0
+     - clean
+     - 213,453 um2 cells, 63.2%; 17.37 mW on the workload
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 38
+     - top
+     - from synthesis on run 37's views, 10 threads; flow reports only
+     - +0.104
+     - 0
+     - +0.059 (fast)
+     - 0
+     - clean
+     - 576,206 um2 cells
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 39
+     - group
+     - run 37 with no scan chain starting behind a ``beam_sum`` port; stopped at the final stage (CLK_D2 -0.068 ns, slow)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 40
+     - group
+     - settings' active gate one level up, no delay buffers, ungated aim, CLK_D2 bias 0.055 / 0.045; views; sign-off without ``--record``
+     - +0.105
+     - 0
+     - +0.075 (fast)
+     - 0
+     - clean
+     - 212,234 um2 cells, 63.0%; 17.02 mW on the workload
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 41
+     - top
+     - from synthesis on run 40's views, 10 threads; flow reports only
+     - -0.091
+     - -0.179
+     - +0.053 (fast)
+     - 0
+     - clean
+     - not read
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 42
+     - group
+     - early output registers padded against the gated registers at both corners; views; sign-off without ``--record``
+     - +0.122
+     - 0
+     - +0.075 (fast)
+     - 0
+     - clean
+     - 212,190 um2 cells, 63.0%; 17.01 mW on the workload
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 43
+     - top
+     - from synthesis on run 42's views, 10 threads; flow reports, views and item 7
+     - -0.048
+     - -0.057
+     - +0.051 (fast)
+     - 0
+     - clean
+     - 575,448 um2 cells
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_

@@ -246,6 +246,52 @@ proc crossing_offset {corner} {
   expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - [tcl::mathop::+ {*}$capture] / [llength $capture]}
 }
 
+# The latest CLK register that writes an SRAM (address, data, enables), after
+# that SRAM's CLK_D2 edge, the worse of the two SRAMs
+proc sram_write_skew {corner} {
+  if {![info exists ::sram_writers]} {
+    set ::sram_writers [dict create]
+    dict for {index inst} [bank_macros] {
+      set name [string map {\\ {}} [$inst getName]]
+      set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set writers {}
+      foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        set register [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$register getMaster] isSequential] && [[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "CLK"} {
+          lappend writers $pin
+        }
+      }
+      if {[llength $writers] == 0} {
+        error "no register writes SRAM $name"
+      }
+      dict set ::sram_writers $name $writers
+    }
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times [dict create]
+  dict for {pin corners} [dict get $latencies CLK] {
+    dict set times CLK [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  set worst -1e9
+  dict for {name writers} $::sram_writers {
+    # the SRAMs' clock pins are not among the registers' latencies
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} $name]/A_CLK]
+    set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if {![dict exists $arrival CLK_D2 $corner]} {
+      error "no CLK_D2 latency at $name/A_CLK"
+    }
+    set sram_time [sta::time_sta_ui [dict get $arrival CLK_D2 $corner]]
+    foreach pin $writers {
+      set launch [string map {\\ {}} [get_full_name $pin]]
+      if {![dict exists $times CLK $launch]} {
+        error "no CLK latency at $launch"
+      }
+      set worst [expr {max($worst, [dict get $times CLK $launch] - $sram_time)}]
+    }
+  }
+  return $worst
+}
+
 proc report_clock_arrivals {} {
   set arrivals [clock_arrivals]
   dict for {clock corners} $arrivals {
@@ -258,6 +304,7 @@ proc report_clock_arrivals {} {
   foreach corner {slow fast} {
     puts [format "offset CLK_D2 after CLK %s: %.3f ns, at the read-side crossing %.3f ns" $corner \
       [clock_offset $arrivals $corner] [crossing_offset $corner]]
+    puts [format "latest register writing an SRAM after the SRAM's clock %s: %.3f ns" $corner [sram_write_skew $corner]]
   }
   foreach pin [get_pins -hierarchical */A_CLK] {
     set latency [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -275,31 +322,72 @@ proc report_clock_arrivals {} {
 # with 0.15 ns, a delay cell on each beam_sum output took the top's four-way
 # add to -0.185 ns (run 33). The output ports' nets are held while the
 # margin is repaired, then repaired alone to the ports' own margin.
-proc repair_hold_margins {} {
-  set held {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+# Each port's net and the net into its port buffer
+proc port_nets {bterms} {
+  set nets {}
+  foreach bterm $bterms {
     set net [$bterm getNet]
-    lappend held $net
+    if {$net eq "NULL"} continue
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set input [[$iterm getInst] findITerm A]
         if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          lappend held [$input getNet]
+          lappend nets [$input getNet]
         }
       }
     }
   }
-  set held [lsort -unique $held]
+  return [lsort -unique $nets]
+}
+
+proc repair_hold_margins {} {
+  set outputs [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}
+  }]
+  set held [port_nets $outputs]
   foreach net $held {
     $net setDoNotTouch 1
   }
   repair_timing -hold -hold_margin $::hold_margin
+  set early [early_port_nets]
   foreach net $held {
-    $net setDoNotTouch 0
+    if {$net ni $early} {
+      $net setDoNotTouch 0
+    }
   }
   repair_timing -hold -hold_margin $::port_hold_margin
-  puts "hold repair: [llength $held] output nets held for the margin of $::hold_margin ns, then $::port_hold_margin ns"
+  foreach net $early {
+    $net setDoNotTouch 0
+  }
+  puts "hold repair: [llength $held] output nets held for the margin of $::hold_margin ns, then\
+    $::port_hold_margin ns but for the [llength $early] nets of the early output ports"
+}
+
+# The nets from the early output registers to their ports
+proc early_port_nets {} {
+  set block [ord::get_db_block]
+  set nets [port_nets [lmap port [get_ports $::early_output_ports] {$block findBTerm [get_full_name $port]}]]
+  if {[llength $nets] == 0} {
+    error "no nets at the early output ports $::early_output_ports"
+  }
+  return $nets
+}
+
+# Hold at the early output ports on the extracted group, fast corner
+proc check_early_port_hold {} {
+  set worst 1e9
+  foreach port [get_ports $::early_output_ports] {
+    set path [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0]
+    if {$path eq ""} {
+      error "no hold path to [get_full_name $port]"
+    }
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  puts [format "hold at the early output ports, fast, extracted: %.3f ns, margin %.3f ns" $worst $::port_hold_margin]
+  if {$worst < $::port_hold_margin} {
+    error [format "hold at the early output ports is %.3f ns, under the margin of %.3f ns" $worst $::port_hold_margin]
+  }
 }
 
 # HOLD BUFFERS

@@ -109,34 +109,26 @@ foreach inst [$block getInsts] {
   }
 }
 # The tree builder balanced the trees against each other with delay buffers,
-# for the trees that it had built below the new gates. Those ahead of the new
-# gates and of the ungated registers are taken out, and the ungated registers
-# are padded again below. Those ahead of the settings' gates stay: without
-# them the shadow registers came 0.19 ns before the active ones, and hold
-# repair took 30% more cells.
-proc reaches_settings {inst} {
-  set nets [list [[$inst findITerm X] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        lappend nets [[$load findITerm X] getNet]
-      } elseif {[string match sg13g2_slgcp* $master] && [string match u_cfg.* [$load getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
+# for the trees that it had built below the new gates. They all come out, and
+# the ungated registers are padded again below. The settings' active gate
+# clocks 208 registers through three levels and its shadow gates 13 or 14
+# each through two, so the delay buffers had been kept ahead of the shadow
+# gates to meet the active registers (run 37: shadow and active registers at
+# 1.17 ns, extracted, slow, the group's latest CLK sinks, against 1.04 ns
+# behind the phase and window gates). The active gate is moved one level up
+# the tree instead (below), and the shadow registers launch into the active
+# ones about 0.1 ns early, for hold repair to cover.
 set delay_count 0
 foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]] || [reaches_settings $inst]} continue
+  if {![string match delaybuf_* [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    puts "[$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    incr delay_count
+    continue
+  }
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
       $iterm disconnect
@@ -149,11 +141,43 @@ foreach inst [$block getInsts] {
 }
 puts "delay buffers of the tree builder taken out: $delay_count"
 foreach net [lsort -unique $::dead_nets] {
+  # a removed buffer whose output had no net leaves NULL here
+  if {$net eq "NULL"} continue
   if {[llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
   }
 }
 puts "leaves behind the phase and window gates: $leaf_count"
+
+# THE SETTINGS' ACTIVE GATE
+# Its clock pin goes from its leaf buffer to the net ahead of that buffer, so
+# that its three levels start one level earlier. A leaf buffer left with no
+# load goes too.
+proc lift_gate {name} {
+  set gate [sta::sta_to_db_inst [get_cells $name]]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    error "$name is not clocked from a buffer of the tree"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set leaf_name [$leaf getName]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  set loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "$name clocked from [$parent getName], ahead of $leaf_name"
+}
+lift_gate u_cfg.u_active_gate.u_gate
 
 # ROOT BUFFERS AT THE CLK PORT
 # The tree builder leaves each root buffer at the middle of its sinks, so the
@@ -261,10 +285,12 @@ proc pad_tree {tree root cells limit margin_proc} {
 # The tree builder puts the CLK registers behind no gate on a tree of their
 # own (clk_regs), which arrives some 0.4 ns before the registers behind the
 # phase and window gates once the delay buffers are out. That tree is padded
-# at its root until the two means meet at both corners.
-proc ungated_pins {} {
+# at its root until the ungated mean sits at the aim after the gated one at
+# both corners.
+# The sinks of a clock net through its buffers and delay cells
+proc tree_sinks {net} {
   set pins {}
-  set nets [list [[ord::get_db_block] findNet [root_net $::ungated_root]]]
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -273,9 +299,17 @@ proc ungated_pins {} {
       if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       } else {
-        dict set pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+        lappend pins $iterm
       }
     }
+  }
+  return $pins
+}
+
+proc ungated_pins {} {
+  set pins {}
+  foreach iterm [tree_sinks [[ord::get_db_block] findNet [root_net $::ungated_root]]] {
+    dict set pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
   }
   return $pins
 }
@@ -303,7 +337,7 @@ proc ungated_margin {} {
   estimate_parasitics -placement
   set margin 1.0
   foreach corner {slow fast} {
-    set margin [expr {min($margin, -abs([ungated_offset $corner]))}]
+    set margin [expr {min($margin, -abs([ungated_offset $corner] - $::ungated_aim))}]
   }
   return $margin
 }
@@ -324,6 +358,117 @@ foreach corner {slow fast} {
 pad_tree clk_regs $ungated_root $ungated_pad_cells $ungated_pad_limit ungated_margin
 foreach corner {slow fast} {
   puts [format "ungated CLK registers after the gated ones, padded, %s: %.3f ns" $corner [ungated_offset $corner]]
+}
+
+# EARLY OUTPUT REGISTERS
+# The registers behind the beam-sum ports launch the top's four-way add,
+# whose setup bound the top: at -0.185 ns in run 33, and still -0.14 ns
+# before the last ECO round on run 34's views. They sat on the padded
+# ungated tree at 1.17 ns (run 34, routed, slow), with 3.1 ns or more of
+# setup slack at their own inputs. They move to a leaf of their own, fed
+# from the ungated tree's root net ahead of its padding, and that leaf's root
+# is padded until their mean latency meets the earliest register behind the
+# phase and window gates at both corners, at the aim set for the estimate, so
+# that the group's CLK spread does not grow. The output ports' own hold repair below sees the earlier launch.
+# Padded against the earliest CLK register of all, they followed the shadow
+# registers once those came early (run 40: 0.06 ns before the mean at the
+# fast corner), and the ports' hold repair put a 0.69 ns delay cell on each
+# beam_sum output, which failed the top's setup on the four-way add
+# (-0.097 ns, run 41).
+proc early_sinks {} {
+  set pins {}
+  foreach pin [get_fanin -to [get_ports $::early_output_ports] -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register drives $::early_output_ports"
+  }
+  return [lsort -unique $pins]
+}
+
+proc early_offset {corner} {
+  set moved {}
+  set others {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] CLK] {
+    set time [sta::time_sta_ui [dict get $corners $corner]]
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[dict exists $::early_names $name]} {
+      lappend moved $time
+    } elseif {[dict exists $::gated_pins $name]} {
+      lappend others $time
+    }
+  }
+  if {[llength $moved] != [dict size $::early_names] || [llength $others] == 0} {
+    error "[llength $moved] of [dict size $::early_names] early registers and [llength $others] gated registers have a CLK latency"
+  }
+  expr {[tcl::mathop::+ {*}$moved] / [llength $moved] - [tcl::mathfunc::min {*}$others]}
+}
+
+proc early_margin {} {
+  estimate_parasitics -placement
+  set margin 1.0
+  foreach corner {slow fast} {
+    set margin [expr {min($margin, -abs([early_offset $corner] - [dict get $::early_aim $corner]))}]
+  }
+  return $margin
+}
+
+set early_iterms [early_sinks]
+set ::early_names [dict create]
+set x 0
+set y 0
+set left_nets {}
+foreach iterm $early_iterms {
+  dict set ::early_names [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+  lappend left_nets [$iterm getNet]
+  lassign [$iterm getAvgXY] ok sink_x sink_y
+  set x [expr {$x + $sink_x}]
+  set y [expr {$y + $sink_y}]
+  $iterm disconnect
+}
+set prepad_net [$block findNet [root_net $ungated_root]]
+set early_root [odb::dbInst_create $block [[ord::get_db] findMaster $early_root_buffer] early_out_root]
+set early_root_net [odb::dbNet_create $block early_out_root_clk]
+$early_root_net setSigType CLOCK
+[$early_root findITerm A] connect $prepad_net
+[$early_root findITerm X] connect $early_root_net
+lassign [split [lindex [split $ungated_root :] 1] /] root_inst_name
+$early_root setLocation {*}[[$block findInst $root_inst_name] getLocation]
+$early_root setPlacementStatus PLACED
+set early_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $gated_leaf_buffer] early_out_leaf]
+set early_net [odb::dbNet_create $block early_out_clk]
+$early_net setSigType CLOCK
+[$early_leaf findITerm A] connect $early_root_net
+[$early_leaf findITerm X] connect $early_net
+$early_leaf setLocation [expr {$x / [llength $early_iterms]}] [expr {$y / [llength $early_iterms]}]
+$early_leaf setPlacementStatus PLACED
+foreach iterm $early_iterms {
+  $iterm connect $early_net
+}
+# a leaf left without loads goes with its net (the router stops on a net
+# that has a driver alone)
+foreach net [lsort -unique $left_nets] {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]
+  if {[llength $loads] > 0} continue
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[llength [lsearch -all -inline -not [lmap load [[[$driver findITerm A] getNet] getITerms] {$load isInputSignal}] 0]] < 2} {
+      error "removing [$driver getName] would leave its own driver without loads"
+    }
+    puts "leaf [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+puts [format "early output registers: %d on early_out_leaf, %.3f ns after the earliest gated CLK register, slow" \
+  [llength $early_iterms] [early_offset slow]]
+pad_tree early_out pin:early_out_root/X $early_pad_cells $early_pad_limit early_margin
+foreach corner {slow fast} {
+  puts [format "early output registers after the earliest gated CLK register, padded, %s: %.3f ns" \
+    $corner [early_offset $corner]]
 }
 
 # CLK_D2 ROOT PADDING
@@ -361,6 +506,62 @@ proc pad_margin {} {
 # the padding cells ahead of it drive short wires only.
 add_pad clk_d2 port:clk_d2 $clk_d2_root_driver
 pad_tree clk_d2 port:clk_d2 $clk_d2_pad_cells $clk_d2_pad_limit pad_margin
+
+# SRAM CLOCK PADDING
+# The tree builder gives the two SRAMs a short macro tree of their own, and
+# the CLK registers that write them (write_word, sram_address and the
+# enables) sit on the ungated tree, which is padded to the gated registers
+# above. Their launch then came 0.62 ns after the SRAMs' CLK_D2 edge on the
+# routed group (run 34, item 7 report at the top: 0.539 ns after the common
+# path's credit, against 0.45 ns). The SRAMs' own tree is padded below the
+# CLK_D2 root until the latest register that writes an SRAM leads the SRAM's
+# clock by the setting. The CLK_D2 registers and the read-side crossing are
+# not on that branch and keep their padding. The read path from the SRAMs had
+# 3.7 ns of setup slack on run 34 at the slow corner, and the hold repair
+# below sees the SRAMs' later clock at their inputs.
+# The aim is set on this stage's estimate, which read run 34's skew as
+# 0.313 ns where the item 7 report at the top, extracted and with its 5% OCV
+# less the common path's credit, found 0.539 ns: the aim of 0.08 ns stands
+# for some 0.31 ns there.
+
+proc sram_clock_root {} {
+  set clock_pins [lmap inst [dict values [bank_macros]] {$inst findITerm A_CLK}]
+  set net [[lindex $clock_pins 0] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [lsearch -all -inline -not -exact [lmap pin [tree_sinks $parent] {expr {$pin in $clock_pins}}] 1]] > 0} break
+    set net $parent
+  }
+  set sinks [tree_sinks $net]
+  if {[llength $sinks] != [llength $clock_pins] || [llength [lsearch -all -inline -not -exact [lmap pin $clock_pins {expr {$pin in $sinks}}] 1]] > 0} {
+    error "no net of the CLK_D2 tree reaches the SRAMs' clock pins alone"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "pin:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "the SRAMs' clock net [$net getName] has no driver"
+}
+
+proc sram_margin {} {
+  estimate_parasitics -placement
+  return [expr {-abs([sram_write_skew slow] - $::sram_write_lead)}]
+}
+
+set sram_root [sram_clock_root]
+puts [format "SRAM clock below %s; latest writing register after the SRAM clock, slow %.3f ns, fast %.3f ns" \
+  $sram_root [sram_write_skew slow] [sram_write_skew fast]]
+pad_tree sram_clk $sram_root $sram_pad_cells $sram_pad_limit sram_margin
+puts [format "latest writing register after the SRAM clock, padded, slow %.3f ns, fast %.3f ns" \
+  [sram_write_skew slow] [sram_write_skew fast]]
 detailed_placement
 estimate_parasitics -placement
 foreach corner {slow fast} {

@@ -52,6 +52,11 @@ foreach corner {slow fast} {
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# EARLY OUTPUT PORTS
+# Left out of hold repair on estimates, so judged here; the stage stops
+# under the port margin.
+check_early_port_hold
+
 # REPORTS
 report_cells
 report_hold_buffers

@@ -14,6 +14,42 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
+# SHARED TIES AT THE SRAMS
+# repair_tie_fanout gives every constant pin its own tie cell, and each SRAM
+# has some 110 of them (byte masks, BIST inputs, delay selects), all along its
+# pin edge: 224 of the group's 300 ties, 1,200 um2 of cells in the crowded
+# channel at the SRAMs' pins. Neighbouring pins of one kind share a tie cell,
+# up to the kit's fanout limit, counted along the edge.
+set tie_fanout 8
+set shared_ties 0
+foreach sram_inst [dict values [bank_macros]] {
+  foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set tied {}
+    foreach iterm [$sram_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+      if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2} continue
+      set tie [[lindex $drivers 0] getInst]
+      if {[[$tie getMaster] getName] ne $cell} continue
+      lappend tied [list [[[$iterm getMTerm] getBBox] xMin] $iterm $tie $net]
+    }
+    set tied [lsort -integer -index 0 $tied]
+    for {set first 0} {$first < [llength $tied]} {incr first $tie_fanout} {
+      set keeper_net [lindex $tied $first 3]
+      foreach entry [lrange $tied [expr {$first + 1}] [expr {$first + $tie_fanout - 1}]] {
+        lassign $entry x iterm tie net
+        $iterm disconnect
+        $iterm connect $keeper_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr shared_ties
+      }
+    }
+  }
+}
+puts "tie cells at the SRAMs taken out by sharing: $shared_ties"
+
 # CORE SIZE
 # Every flop is counted at the size of its scan twin, which it becomes before
 # the grid is built, so the core starts at its planned utilization with scan in.

@@ -99,6 +99,34 @@ proc net_of {iterm} {
   return $net
 }
 
+# Nor may a chain start on a register behind a beam-sum port. Those hang on
+# an early leaf of their own (see the tree stage), so a scan input straight
+# into one met hold by 0.048 ns only (run 37's group, sign-off, fast),
+# judged from a window register whose clock the placement estimate read
+# 0.12 ns late; the hold repair never saw it. Such a register takes the
+# second place.
+set early_registers [dict create]
+foreach pin [get_fanin -to [get_ports $early_output_ports] -startpoints_only -flat] {
+  dict set early_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+if {[dict size $early_registers] == 0} {
+  error "no register drives $early_output_ports"
+}
+dict for {chain members} $chains {
+  set first [lindex $members 0]
+  if {[dict exists $early_registers [$first getName]]} {
+    set swap [lsearch -exact -not [lmap inst $members {dict exists $early_registers [$inst getName]}] 1]
+    if {$swap < 0} {
+      error "chain $chain holds only registers behind $early_output_ports"
+    }
+    set other [lindex $members $swap]
+    lset members 0 $other
+    lset members $swap $first
+    dict set chains $chain $members
+    puts "chain $chain starts on [$other getName] in place of [$first getName]"
+  }
+}
+
 set enable [[$block findBTerm scan_en] getNet]
 set report [open $build/reports/scan_chains.txt w]
 dict for {chain members} $chains {

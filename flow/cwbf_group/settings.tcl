@@ -53,16 +53,43 @@ set gated_leaf_buffer sg13g2_buf_8
 set gated_leaf_sinks {phase 4 window 8}  ;# sinks a leaf, by gate
 set ungated_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set ungated_pad_limit 6
+# Aim of the ungated registers' mean after the gated ones at padding, on
+# placement estimates. Extraction of the routed group put them 0.06 ns and
+# 0.03 ns later than the estimate at the slow corner (+0.052 to +0.11 ns,
+# run 37; +0.015 to +0.04 ns, run 39), and they were then the group's latest
+# sinks after the settings' registers.
+set ungated_aim -0.03
+set early_output_ports {beam_sum*}   ;# their registers go on an early leaf of their own
+set early_root_buffer sg13g2_buf_4
+set early_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
+set early_pad_limit 6
+# Aim of the early output registers' mean after the earliest register behind
+# the phase and window gates, on the tree stage's estimate. Extraction put
+# them 0.16 ns (slow) and 0.14 ns (fast) later against those registers than
+# the estimate had (run 42: +0.080 and -0.064 ns estimated, +0.24 and
+# +0.07 ns extracted), since the gated registers' long leaf wires lose more
+# delay at extraction than the early leaf's short chain.
+set early_aim {slow -0.15 fast -0.12}
 set clk_d2_offset {-0.05 0.05}        ;# CLK_D2 after CLK at the read-side crossing: least, most (ns)
 set clock_pin_driver sg13g2_buf_16    ;# the top's buffer at each group clock pin
 # Offset on placement estimates less the extracted one. Release 1.1's group
 # read 0.055 and 0.048 (run 23). With the read-side crossing's captures in
 # the windows, behind their gates, the extracted offset came 0.026 ns later
-# than the estimate at the slow corner and about 0.01 ns earlier at the fast.
-set clk_d2_estimate_bias {slow -0.03 fast 0.01}
+# than the estimate at the slow corner and about 0.01 ns earlier at the fast
+# (run 32). With the SRAMs' clock and the beam-sum registers padded apart,
+# it came earlier at both corners: 0.043 and 0.026 ns (run 37), 0.077 and
+# 0.066 ns (run 39, -0.068 ns extracted at the slow corner, outside the
+# window), and -0.061 ns extracted at the slow corner on run 36. The
+# estimate along the global routes reads the same as on placement (within
+# 0.006 ns, runs 37 and 39), so the difference comes at extraction. The
+# bias is about the mean of those runs.
+set clk_d2_estimate_bias {slow 0.055 fast 0.045}
 set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6
 set clk_d2_root_driver sg13g2_buf_8
+set sram_write_lead 0.08             ;# latest register writing an SRAM after its CLK_D2 edge, slow, placement estimate at padding (ns)
+set sram_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
+set sram_pad_limit 4
 # Extraction of the routed group brings CLK's launch nearer to CLK_D2's
 # capture at the fast corner than the estimates do. A margin of 0.05 ns left
 # nothing at the SRAM address inputs, and 0.10 ns left 0.048 ns at an SRAM
@@ -71,6 +98,12 @@ set clk_d2_root_driver sg13g2_buf_8
 # data input with this margin at 0.13 ns (run 31), so it is 0.15 ns.
 set hold_margin 0.15
 set port_hold_margin 0.05              ;# at the output ports, after the rest
+# The early output registers' ports are left out of hold repair on estimates,
+# which read their launch some 0.14 ns early at the fast corner (above), and
+# are judged on the extracted group in the final stage against the port
+# margin instead. Repaired on estimates, each took a dlygate4sd3_1 of
+# 0.69 ns at the slow corner where extraction found 0.093 ns of hold without
+# it (run 40), and the top's four-way add missed setup (run 41).
 
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

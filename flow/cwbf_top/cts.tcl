@@ -591,6 +591,7 @@ for {set g 0} {$g < 4} {incr g} {
   lappend reset_aims u_clkgen.rst_stage3_group$g [group_range u_group$g slow]
 }
 foreach {name aim} $reset_aims {
+  set aim [reset_aim_cap $name $aim]
   set register [reset_register $name]
   set clock_pin [$register findITerm CLK]
   if {$name in {u_clkgen.rst_stage3_core u_clkgen.rst_stage3_stream}} {

@@ -229,7 +229,7 @@ proc reset_middle {name} {
   } else {
     set times [lmap pin [reset_loads [reset_register $name] CLK_D4] {pin_arrival $pin CLK_D4 slow}]
   }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  return [reset_aim_cap $name [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
 
 set moved_stages {}
@@ -397,6 +397,98 @@ puts "repeaters and pads without loads removed: $dropped"
 # add. The limits are kept with a margin at the route stage instead, where the
 # long nets of run 8 (buffers that global placement had pushed out of the
 # fences) no longer arise.
+# The route stage's estimate can still miss a net by half: in run 33 a buf_1
+# that the placement stage's fanout repair had put in the reset bypass drove
+# 1.1 mm to the stream and half-band resets, 0.61 pF and 3.95 ns of slew on
+# the extracted wiring (limits 0.3 pF and 2.51 ns), which sign-off failed.
+# Each driver of a pin over either limit on the extracted wiring is sized up
+# one step at a time until its pins meet the limits or no larger size of its
+# kind is left. Sizing keeps the net, whose extracted wiring still holds.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "electrical report line not understood: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc violator_driver {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "electrical violator $name names [llength $pin] pins"
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    error "electrical violator $name is on no net"
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# The functional constraints hold test_mode and scan_en at 0, and a net held
+# constant is not judged for capacitance (the shift mode found run 33's net
+# at 0.61 pF, the functional mode did not), so both are freed meanwhile.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set sized_drivers 0
+set unsized {}
+for {set step 0} {$step < 4} {incr step} {
+  set violators [electrical_violators]
+  if {[llength $violators] == 0} break
+  set drivers [dict create]
+  foreach name $violators {
+    set driver [violator_driver $name]
+    if {[llength $driver] != 1} {
+      dict set unsized $name "no cell drives it"
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+  }
+  set changed 0
+  dict for {inst name} $drivers {
+    set cell [get_cells $inst]
+    set master [get_property $cell ref_name]
+    if {[sta::is_clock [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]} {
+      dict set unsized $name "driven by clock cell $inst ($master)"
+      continue
+    }
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size]} {
+      dict set unsized $name "driven by $inst ($master), which has no sizes"
+      continue
+    }
+    set larger {}
+    foreach lib_cell [get_lib_cells */${family}_*] {
+      if {[regexp {_(\d+)$} [get_name $lib_cell] -> other] && $other > $size} {
+        lappend larger $other
+      }
+    }
+    if {[llength $larger] == 0} {
+      dict set unsized $name "driven by $inst ($master), the largest of its kind"
+      continue
+    }
+    set next ${family}_[lindex [lsort -integer $larger] 0]
+    replace_cell $inst $next
+    puts "electrical limits: $inst from $master to $next for $name"
+    dict unset unsized $name
+    incr changed
+    incr sized_drivers
+  }
+  if {$changed == 0} break
+}
+set left [electrical_violators]
+puts "electrical limits: $sized_drivers sizings, [llength $left] pins still over"
+foreach name $left {
+  puts "electrical limits: $name still over[expr {[dict exists $unsized $name] ? ", [dict get $unsized $name]" : ""}]"
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # SETUP ON THE EXTRACTED WIRING
 # Sizing only: new cells would have no extracted wiring. Pin swaps are left

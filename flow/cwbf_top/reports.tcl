@@ -155,6 +155,34 @@ proc clock_path {pin_name} {
   return $cells
 }
 
+# The last cell that a reset stage's clock shares with the divided clock of
+# the registers that it resets: a group's clk_d2 pin for a group's copy, the
+# top's CLK_D4 gate for the centre copies, their own tap's CLK_D4 gate for
+# the others. NAME is core, stream, cic2, halfband or groupN.
+proc reset_common {name register} {
+  if {[string match group* $name]} {
+    return [last_common $register/CLK u_$name/clk_d2]
+  } elseif {$name in {core stream}} {
+    return [last_common $register/CLK [get_full_name [lindex [get_cells u_clkgen.u_d4_gate.*] 0]]/CLK]
+  }
+  return [last_common $register/CLK [get_full_name [lindex [get_cells u_clkgen.u_${name}_d4_gate.*] 0]]/CLK]
+}
+
+# A reset stage's aim, capped so that its non-common latency stays within
+# the setting at the slow corner. NAME is the full name, u_clkgen.rst_stage3_*.
+proc reset_aim_cap {name aim} {
+  regexp {rst_stage3_(\w+)$} $name -> short
+  set register [[reset_register $name] getName]
+  set common [reset_common $short $register]
+  set cap [expr {[pin_arrival $common/X CLK slow] + $::reset_noncommon_most}]
+  if {$aim > $cap} {
+    puts [format "%s aimed at %.3f ns, %.3f ns after %s, not at the middle of its registers, %.3f ns" \
+      $name $cap $::reset_noncommon_most $common $aim]
+    return $cap
+  }
+  return $aim
+}
+
 proc last_common {a b} {
   foreach cell [clock_path $a] {
     if {$cell in [clock_path $b]} {
@@ -314,13 +342,7 @@ proc report_stage {file} {
     if {$register eq ""} {
       error "reset stage rst_stage3_$name not found"
     }
-    if {[string match group* $name]} {
-      set common [last_common $register/CLK u_$name/clk_d2]
-    } elseif {$name in {core stream}} {
-      set common [last_common $register/CLK $d4_gate/CLK]
-    } else {
-      set common [last_common $register/CLK [get_full_name [lindex [get_cells u_clkgen.u_${name}_d4_gate.*] 0]]/CLK]
-    }
+    set common [reset_common $name $register]
     puts $report [format "reset rst_stage3_%-8s from %s: %.3f" $name $common \
       [expr {[pin_arrival $register/CLK CLK $corner] - [pin_arrival $common/X CLK $corner]}]]
   }

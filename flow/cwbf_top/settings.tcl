@@ -28,6 +28,7 @@ set late_leaf_reach 600.0                      ;# um, from a late leaf to its ne
 set late_leaf_parent_slowdown 0.01             ;# ns that a new parent may lose
 set late_leaf_trials 6                         ;# nearest parents tried for each late leaf
 set reset_leaf_reach 300.0                     ;# um, leaf buffers a reset stage may move to
+set reset_noncommon_most 1.40                  ;# ns at the slow corner, a reset stage's aim at most (limit 1.5)
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}   ;# longest first
 set hold_margin 0.05
 set drv_margin 15                              ;# percent of slew and capacitance limits kept free

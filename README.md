@@ -36,7 +36,9 @@ the top's ports is unchanged cycle for cycle: the locked benches pass, and
 `make prove-window` proves one channel's new packer and window equal to
 release 1.1.1's packer, serializer and fine delay by induction. Runs 32
 (group) and 33 (top) laid both levels out again on a development build;
-the figures below name them. The release run, one `make signoff` of the
+the figures below name them. Runs 35 to 43 worked on the top's setup,
+item 7 and non-common latency ([record](runs/020-release-1.2-closure.rst));
+the top does not close yet. The release run, one `make signoff` of the
 release commit from a clean checkout, has not been made.
 
 Release 1.2 needs no ECO. The top flow's antenna check and repair now
@@ -49,6 +51,15 @@ removed from main; they stay in commit 52948d1.
 
 Still open:
 
+- The top's closure on release 1.2's group: run 43 misses setup by
+  0.048 ns on the four-way add from the groups' `beam_sum` outputs and has
+  `rst_stage3_group0` at 1.518 ns of non-common latency; run 44 (the group
+  with its early output registers aimed earlier and their ports' hold
+  judged on the extracted group) was started on this flow and is not
+  recorded.
+- The global router's detours around a group (run 43: nets near
+  `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net),
+  which the top's ECO removed only because it resized their drivers.
 - The release run of 1.2 (above), and with it `--release` at both levels,
   the kit's extra DRC rules on release 1.2's top GDS and the committed
   hand-off views' equality with the release run's.
@@ -79,35 +90,31 @@ registers of the channels took every CLK edge (R35 to R38).
 
 ## Release 1.2 on the development build
 
-Runs 32 to 34 laid out release 1.2's RTL on a development build of the
-working tree at the release thread counts: run 32 the group from synthesis
-with its sign-off, run 33 the top from synthesis on run 32's views with
-its sign-off and the project's own checks, and run 34 the group again with
-the hold repair changed after run 33 (its flow reports only). The record
-(`runs/019-gated-channels.rst`) gives the causes. Targets are those of
-release 1.2; a figure that misses is marked.
+Runs 32 to 43 laid out release 1.2's RTL on development builds of the
+working tree at the release thread counts (group 5, top 10); none is a
+release run. Run 42 is the group from synthesis with its sign-off (no
+`--record`) and `make power-by-unit`, run 43 the top from synthesis on run
+42's views with its flow reports, views and item 7. The records
+(`runs/019-gated-channels.rst`, `runs/020-release-1.2-closure.rst`) give the
+causes. Targets are those of release 1.2; a figure that misses is marked.
 
 | figure | target | release 1.1.1 (run 31) | release 1.2 development |
 |---|---|---|---|
-| group power on the workload | at most 22.0 mW | 36.3 mW | 17.08 mW (run 32) |
-| block power on the workload | at most 110 mW | 163.9 mW | 86.9 mW (run 33) |
-| group power by unit (`make power-by-unit`) | reported | not reported | packers 2.58, windows and taps 2.04, banks 1.61, SRAM 5.80, popcount 0.38, settings 1.31, gates and phase 0.28, clock tree 3.09 mW (run 32) |
-| sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (run 32); no release run |
-| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | **FAIL**: `slack`, `electrical`, and `rebuilt`, `levels`, `record` (run 33) |
-| setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.136 / +0.133 (run 32) |
-| setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | **-0.185** / +0.055 (run 33): delay cells on the groups' `beam_sum` outputs, taken out in run 34's group (clock to `beam_sum` 2.14 ns in run 32's view, 1.59 in run 34's) |
-| flat hold inside the groups at the top's clock arrival | at least +0.05 ns | +0.034 | +0.114 (`u_group2` SRAM `A_DIN[2]`, fast, run 33) |
-| item 7, every row | at most 0.45 ns | 0.318 / 0.169 | top 0.320 / 0.176; **groups' CLK to CLK_D2 setup 0.501 to 0.539 ns slow** (run 33) |
-| non-common latency | at most 1.5 ns | 1.454 | groups 1.391 to 1.417; **`rst_stage3_core` 1.528** (run 33) |
-| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.040 / -0.016 (runs 32 and 34) |
-| hold buffers, static IR drop | under 8%, 1.5% a level | met | group 3.46% and 0.087%, top 0.12% and 0.43% (runs 32, 33) |
-| group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | **57.0%** in release 1.1's outline, which release 1.2 keeps (run 32) |
-| stricter antenna deck | no marker | no marker (after the ECO) | no marker in 31 rule checks on the top's own GDS, no ECO (run 33) |
-| DRC, the kit's extra rules | no marker | no marker in 862 rules | no marker in 862 rules on run 33's top GDS (2,986 s) |
-| slew and capacitance, top | the kit's limits | met | **9 pins over the slew limit (3.95 ns at `_76946_/B1`), one over 300 fF in shift mode** (run 33) |
-| group views read back | 0.03 ns | 0.028 | 0.025 slow (run 33) |
-| coverage and mutants | the locked bars | met | group 100% / 100%, mutants pass; top 99.8% / 99.3%, mutants pass (run 33) |
-| cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,699 (928 more) |
+| group power on the workload | at most 22.0 mW | 36.3 mW | 17.01 mW (run 42) |
+| block power on the workload | at most 110 mW | 163.9 mW | 86.9 mW (run 33); not measured on run 43 |
+| group power by unit (`make power-by-unit`) | reported | not reported | packers 2.57, windows and taps 2.06, banks 1.65, SRAM 5.80, popcount 0.36, settings 1.31, gates and phase 0.27, clock tree 3.00 mW (run 42) |
+| sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (run 42); no release run |
+| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | not run on run 43; **FAIL** on run 33 |
+| setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.122 / +0.075 (run 42) |
+| setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | **-0.048** / +0.051 (run 43, flow's final report) |
+| item 7, every row (`make item7`) | at most 0.45 ns | 0.318 / 0.169 | 0.343 slow (`u_group0` and `u_group3` CLK to CLK_D2 setup) / 0.186 fast (run 43) |
+| non-common latency | at most 1.5 ns | 1.454 | groups 1.421 to 1.452, top trees 1.374 to 1.453; **`rst_stage3_group0` 1.518** (run 43) |
+| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.016 / -0.007 (run 42) |
+| flat skew within a domain | at most 0.5 ns | 0.378 | CLK 0.478 (run 43) |
+| hold buffers | under 8% | met | group 3.69%, top 0.16% (runs 42, 43) |
+| group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | 56.8% (run 42: SRAM pins share tie cells) |
+| stricter antenna deck, kit's extra DRC rules | no marker | no marker | no marker on run 33's top GDS; not run on run 43 |
+| cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,697 (926 more, run 42's sign-off) |
 
 ## Targets and results of release 1.1.1
 
