@@ -300,7 +300,10 @@ prove-bank-ports-faults: bank-ports-source
 # against release 1.1.1's packer, serializer and fine delay by k-induction,
 # at slots 0 and 7 and at slot 3 with 20 fine taps. Two faults must fail: a
 # window that drops bit 0 of every word, and packer gates decoded one edge
-# late. Each task runs on one thread, about 2 minutes in all.
+# late. Each task runs on one thread, about 2 minutes in all. The tasks share
+# one status database under the prefix, so the proof and its faults run one
+# after the other: run side by side under make -j, the slot 0 proof passed
+# both engines and was left without its status file.
 WINDOW_BUILD  := $(BUILD)/formal/window
 WINDOW_SOURCE := $(WINDOW_BUILD)/source
 
@@ -357,7 +360,8 @@ ci-function:
 	$(MAKE) --no-print-directory check-lcu-cut check-lcu-cut-faults
 	$(MAKE) --no-print-directory check-merge-view check-merge-view-faults
 	$(MAKE) --no-print-directory prove-bank-ports-faults
-	$(MAKE) --no-print-directory prove-window prove-window-faults
+	$(MAKE) --no-print-directory prove-window
+	$(MAKE) --no-print-directory prove-window-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory group-place group-check group-check-faults group-constraint-faults THREADS=6
