@@ -509,7 +509,9 @@ has not passed yet.
      - the top's sign-off, ``slack``; ``make check-flat-timing``. Run 38's
        top met setup by +0.104 ns, run 41's missed it by 0.091 ns, and run 43's,
        on run 42's group without the delay cells but with the registers
-       late (1.227 ns, slow), by 0.048 ns: *open*
+       late (1.227 ns, slow), by 0.048 ns. Run 45's top, on run 44's group
+       with the registers aimed earlier (1.061 ns at the clock pin, 1.744 ns
+       at ``beam_sum[1]``, slow), meets setup by +0.084 ns
    * - R40
      - The SRAMs' clock came from a short macro tree of its own while the
        CLK registers that write them sat on the padded ungated tree, so
@@ -524,7 +526,8 @@ has not passed yet.
        group instances and the top. The group's write skew came to 0.168 ns
        extracted at the slow corner in run 37 (run 34: 0.386). On run 43
        the worst row is 0.343 ns at the slow corner (``u_group0`` and
-       ``u_group3``, CLK to CLK_D2 setup) and 0.186 ns at the fast
+       ``u_group3``, CLK to CLK_D2 setup) and 0.186 ns at the fast; on run
+       45, 0.325 ns and 0.136 ns
    * - R41
      - With every new gate at one level of the CLK tree, the settings'
        active gate (208 registers, three buffer levels below it) and the
@@ -545,7 +548,9 @@ has not passed yet.
        slow), with the latest CLK register at 1.089 ns (ungated), and keeps
        the hold buffers at 3.73% of cell area (run 37: 3.73%). Run 41's top
        puts the four groups' CLK rows at 1.354 to 1.387 ns, run 43's at
-       1.421 to 1.452 ns, with ``rst_stage3_group0`` at 1.518 ns: *open*
+       1.421 to 1.452 ns, with ``rst_stage3_group0`` at 1.518 ns, and run
+       45's at 1.347 to 1.382 ns, every row of ``make check-noncommon``
+       within 1.5 ns (reset stages 1.282 to 1.446 ns)
    * - R42
      - CLK_D2's padding is judged on placement estimates, and the extracted
        offset at the read-side crossing came 0.043 ns (run 37) to 0.077 ns

@@ -32,8 +32,15 @@ Runs
 - Run 42: run 40 with the early output registers padded against the
   registers behind the phase and window gates at both corners (below),
   complete with views and sign-off (no ``--record``).
-- Run 43: the top from synthesis on run 42's views, with views, item 7,
-  sign-off (no ``--record``) and the project's own checks.
+- Run 43: the top from synthesis on run 42's views, with views, item 7 and
+  sign-off (no ``--record``).
+- Run 44: run 42 with the early output registers aimed ahead of the gated
+  registers on the estimate and their ports left out of hold repair on
+  estimates (below), complete with views, sign-off (no ``--record``) and
+  ``make power-by-unit``.
+- Run 45: the top from synthesis on run 44's views, with nets still over
+  the slew or capacitance limit routed again in the ECO rounds (below);
+  views, item 7, sign-off (no ``--record``) and ``make own-checks``.
 
 The group
 ---------
@@ -65,6 +72,21 @@ registers' long leaf wires lose more delay at extraction than the early
 leaf's short chain. They are now the group's latest CLK registers, and the
 view's latest clock tree path rose by 0.138 ns (1.066 to 1.204 ns at the
 lowest slew, runs 40 and 42).
+
+Run 44 therefore aims them 0.15 ns (slow) and 0.12 ns (fast) ahead of the
+earliest gated register on the tree stage's estimate (padded: -0.111 and
+-0.143 ns), and leaves their ports out of hold repair on the estimates,
+which read this leaf early; the final stage judges the ports' hold on the
+extracted group against the port margin and stops under it (seen to stop
+on run 42's final database with the margin raised to 0.5 ns). Run 44's
+final stage: hold at those ports +0.119 ns (fast), the registers' clock at
+1.061 ns and the arrival at ``beam_sum[1]`` 1.744 ns (slow, 5% OCV; run 42:
+1.287 and 1.970 ns), the view's latest clock tree path back to 1.066 ns.
+Setup +0.224 ns, hold +0.080 ns, CLK_D2 at the read-side crossing -0.008 /
+-0.002 ns, 212,158 um2 of cells (63.0%), hold buffers 3.69%. Its sign-off
+(no ``--record``) passes every check but ``rebuilt`` and ``record``, with
+17.001 mW on the workload; ``make power-by-unit`` gives the same units as
+run 42's below within 0.01 mW (clock tree 2.987 mW).
 
 The sign-off of run 37 then found hold at +0.048 ns at the fast corner from
 ``scan_in[0]`` into one of those registers: the chain started there, and
@@ -208,23 +230,52 @@ and latency, fast for hold, extracted):
   which the ECO's balance did not take out.
 - Flat CLK skew 0.478 ns (limit 0.5); hold buffers 0.16% of cell area.
 
+Run 45 (on run 44's views). The ECO stage now also takes the wires off
+every net still over the slew or capacitance limit after its sizing, so
+that the round routes it again: in the first round three nets went this way
+(``_06734_``, ``_14312_``, ``_23291_``), and from the second round no pin was
+over. From its final reports and the sign-off command (no ``--record``):
+
+- Setup +0.084 ns (slow; run 43: -0.048), hold +0.036 ns at the fast corner
+  on CLK_D4 (the hold round's own estimate had +0.055 ns): **under the
+  +0.05 ns target**, though within the sign-off's limit of 0.
+- Non-common latency, slow: groups' CLK 1.347 to 1.382 ns, CLK_D2 1.346 to
+  1.376 ns, top trees 1.362 to 1.426 ns, reset stages 1.282 to 1.446 ns;
+  ``make check-noncommon`` passes.
+- Item 7 (``make item7``): worst row 0.325 ns at the slow corner
+  (``u_group0`` CLK to CLK_D2 setup) and 0.136 ns at the fast corner (top,
+  CLK to CLK_D4 hold).
+- Flat CLK skew 0.338 ns. Power 86.79 mW on the workload for the block.
+- ``make own-checks``: OWN CHECKS PASS (flat timing setup +0.084 ns; flat
+  hold inside the groups at the top's clock arrival +0.137 ns,
+  ``u_group1`` SRAM ``A_DIN[23]``, fast).
+- Sign-off::
+
+    SIGNOFF FAIL cwbf_top (not signed off): 29 passed; failed: antenna, rebuilt, levels, record; not applicable: frozen
+
+  ``antenna``: ``scan_in[14]`` on Metal4 at ``hold12249/A``, ratio 220.55
+  against 200, a hold buffer that the hold round put at the end of a long
+  scan input; the router's pass repairs antennas once and the check after
+  it still found this net. ``rebuilt``: the committed views are release
+  1.1.1's. ``levels``: the group's report says FAIL (its ``rebuilt`` and
+  ``record``). ``record``: release 1.1.1's figures.
+
+After run 45 the hold round (``flow/cwbf_top/eco_hold.tcl``) was given a
+margin 0.02 ns higher and up to two more antenna repairs after its routing.
+That change has not run yet.
+
 What is still open
 ------------------
 
-- The top does not close on run 42's group: setup on the four-way add and
-  the non-common latency of ``rst_stage3_group0`` (run 43).
-- Run 44, the group with the early output registers aimed 0.15 ns (slow)
-  and 0.12 ns (fast) ahead of the gated registers on the tree stage's
-  estimate and their ports left out of hold repair on estimates (judged on
-  the extracted group in the final stage instead), was started on this
-  flow before two of its procedures were shared between their callers
-  without a change of function, and had not finished when this record was
-  written.
-- The global router's detours around a group (run 43) are not prevented;
-  the ECO rounds removed them only because their drivers were resized.
-- No sign-off of a top on release 1.2's final group, no release run, and
-  the committed hand-off views are still release 1.1.1's.
+- The top's antenna miss and CLK_D4 hold +0.036 ns (run 45); the change to
+  the hold round above is untested.
+- The global router's detours around a group (runs 43 and 45): the ECO now
+  routes the nets that they leave over the limits again, but the detours
+  themselves are not prevented.
+- No release run: the committed hand-off views are still release 1.1.1's,
+  and the release needs a clean ``make signoff`` of one commit whose group
+  and top pass, with the views of that build committed before it.
 
-Layout pictures: ``group_final_run42.png`` and ``top_final_run43.png`` are
+Layout pictures: ``group_final_run44.png`` and ``top_final_run43.png`` are
 the flows' own pictures of their final stages, scaled by ImageMagick's
 ``convert`` to 320 and 400 pixels wide with 32 colours.

@@ -652,3 +652,23 @@ strip's rows, from the flow's placement report.
      - clean
      - 575,448 um2 cells
      - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 44
+     - group
+     - run 42 with the early output registers aimed ahead on the estimate and their ports judged on the extracted group; views; sign-off without ``--record``
+     - +0.223
+     - 0
+     - +0.080 (fast)
+     - 0
+     - clean
+     - 212,158 um2 cells, 63.0%; 17.00 mW on the workload
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 45
+     - top
+     - from synthesis on run 44's views, 10 threads, nets over the slew limit routed again in the ECO; views, item 7, sign-off without ``--record`` (FAIL: antenna, rebuilt, levels, record), own checks (pass)
+     - +0.084
+     - 0
+     - +0.036 (fast)
+     - 0
+     - clean
+     - 576,200 um2 cells; 86.79 mW on the workload
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_

@@ -488,6 +488,25 @@ puts "electrical limits: $sized_drivers sizings, [llength $left] pins still over
 foreach name $left {
   puts "electrical limits: $name still over[expr {[dict exists $unsized $name] ? ", [dict get $unsized $name]" : ""}]"
 }
+# A net still over the limits loses its wires and is routed again with the
+# changed nets below. In run 43 the global router had taken a few nets near
+# a group's north edge round that group, along the die's south edge (0.60 pF
+# on a net whose pins are 160 um apart), with no overflow; the nets of the
+# resized drivers came back short when routed again, and the one whose
+# driver was the largest of its kind stayed 0.15 ns over the slew limit.
+set rerouted 0
+foreach name $left {
+  set driver [violator_driver $name]
+  if {[llength $driver] != 1} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    puts "electrical limits: [$net getName] to be routed again"
+    incr rerouted
+  }
+}
+puts "electrical limits: $rerouted nets to be routed again"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # SETUP ON THE EXTRACTED WIRING

@@ -38,7 +38,7 @@ release 1.1.1's packer, serializer and fine delay by induction. Runs 32
 (group) and 33 (top) laid both levels out again on a development build;
 the figures below name them. Runs 35 to 43 worked on the top's setup,
 item 7 and non-common latency ([record](runs/020-release-1.2-closure.rst));
-the top does not close yet. The release run, one `make signoff` of the
+run 45's top meets them but misses one antenna rule and its hold target. The release run, one `make signoff` of the
 release commit from a clean checkout, has not been made.
 
 Release 1.2 needs no ECO. The top flow's antenna check and repair now
@@ -51,15 +51,15 @@ removed from main; they stay in commit 52948d1.
 
 Still open:
 
-- The top's closure on release 1.2's group: run 43 misses setup by
-  0.048 ns on the four-way add from the groups' `beam_sum` outputs and has
-  `rst_stage3_group0` at 1.518 ns of non-common latency; run 44 (the group
-  with its early output registers aimed earlier and their ports' hold
-  judged on the extracted group) was started on this flow and is not
-  recorded.
-- The global router's detours around a group (run 43: nets near
-  `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net),
-  which the top's ECO removed only because it resized their drivers.
+- The top's sign-off on release 1.2's group: run 45 fails only `antenna`
+  (one hold buffer at the end of `scan_in[14]`) besides the items that wait
+  for the release run, and has CLK_D4 hold at +0.036 ns against the
+  +0.05 ns target. The top's hold round was changed after run 45 (margin
+  0.02 ns higher, up to two more antenna repairs); that change has not run.
+- The global router's detours around a group (runs 43 and 45: nets near
+  `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net).
+  The top's ECO routes the nets that they leave over the limits again, but
+  the detours are not prevented.
 - The release run of 1.2 (above), and with it `--release` at both levels,
   the kit's extra DRC rules on release 1.2's top GDS and the committed
   hand-off views' equality with the release run's.
@@ -90,30 +90,32 @@ registers of the channels took every CLK edge (R35 to R38).
 
 ## Release 1.2 on the development build
 
-Runs 32 to 43 laid out release 1.2's RTL on development builds of the
+Runs 32 to 45 laid out release 1.2's RTL on development builds of the
 working tree at the release thread counts (group 5, top 10); none is a
-release run. Run 42 is the group from synthesis with its sign-off (no
-`--record`) and `make power-by-unit`, run 43 the top from synthesis on run
-42's views with its flow reports, views and item 7. The records
+release run. Run 44 is the group from synthesis with its sign-off (no
+`--record`) and `make power-by-unit`, run 45 the top from synthesis on run
+44's views with its views, item 7, sign-off (no `--record`) and own checks. The records
 (`runs/019-gated-channels.rst`, `runs/020-release-1.2-closure.rst`) give the
 causes. Targets are those of release 1.2; a figure that misses is marked.
 
 | figure | target | release 1.1.1 (run 31) | release 1.2 development |
 |---|---|---|---|
-| group power on the workload | at most 22.0 mW | 36.3 mW | 17.01 mW (run 42) |
-| block power on the workload | at most 110 mW | 163.9 mW | 86.9 mW (run 33); not measured on run 43 |
-| group power by unit (`make power-by-unit`) | reported | not reported | packers 2.57, windows and taps 2.06, banks 1.65, SRAM 5.80, popcount 0.36, settings 1.31, gates and phase 0.27, clock tree 3.00 mW (run 42) |
-| sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (run 42); no release run |
-| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | not run on run 43; **FAIL** on run 33 |
-| setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.122 / +0.075 (run 42) |
-| setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | **-0.048** / +0.051 (run 43, flow's final report) |
-| item 7, every row (`make item7`) | at most 0.45 ns | 0.318 / 0.169 | 0.343 slow (`u_group0` and `u_group3` CLK to CLK_D2 setup) / 0.186 fast (run 43) |
-| non-common latency | at most 1.5 ns | 1.454 | groups 1.421 to 1.452, top trees 1.374 to 1.453; **`rst_stage3_group0` 1.518** (run 43) |
-| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.016 / -0.007 (run 42) |
-| flat skew within a domain | at most 0.5 ns | 0.378 | CLK 0.478 (run 43) |
-| hold buffers | under 8% | met | group 3.69%, top 0.16% (runs 42, 43) |
-| group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | 56.8% (run 42: SRAM pins share tie cells) |
-| stricter antenna deck, kit's extra DRC rules | no marker | no marker | no marker on run 33's top GDS; not run on run 43 |
+| group power on the workload | at most 22.0 mW | 36.3 mW | 17.00 mW (run 44) |
+| block power on the workload | at most 110 mW | 163.9 mW | 86.79 mW (run 45) |
+| group power by unit (`make power-by-unit`) | reported | not reported | packers 2.57, windows and taps 2.06, banks 1.65, SRAM 5.80, popcount 0.36, settings 1.31, gates and phase 0.27, clock tree 2.99 mW (run 44) |
+| sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (runs 42 and 44); no release run |
+| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | **FAIL** on run 45: `antenna` (`scan_in[14]`, Metal4 ratio 220.55 against 200), and `rebuilt`, `levels`, `record` |
+| setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.223 / +0.080 (run 44) |
+| setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | +0.084 / **+0.036** (CLK_D4, fast; run 45) |
+| flat hold inside the groups at the top's clock arrival | at least +0.05 ns | +0.034 | +0.137 (`u_group1` SRAM `A_DIN[23]`, fast, run 45) |
+| item 7, every row (`make item7`) | at most 0.45 ns | 0.318 / 0.169 | 0.325 slow (`u_group0` CLK to CLK_D2 setup) / 0.136 fast (run 45) |
+| non-common latency | at most 1.5 ns | 1.454 | groups 1.346 to 1.382, top trees 1.362 to 1.426, reset stages 1.282 to 1.446 (run 45) |
+| CLK_D2 offset at the read-side crossing | -0.05 to +0.05 ns | +0.023 / +0.013 | -0.008 / -0.002 (run 44) |
+| flat skew within a domain | at most 0.5 ns | 0.378 | CLK 0.338 (run 45) |
+| hold buffers | under 8% | met | group 3.69% (run 44) |
+| project's own checks (`make own-checks`) | pass | pass | OWN CHECKS PASS (run 45) |
+| group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | 56.8% (runs 42 and 44: SRAM pins share tie cells) |
+| stricter antenna deck, kit's extra DRC rules | no marker | no marker | no marker on run 33's top GDS; not run on run 45 |
 | cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,697 (926 more, run 42's sign-off) |
 
 ## Targets and results of release 1.1.1
