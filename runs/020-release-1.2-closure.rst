@@ -262,13 +262,27 @@ over. From its final reports and the sign-off command (no ``--record``):
 
 After run 45 the hold round (``flow/cwbf_top/eco_hold.tcl``) was given a
 margin 0.02 ns higher and up to two more antenna repairs after its routing.
-That change has not run yet.
+Run 46 is run 45 again from its hold round with that change (same build,
+10 threads): the first added repair left one net, the second none
+(``antenna check after the hold round, pass 2: 0 nets``). The hold round's
+estimate put CLK_D4 at +0.070 ns, and the final extraction again at
++0.036 ns (fast), so the margin did not reach the path that binds; setup
+stays +0.084 ns. Only the sign-off command's ``antenna`` and ``slack``
+checks ran on run 46::
+
+  PASS  antenna      1 of 1 items passed, 32 s
+  PASS  slack        42 of 42 items passed, 52 s
+
+Views, item 7, the whole sign-off and the own checks were not run again on
+run 46.
 
 What is still open
 ------------------
 
-- The top's antenna miss and CLK_D4 hold +0.036 ns (run 45); the change to
-  the hold round above is untested.
+- CLK_D4 hold +0.036 ns at the fast corner (runs 45 and 46), under the
+  +0.05 ns target: the hold round's estimate reads it 0.034 ns higher than
+  the final extraction, and the path that binds has not been read yet.
+- Run 46 ran only the sign-off's ``antenna`` and ``slack`` checks.
 - The global router's detours around a group (runs 43 and 45): the ECO now
   routes the nets that they leave over the limits again, but the detours
   themselves are not prevented.

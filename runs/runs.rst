@@ -672,3 +672,13 @@ strip's rows, from the flow's placement report.
      - clean
      - 576,200 um2 cells; 86.79 mW on the workload
      - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 46
+     - top
+     - run 45 from its hold round, with the hold margin 0.02 ns higher and up to two more antenna repairs; sign-off's ``antenna`` and ``slack`` only (pass)
+     - +0.084
+     - 0
+     - +0.036 (fast)
+     - 0
+     - clean
+     - not read
+     - `release 1.2 closure <020-release-1.2-closure.rst>`_

@@ -51,11 +51,12 @@ removed from main; they stay in commit 52948d1.
 
 Still open:
 
-- The top's sign-off on release 1.2's group: run 45 fails only `antenna`
-  (one hold buffer at the end of `scan_in[14]`) besides the items that wait
-  for the release run, and has CLK_D4 hold at +0.036 ns against the
-  +0.05 ns target. The top's hold round was changed after run 45 (margin
-  0.02 ns higher, up to two more antenna repairs); that change has not run.
+- The top's sign-off on release 1.2's group: run 45 failed `antenna` (one
+  hold buffer at the end of `scan_in[14]`) besides the items that wait for
+  the release run. Run 46, run 45 again from its hold round with a 0.02 ns
+  higher margin and up to two more antenna repairs, passes the sign-off's
+  `antenna` and `slack` checks (the only ones run on it). CLK_D4 hold stays
+  +0.036 ns at the fast corner against the +0.05 ns target (runs 45, 46).
 - The global router's detours around a group (runs 43 and 45: nets near
   `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net).
   The top's ECO routes the nets that they leave over the limits again, but
@@ -104,7 +105,7 @@ causes. Targets are those of release 1.2; a figure that misses is marked.
 | block power on the workload | at most 110 mW | 163.9 mW | 86.79 mW (run 45) |
 | group power by unit (`make power-by-unit`) | reported | not reported | packers 2.57, windows and taps 2.06, banks 1.65, SRAM 5.80, popcount 0.36, settings 1.31, gates and phase 0.27, clock tree 2.99 mW (run 44) |
 | sign-off, group | SIGNOFF PASS, with and without `--release` | PASS | every check but `rebuilt` and `record` passes (runs 42 and 44); no release run |
-| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | **FAIL** on run 45: `antenna` (`scan_in[14]`, Metal4 ratio 220.55 against 200), and `rebuilt`, `levels`, `record` |
+| sign-off, top | SIGNOFF PASS, with and without `--release` | PASS | **FAIL** on run 45: `antenna` (`scan_in[14]`, Metal4 ratio 220.55 against 200), and `rebuilt`, `levels`, `record`; run 46 passes `antenna` and `slack` (only these run) |
 | setup and hold, group | at least +0.05 ns | +0.237 / +0.086 | +0.223 / +0.080 (run 44) |
 | setup and hold, top | at least +0.05 ns | +0.113 / +0.058 | +0.084 / **+0.036** (CLK_D4, fast; run 45) |
 | flat hold inside the groups at the top's clock arrival | at least +0.05 ns | +0.034 | +0.137 (`u_group1` SRAM `A_DIN[23]`, fast, run 45) |
