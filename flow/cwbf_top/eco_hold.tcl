@@ -15,7 +15,9 @@ set before [eco_open fast 5_5_hold_routed_report.txt]
 # New buffers have no extracted wiring; a hold buffer's own delay is most of
 # what it adds, and the final extraction measures the rest.
 # The margin is raised here by 0.02 ns: in run 45 this round left CLK_D4 at
-# +0.055 ns on its estimate, and the final extraction read +0.036 ns.
+# +0.055 ns on its estimate, and the final extraction read +0.036 ns. With
+# it, run 46 read +0.070 ns here and +0.036 ns again at the end, so the path
+# that binds after extraction is not the one repaired here.
 repair_hold [expr {$hold_margin + 0.02}]
 report_stage $out_dir/5_5_hold_report.txt
 
