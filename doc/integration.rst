@@ -695,9 +695,9 @@ Resets
   fall. A sample offered at that last pulse is transferred whole if
   ``out_ready`` is high.
 - After ``rst_n`` the first eight samples settle and are not offered.
-  ``out_valid`` first rises with sample 9, which reaches the output FIFO
-  before CLK edge 9,728 counted from the block's release (the specification,
-  section Time reference), about 54 us at 180 MHz.
+  ``out_valid`` first rises with sample 9, which enters the output FIFO at
+  CLK edge 9,352 counted from the block's release (the specification,
+  section Time reference), about 52 us at 180 MHz.
 - Leaving ``test_mode`` needs a ``rst_n`` of at least the minimum length, with
   CLK held low while ``test_mode`` changes.
 

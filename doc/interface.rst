@@ -155,11 +155,12 @@ AHB-Lite slave
 
 Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses in the map
 below are valid. Every other NONSEQ or SEQ transfer gets the two-cycle ERROR
-response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. The
-slave ignores bursts and protection. Every valid access crosses to CLK, so its
+response without wait states and has no effect. IDLE and BUSY transfers get a
+zero-wait OKAY. The slave ignores bursts and protection. Every valid access crosses to CLK, so its
 data phase has wait states (``hreadyout`` low) until the CLK side answers;
 ``hrdata`` is valid in the last cycle of a read. Accesses are performed in
-order, one at a time.
+order, one at a time. A write answered ERROR is either never performed, or
+performed before the ``rst_n`` that caused the ERROR and cleared by it.
 
 Register map
 ------------
@@ -208,7 +209,7 @@ Register map
      - ``FRAME``
      - RO
      - 0
-     - frames started since reset, floor(n / 1024)
+     - number of the current frame, floor(n / 1024)
    * - 0x01C
      - ``APPLY_FRAME``
      - RO
@@ -277,8 +278,8 @@ Collisions and ordering
      - the value before the edge
    * - FIFO push in the cycle ``out_ready`` pops, FIFO full
      - both take place, no drop
-   * - FIFO push in the cycle ``out_ready`` pops, FIFO empty
-     - the sample enters the FIFO and is offered from the next ``out_clk`` edge
+   * - FIFO push with the FIFO empty, or with ``out_ready`` popping its only entry
+     - the pushed sample is on the outputs from that ``out_clk`` edge and can be transferred at the next
    * - AHB access starting in the first cycle after ``hresetn`` rises
      - held with wait states until the bridge is idle, then completed OKAY, or
        ERROR if the CLK side is in reset then (as for ``rst_n`` below)
@@ -289,4 +290,4 @@ Collisions and ordering
    * - access waiting on the bridge when ``rst_n`` falls
      - ends with ERROR, within 6 HCLK edges of the fall. When the CLK side had already performed it and its acknowledge was crossing, it ends OKAY instead (a read then returns the value from before the reset). A write never survives the reset
    * - access waiting on the bridge when ``hresetn`` falls
-     - no response; the access is performed exactly or not at all, before ``hresetn`` has been low for its minimum length
+     - no response; the access is performed exactly or not at all, within 4 HCLK cycles (80 ns) of the fall of ``hresetn``, however short the reset

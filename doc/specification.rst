@@ -271,7 +271,7 @@ A channel keeps 97 registers, as the shift-register form did (32 + 32 + 32 +
 1). The two forms give the same holding-register word at every write edge and
 the same ``T_c`` at every edge, cycle for cycle, for any ``mod_bit``, load word,
 validity and fine sequence. ``make prove-window`` proves this by induction for
-one channel against the shift-register form. That proof has not been run yet.
+one channel against the shift-register form.
 
 Weighted popcount. Two half sums and the group output register:
 
@@ -374,17 +374,18 @@ From the ``mod_bit`` inputs ``v`` stays within 7,768,641, so the state stays
 below 2^24 and only the output clamp can act.
 
 Sample timing. Sample q (I and Q) is ``w(q)``. Its CIC2 input is taken at CLK
-edge 1024q, and its value reaches the output FIFO before edge 1024q + 512. The
-clutter coefficient and bypass of sample q are the active values at edge 1024q,
-that is, after an apply at that edge.
+edge 1024q. Sample q enters the output FIFO, and ``SAMPLE_COUNT`` counts it,
+at CLK edge 1024q + 136. The clutter coefficient and bypass of sample q are the
+active values at edge 1024q, that is, after an apply at that edge.
 
 Output. Samples 1 to 8 are settling samples (the CIC2 and half-band memories
 hold reset zeros). They are computed and counted in ``SAMPLE_COUNT`` but not
 offered, so ``out_valid`` stays low until sample 9. From sample 9 on every
-sample is pushed into a four-entry FIFO. A sample that finds the FIFO full is
-dropped: ``DROP_COUNT`` counts it and ``STATUS.OVERFLOW`` is set. A push and a
-pop in the same OUT_CLK cycle on a full FIFO both take place, and nothing is
-dropped. The datapath never stalls.
+sample is pushed into a four-entry FIFO, whose first entry drives ``out_valid``,
+``out_i`` and ``out_q``. A sample that finds the FIFO full is dropped:
+``DROP_COUNT`` counts it and ``STATUS.OVERFLOW`` is set. A push and a pop in the
+same OUT_CLK cycle on a full FIFO both take place, and nothing is dropped. The
+datapath never stalls.
 
 Settings and apply
 ------------------
@@ -396,8 +397,7 @@ shadow registers and take effect together at an apply. Writing 1 to
 channels in the groups, F and the clutter settings at the top) takes its
 shadow, ``apply_pending`` clears and ``APPLY_FRAME`` takes k. A request made
 while one is pending merges with it. Steering therefore changes only at frame
-starts, which keeps the output samples of one frame on one set of delays and lets
-the reference model take an apply as a frame number.
+starts, which lets the reference model take an apply as a frame number.
 
 Throughput
 ----------
@@ -632,12 +632,13 @@ Reset of one domain alone:
   synchronizer shows the CLK side out of reset and the bridge is idle.
 - ``hresetn`` alone clears the AHB-Lite slave and the HCLK end of the bridge.
   The CLK side keeps running and keeps its settings. An access caught by the
-  reset is performed on the CLK side exactly or not at all, before ``hresetn``
-  has been low for its minimum length, and no response is given for it. The
-  HCLK side's copy of the CLK reset state resets to "out of reset" and shows
-  the true state two HCLK edges later. The HCLK end accepts a new request only once it has seen the CLK end's
-  acknowledge low since its own reset, so an access in the first cycle after
-  ``hresetn`` is held with wait states until then and completes normally.
+  reset is performed on the CLK side exactly or not at all, within 4 HCLK
+  cycles (80 ns) of the fall of ``hresetn``, however short the reset, and no
+  response is given for it. The HCLK side's copy of the CLK reset state resets
+  to "out of reset" and shows the true state two HCLK edges later. The HCLK end
+  accepts a new request only once it has seen the CLK end's acknowledge low
+  since its own reset, so an access in the first cycle after ``hresetn`` is
+  held with wait states until then and completes normally.
 
 Minimum reset lengths:
 
@@ -771,9 +772,9 @@ nearest spacing under 30 um that keeps every group pin on the 0.48 um track
 grid), groups 0 and 1 at R0 and groups 2 and 3 mirrored (MY), so that every
 group's east column with its north pins faces the centre (R5). The top strip
 runs along the north edge above them. It is sized from the top's cell area
-with scan flip-flops counted at 56%, which gives 78 rows (294.8 um) in place of
+with scan flip-flops counted at 56%, which gives 79 rows (298.6 um) in place of
 the plan's 230 um, because the top holds about 33,000 placed cells against its
-estimate of 17,000. The die is 2,880.00 x 1,251.18 um (2.30:1). The sum
+estimate of 17,000. The die is 2,880.00 x 1,254.96 um (2.29:1). The sum
 register is fixed at the centre of the strip, so the longest ``beam_sum`` wire
 is about 1.0 mm. The AHB-Lite pins start 800 um west of the centre and the
 stream pins 800 um east of it, ``mod_bit[16g+k]`` stands on the south edge under

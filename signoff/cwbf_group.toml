@@ -67,7 +67,7 @@ load_ff = 20.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains are stitched after synthesis, and the RTL ties the scan outputs low until then"
+reason = "chains are stitched after the floorplan, and the RTL ties the scan outputs low until then"
 
 # PORTS THAT THE GROUP DOES NOT READ
 [[allow]]
