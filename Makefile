@@ -364,16 +364,16 @@ ci-function:
 	$(MAKE) --no-print-directory prove-window-faults
 
 ci-flow:
-	$(MAKE) --no-print-directory group-place group-check group-check-faults group-constraint-faults THREADS=6
+	$(MAKE) --no-print-directory group-place group-check group-check-faults group-diode-faults group-constraint-faults THREADS=6
 	$(SIGNOFF) signoff/cwbf_group.toml --early $(BUILD)/cwbf_group/5_place.odb -j 4 --out $(BUILD)/signoff/early-group
 	$(MAKE) --no-print-directory top-synth TOP_THREADS=6
 	$(SIGNOFF) signoff/cwbf_top.toml --early $(BUILD)/cwbf_top/synth/1_2_yosys.v -j 4 --out $(BUILD)/signoff/early-top
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
-# level, the project's own checks, the stricter antenna deck on the top's GDS
-# (beside the own checks), the proofs (beside the flows) and the hand-off
-# views. The group's sign-off runs beside the top's flow, which needs only the
+# level, the project's own checks, the stricter antenna deck on the group's
+# GDS (beside the top's flow) and on the top's (beside the own checks), the
+# proofs (beside the flows) and the hand-off views. The group's sign-off runs beside the top's flow, which needs only the
 # group's views. The top's sign-off compares the hand-off views with the
 # committed ones, so it waits for them. Runs repeat exactly only at a fixed
 # thread count, so the flows' counts are pinned here. Each sign-off run writes
@@ -394,8 +394,12 @@ signoff:
 	  echo $$? > $(BUILD)/signoff/proofs.status ) & \
 	$(MAKE) --no-print-directory group-final group-views GROUP_THREADS=$(RELEASE_GROUP_THREADS) || status=1; \
 	$(call background_signoff,cwbf_group) \
+	( $(MAKE) --no-print-directory check-antenna-strict-group > $(BUILD)/signoff/antenna-strict-group.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/antenna-strict-group.status ) & \
 	$(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	wait; $(call background_status,cwbf_group); \
+	cat $(BUILD)/signoff/antenna-strict-group.log; \
+	test "$$(cat $(BUILD)/signoff/antenna-strict-group.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory views item7 || status=1; \
 	$(SIGNOFF) signoff/cwbf_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/cwbf_top || status=1; \
 	( $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/signoff/antenna-strict.log 2>&1; \

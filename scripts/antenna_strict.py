@@ -26,6 +26,14 @@ import re
 import subprocess
 import sys
 
+MARKERS_LISTED = 40
+# The deck's figure that each cumulative rule check compares with its limit
+CUMULATIVE = {
+    "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+    "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2",
+    "Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
+    "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
+}
 RULES = ["Ant.a", "Ant.b", "Ant.c", "Ant.d", "Ant.e", "Ant.f", "Ant.g", "Ant.h", "Ant.i"]
 
 
@@ -69,6 +77,8 @@ def strip_cell(gds, cell_name, out_path):
 
 
 def count_markers(report):
+    """Markers by rule check, and each marker's rule and centre in um."""
+    import klayout.db  # noqa: F401 (binds the geometry types that report values return)
     import klayout.rdb as rdb
     database = rdb.ReportDatabase("")
     try:
@@ -78,7 +88,30 @@ def count_markers(report):
     counts = {}
     for category in database.each_category():
         counts[category.name()] = category.num_items()
-    return counts
+    places = []
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        where = "no shape"
+        figures = {}
+        for value in item.each_value():
+            if value.is_float():
+                figures[database.tag_name(value.tag_id).lstrip("#")] = value.float()
+                continue
+            if where != "no shape":
+                continue
+            if value.is_polygon():
+                box = value.polygon().bbox()
+            elif value.is_box():
+                box = value.box()
+            else:
+                continue
+            where = f"({box.center().x:.2f}, {box.center().y:.2f}) um"
+        place = f"{rule} at {where}"
+        figure = CUMULATIVE.get(rule.split("_", 1)[-1])
+        if rule[:5] in ("Ant.b", "Ant.d", "Ant.e", "Ant.f") and figure in figures:
+            place += f", cumulative ratio {figures[figure]:.2f}"
+        places.append(place)
+    return counts, places
 
 
 def main():
@@ -131,7 +164,7 @@ def main():
     if not os.path.isfile(report):
         fail(f"KLayout wrote no report (log {log})")
 
-    counts = count_markers(report)
+    counts, places = count_markers(report)
     missing = [rule for rule in RULES if not any(name == rule or name.startswith(rule + "_") for name in counts)]
     if missing:
         fail(f"the report lacks the rules {', '.join(missing)}")
@@ -140,6 +173,10 @@ def main():
           f"{sum(over.values())} markers")
     for name, count in sorted(over.items()):
         print(f"  {name}: {count}")
+    for place in places[:MARKERS_LISTED]:
+        print(f"  marker: {place}")
+    if len(places) > MARKERS_LISTED:
+        print(f"  ... and {len(places) - MARKERS_LISTED} more markers in {report}")
     if over:
         fail(f"{sum(over.values())} markers in {len(over)} rule checks")
     print(f"ANTENNA STRICT PASS: {args.top}, no marker in {len(counts)} rule checks")

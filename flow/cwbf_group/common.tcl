@@ -411,3 +411,230 @@ proc report_hold_buffers {} {
   puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
     $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 }
+
+# SRAM PIN DIODES
+# check_antennas sees neither the metal nor the gates inside an SRAM. Measured
+# on the GDS with both, and with a diode counted only from the metal step that
+# joins it, an address pin's net read a cumulative Metal3 ratio of 238 against
+# the technology LEF's 200 (run 47), and the SRAM's own Metal2 comes to up to
+# 72 times an input's gate area (its LEF), 36% of that limit. So every
+# signal input of each SRAM has a diode of its own beside the
+# pin, and every gate that an SRAM output drives has one beside it, whether or
+# not a check finds a fault: a new route moves the faults to other nets. Each
+# diode is named after its SRAM pin, and the route stage puts back on the
+# pin's net any that a repair or the clock tree left on another.
+
+# The SRAM pins that take a diode: signal inputs, and outputs with their loads
+proc sram_diode_pins {} {
+  set pins {}
+  foreach inst [dict values [bank_macros]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no SRAM signal pins found for antenna diodes"
+  }
+  return $pins
+}
+
+proc sram_diode_name {iterm} {
+  return "[[$iterm getInst] getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_diode"
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Where an SRAM pin's diode belongs: at an input pin, or at the first gate
+# that an output pin drives (its read-data buffer)
+proc sram_diode_site {iterm} {
+  if {[$iterm isInputSignal]} {
+    return [iterm_xy $iterm]
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load eq $iterm || ![$load isInputSignal]} continue
+    if {[[[$load getInst] getMaster] getName] eq $::antenna_diode} continue
+    return [iterm_xy $load]
+  }
+  error "SRAM output [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives no gate"
+}
+
+# Places the diodes of the SRAMs' input pins, fixed, in the rows nearest each
+# SRAM's pin edge, each at the free site nearest its pin: pins are taken along
+# the edge, and each goes into whichever of the nearest rows puts it closest.
+# Each is put on its pin's net, but for the pins named in skip.
+proc place_sram_diodes {skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  if {$master eq "NULL"} {
+    error "no diode cell $::antenna_diode"
+  }
+  set width [$master getWidth]
+  set pins [dict create]
+  foreach iterm [sram_diode_pins] {
+    if {[$iterm isInputSignal]} {
+      dict lappend pins [$iterm getInst] [concat [iterm_xy $iterm] [list $iterm]]
+    }
+  }
+  set placed 0
+  set farthest 0
+  dict for {sram entries} $pins {
+    set entries [lsort -integer -index 0 $entries]
+    set pin_y [lindex $entries 0 1]
+    set box [$sram getBBox]
+    # the rows beside the pin edge that span the pins, nearest first
+    set rows {}
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox xMin] > [$box xMin] || [$rbox xMax] < [$box xMax]} continue
+      set distance [expr {min(abs([$rbox yMin] - $pin_y), abs([$rbox yMax] - $pin_y))}]
+      lappend rows [list $distance $row]
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {$::diode_rows - 1}]]
+    if {[llength $rows] < $::diode_rows} {
+      error "fewer than $::diode_rows rows span the pin edge of [$sram getName]"
+    }
+    set free {}
+    foreach entry $rows {
+      lappend free [[[lindex $entry 1] getBBox] xMin]
+    }
+    foreach entry $entries {
+      lassign $entry x y iterm
+      set best ""
+      for {set index 0} {$index < [llength $rows]} {incr index} {
+        lassign [lindex $rows $index] distance row
+        set next [lindex $free $index]
+        set origin [[$row getBBox] xMin]
+        set pitch [$row getSpacing]
+        set site [expr {$origin + int(round(double($x - $width / 2 - $origin) / $pitch)) * $pitch}]
+        set site [expr {max($site, $next)}]
+        if {$site + $width > [[$row getBBox] xMax]} continue
+        set cost [expr {abs($site + $width / 2 - $x) + $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $index $site $row]
+        }
+      }
+      if {$best eq ""} {
+        error "no free site for the diode of [$sram getName]/[[$iterm getMTerm] getName]"
+      }
+      lassign $best cost index site row
+      lset free $index [expr {$site + $width}]
+      set diode [odb::dbInst_create $block $master [sram_diode_name $iterm]]
+      $diode setOrient [$row getOrient]
+      $diode setLocation $site [[$row getBBox] yMin]
+      $diode setPlacementStatus FIRM
+      if {[[$iterm getMTerm] getName] ni $skip} {
+        [$diode findITerm A] connect [$iterm getNet]
+      }
+      set farthest [expr {max($farthest, $cost)}]
+      incr placed
+    }
+  }
+  puts [format "SRAM pin diodes: %d placed in the %d rows nearest the pin edges, the farthest %.1f um from its pin" \
+    $placed $::diode_rows [expr {$farthest / double($dbu)}]]
+}
+
+# Creates the diode of each SRAM pin that has none, and puts each diode on its
+# pin's net, but for the pins named in skip. New diodes are placed at their
+# site for detailed placement to legalize. Returns the numbers created and put
+# on their pins' nets.
+proc keep_sram_diodes {{skip {}}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  if {$master eq "NULL"} {
+    error "no diode cell $::antenna_diode"
+  }
+  set created 0
+  set moved 0
+  foreach iterm [sram_diode_pins] {
+    set name [sram_diode_name $iterm]
+    set net [$iterm getNet]
+    set diode [$block findInst $name]
+    if {$diode eq "NULL"} {
+      set diode [odb::dbInst_create $block $master $name]
+      lassign [sram_diode_site $iterm] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr created
+    }
+    set pin [$diode findITerm A]
+    if {[[$iterm getMTerm] getName] ni $skip && [$pin getNet] ne $net} {
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $net
+      incr moved
+    }
+  }
+  puts "SRAM pin diodes: $created created, $moved put on their pins' nets"
+  return [list $created $moved]
+}
+
+# Every SRAM signal input has a diode on its net within reach of the pin, and
+# every gate that an SRAM output drives has one within reach of it. Stops
+# with the pins that have none.
+proc check_sram_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::diode_reach * $dbu}]
+  set missing {}
+  set worst 0.0
+  set count 0
+  foreach iterm [sram_diode_pins] {
+    set net [$iterm getNet]
+    set diodes [lmap other [$net getITerms] {
+      expr {[[[$other getInst] getMaster] getName] eq $::antenna_diode ? [$other getInst] : [continue]}
+    }]
+    if {[$iterm isInputSignal]} {
+      set gates [list $iterm]
+    } else {
+      set gates [lmap load [$net getITerms] {
+        expr {$load ne $iterm && [$load isInputSignal] &&
+              [[[$load getInst] getMaster] getName] ne $::antenna_diode ? $load : [continue]}
+      }]
+    }
+    foreach gate $gates {
+      lassign [iterm_xy $gate] gx gy
+      set nearest ""
+      foreach diode $diodes {
+        if {[$diode getPlacementStatus] eq "NONE" || [$diode getPlacementStatus] eq "UNPLACED"} continue
+        lassign [iterm_xy [$diode findITerm A]] dx dy
+        set distance [expr {abs($dx - $gx) + abs($dy - $gy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$gate ne $iterm} {
+        append pin " at [[$gate getInst] getName]/[[$gate getMTerm] getName]"
+      }
+      if {$nearest eq "" || $nearest > $reach} {
+        lappend missing [expr {$nearest eq "" ? "$pin: no diode on [$net getName]" :
+          [format "%s: nearest diode %.1f um away" $pin [expr {$nearest / double($dbu)}]]}]
+      } else {
+        set worst [expr {max($worst, $nearest / double($dbu))}]
+      }
+      incr count
+    }
+  }
+  puts [format "SRAM pin diodes: %d of %d pins and gates have a diode within %.1f um (farthest %.1f um)" \
+    [expr {$count - [llength $missing]}] $count $::diode_reach $worst]
+  if {[llength $missing] > 0} {
+    foreach line [lrange $missing 0 19] {
+      puts "  $line"
+    }
+    error "[llength $missing] SRAM pins or the gates that they drive have no antenna diode within $::diode_reach um"
+  }
+}

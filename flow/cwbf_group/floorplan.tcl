@@ -19,8 +19,10 @@ remove_buffers
 # has some 110 of them (byte masks, BIST inputs, delay selects), all along its
 # pin edge: 224 of the group's 300 ties, 1,200 um2 of cells in the crowded
 # channel at the SRAMs' pins. Neighbouring pins of one kind share a tie cell,
-# up to the kit's fanout limit, counted along the edge.
-set tie_fanout 8
+# counted along the edge, up to half the kit's fanout limit of 8: each pin
+# brings its antenna diode onto the net at placement, and a diode's input
+# counts as a load.
+set tie_fanout 4
 set shared_ties 0
 foreach sram_inst [dict values [bank_macros]] {
   foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {

@@ -7,6 +7,12 @@ routing_layers
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# SRAM INPUT DIODES
+# One beside each SRAM signal input, fixed in the rows nearest the pin edge
+# before the cells are placed. The clock pins' diodes join their nets at the
+# route stage, since the clock tree's builder would take them for sinks.
+place_sram_diodes $sram_clock_pins
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -routability_driven -timing_driven
 
@@ -15,6 +21,7 @@ global_placement -density $place_density -routability_driven -timing_driven
 # windows. Release 1.2's first layout left three of them over the SRAM's
 # 64 fF limit after extraction (80 fF at the slow corner), so each gets a
 # buffer at the pin. insert_buffer stops with a crash on a macro's output.
+# The pin's diode stays on the pin's net.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_output_buffer]
 foreach inst [dict values [bank_macros]] {
@@ -26,7 +33,7 @@ foreach inst [dict values [bank_macros]] {
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set out [odb::dbNet_create $block ${name}_out]
     foreach load [$net getITerms] {
-      if {$load ne $iterm} {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
         $load disconnect
         $load connect $out
       }
@@ -38,6 +45,13 @@ foreach inst [dict values [bank_macros]] {
     $buffer setPlacementStatus PLACED
   }
 }
+detailed_placement
+
+# SRAM OUTPUT DIODES
+# One beside each read-data buffer, the gate that an SRAM output drives.
+# Repair below can leave an input diode on the net ahead of its pin's; the
+# route stage puts it back before detailed routing.
+keep_sram_diodes $sram_clock_pins
 detailed_placement
 
 # ELECTRICAL REPAIR

@@ -22,6 +22,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold_margins
 global_route -start_incremental
+# The SRAM clock pins' diodes join here. Hold buffers and the clock tree
+# leave some SRAM pin diodes on the nets ahead of the pins; they go back on
+# the pins' nets.
+keep_sram_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -58,6 +62,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 check_antennas -report_file $build/reports/6_2_antenna.rpt
 restore_antenna_limits
+check_sram_diodes
 global_connect
 
 # REPORTS

@@ -82,8 +82,15 @@ set clock_pin_driver sg13g2_buf_16    ;# the top's buffer at each group clock pi
 # window), and -0.061 ns extracted at the slow corner on run 36. The
 # estimate along the global routes reads the same as on placement (within
 # 0.006 ns, runs 37 and 39), so the difference comes at extraction. The
-# bias is about the mean of those runs.
-set clk_d2_estimate_bias {slow 0.055 fast 0.045}
+# same flow rebuilt here gave 0.063 and 0.051 ns (run 47). With the SRAM pin
+# diodes fixed in the rows along the pin edges, it came to 0.012 and
+# -0.002 ns (run 48: +0.085 ns extracted at the slow corner, outside the
+# window): extraction put every CLK register family but the popcount's
+# 0.03 to 0.04 ns earlier against its estimate than in run 47, while the
+# CLK_D2 registers moved by 0.01 ns, so the change lies in CLK's shared
+# wires. The bias is run 48's. Run 49, with it, estimated 0.049 and 0.014 ns
+# and extracted 0.032 and 0.003 ns (bias 0.017 and 0.011 ns).
+set clk_d2_estimate_bias {slow 0.012 fast -0.002}
 set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6
 set clk_d2_root_driver sg13g2_buf_8
@@ -111,3 +118,6 @@ set route_iterations 64
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 3                  ;# repair and detailed route again, at most
 set antenna_margin 1.0                ;# percent off the cumulative limits for the check and repair
+set sram_clock_pins {A_CLK}           ;# their diodes join at the route stage
+set diode_rows 3                      ;# rows nearest an SRAM's pin edge that take its diodes
+set diode_reach 40.0                  ;# um from an SRAM pin, or the gate that it drives, to its diode
