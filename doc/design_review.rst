@@ -24,8 +24,11 @@ written by index, a 64-bit window in place of the serializer and fine delay,
 and their clock gates) against the specification's group equations and the
 group's RTL, made apart from their writing. R39 and R40 come from the top's
 setup report and item 7 report on release 1.2's first layouts (runs 33 to
-35), R41 from the top's non-common latency report of run 38, and R42 from
-the group's final stage of runs 36 and 39, both stopped there. Test names are bench runs
+35), R41 from the top's non-common latency report of run 38, R42 from
+the group's final stage of runs 36 and 39, both stopped there, and R43 from
+the kit's antenna deck run on the group's own GDS with the SRAMs' layout in
+it, with a diode counted only from the metal that joins it (run 47, the
+group of commit d09f83c). Test names are bench runs
 (``top:NAME`` for the top testbench, ``group:NAME`` for the group testbench)
 or flow and sign-off steps. A covering item marked *open* does not exist or
 has not passed yet.
@@ -567,3 +570,22 @@ has not passed yet.
      - the CLK_D2 offset check in the group's final stage. Run 40:
        +0.029 ns and +0.026 ns estimated, -0.020 ns and -0.011 ns extracted
        (slow, fast); run 42: -0.016 ns and -0.007 ns extracted
+   * - R43
+     - check_antennas sees neither the metal nor the gates inside the kit's
+       SRAM, and the sign-off command holds the SRAM as a black box, so no
+       check judged the nets at the SRAMs' pins. On the group's GDS with
+       the SRAMs' layout, ``net4090`` at bank 1's ``A_ADDR[5]`` reaches a
+       cumulative ratio of 236.6 against 200 from Metal3 up (run 47); the
+       SRAM's own Metal2 is up to 72 times an input's gate area (its LEF)
+     - major
+     - Each SRAM signal input has an antenna diode of its own beside the
+       pin and each read-data buffer one beside it, whether or not a check
+       finds a fault; the route stage keeps each on its pin's net and stops
+       unless every one lies within 40 um (specification, section
+       Floorplan)
+     - ``make check-antenna-strict-group`` on the group's GDS, in ``make
+       signoff``, with its fault ``make check-antenna-strict-group-fault``;
+       ``make group-diode-faults`` for the route stage's check. Run 47's GDS
+       fails with 10 markers on that net; runs 48 and 49 with the diodes
+       have no marker (highest ratio at an SRAM gate 124.25, run 49), and
+       run 49's GDS without its diode cells has 16

@@ -1281,6 +1281,21 @@ check-antenna-strict-fault``, on run 19's GDS) the check finds 22 (Ant.b on
 Metal4 to TopMetal2). The chip's own nets that reach the block's pins are
 the chip's to check.
 
+The top's sign-off GDS holds the SRAMs as black boxes, so that check does
+not see the nets at the SRAMs' pins, whose gates lie inside the SRAMs, and
+neither does check_antennas. ``make check-antenna-strict-group`` runs the
+same deck on the group's own GDS, which carries the SRAMs' layout. Release
+1.1.1's group, rebuilt from its commit (run 50), has no marker. Main's group
+as of commit d09f83c (run 47) had one net over the limit: ``net4090`` at
+bank 1's ``A_ADDR[5]``, cumulative ratio 236.60 against 200 from Metal3 up,
+of which the SRAM's own Metal2 takes most of the 85.31 at Metal2. The
+group's flow now fixes an antenna diode beside every SRAM signal input and
+places one beside every read-data buffer (376 in all), and the group's GDS
+has no marker (runs 48 and 49, about 3 minutes). Without the diode cells
+(``make check-antenna-strict-group-fault``, on run 49's GDS) the check
+finds 16 markers in 4 rule checks. The record is
+``runs/021-sram-pin-diodes.rst``.
+
 Open items
 ----------
 

@@ -764,8 +764,21 @@ Release 1.2 keeps this outline, pins and bank places, so its larger
 synthesis (6,699 cells, 177,256 um2 with scan flip-flops counted) started at
 57.1% of the same core, one point over the figure that sized it. The
 floorplan now lets neighbouring constant pins of an SRAM share one tie cell,
-up to eight pins a cell, where each pin had its own: 194 of the group's
-some 300 tie cells go, and the group starts at 56.8% (runs 36 and on).
+up to four pins a cell, where each pin had its own: 166 of the group's
+some 300 tie cells go, and the group starts at 56.8% (run 48). Four pins
+and their four diodes (below) make the kit's fanout limit of 8.
+
+Each SRAM signal input has an antenna diode (``sg13g2_antennanp``) of its
+own, fixed before placement at the free site nearest the pin in the three
+rows nearest the SRAM's pin edge, and each read-data buffer, the gate that
+an SRAM output drives, has one placed beside it: 376 diodes in the group.
+They go in whatever a check finds, because neither check_antennas nor the
+sign-off command sees the metal and the gates inside the SRAM, whose own
+Metal2 comes to 72 times the gate area at an input (``A_ADDR[3]``, the
+SRAM's LEF), 36% of the cumulative limit of 200. The route stage
+puts back on its pin's net any diode that repair or the clock tree left on
+another net, joins the clock pins' diodes, and stops unless every pin and
+every such gate has its diode on its net within 40 um.
 
 Top. The four groups stand in a row along the south edge, 29.76 um apart (the
 nearest spacing under 30 um that keeps every group pin on the 0.48 um track

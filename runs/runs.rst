@@ -682,3 +682,43 @@ strip's rows, from the flow's placement report.
      - clean
      - not read
      - `release 1.2 closure <020-release-1.2-closure.rst>`_
+   * - 47
+     - group
+     - commit d09f83c's flow rebuilt from synthesis; stricter antenna deck on its GDS (10 markers, ``net4090`` at 236.60)
+     - +0.182
+     - 0
+     - +0.075 (fast)
+     - 0
+     - clean
+     - 212,169 um2 cells, 63.0%
+     - `SRAM pin diodes <021-sram-pin-diodes.rst>`_
+   * - 48
+     - group
+     - diodes at every SRAM signal pin, CLK_D2 bias of run 47's flow; stopped at its final stage (CLK_D2 +0.085 ns, slow); GDS streamed by hand for the antenna deck (no marker)
+     - not read
+     - not read
+     - not read
+     - 0
+     - clean
+     - not read
+     - `SRAM pin diodes <021-sram-pin-diodes.rst>`_
+   * - 49
+     - group
+     - run 48 with the CLK_D2 bias set to run 48's figures; stricter antenna deck (no marker) and its fault; sign-off without ``--record`` (FAIL: electrical, fanout 9 at ``clkbuf_1_1__f_clk/X``)
+     - +0.072
+     - 0
+     - +0.068 (fast)
+     - 0
+     - clean
+     - 215,799 um2 cells, 63.6%
+     - `SRAM pin diodes <021-sram-pin-diodes.rst>`_
+   * - 50
+     - group
+     - release 1.1.1's flow (commit 52948d1) rebuilt from synthesis; stricter antenna deck on its GDS only (no marker)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `SRAM pin diodes <021-sram-pin-diodes.rst>`_

@@ -57,6 +57,11 @@ Still open:
   higher margin and up to two more antenna repairs, passes the sign-off's
   `antenna` and `slack` checks (the only ones run on it). CLK_D4 hold stays
   +0.036 ns at the fast corner against the +0.05 ns target (runs 45, 46).
+- The group with the SRAM pin diodes (runs 48 and 49, `runs/021-sram-pin-diodes.rst`)
+  has not been laid out inside the top, and the top's views, sign-off and own
+  checks have not been rerun on it. Run 49's group fails the sign-off's
+  `electrical` check at one clock buffer (`clkbuf_1_1__f_clk/X`, fanout 9
+  against 8, a dummy load of the tree builder).
 - The global router's detours around a group (runs 43 and 45: nets near
   `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net).
   The top's ECO routes the nets that they leave over the limits again, but
@@ -117,6 +122,7 @@ causes. Targets are those of release 1.2; a figure that misses is marked.
 | project's own checks (`make own-checks`) | pass | pass | OWN CHECKS PASS (run 45) |
 | group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | 56.8% (runs 42 and 44: SRAM pins share tie cells) |
 | stricter antenna deck, kit's extra DRC rules | no marker | no marker | no marker on run 33's top GDS; not run on run 45 |
+| stricter antenna deck on the group's own GDS, SRAMs included (`make check-antenna-strict-group`) | no marker | no marker (run 50, release 1.1.1's group rebuilt) | **10 markers** on run 47 (commit d09f83c's group: `net4090` at bank 1's SRAM `A_ADDR[5]`, 236.60 against 200); no marker on runs 48 and 49, with a diode at every SRAM signal pin |
 | cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,697 (926 more, run 42's sign-off) |
 
 ## Targets and results of release 1.1.1
@@ -212,7 +218,9 @@ lock,design,bench,coverage,mutants` at both levels, the group's flow from synthe
 through placement (which stops on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the
 floorplan and scan check on the placed group with the bad settings that it
-must reject (`make group-check-faults`), the two faulty constraint files
+must reject (`make group-check-faults`), the SRAM pin diode check on the
+placed group, which must pass there and stop with one diode taken off its
+net or moved 100 um away (`make group-diode-faults`), the two faulty constraint files
 that the flow must reject, `signoff run --early` on the placed group and on
 the top's synthesized netlist, and the bridge unit bench (`make bench-bridge`,
 Icarus with the kit's clock-gate model) with the three broken bridge copies
@@ -259,7 +267,9 @@ its coverage and mutant checks.
 (a link to a cache folder, never committed), and `make group-views` writes
 the group's hand-off views. `make signoff` rebuilds both levels from a
 clean checkout, with the bank port and window proofs beside the flows, and
-runs the group's sign-off beside the top's flow. It then writes the
+runs the group's sign-off and the stricter antenna deck on the group's GDS,
+with the SRAMs' layout in it (`make check-antenna-strict-group`, with its
+fault `make check-antenna-strict-group-fault`), beside the top's flow. It then writes the
 hand-off views and the item 7 report (`make views item7`), runs the top's
 sign-off (`signoff/cwbf_top.toml`), which compares the views with the
 committed ones, and ends with the project's own checks (`make own-checks`:
