@@ -586,6 +586,6 @@ has not passed yet.
      - ``make check-antenna-strict-group`` on the group's GDS, in ``make
        signoff``, with its fault ``make check-antenna-strict-group-fault``;
        ``make group-diode-faults`` for the route stage's check. Run 47's GDS
-       fails with 10 markers on that net; runs 48 and 49 with the diodes
-       have no marker (highest ratio at an SRAM gate 124.25, run 49), and
-       run 49's GDS without its diode cells has 16
+       fails with 10 markers on that net; runs 48, 49 and 51 with the
+       diodes have no marker (highest ratio at an SRAM gate 125.14, run
+       51), and run 51's GDS without its diode cells has 8

@@ -1291,9 +1291,9 @@ bank 1's ``A_ADDR[5]``, cumulative ratio 236.60 against 200 from Metal3 up,
 of which the SRAM's own Metal2 takes most of the 85.31 at Metal2. The
 group's flow now fixes an antenna diode beside every SRAM signal input and
 places one beside every read-data buffer (376 in all), and the group's GDS
-has no marker (runs 48 and 49, about 3 minutes). Without the diode cells
-(``make check-antenna-strict-group-fault``, on run 49's GDS) the check
-finds 16 markers in 4 rule checks. The record is
+has no marker (runs 48, 49 and 51, about 3 minutes). Without the diode
+cells (``make check-antenna-strict-group-fault``, on run 51's GDS) the
+check finds 8 markers in 4 rule checks. The record is
 ``runs/021-sram-pin-diodes.rst``.
 
 Open items

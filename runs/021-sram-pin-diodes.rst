@@ -28,6 +28,11 @@ Runs
   to GDS; the sign-off command on it without ``--record``.
 - Run 50: release 1.1.1's group (commit 52948d1) rebuilt from synthesis
   in a clean work tree of that commit, for the antenna check alone.
+- Run 51: run 49 with the tree builder's dummy loads taken off clock nets
+  over Liberty's fanout limit (below), with the committed flow from the
+  floorplan on (runs 48 to 51 take their synthesis from one made in this
+  session from the same RTL and configuration). Complete to GDS; the stricter deck, its fault and the sign-off
+  command (no ``--record``) on it.
 
 The antenna figures
 -------------------
@@ -58,6 +63,12 @@ The antenna figures
    * - 49, diode cells stripped (``make check-antenna-strict-group-fault``)
      - 16 in 4 rule checks, as the fault requires
      - 439.42 inside bank 1's SRAM
+   * - 51
+     - none, in 31 rule checks (3.7 min)
+     - 188.83 at a standard cell gate; 125.14 inside the SRAMs
+   * - 51, diode cells stripped
+     - 8 in 4 rule checks, as the fault requires
+     - 440.38 inside bank 1's SRAM
 
 The highest ratios of runs 47 and 48 come from a copy of the deck with the
 limit of Ant.b lowered to 120, run by hand for this record and not
@@ -65,7 +76,8 @@ committed: run 47 had 61 gates over 120, 10 of them inside the SRAMs' outlines
 (highest 236.60), run 48 65, 4 of them inside the SRAMs' outlines (highest
 124.29) and the highest overall 190.49 at a standard cell gate, and run 49
 77, 4 inside the SRAMs' outlines (highest 124.25) and the highest overall
-189.89. At the two highest SRAM gates of run 49 (two nets in bank 0) the
+189.89, and run 51 59, 4 inside the SRAMs' outlines (highest 125.14) and
+the highest overall 188.83. At the two highest SRAM gates of run 49 (two nets in bank 0) the
 diode joins from Metal3 on, so Metal3 adds nothing and the sum stops at
 the Metal2 step: Metal1 0.91 and 0.54, Metal2 123.34 and 121.48, the SRAM's
 own Metal2 with the route's Metal2 up to the join.
@@ -113,10 +125,10 @@ settings 0.122 against 0.093, the read-side captures 0.133 against 0.092),
 and the CLK_D2 registers by 0.01 ns, so the change lies in CLK's shared
 wires. What in those wires changed was not found. The bias is now run 48's,
 and run 49 estimated +0.049 / +0.014 ns and extracted +0.032 / +0.003 ns:
-inside the window at both corners. The comment that gives run 49's figures
-was written after run 49, as was the one on the SRAM's own Metal2 in
-``common.tcl``; no other line of the flow changed between run 49 and the
-commit that records it.
+inside the window at both corners. Run 51 estimated +0.050 / +0.014 ns and extracted +0.032 / +0.005 ns.
+The comments that give runs 49's and 51's figures were written after those
+runs; no other line of the flow changed between run 51 and the commit that
+records it.
 
 Sign-off of run 49
 ------------------
@@ -136,4 +148,21 @@ slack, power at 17.147 mW on the workload, ir). It failed:
 Layout picture: ``group_pin_channel_run49.png``, bank 1's pin edge from
 x = 150 to 300 um, with the SRAM above, the 20 um pin channel with its
 Metal2 stubs, and the diode rows below.
+
+Dummy loads and the sign-off of run 51
+--------------------------------------
+
+The tree stage now takes a tree builder's dummy load (``clkload*``) off any
+clock net that has more loads than Liberty's fanout limit of 8. In run 51
+that was ``clkload0`` on ``clknet_1_1__leaf_clk`` (9 loads), and the final
+group has no fanout, slew or capacitance violation in the flow's report.
+
+``signoff run signoff/cwbf_group.toml`` without ``--record`` on run 51:
+SIGNOFF FAIL, 29 checks passed, electrical among them. Setup +0.073 ns
+(slow), hold +0.056 ns (fast), 215,400 um2 of cells, 17.158 mW on the
+workload. It fails only ``rebuilt`` (no group views were written for run
+51, and the committed views are release 1.1.1's) and ``record`` (release
+1.1.1's figures), as run 44 did. The hold buffers are 4.00% of cell area
+(run 47: 3.69%), since the diodes sit where hold repair puts its cells in
+front of the SRAM pins.
 

@@ -722,3 +722,13 @@ strip's rows, from the flow's placement report.
      - not read
      - not read
      - `SRAM pin diodes <021-sram-pin-diodes.rst>`_
+   * - 51
+     - group
+     - run 49 with dummy loads taken off clock nets over the fanout limit; stricter antenna deck (no marker) and its fault (8 markers); sign-off without ``--record`` (29 passed; FAIL only rebuilt, record)
+     - +0.073
+     - 0
+     - +0.056 (fast)
+     - 0
+     - clean
+     - 215,402 um2 cells, 63.5%; 17.158 mW on the workload
+     - `SRAM pin diodes <021-sram-pin-diodes.rst>`_

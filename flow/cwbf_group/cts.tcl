@@ -210,6 +210,28 @@ report_clock_arrivals
 # the constraints are read again once it is done.
 set_driving_cell -lib_cell $clock_pin_driver -pin X [get_ports {clk clk_d2}]
 
+# DUMMY LOADS OVER THE FANOUT LIMIT
+# The tree builder adds dummy loads (clkload*) to balance its nets. Where the
+# trees rebuilt above leave one on a net with more loads than Liberty's
+# fanout limit, it goes: run 49 kept clkload0 as the ninth load of
+# clknet_1_1__leaf_clk, and the sign-off command failed its fanout there.
+# Run 51 took that one out, and its final group has no fanout violation.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] > $clock_fanout_limit} {
+      puts "dummy load [$inst getName] removed from [[$iterm getNet] getName], [llength $loads] loads"
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "dummy loads removed from nets over the fanout limit: $removed"
+
 # CLOCK ROOT PADDING
 # Cells go in one at a time at a clock tree's root net.
 # A root is port:NAME or the pin INSTANCE/PIN that drives the tree, and the

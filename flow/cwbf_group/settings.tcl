@@ -35,6 +35,7 @@ set setup_margin 0.05
 # eight sinks at most and the root is buffered at a fixed distance.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}   ;# with buf_16 listed, every leaf took it (4% more cell area)
 set cts_root_buffer sg13g2_buf_16
+set clock_fanout_limit 8              ;# Liberty's default_max_fanout, which the sign-off command holds clock nets to
 # At 100 um the leaf clusters fill up (216 for CLK's registers against 269 at
 # 50 um), which took 0.05 ns off CLK's latency and 5,700 um2 off cell area.
 set cts_cluster {8 100}               ;# sinks and diameter in um of a leaf cluster
@@ -89,7 +90,8 @@ set clock_pin_driver sg13g2_buf_16    ;# the top's buffer at each group clock pi
 # 0.03 to 0.04 ns earlier against its estimate than in run 47, while the
 # CLK_D2 registers moved by 0.01 ns, so the change lies in CLK's shared
 # wires. The bias is run 48's. Run 49, with it, estimated 0.049 and 0.014 ns
-# and extracted 0.032 and 0.003 ns (bias 0.017 and 0.011 ns).
+# and extracted 0.032 and 0.003 ns (bias 0.017 and 0.011 ns); run 51, 0.050
+# and 0.014 ns estimated, 0.032 and 0.005 ns extracted.
 set clk_d2_estimate_bias {slow 0.012 fast -0.002}
 set clk_d2_pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 set clk_d2_pad_limit 6

@@ -57,11 +57,11 @@ Still open:
   higher margin and up to two more antenna repairs, passes the sign-off's
   `antenna` and `slack` checks (the only ones run on it). CLK_D4 hold stays
   +0.036 ns at the fast corner against the +0.05 ns target (runs 45, 46).
-- The group with the SRAM pin diodes (runs 48 and 49, `runs/021-sram-pin-diodes.rst`)
-  has not been laid out inside the top, and the top's views, sign-off and own
-  checks have not been rerun on it. Run 49's group fails the sign-off's
-  `electrical` check at one clock buffer (`clkbuf_1_1__f_clk/X`, fanout 9
-  against 8, a dummy load of the tree builder).
+- The group with the SRAM pin diodes (run 51, `runs/021-sram-pin-diodes.rst`:
+  every sign-off check but `rebuilt` and `record` passes, setup +0.073 ns,
+  hold +0.056 ns, 17.158 mW) has not been laid out inside the top, and the
+  top's flow, views, sign-off, own checks and stricter antenna deck have not
+  been rerun on it.
 - The global router's detours around a group (runs 43 and 45: nets near
   `u_group1` routed along the die's south edge, 0.60 pF on a 160 um net).
   The top's ECO routes the nets that they leave over the limits again, but
@@ -122,7 +122,7 @@ causes. Targets are those of release 1.2; a figure that misses is marked.
 | project's own checks (`make own-checks`) | pass | pass | OWN CHECKS PASS (run 45) |
 | group utilization at the start (`make check-areas`) | 56% within 1 point | 55.8% | 56.8% (runs 42 and 44: SRAM pins share tie cells) |
 | stricter antenna deck, kit's extra DRC rules | no marker | no marker | no marker on run 33's top GDS; not run on run 45 |
-| stricter antenna deck on the group's own GDS, SRAMs included (`make check-antenna-strict-group`) | no marker | no marker (run 50, release 1.1.1's group rebuilt) | **10 markers** on run 47 (commit d09f83c's group: `net4090` at bank 1's SRAM `A_ADDR[5]`, 236.60 against 200); no marker on runs 48 and 49, with a diode at every SRAM signal pin |
+| stricter antenna deck on the group's own GDS, SRAMs included (`make check-antenna-strict-group`) | no marker | no marker (run 50, release 1.1.1's group rebuilt) | **10 markers** on run 47 (commit d09f83c's group: `net4090` at bank 1's SRAM `A_ADDR[5]`, 236.60 against 200); no marker on runs 48, 49 and 51, with a diode at every SRAM signal pin |
 | cells at the first synthesis | plan: 300 to 500 more | 5,771 | 6,697 (926 more, run 42's sign-off) |
 
 ## Targets and results of release 1.1.1
